@@ -1,0 +1,16 @@
+# Tool commands for the flow; the Makefile includes this file
+SYNTH_EXE ?= gatesyn
+PNR_EXE   ?= laypnr
+STA_EXE   ?= sta
+OPENROAD_EXE ?= openroad
+SIGNOFF_EXE ?= signoff
+SIGNOFF_HOME ?= /opt/signoff
+
+# Layout steps: a Tcl script, its words after the script in $argv
+PNR_RUN = $(PNR_EXE) -threads $(THREADS) -no_init -exit
+
+# Synthesis of one level
+SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
+
+SYNTH_DONT_USE = sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 \
+    sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
