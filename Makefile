@@ -1,0 +1,137 @@
+# Ajloun-PCE build: synthesis and layout of pce_lane and pce_top
+include tools/tools.mk
+
+THREADS ?= 4
+RTL_DIR ?= rtl
+BUILD ?= build
+SHELL := /bin/bash
+export PDK_ROOT FLOW_HOME THREADS SIGNOFF_HOME
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM := $(KIT)/sg13g2_sram
+
+MACROS_pce_lane := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+MACROS_pce_top := RM_IHPSG13_2P_512x32_c2_bm_bist
+BLACKBOXES_pce_lane :=
+BLACKBOXES_pce_top := pce_lane
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+LANE := $(BUILD)/pce_lane
+TOP := $(BUILD)/pce_top
+LANE_VIEWS := $(LANE)/views/pce_lane.lef $(LANE)/views/pce_lane_slow.lib $(LANE)/views/pce_lane_fast.lib
+CONSTRAINTS = constraints/$*.sdc constraints/pce_clock.tcl
+LAYOUT_COMMON := flow/common/open.tcl flow/common/kit.tcl
+
+.SECONDEXPANSION:
+.PHONY: all synth lane top place views reports ci-flow check-floorplan check-floorplan-bad clean-lane clean-top FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(LANE)/1_synth.v $(TOP)/1_synth.v
+lane: $(LANE)/8_place.odb $(LANE)/reports/timing_func.txt $(LANE)/reports/timing_shift.txt $(LANE)/reports/floorplan.txt
+top: $(TOP)/8_place.odb $(TOP)/reports/timing_func.txt $(TOP)/reports/timing_shift.txt $(TOP)/reports/floorplan.txt
+place: lane top
+views: $(LANE_VIEWS)
+
+# Content stamps
+# A stage depends on a stamp that holds the hashes of its inputs and settings. The stamp is rewritten only
+# when these change, so a stage runs again when an input's content changes, not its date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'settings: $(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+FORCE:
+
+# Synthesis
+$(BUILD)/%/1_synth.stamp: $(RTL_FILES) $$(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_DONT_USE) $(MACROS_$*) $(BLACKBOXES_$*))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	SYNTH_TOP=$* SYNTH_LIB=$(SLOW_LIB) \
+	SYNTH_MACRO_LIBS="$(foreach m,$(MACROS_$*),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)" \
+	SYNTH_MACRO_LEFS="$(foreach m,$(MACROS_$*),$(SRAM)/lef/$(m).lef)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_SDC=constraints/$*.sdc SYNTH_NETLIST=$@ \
+	$(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(@D)/logs/1_synth.log | tee $(@D)/reports/synth_cells.txt
+
+# Layout stages
+# run_layout SCRIPT INPUT BLOCK_FOLDER [SETTINGS]: one session of the router
+define run_layout
+	@mkdir -p $(3)/logs $(3)/reports
+	$(4) FLOW_BLOCK=$(notdir $(3)) FLOW_BUILD=$(3) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ \
+	FLOW_MACROS="$(MACROS_$(notdir $(3)))" \
+	$(PNR_RUN) flow/common/$(1).tcl > $(3)/logs/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -30 $(3)/logs/$(notdir $(basename $@)).log; exit 1; }
+endef
+
+# layout_stage NAME SCRIPT INPUT EXTRA
+define layout_stage
+$(BUILD)/%/$(1).stamp: $(BUILD)/%/$(3) flow/common/$(2).tcl $(LAYOUT_COMMON) flow/%/setup.tcl $$$$(CONSTRAINTS) $(4) FORCE
+	$$(call stamp,$(THREADS))
+
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
+	$$(call run_layout,$(2),$$(@D)/$(3),$$(@D))
+endef
+
+$(eval $(call layout_stage,2_floorplan,floorplan,1_synth.v,flow/%/floorplan.tcl))
+$(eval $(call layout_stage,3_scan,scan_swap,2_floorplan.odb))
+$(eval $(call layout_stage,4_grid,grid,3_scan.odb,flow/%/grid.tcl))
+$(eval $(call layout_stage,5_gplace,global_place,4_grid.odb))
+$(eval $(call layout_stage,6_stitch,scan_stitch,5_gplace.odb))
+$(eval $(call layout_stage,7_repair,repair,6_stitch.odb))
+$(eval $(call layout_stage,8_place,detail_place,7_repair.odb))
+
+# The top is placed on the lanes' abstract and timing views
+$(TOP)/2_floorplan.stamp: $(LANE_VIEWS)
+$(TOP)/7_repair.stamp $(TOP)/8_place.stamp: $(LANE_VIEWS)
+
+# Timing reports by mode, both corners
+$(BUILD)/%/reports/timing_func.txt: $(BUILD)/%/8_place.odb flow/common/report_timing.tcl
+	$(call run_layout,report_timing,$<,$(BUILD)/$*,SIGNOFF_MODE=func)
+$(BUILD)/%/reports/timing_shift.txt: $(BUILD)/%/8_place.odb flow/common/report_timing.tcl
+	$(call run_layout,report_timing,$<,$(BUILD)/$*,SIGNOFF_MODE=shift)
+
+# Lane views for the top, one session a corner
+$(LANE)/views/pce_lane.lef: $(LANE)/8_place.odb flow/common/abstract.tcl
+	$(call run_layout,abstract,$<,$(LANE))
+$(LANE)/views/pce_lane_%.lib: $(LANE)/8_place.odb flow/common/timing_view.tcl
+	$(call run_layout,timing_view,$<,$(LANE),FLOW_CORNERS=$* SDC_FOR_VIEWS=1)
+
+# Floorplan and scan targets
+FLOORPLAN_CHECK = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_DEF=$(2) FLOW_MACROS="$(MACROS_$(1))" FLOW_REPORT=$(3) \
+	$(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
+$(BUILD)/%/reports/floorplan.txt: $(BUILD)/%/8_place.odb scripts/check_floorplan.tcl flow/%/setup.tcl flow/%/targets.tcl
+	FLOW_LEGAL=1 $(call FLOORPLAN_CHECK,$*,$(BUILD)/$*/8_place.def,$@)
+
+check-floorplan: $(LANE)/reports/floorplan.txt $(TOP)/reports/floorplan.txt
+
+# The checker must fail on the kept bad layout
+check-floorplan-bad:
+	@if $(call FLOORPLAN_CHECK,pce_lane,tests/cases/check_floorplan/lane_bad.def,$(BUILD)/flowdev/floorplan_bad.txt) \
+	    > $(BUILD)/flowdev/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad layout"; exit 1; \
+	else grep '^FAIL' $(BUILD)/flowdev/floorplan_bad.log; echo "check_floorplan failed the bad layout, as it must"; fi
+
+# CI: the lane from synthesis through global placement and scan stitch, with its checks
+ci-flow: $(LANE)/6_stitch.odb
+	$(call run_layout,ci_check,$(LANE)/6_stitch.odb,$(LANE),SIGNOFF_MODE=func)
+	$(call run_layout,ci_check,$(LANE)/6_stitch.odb,$(LANE),SIGNOFF_MODE=shift)
+	$(call FLOORPLAN_CHECK,pce_lane,$(LANE)/6_stitch.def,$(LANE)/reports/floorplan_ci.txt)
+
+# ---------------------------------------------------------------------------------------------------------
+# Verification and sign-off targets (test, model, signoff) go here.
+# ---------------------------------------------------------------------------------------------------------
+
+clean-lane:
+	rm -rf $(LANE)
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,28 @@
+# Lane partition settings
+set die_box {0 0 2220 835}
+set core_box {9.6 7.56 2210.4 827.82}
+set macro_halo 15.0
+set target_utilization 0.52
+set place_density 0.60
+
+# Pins: every lane pin on the south edge, the edge that faces the spine
+set pin_edge bottom
+set pin_reach 700.0
+set pin_layers {Metal2 Metal4}
+set signal_layers Metal2-Metal5
+set grid_layers {Metal1 Metal5 TopMetal1}
+set supply_pin_layer TopMetal1
+
+# Scan
+set scan_chains 4
+set scan_chain_limit 1000
+set sync_first_stages {}
+
+# Hardened blocks inside this level
+set block_lefs {}
+set block_views(slow) {}
+set block_views(fast) {}
+set scan_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
