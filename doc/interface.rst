@@ -128,8 +128,11 @@ lane 0's wins, and the earlier one on a tie. Every lane then gets one common
 Configuration words. A lane 0 word with ``pix_valid[0]`` and ``pix_cfg`` high is a
 configuration word. It takes lane 0's delay, so it keeps its place between frames,
 and it is not a pixel (lane 0's slot is empty). ``pix_cfg`` is ignored when
-``pix_valid[0]`` is low. ``pix_sof[0]`` with ``pix_cfg`` high is a configuration
-word and not a frame start.
+``pix_valid[0]`` is low. A frame start is a lane 0 word with ``pix_valid[0]`` and
+``pix_sof[0]`` high and ``pix_cfg`` low, so ``pix_sof[0]`` with ``pix_cfg`` high is a
+configuration word and not a frame start. After reset every lane's delay is 2.
+When a lane's delay grows at a start, the words that it already passed on are not
+passed on a second time.
 
 Lane processing
 ---------------
@@ -300,7 +303,11 @@ Timing rules. The loader queues the accesses of all packets in order (8 entries)
 and sends at most one a cycle to a lane. Let S be the pin slot of an accepted
 frame start and c the pin slot of a configuration word.
 
-* Register accesses are sent as soon as they reach the head of the queue.
+* Register accesses, and accesses to the unused fields 10 to 30, are sent as soon as
+  they reach the head of the queue.
+* Read access i of a read packet counts as coming from pin slot c + i, where c is
+  the slot of the address word. The rules below hold exactly for accesses that do not
+  wait behind others in the queue.
 * A memory access is sent only between frames. A memory access from a word with
   c ≤ S − 3 is applied before the frame; one with c ≥ S − 2 is not. At every
   accepted frame start the memory accesses still queued are dropped, and the top
@@ -308,7 +315,7 @@ frame start and c the pin slot of a configuration word.
 * A register write from a word with c ≤ S − 3 applies to the frame at S; one with
   c ≥ S − 2 applies from the next accepted frame on.
 * After a dark frame with start S\ :sub:`d`, ``u_mean`` and ``u_var`` accesses are
-  held until pin slot S\ :sub:`d` + 524, so that the last write-back has finished
+  held until pin slot S\ :sub:`d` + 522, so that the last write-back has finished
   and no read returns a stale value. In a minimum gap they are therefore dropped.
   A packet with n such accesses needs a gap of at least 12 + n idle cycles.
 * Accesses behind a held one wait for it, in order. A word that finds the queue full
@@ -317,7 +324,7 @@ frame start and c the pin slot of a configuration word.
 Readback. A read packet sends c + 1 read accesses to its lane. The top collects
 the words in a holder of one packet and sends them as a readback packet. A read
 packet that arrives while the holder is still occupied is dropped and sets
-``packet``. A status packet is held the same way in a holder of its own.
+``packet``. A word whose read access was dropped returns 0 in the readback packet. A status packet is held the same way in a holder of its own.
 
 Output stream
 -------------
@@ -333,13 +340,13 @@ Beat    Bits            Content
 ======= =============== ===========================================================
 header  [127:120]       0x01
         [111:96]        frame number: accepted frames since reset, from 0
-        [88]            dark frame
+        [88]            dark frame (any lane's dark setting is on for the frame)
 data p  [32n+31:32n]    lane n's result for slot p (p = 0 to 511)
 trailer [127:120]       0x02, with ``out_last``
-        [111:96]        frame number
         [104]           closed early by FIFO overflow
         [80+4l+j]       lane l chain position j (l = 0 to 3, j = 0 to 3)
         [96+j]          top flag j
+        [79:64]         frame number
         [31:0]          CRC-32 of the packet's header and data beats
 ======= =============== ===========================================================
 
@@ -369,8 +376,10 @@ and the reserve). It then goes out whole, and until then it stays in its holder.
 FIFO and back-pressure
 ----------------------
 
-The output FIFO holds 512 beats in ``u_fifo0`` to ``u_fifo3``, then a skid entry and
-the output register. It is bypassed while empty. One FIFO entry is kept in reserve:
+The output FIFO holds 512 beats in ``u_fifo0`` to ``u_fifo3``, then a read register,
+a skid buffer of four entries and the output register. The skid buffer lets the FIFO
+drain at full rate after back-pressure, since the memories' inputs and outputs are
+registered. It is bypassed while empty. One FIFO entry is kept in reserve:
 
 * When a frame's data beat is due and only the reserve is free, the frame is closed
   at once with a trailer in the reserve entry. The trailer has bit 104 set, top flag

@@ -1,0 +1,150 @@
+Design review of the plan
+=========================
+
+The plan was reviewed against the requirements before any design work, by working
+concrete cases through it: pin and area counts against the floorplan, timing budgets
+across the boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row below is a fault that a case showed. The plan and the interface
+specification were fixed for each, and the last column names the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+R1 to R10 come from the first review. S1 to S3 come from a second reading of the plan
+and the requirements, with no run behind them. All three held for the plan as it
+stood, and each was settled in the interface specification and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Beat B1 waits on ``out_data`` while ``out_ready`` toggles. If ``out_ready`` only
+       feeds a pin register, the output register acts on last cycle's ready, so B1 is
+       sent twice or B2 is lost.
+     - high
+     - ``out_ready`` drives the load enables of the output register and its skid entry
+       directly (4.1 ns remain after its 4.3 ns input delay). The skid entry sits
+       between the FIFO read and the output register, and ready is registered only
+       toward the FIFO.
+     - bench ``ready`` (random ``out_ready``, every beat checked once and in order);
+       setup slack from ``out_ready`` at the slow corner in sign-off timing
+   * - R2
+     - Registering ``rst_n``, ``scan_en`` and ``test_mode`` at the lane boundary puts
+       scan data on the lane reset in shift, so every lane chain fails, and delays the
+       functional reset by two edges, with none while the clock is stopped.
+     - high
+     - These ports and the scan ports are not registered at the boundary. The top's
+       ``pce_reset_sync`` asserts asynchronously, releases on an edge and is bypassed
+       by ``test_mode``. Its output reaches every lane without a register.
+       ``scan_en`` and ``test_mode`` are buffer trees held by case analysis in each
+       mode.
+     - scan shift simulation through all 20 chains; bench ``reset`` (mid-frame, clock
+       stopped); sign-off crossings and recovery/removal slack in both modes
+   * - R3
+     - A packet rewrites the reciprocal in a minimum gap. The pipeline is about 29
+       cycles deep and the gap 8, so the previous frame's last pixels use the new
+       value. The same holds for the clip settings and the dark-frame bit.
+     - high
+     - The lane registers are double-buffered. A write goes to a pending copy, which
+       is taken at each accepted frame start, and each stage switches when the
+       frame's first slot reaches it.
+     - bench ``settings`` (writes at gap cycles 1 and 8 between minimum-spaced
+       frames, checked against the model)
+   * - R4
+     - A packet right after a dark frame writes or reads ``u_mean``/``u_var`` before
+       the last write-back, which the two-port macro does not arbitrate. A packet
+       ending on the last idle cycle writes a constant at the edge of the next fetch.
+     - medium
+     - The loader sends memory accesses only between frames, holds tracking accesses
+       for 12 cycles after a dark frame's last slot, and drops what is still queued at
+       the next accepted start, with the flag ``packet``. A configuration word must
+       lead the next sof by 3 slots. The lane drops and flags any access that still
+       reaches it inside a frame.
+     - bench ``window`` (tracking access after a dark frame at the minimum gap,
+       constant write at 1 and 3 slots before sof)
+   * - R5
+     - ``out_ready`` stays low for more than 512 beats in mid-frame. Dropping the rest
+       of the frame drops its trailer, CRC and ``out_last``, so the receiver joins the
+       cut frame to the next.
+     - medium
+     - One FIFO entry is kept in reserve. A frame that reaches it is closed there with a
+       trailer that carries the overflow flag, the CRC and ``out_last``. A frame whose
+       header finds fewer than two free entries is dropped whole. The flag stays set
+       until a written trailer carries it.
+     - bench ``overflow`` (closing trailer, flag, the next frame whole or dropped whole)
+   * - R6
+     - Codes 2 and 3 both select stage 2 in the constant fetch, and nothing downstream
+       keeps the difference, so the ECO can't mask code 2. Masking in the calibration
+       would feed zeros into the median.
+     - medium
+     - The raw gain code travels to ``lane_discretize`` and out in the flags. The ECO
+       masks there, after the common-mode subtraction, and the median keeps the
+       stage-2 value.
+     - bench ``gain`` (raw code in the flags for all four codes); the ECO's patched
+       bench (masking and the spare flag)
+   * - R7
+     - A read in the gap after frame N returns while the packer still writes N's data
+       beats about 31 cycles behind the input. No header is due, so the readback
+       packet starts and is cut by frame beats.
+     - medium
+     - A readback or status packet starts only when no frame beat of any kind is due
+       in its two cycles. The holder keeps one packet, and a read that finds it
+       occupied is dropped and flagged.
+     - bench ``window`` (readback requests in minimum gaps, no interleaving)
+   * - R8
+     - 2,100 x 800 um leaves 342,000 um² for cells at 52%, against about 3,500 scan
+       flops at 63.5 um² and 14,500 other cells at 12 to 17 um².
+     - medium
+     - First cut 2,220 x 835 um, the top 4,540 x 2,270 um, sized again from the first
+       placement.
+     - the floorplan check on the placed lane; the outline derivation in the plan,
+       section Floorplan
+   * - R9
+     - The SRAM budgets were taken from the single-port macro. The two-port macros read
+       in up to 6.86 ns at slow (7.21 ns derated) and need 0.85 to 0.98 ns of input hold
+       at slow against 0.34 to 0.36 ns at fast.
+     - medium
+     - The two-port figures set the budgets, ``DOUT`` goes straight into a register,
+       each SRAM input has room for a hold delay cell, and hold is repaired at both
+       corners.
+     - placement timing reports of both levels listing the SRAM read paths and SRAM
+       input hold at slow and fast
+   * - R10
+     - Metal5 straps over the FIFO SRAMs break the rule that the top grid uses TopMetal1
+       and TopMetal2 only.
+     - low
+     - TopMetal1 stripes lie over the SRAMs' Metal4 supply columns and reach them by
+       stacked vias, with Metal5 only as via landing.
+     - the floorplan check's layer rule on the top grid; grid and IR checks at the top
+   * - S1
+     - All lanes take words 0 to 299 of a frame and then a new sof. The plan only calls
+       this a length error. The old trailer and the new header would need two beats where
+       none is free, the median array still holds 12 old values, tracking can read
+       pixel 0 during its write-back, and lanes that pause or fill a gap fall out of step.
+     - high
+     - After an accepted start every lane runs exactly 512 slots. Missing words are
+       processed as masked pixels without tracking update. A start less than 520 cycles
+       after the last accepted one is rejected with its words. All three set
+       ``frame_length``.
+     - bench ``errors`` (gap, early sof after 300 words, word after 512)
+   * - S2
+     - ``out_ready`` is low between frames with 3 FIFO entries free, and a 6-beat
+       readback packet waits with no frame beat due for 6 cycles. It starts and is cut
+       after 3 beats, or waits and lets the next header land inside it.
+     - medium
+     - Readback and status packets are 2 beats and start only with at least 3 free
+       entries (both beats and the reserve), and until then stay whole in their holder.
+     - bench ``overflow`` (a readback waiting while the FIFO is nearly full)
+   * - S3
+     - Mean 1,000 and sigma 5 with a 4-sigma clip, then the pedestal steps to 1,100.
+       If clipped samples are left out, the mean never moves again. A pixel whose
+       variance rounds to 0 sticks at its first different sample.
+     - medium
+     - An outlier is limited to the edge of the clip band and still updates mean and
+       variance. The clip distance has a programmed minimum ``clip_min`` (reset value
+       1 ADU).
+     - bench ``dark`` (pedestal step of 100 ADU, a pixel with zero variance)

@@ -1,0 +1,262 @@
+Ajloun-PCE implementation plan
+==============================
+
+Ajloun-PCE is the pixel calibration engine of an X-ray detector back-end ASIC in
+IHP SG13G2. It takes four lanes of 16-bit pixel words at 115 MHz, calibrates each
+pixel against its own offset and gain, removes the common mode of each 16-pixel
+group, converts the result to an FP16 energy and a photon count, and tracks the
+pedestal on dark frames. The results leave as 128-bit frames with a header and a
+CRC-32 on a valid/ready stream. What is seen at the ports and registers is in the
+interface specification. This page is the implementation plan: hierarchy,
+clocking, budgets, floorplan, power and test, with the sizes derived.
+
+Hierarchy
+---------
+
+The design has two levels. ``pce_lane`` is one lane's pipeline, hardened once and
+placed four times as ``u_lane0`` to ``u_lane3``. ``pce_top`` holds the input
+alignment, the configuration decoder and loader, the packer with its CRC, the
+output FIFO and the error control, and the four lanes.
+
+=================== ======================================================= ==========
+Unit                Job                                                     Cycles
+=================== ======================================================= ==========
+lane input register port register                                           1
+``lane_const_fetch`` 96-bit constant word from ``u_const_a`` and ``u_const_b``,
+                    parity, stage select                                    3
+``lane_calibrate``  offset subtract, two-stage gain multiply                3
+``lane_cm_median``  sorted insertion array, lower median, delay line,
+                    saturating subtract                                     18
+``lane_discretize`` two-stage reciprocal multiply, rounding, FP16, flags    3
+lane output register port register                                          1
+``lane_track``      running mean and variance in ``u_mean`` and ``u_var``
+                    with clipping, beside the pipeline                      --
+``lane_regs``       settings, configuration decode, readback                --
+``lane_err_chain``  sticky flags and their serial chain                     --
+=================== ======================================================= ==========
+
+The memories are all the kit's macros at their real size: per lane ``u_const_a``
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``), ``u_const_b`` (``RM_IHPSG13_1P_512x32_c2_bm_bist``),
+``u_mean`` and ``u_var`` (``RM_IHPSG13_2P_512x32_c2_bm_bist``), and in the top
+``u_fifo0`` to ``u_fifo3`` (two-port 512x32), 20 in all. They sit behind the
+wrappers ``pce_sram_sp`` and ``pce_sram_tp``, which tie the BIST port off and the
+``DLY`` pins high, as the macro datasheets ask.
+
+Common-mode group size
+~~~~~~~~~~~~~~~~~~~~~~
+
+``CM_GROUP`` must divide 512, so 8, 16 and 32 are open. The median costs
+``CM_GROUP`` + 2 cycles, so the latency is 21 + ``CM_GROUP`` cycles: 29 at 8, 37
+at 16 and 53 at 32. 32 breaks the 40-cycle limit, which leaves 8 and 16. 16 is the
+planned size and is kept unless the first synthesis shows a lane far from its
+estimate (see Sizing).
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 115 MHz (8.695 ns) in ``func`` and 25 MHz (40 ns)
+in ``shift``. There are no asynchronous clocks. ``rst_n`` is asserted
+asynchronously and released through ``pce_reset_sync``.
+
+The clock enters on the west edge at the spine centre. The lanes share the clock
+root with their neighbours, so their trees are built inside each lane and the top's
+tree drives each lane's ``clk`` pin.
+
+================================== ================ ===================
+Budget                             Limit            Plan
+================================== ================ ===================
+block pin to any sink              5.1 ns           3.8 ns
+inside a lane (lane pin to sinks)  2.7 ns           2.0 ns
+top trunk to a lane's ``clk`` pin  (5.1 − 2.7)      1.8 ns
+skew between any two sinks         0.8 ns           0.5 ns
+================================== ================ ===================
+
+The top's tree balances its own registers and the FIFO SRAMs to the lanes' mean
+internal latency, which it takes from the lanes' timing views. Skew is never spent
+on the SRAM read paths or on hold across the boundary (see Timing).
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``pce_clock_gate``. ``scan_en``
+drives every gate's ``SCE``, so all gates are open in ``shift``.
+
+Timing
+------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets,
+unless stated.
+
+================================================= ==================================
+Path                                              Budget
+================================================= ==================================
+period less 260 ps setup uncertainty              8.435 ns
+SRAM clock to ``DOUT`` (two-port, the slower)     6.86 ns, 7.21 ns with the 5% derate
+left after ``DOUT`` for wire, OCV, skew, setup    about 1.0 ns, less a capture setup
+                                                  of about 0.2 ns
+SRAM input hold at slow / fast                    0.85 to 0.98 ns / 0.34 to 0.36 ns
+top to lane, lane to top                          one cycle, register to register
+================================================= ==================================
+
+Because only about 0.8 ns remains after an SRAM read, ``DOUT`` goes straight into a
+register placed at the macro's pins, on the same clock branch as the macro. Every
+SRAM input is driven straight from a register, which leaves room for the hold delay
+cell that each input needs, and hold is repaired at both corners.
+
+The two multiplies take two stages each, and the CRC is a parallel XOR tree of
+about eight levels.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The specification gives the top's budgets in ``func``: ``pix_*`` input delay 3.9 ns,
+``out_ready`` input delay 4.3 ns, other ``out_*`` output delay 3.5 ns, every minimum
+0 ns, counted from the mean clock arrival at the port registers, with an
+``sg13g2_buf_4`` driver and a 10 fF load. In ``shift`` every input gets 45% of the
+period and every output 40%. Since 3.9 and 4.3 ns leave about 4 ns inside, every data
+input is registered at its pin and every output comes from a register. The exception
+is ``out_ready``, which drives the load enables of the output register and its skid
+entry directly: 8.435 − 4.3 = 4.1 ns is enough for a buffered fanout to about 260
+enables.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Each lane data port is registered on both sides of the boundary, with no logic
+between the lane pin and its register. The spine wires are the long part, so the
+top's side takes most of the cycle. The lane's own budgets are written so that both
+sides add up to one period.
+
+================= ============= ================================================
+Lane ports        Budget        Derivation
+================= ============= ================================================
+inputs, max       6.0 ns        top register clock-to-Q 0.5 ns, a 2 mm buffered spine
+                                run of about 2.0 ns, margin 3.5 ns; 8.435 − 6.0 = 2.4 ns
+                                remain inside the lane for pin to register
+outputs, max      6.0 ns        the same run in reverse; 2.4 ns remain inside
+                                the lane from register to pin
+inputs, min       0.3 ns        the top's launch register and its hold buffers
+                                guarantee 0.3 ns after the mean clock arrival
+outputs, min      −0.3 ns       the top's capture register needs at most 0.3 ns of
+                                hold after the lane's pin
+================= ============= ================================================
+
+Hold across the boundary is met by delay on the top's side, never by skew, because
+OCV on the shared trunk can't be trusted for it.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted from the edge that samples a pixel at ``pix_data`` to the edge
+that first presents its result at ``out_data``, with ``out_ready`` high.
+
+=============================================== =====================
+Section                                         Cycles, ``CM_GROUP`` = 16
+=============================================== =====================
+top input register, alignment, skew allowance   1 + 1 + 2
+top to lane register                            1
+lane                                            1 + 3 + 3 + 18 + 3 + 1 = 29
+top result register, packer, FIFO bypass        1 + 1 + 1
+total                                           37 of 40
+=============================================== =====================
+
+A lane that leads lane 0 by 2 cycles waits 2 cycles longer in the alignment, so its
+latency is 39. An output frame is a header, 512 data beats and a trailer: 514 beats
+in the 520 cycles of the fastest frame rate, which leaves 6 free slots a frame for
+readback and status packets of 2 beats each.
+
+Sizing
+------
+
+A first count from the RTL gives about 3,500 flops a lane (pipeline, a delay line of
+18 x 20 bits, an array of 16 x 20 bits, tracking) and about 1,600 in the top. The
+planned size is 18,000 cells a lane and 13,000 in the top, 85,000 in all as placed.
+The first synthesis counts the cells. If a lane at ``CM_GROUP`` = 16 comes out far
+from 18,000, the planned size is corrected here; the design is neither padded nor cut.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The macros take 531,000 um²:
+
+================ ============================== ============== ===========
+Instance         Macro                          Size, um       Area, um²
+================ ============================== ============== ===========
+``u_const_a``    1P 512x64                      784.48 x 191.34 150,103
+``u_const_b``    1P 512x32                      416.64 x 191.34  79,720
+``u_mean``       2P 512x32                      685.49 x 219.77 150,650
+``u_var``        2P 512x32                      685.49 x 219.77 150,650
+================ ============================== ============== ===========
+
+About 3,500 scan flops at 63.5 um² take 222,000 um². The other 14,500 cells take 12
+to 17 um² each in practice, about 210,000 um², so the cells need about 430,000 um²
+with scan, the tree, repair and the SRAM hold cells. At the target of 52% utilization
+(cells and macros over the core) the core must be (531,000 + 430,000) / 0.52 =
+1,850,000 um². The first cut is 2,220 x 835 um (1.85 mm²). A first cut of
+2,100 x 800 um would have left only 342,000 um² for cells.
+
+``u_const_a``, ``u_const_b`` and ``u_mean`` stand along the far edge in R0 with
+their pins, which are on the macros' lower edge, facing the logic. Together they are
+1,887 um wide. ``u_var`` stands at the east end of the pin edge, mirrored (MX), with
+its pins facing ``u_mean`` across the tracking logic, so that tracking reads and
+writes both macros over a short distance. The 395 um between the rows hold the
+pipeline.
+
+All lane pins, about 120, lie on the edge that faces the spine, in its first 700 um
+from the lane's west corner, a pitch of about 6 um.
+
+Top
+~~~
+
+The top is 4,540 x 2,270 um, a 2:1 rectangle. Two lanes side by side take
+25 + 2,220 + 50 + 2,220 + 25 = 4,540 um, with a 50 um channel between the east and
+west lanes and 25 um to the die edge. Vertically 25 + 835 + 550 + 835 + 25 = 2,270 um,
+so the spine is 550 um tall over the full width.
+
+``u_lane0`` and ``u_lane1`` stand north of the spine in R0, ``u_lane2`` and
+``u_lane3`` south of it mirrored (MX), so every lane's pin edge faces the spine. The
+alignment and configuration logic sit at the spine's west end beside the west lanes'
+pins, the packer beside the east lanes' pins (x = 2,295 to 2,995 um), and the FIFO at
+the east end. The four FIFO SRAMs stand between x = 3,045 and 4,440 um, two in R0
+facing down and two mirrored facing up, around a 110 um channel for their
+registers: 2 x 219.77 + 110 = 549.5 um, which fills the spine's height. The output
+stage stands east of them, beside the east pins.
+
+Data run west to east along the spine. The long runs are the west lanes' results
+and the east lanes' inputs, each one registered cycle of about 2 mm.
+
+Power
+-----
+
+Signals use Metal1 to Metal5 at both levels. The lane grid is Metal5 straps, which
+also cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes, which are the lane's
+supply pins. The top grid is TopMetal1 and TopMetal2, with TopMetal2 over the lanes
+to their TopMetal1 pins. Over the FIFO SRAMs, TopMetal1 stripes lie on the macros'
+Metal4 supply columns and reach them by stacked vias, with Metal5 only as via
+landing.
+
+The 3% static drop limit is shared between the levels, since their drops add:
+1.5% inside a lane and 1.5% in the top, fed at the points that the chip gives the
+block.
+
+Test
+----
+
+Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan and stitched by
+location after global placement. Each lane has four chains and the top four, 20 in
+all, each under 1,000 flops. ``scan_en`` drives every clock gate's ``SCE``.
+``test_mode`` bypasses the reset synchronizer, so that the chains shift without
+being reset. ``scan_en`` and ``test_mode`` are buffered trees, held by case analysis
+in each mode. A scan shift simulation flushes every chain.
+
+ECO
+---
+
+After freeze, gain code 2 masks the pixel and sets the lane's spare error flag. The
+mask is applied in ``lane_discretize``, after the common-mode subtraction, from the
+raw gain code that already travels there, so the median keeps the pixel's stage-2
+value. The change touches ``lane_discretize`` and ``lane_err_chain`` only, and the
+spare chain position exists from the first RTL, so the top, the chain length and the
+trailer format do not change. The ECO is a script on the frozen lane's routed
+database that keeps outline and pins. Its RTL and bench changes are a patch in
+``eco/``.

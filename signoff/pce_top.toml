@@ -1,0 +1,37 @@
+include = "signoff/pce_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pce_top/1_synth.v"
+def = "build/pce_top/final/pce_top.def"
+gds = "build/pce_top/final/pce_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pce_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pce_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "pce_lane"
+lef = "build/pce_lane/views/pce_lane.lef"
+gds = "build/pce_lane/final/pce_lane.gds"
+lib = { slow = "build/pce_lane/views/pce_lane_slow.lib", typical = "build/pce_lane/views/pce_lane_typ.lib", fast = "build/pce_lane/views/pce_lane_fast.lib" }
+report = "build/signoff/pce_lane/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
