@@ -40,8 +40,8 @@ module lane_discretize (
     logic         positive_stage2;
     logic         negative_stage2;
 
-    logic [34:0]  count_sum;
-    logic [12:0]  count_raw;
+    logic [35:0]  count_sum;
+    logic [13:0]  count_raw;
     logic [4:0]   leading_zeros;
     logic [19:0]  normalized;
     logic [4:0]   exponent;
@@ -92,7 +92,7 @@ module lane_discretize (
     end
 
     // Stage 2: count sum with rounding, normalization
-    assign count_sum = 35'(product_low) + (35'(product_high) << 8) + 35'd2097152;
+    assign count_sum = 36'(product_low) + (36'(product_high) << 8) + 36'd2097152;
 
     always_comb begin
         leading_zeros = 5'd19;
@@ -106,7 +106,7 @@ module lane_discretize (
     assign normalized = magnitude << leading_zeros;
 
     always_ff @(posedge data_clk) begin
-        count_raw <= 13'(count_sum >> 22);
+        count_raw <= 14'(count_sum >> 22);
         exponent <= 5'd30 - leading_zeros;
         mantissa <= 10'(normalized >> 9);
         zero <= (magnitude == '0);
@@ -117,7 +117,7 @@ module lane_discretize (
 
     // Stage 3: limit, masking, result word
     assign masked = flags_stage[2][6];
-    assign limited = (count_raw > 13'd255);
+    assign limited = (count_raw > 14'd255);
     assign count = (masked || !positive_stage2) ? 8'd0 : limited ? 8'd255 : count_raw[7:0];
     assign energy = (masked || zero) ? 16'h0000 : {negative_stage2, exponent, mantissa};
 
