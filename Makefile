@@ -18,25 +18,37 @@ MACROS_pce_top := RM_IHPSG13_2P_512x32_c2_bm_bist
 BLACKBOXES_pce_lane :=
 BLACKBOXES_pce_top := pce_lane
 
-RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# RTL of each level: its own modules and the shared wrappers; the top reads the lane as a black box
+LANE_RTL_DIR ?= $(RTL_DIR)
+TOP_RTL_DIR ?= $(RTL_DIR)
+rtl_wrappers = $(filter-out %/pce_lane.sv %/pce_top.sv,$(wildcard $(1)/pce_*.sv))
+RTL_pce_lane = $(LANE_RTL_DIR)/pce_lane.sv $(sort $(wildcard $(LANE_RTL_DIR)/lane_*.sv)) $(call rtl_wrappers,$(LANE_RTL_DIR))
+RTL_pce_top = $(TOP_RTL_DIR)/pce_top.sv $(sort $(wildcard $(TOP_RTL_DIR)/top_*.sv)) $(call rtl_wrappers,$(TOP_RTL_DIR)) \
+    $(LANE_RTL_DIR)/pce_lane.sv
 LANE := $(BUILD)/pce_lane
 TOP := $(BUILD)/pce_top
 LANE_VIEWS := $(LANE)/views/pce_lane.lef $(LANE)/views/pce_lane_slow.lib $(LANE)/views/pce_lane_fast.lib
+LANE_HANDOFF := $(LANE_VIEWS) $(LANE)/views/pce_lane_typ.lib $(LANE)/views/pce_lane.gds $(LANE)/views/pce_lane.v
+stage_reports = $(1)/reports/$(2)_timing_func.txt $(1)/reports/$(2)_timing_shift.txt
 CONSTRAINTS = constraints/$*.sdc constraints/pce_clock.tcl
 LAYOUT_COMMON := flow/common/open.tcl flow/common/kit.tcl
 
 .SECONDEXPANSION:
-.PHONY: all synth lane top place views reports ci-flow check-floorplan check-floorplan-bad clean-lane clean-top FORCE
+.PHONY: all synth lane top place views lane-final top-final final ci-flow check-floorplan check-floorplan-bad \
+    clean-lane clean-top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 all: place
 
 synth: $(LANE)/1_synth.v $(TOP)/1_synth.v
-lane: $(LANE)/8_place.odb $(LANE)/reports/timing_func.txt $(LANE)/reports/timing_shift.txt $(LANE)/reports/floorplan.txt
-top: $(TOP)/8_place.odb $(TOP)/reports/timing_func.txt $(TOP)/reports/timing_shift.txt $(TOP)/reports/floorplan.txt
+lane: $(LANE)/8_place.odb $(call stage_reports,$(LANE),8_place) $(LANE)/reports/floorplan.txt
+top: $(TOP)/8_place.odb $(call stage_reports,$(TOP),8_place) $(TOP)/reports/floorplan.txt
 place: lane top
 views: $(LANE_VIEWS)
+lane-final: $(LANE)/12_final.gds $(LANE_HANDOFF) $(LANE)/reports/layout.png $(foreach stage,9_clock 10_groute 12_final,$(call stage_reports,$(LANE),$(stage)))
+top-final: $(TOP)/12_final.gds $(TOP)/reports/layout.png $(foreach stage,9_clock 10_groute 12_final,$(call stage_reports,$(TOP),$(stage)))
+final: lane-final top-final
 
 # Content stamps
 # A stage depends on a stamp that holds the hashes of its inputs and settings. The stamp is rewritten only
@@ -50,7 +62,7 @@ endef
 FORCE:
 
 # Synthesis
-$(BUILD)/%/1_synth.stamp: $(RTL_FILES) $$(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/%/1_synth.stamp: $$(RTL_$$*) $$(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_DONT_USE) $(MACROS_$*) $(BLACKBOXES_$*))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
@@ -58,7 +70,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	SYNTH_TOP=$* SYNTH_LIB=$(SLOW_LIB) \
 	SYNTH_MACRO_LIBS="$(foreach m,$(MACROS_$*),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)" \
 	SYNTH_MACRO_LEFS="$(foreach m,$(MACROS_$*),$(SRAM)/lef/$(m).lef)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_RTL="$(RTL_$*)" \
 	SYNTH_SDC=constraints/$*.sdc SYNTH_NETLIST=$@ \
 	$(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(@D)/logs/1_synth.log | tee $(@D)/reports/synth_cells.txt
@@ -73,15 +85,17 @@ define run_layout
 	  || { tail -30 $(3)/logs/$(notdir $(basename $@)).log; exit 1; }
 endef
 
-# layout_stage NAME SCRIPT INPUT EXTRA
+# layout_stage NAME SCRIPT INPUT EXTRA SETTINGS
 define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(3) flow/common/$(2).tcl $(LAYOUT_COMMON) flow/%/setup.tcl $$$$(CONSTRAINTS) $(4) FORCE
-	$$(call stamp,$(THREADS))
+	$$(call stamp,$(THREADS) $(CTS_ARGS) $(5))
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
-	$$(call run_layout,$(2),$$(@D)/$(3),$$(@D))
+	$$(call run_layout,$(2),$$(@D)/$(3),$$(@D),$(5))
 endef
 
+# Once the tree is built, stages time with propagated clocks
+AFTER_TREE := FLOW_TREE=1
 $(eval $(call layout_stage,2_floorplan,floorplan,1_synth.v,flow/%/floorplan.tcl))
 $(eval $(call layout_stage,3_scan,scan_swap,2_floorplan.odb))
 $(eval $(call layout_stage,4_grid,grid,3_scan.odb,flow/%/grid.tcl))
@@ -89,22 +103,52 @@ $(eval $(call layout_stage,5_gplace,global_place,4_grid.odb))
 $(eval $(call layout_stage,6_stitch,scan_stitch,5_gplace.odb))
 $(eval $(call layout_stage,7_repair,repair,6_stitch.odb))
 $(eval $(call layout_stage,8_place,detail_place,7_repair.odb))
+$(eval $(call layout_stage,9_clock,clock,8_place.odb,flow/%/clock.tcl flow/common/clock_branches.tcl))
+$(eval $(call layout_stage,10_groute,global_route,9_clock.odb,$$$$(wildcard flow/%/antenna.tcl),$(AFTER_TREE) FLOW_PARASITICS=global))
+$(eval $(call layout_stage,11_route,detail_route,10_groute.odb,$(FLOW_ROUTE_REPAIR),$(AFTER_TREE) FLOW_PARASITICS=extracted))
+$(eval $(call layout_stage,12_final,final,11_route.odb,,$(AFTER_TREE) FLOW_PARASITICS=extracted))
 
-# The top is placed on the lanes' abstract and timing views
-$(TOP)/2_floorplan.stamp: $(LANE_VIEWS)
-$(TOP)/7_repair.stamp $(TOP)/8_place.stamp: $(LANE_VIEWS)
+# Detailed routing runs alone, on more threads
+ROUTE_THREADS ?= 8
+$(BUILD)/%/11_route.odb: THREADS = $(ROUTE_THREADS)
 
-# Timing reports by mode, both corners
-$(BUILD)/%/reports/timing_func.txt: $(BUILD)/%/8_place.odb flow/common/report_timing.tcl
-	$(call run_layout,report_timing,$<,$(BUILD)/$*,SIGNOFF_MODE=func)
-$(BUILD)/%/reports/timing_shift.txt: $(BUILD)/%/8_place.odb flow/common/report_timing.tcl
-	$(call run_layout,report_timing,$<,$(BUILD)/$*,SIGNOFF_MODE=shift)
+# Every top stage reads the lanes' abstract and timing views
+TOP_STAGES := 2_floorplan 3_scan 4_grid 5_gplace 6_stitch 7_repair 8_place 9_clock 10_groute 11_route 12_final
+$(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).stamp): $(LANE_VIEWS)
 
-# Lane views for the top, one session a corner
-$(LANE)/views/pce_lane.lef: $(LANE)/8_place.odb flow/common/abstract.tcl
+# Timing reports of a stage by mode, both corners
+# timing_reports STAGE SETTINGS
+define timing_reports
+$(BUILD)/%/reports/$(1)_timing_func.txt: $(BUILD)/%/$(1).odb flow/common/report_timing.tcl
+	$$(call run_layout,report_timing,$$<,$(BUILD)/$$*,SIGNOFF_MODE=func $(2))
+$(BUILD)/%/reports/$(1)_timing_shift.txt: $(BUILD)/%/$(1).odb flow/common/report_timing.tcl
+	$$(call run_layout,report_timing,$$<,$(BUILD)/$$*,SIGNOFF_MODE=shift $(2))
+endef
+$(eval $(call timing_reports,8_place,FLOW_PARASITICS=placement))
+$(eval $(call timing_reports,9_clock,$(AFTER_TREE) FLOW_PARASITICS=placement))
+$(eval $(call timing_reports,10_groute,$(AFTER_TREE) FLOW_PARASITICS=global))
+$(eval $(call timing_reports,12_final,$(AFTER_TREE) FLOW_PARASITICS=extracted))
+
+# Layout in GDS: the router's DEF merged with the cells' and macros' GDS
+$(BUILD)/%/12_final.gds: $(BUILD)/%/12_final.odb flow/common/gds.py $$(if $$(filter pce_top,$$*),$(LANE)/views/pce_lane.gds)
+	$(PYTHON_EXE) flow/common/gds.py $(BUILD)/$*/12_final.def $@ $(if $(filter pce_top,$*),$(LANE)/views/pce_lane.lef $(LANE)/views/pce_lane.gds) \
+	  > $(BUILD)/$*/logs/12_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/12_final_gds.log; exit 1; }
+
+# A small picture of each level
+$(BUILD)/%/reports/layout.png: $(BUILD)/%/12_final.odb flow/common/image.tcl
+	FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_DEF=$(BUILD)/$*/12_final.def FLOW_MACROS="$(MACROS_$*)" FLOW_OUTPUT=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -exit flow/common/image.tcl > $(BUILD)/$*/logs/layout_png.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/layout_png.log; exit 1; }
+
+# Lane views for the top and for hand-off, from the routed lane, one session a corner
+$(LANE)/views/pce_lane.lef: $(LANE)/12_final.odb flow/common/abstract.tcl
 	$(call run_layout,abstract,$<,$(LANE))
-$(LANE)/views/pce_lane_%.lib: $(LANE)/8_place.odb flow/common/timing_view.tcl
-	$(call run_layout,timing_view,$<,$(LANE),FLOW_CORNERS=$* SDC_FOR_VIEWS=1)
+$(LANE)/views/pce_lane_%.lib: $(LANE)/12_final.odb flow/common/timing_view.tcl
+	$(call run_layout,timing_view,$<,$(LANE),FLOW_CORNERS=$* SDC_FOR_VIEWS=1 $(AFTER_TREE) FLOW_PARASITICS=extracted)
+$(LANE)/views/pce_lane.gds: $(LANE)/12_final.gds
+	cp $< $@
+$(LANE)/views/pce_lane.v: $(LANE)/12_final.odb
+	cp $(LANE)/12_final.v $@
 
 # Floorplan and scan targets
 FLOORPLAN_CHECK = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_DEF=$(2) FLOW_MACROS="$(MACROS_$(1))" FLOW_REPORT=$(3) \

@@ -1,30 +1,34 @@
 # Holds a placed level to its floorplan and scan targets; run in openroad on the level's DEF
-# The next scan flop on a chain net, or the scan output, through buffers and delay cells that repair added
-proc next_in_chain {net scan_out {depth 0}} {
+# The next scan flop on a chain net, or the scan output, through the buffers, inverters and delay cells that
+# repair added. The result is {flop ended inversions}.
+proc next_in_chain {net scan_out {depth 0} {inversions 0}} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
-            return [list [$iterm getInst] 0]
+            return [list [$iterm getInst] 0 $inversions]
         }
     }
     if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $scan_out] >= 0} {
-        return {"" 1}
+        return [list "" 1 $inversions]
     }
     if {$depth < 20} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        set found [next_in_chain [$output getNet] $scan_out [expr {$depth + 1}]]
-                        if {[lindex $found 0] ne "" || [lindex $found 1]} {
-                            return $found
-                        }
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} {
+                continue
+            }
+            set inverts [string match sg13g2_inv_* $master]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [next_in_chain [$output getNet] $scan_out [expr {$depth + 1}] [expr {$inversions + $inverts}]]
+                    if {[lindex $found 0] ne "" || [lindex $found 1]} {
+                        return $found
                     }
                 }
             }
         }
     }
-    return {"" 0}
+    return [list "" 0 $inversions]
 }
 
 proc check {name passed text} {
@@ -60,7 +64,6 @@ if {[catch {
     set report {}
     source flow/common/kit.tcl
     source flow/$block/setup.tcl
-    source flow/$block/targets.tcl
 
     # Views and layout
     if {![file readable $def]} {
@@ -80,6 +83,7 @@ if {[catch {
         error "layout holds [$db_block getName], not $block"
     }
     set dbu [$db_block getDbUnitsPerMicron]
+    source flow/$block/targets.tcl
 
     # Outline
     set die [$db_block getDieArea]
@@ -88,6 +92,10 @@ if {[catch {
     lassign $die_box die_left die_bottom die_right die_top
     check outline [expr {abs($die_width - ($die_right - $die_left)) < 0.01 && abs($die_height - ($die_top - $die_bottom)) < 0.01}] \
         [format "%.2f x %.2f um, planned %.2f x %.2f" $die_width $die_height [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
+    if {[info exists outline_aspect]} {
+        check "outline aspect" [expr {abs($die_width - $outline_aspect * $die_height) < 0.01}] \
+            [format "%.3f, planned %.3f" [expr {$die_width / $die_height}] $outline_aspect]
+    }
 
     # Utilization: cells and macros over the core rows
     set core_area 0.0
@@ -112,10 +120,16 @@ if {[catch {
             lappend cells $inst
         }
     }
-    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_box_area}]
+    # A partition counts cells and macros over its core, a level of partitions its cells over the rows left
+    if {[info exists utilization_basis] && $utilization_basis eq "rows"} {
+        set utilization [expr {100.0 * $cell_area / $core_area}]
+        set basis [format "cells %.0f um2 over rows %.0f um2" $cell_area $core_area]
+    } else {
+        set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_box_area}]
+        set basis [format "cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_box_area]
+    }
     check utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
-        [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), limits %.1f to %.1f%%" \
-            $utilization $cell_area $macro_area $core_box_area $utilization_min $utilization_max]
+        [format "%.1f%% (%s), limits %.1f to %.1f%%" $utilization $basis $utilization_min $utilization_max]
 
     # Macros: place, orientation and placement status
     foreach {pattern place} $macro_places {
@@ -211,8 +225,12 @@ if {[catch {
         set length 0
         set last ""
         set ended 0
+        set inverted 0
         while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-            lassign [next_in_chain $net $scan_out] next ended
+            lassign [next_in_chain $net $scan_out] next ended inversions
+            if {$inversions % 2} {
+                incr inverted
+            }
             if {$next eq ""} {
                 break
             }
@@ -226,8 +244,8 @@ if {[catch {
                 set sync_end 1
             }
         }
-        check "chain $scan_in" [expr {$ended && $length > 0 && $length < $scan_chain_limit && !$sync_end}] \
-            "$length flops to [expr {$ended ? $scan_out : {no scan output}}], limit under $scan_chain_limit[expr {$sync_end ? {, ends on a synchronizer's first stage} : {}}]"
+        check "chain $scan_in" [expr {$ended && $length > 0 && $length < $scan_chain_limit && !$sync_end && !$inverted}] \
+            "$length flops to [expr {$ended ? $scan_out : {no scan output}}], limit under $scan_chain_limit[expr {$sync_end ? {, ends on a synchronizer's first stage} : {}}][expr {$inverted ? ", $inverted inverted links" : {}}]"
         incr in_chain $length
         incr chain
     }

@@ -41,10 +41,11 @@ if {[file extension $input] eq ".v"} {
     read_db $input
 }
 
-# Constraints
+# Constraints, with propagated clocks once the tree is built
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set ::env(SIGNOFF_MODE) flow
 }
+set ::clock_tree_built [expr {[info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE)}]
 read_sdc constraints/$block.sdc
 
 # Wire RC
@@ -66,6 +67,25 @@ foreach corner $corners {
     }
 }
 set_dont_use $dont_use_cells
+
+# Wire parasitics for timing: estimated from placement or global routes, or extracted from the routed wires
+proc stage_parasitics {} {
+    set source [expr {[info exists ::env(FLOW_PARASITICS)] ? $::env(FLOW_PARASITICS) : "placement"}]
+    switch -- $source {
+        placement { estimate_parasitics -placement }
+        global { estimate_parasitics -global_routing }
+        extracted {
+            # The rules hold one model, so both corners read the same extraction
+            extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+            set spef $::build_dir/[file rootname [file tail $::env(FLOW_INPUT)]].spef
+            write_spef $spef
+            foreach corner $::corners {
+                read_spef -corner $corner $spef
+            }
+        }
+        default { error "open: unknown parasitics $source" }
+    }
+}
 
 proc save_stage {} {
     set output $::env(FLOW_OUTPUT)

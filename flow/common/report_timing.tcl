@@ -1,10 +1,10 @@
 # Timing at both corners in one mode, on the placed design
 source flow/common/open.tcl
 set_routing_layers -signal $signal_layers
-estimate_parasitics -placement
+stage_parasitics
 set mode $::env(SIGNOFF_MODE)
-set report $report_dir/timing_$mode.rpt
-set summary [open $report_dir/timing_$mode.txt w]
+set report [file rootname $::env(FLOW_OUTPUT)].rpt
+set summary [open $::env(FLOW_OUTPUT) w]
 
 # Worst slack, negative sum and failing count over the endpoints at one corner
 proc endpoint_slacks {corner delay} {
@@ -29,12 +29,35 @@ proc endpoint_slacks {corner delay} {
     list $worst [format %.3f $total] $failing
 }
 
-set macro_insts [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+# SRAMs by their masters, hardened blocks by what is left
+set sram_insts {}
+set block_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] in $::env(FLOW_MACROS)} {
+        lappend sram_insts [$inst getName]
+    } else {
+        lappend block_insts [$inst getName]
+    }
+}
 set macro_outputs {}
 set macro_inputs {}
-foreach name $macro_insts {
+foreach name $sram_insts {
     lappend macro_outputs {*}[get_pins -quiet -filter "direction == output" $name/*]
     lappend macro_inputs {*}[get_pins -quiet -filter "direction == input" $name/*]
+}
+
+# Worst slack of the paths into or out of some pins
+proc worst_slack {corner delay side pins} {
+    with_output_to_variable text {
+        report_checks -corner $corner -path_delay $delay -$side $pins -format end -digits 3
+    }
+    if {![regexp -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text -> slack]} {
+        return "none"
+    }
+    return $slack
 }
 
 with_output_to_variable text {
@@ -70,7 +93,27 @@ foreach corner $corners {
         }
     }
     puts $out $text
+
+    # Runs across the spine: each block's data inputs and outputs, the clock, reset and scan pins aside
+    foreach name $block_insts {
+        set inputs [get_pins -quiet -filter "direction == input" $name/*]
+        set inputs [lmap pin $inputs {expr {[regexp {/(clk|rst_n|scan_en|test_mode|scan_in\[\d+\])$} [get_full_name $pin]] ? [continue] : $pin}}]
+        set outputs [get_pins -quiet -filter "direction == output" $name/*]
+        set outputs [lmap pin $outputs {expr {[regexp {/scan_out\[\d+\]$} [get_full_name $pin]] ? [continue] : $pin}}]
+        set figures {}
+        foreach delay {max min} {
+            lappend figures [worst_slack $corner $delay to $inputs] [worst_slack $corner $delay through $outputs]
+        }
+        puts $summary [format "%s %s %s inputs setup %s outputs setup %s inputs hold %s outputs hold %s" $mode $corner $name {*}$figures]
+        with_output_to_variable text {
+            puts "== $corner $name inputs, setup"
+            report_checks -corner $corner -path_delay max -to $inputs -digits 3
+            puts "== $corner $name outputs, setup"
+            report_checks -corner $corner -path_delay max -through $outputs -digits 3
+        }
+        puts $out $text
+    }
 }
 close $out
 close $summary
-puts [read [open $report_dir/timing_$mode.txt]]
+puts [read [open $::env(FLOW_OUTPUT)]]

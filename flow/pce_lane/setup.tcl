@@ -10,6 +10,8 @@ set pin_edge bottom
 set pin_reach 700.0
 set pin_layers {Metal2 Metal4}
 set signal_layers Metal2-Metal5
+# Global routing keeps Metal2 clear for pin access and leads long wires on the upper layers
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grid_layers {Metal1 Metal5 TopMetal1}
 set supply_pin_layer TopMetal1
 
@@ -22,6 +24,7 @@ set sync_first_stages {}
 set block_lefs {}
 set block_views(slow) {}
 set block_views(fast) {}
+set block_views(typ) {}
 set scan_ports {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend scan_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]

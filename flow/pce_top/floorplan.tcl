@@ -1,10 +1,12 @@
 # Top floorplan: lanes on both sides of the spine, FIFO SRAMs at its east end, pins on the west and east edges
+source flow/pce_top/outline.tcl
 initialize_floorplan -die_area $die_box -core_area $core_box -site CoreSite
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+puts [format "floorplan: die %.2f x %.2f um, edge margin %.2f um, spine %.2f um" $die_width $die_height $edge_margin $spine_height]
 
 set db_block [ord::get_db_block]
 lassign $die_box die_left die_bottom die_right die_top
@@ -19,25 +21,12 @@ proc insts_of {master {pattern *}} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-proc on_grid {value step} {
-    expr {round($value / $step) * $step}
-}
-
 # Lanes
 # Lanes 0 and 2 are the west pair and 1 and 3 the east pair; the south pair is mirrored so that every pin edge faces the spine
 set lanes [insts_of pce_lane]
 if {[llength $lanes] != 4} {
     error "floorplan: expected four lanes, found [llength $lanes]"
 }
-set lane_master [[lindex $lanes 0] getMaster]
-set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
-set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
-set west_x [on_grid [expr {$die_left + $lane_margin}] 0.48]
-set east_x [on_grid [expr {$west_x + $lane_width + $lane_channel}] 0.48]
-set south_y [on_grid [expr {$die_bottom + $lane_margin}] 0.42]
-set spine_bottom [expr {$south_y + $lane_height}]
-set spine_top [expr {$spine_bottom + $spine_height}]
-set north_y $spine_top
 foreach inst $lanes {
     regexp {u_lane([0-9])} [$inst getName] -> index
     set x [expr {$index % 2 ? $east_x : $west_x}]
@@ -52,17 +41,21 @@ set fifos [insts_of RM_IHPSG13_2P_512x32_c2_bm_bist]
 if {[llength $fifos] != 4} {
     error "floorplan: expected four FIFO SRAMs, found [llength $fifos]"
 }
-set sram_width [ord::dbu_to_microns [[[lindex $fifos 0] getMaster] getWidth]]
-set sram_height [ord::dbu_to_microns [[[lindex $fifos 0] getMaster] getHeight]]
-set sram_gap [expr {$fifo_right - $fifo_left - 2 * $sram_width}]
+set channel [expr {$fifo_north_y - $fifo_south_y - $sram_height}]
+set gap [expr {$fifo_east_x - $fifo_west_x - $sram_width}]
+if {$channel < $fifo_channel || $gap < $fifo_gap} {
+    error [format "floorplan: the spine leaves a FIFO channel of %.2f um and a gap of %.2f um" $channel $gap]
+}
+puts [format "floorplan: FIFO channel %.2f um, gap %.2f um, halo %.2f and %.2f um" $channel $gap \
+    [expr {$fifo_south_y - $spine_bottom}] [expr {$spine_top - $fifo_north_y - $sram_height}]]
 set column 0
 foreach inst $fifos {
-    set x [on_grid [expr {$fifo_left + ($column % 2) * ($sram_width + $sram_gap)}] 0.48]
+    set x [expr {$column % 2 ? $fifo_east_x : $fifo_west_x}]
     if {$column < 2} {
-        set y [expr {$spine_top - $sram_height}]
+        set y $fifo_north_y
         set orientation R0
     } else {
-        set y $spine_bottom
+        set y $fifo_south_y
         set orientation MX
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

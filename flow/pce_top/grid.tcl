@@ -16,17 +16,60 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 36.0 -pitch 80.0 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Lanes: the TopMetal2 straps reach their TopMetal1 supply pins
-define_pdn_grid -name lanes -macro -cells pce_lane -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid lanes -layer TopMetal2 -width 4.0 -spacing 36.0 -pitch 80.0 -offset 20.0 -starts_with POWER
+# Lanes: the core's TopMetal2 stripes cross the lanes' TopMetal1 supply pins
+define_pdn_grid -name lanes -macro -cells pce_lane -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 # FIFO SRAMs
-# TopMetal1 stripes lie on every other pair of the Metal4 supply columns (VDD at 6.145 um and VSS at 14.985 um
-# from the macro edge, 17.68 um apart), joined by stacked vias with Metal5 as landing only
-define_pdn_grid -name fifo -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid fifo -layer TopMetal1 -width 4.42 -spacing 4.42 -pitch 35.36 -offset 6.145 -starts_with POWER
-add_pdn_connect -grid fifo -layers {Metal4 TopMetal1}
-add_pdn_connect -grid fifo -layers {TopMetal1 TopMetal2}
+# Each SRAM gets a TopMetal1 stripe on every Metal4 supply column, found from its placed pins, so that the
+# stripes fit R0 and MX alike. Stacked vias join the columns, with Metal5 only as their landing.
+set db_block [ord::get_db_block]
+set fifo_count 0
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+        continue
+    }
+    set grid fifo$fifo_count
+    incr fifo_count
+    define_pdn_grid -name $grid -macro -instances [string map {[ \\[ ] \\] . \\.} [$inst getName]] -voltage_domains CORE -halo {2 2 2 2}
+    set transform [$inst getTransform]
+    set left [[$inst getBBox] xMin]
+    set columns {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [[$iterm getNet] getName]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "Metal4"} {
+                    continue
+                }
+                set box [$geometry getBox]
+                $transform apply $box
+                dict set columns [list [$box xMin] [$box xMax]] $net
+            }
+        }
+    }
+    # A stripe's offset is that of its centre line. Where the columns stand closer than twice the layer's
+    # spacing, as in the SRAM's periphery, pdngen drops the second stripe without a message, so every other
+    # column is taken there.
+    set least_gap [expr {2 * [[[ord::get_db_tech] findLayer TopMetal1] getSpacing]}]
+    set last_right ""
+    foreach column [lsort -integer -index 0 [lmap {span net} $columns {list {*}$span $net}]] {
+        lassign $column x0 x1 net
+        if {$last_right ne "" && $x0 - $last_right <= $least_gap} {
+            continue
+        }
+        add_pdn_stripe -grid $grid -layer TopMetal1 -nets $net -width [ord::dbu_to_microns [expr {$x1 - $x0}]] \
+            -offset [ord::dbu_to_microns [expr {($x0 + $x1) / 2 - $left}]] -pitch 1000 -number_of_straps 1
+        set last_right $x1
+    }
+    add_pdn_connect -grid $grid -layers {Metal4 TopMetal1}
+    add_pdn_connect -grid $grid -layers {TopMetal1 TopMetal2}
+}
+if {$fifo_count != 4} {
+    error "grid: expected four FIFO SRAMs, found $fifo_count"
+}
 
 pdngen

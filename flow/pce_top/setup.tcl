@@ -1,20 +1,24 @@
 # Top settings
-set die_box {0 0 4540 2270}
-set core_box {4.8 3.78 4535.2 2266.22}
 set macro_halo 15.0
 set place_density 0.55
 
-# Lanes and spine
+# Outline, derived from the lane and FIFO SRAM sizes in outline.tcl
+set outline_aspect 2.0
 set lane_margin 25.0
 set lane_channel 50.0
-set spine_height 550.0
-set fifo_left 3045.0
-set fifo_right 4440.0
+set core_inset {4.8 3.78}
+
+# FIFO SRAMs at the spine's east end
+set fifo_halo 15.0
 set fifo_channel 110.0
+set fifo_gap 40.0
+set fifo_offset 750.0
 
 # Pins: inputs and scan on the west edge, the output stream on the east edge
 set pin_layers {Metal3 Metal5}
 set signal_layers Metal2-Metal5
+# Global routing keeps Metal2 clear for pin access and leads long wires on the upper layers
+set routing_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set grid_layers {Metal1 TopMetal1 TopMetal2}
 set supply_pin_layer TopMetal2
 
@@ -33,3 +37,4 @@ set lane_views $::env(FLOW_BUILD)/../pce_lane/views
 set block_lefs [list $lane_views/pce_lane.lef]
 set block_views(slow) [list $lane_views/pce_lane_slow.lib]
 set block_views(fast) [list $lane_views/pce_lane_fast.lib]
+set block_views(typ) [list $lane_views/pce_lane_typ.lib]

@@ -1,20 +1,23 @@
 # Floorplan targets of the top, held by the floorplan check
-set utilization_min 0.0
-set utilization_max 70.0
+source flow/pce_top/outline.tcl
+# The lanes fill most of the core, so the top's cells are counted over the rows left in the spine
+set utilization_basis rows
+set utilization_min 5.0
+set utilization_max 60.0
 
 set edge_reach 30.0
-set macro_places {
-    *u_lane0* {R0 {window 0 1400 2270 2270}}
-    *u_lane1* {R0 {window 2270 1400 4540 2270}}
-    *u_lane2* {MX {window 0 0 2270 870}}
-    *u_lane3* {MX {window 2270 0 4540 870}}
-    *u_fifo0* {R0 {window 3045 860 4440 1410}}
-    *u_fifo1* {R0 {window 3045 860 4440 1410}}
-    *u_fifo2* {MX {window 3045 860 4440 1410}}
-    *u_fifo3* {MX {window 3045 860 4440 1410}}
-}
-set pin_places {
-    out_* {right 860 1410}
-    * {left 860 1410}
-}
+set middle [expr {$die_width / 2}]
+set fifo_window [list window $fifo_west_x $spine_bottom $die_width $spine_top]
+set macro_places [list \
+    *u_lane0* [list R0 [list window 0 $spine_top $middle $die_height]] \
+    *u_lane1* [list R0 [list window $middle $spine_top $die_width $die_height]] \
+    *u_lane2* [list MX [list window 0 0 $middle $spine_bottom]] \
+    *u_lane3* [list MX [list window $middle 0 $die_width $spine_bottom]] \
+    *fifo*0* [list R0 $fifo_window] \
+    *fifo*1* [list R0 $fifo_window] \
+    *fifo*2* [list MX $fifo_window] \
+    *fifo*3* [list MX $fifo_window]]
+set pin_places [list \
+    out_* [list right $spine_bottom $spine_top] \
+    * [list left $spine_bottom $spine_top]]
 set via_landing_length 10.0

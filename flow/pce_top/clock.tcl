@@ -1,0 +1,4 @@
+# Top clock tree: FIFO SRAM branches, then the tree from the clk port. The lanes' clock pins carry the lanes'
+# own tree latency from their timing views, so the top's registers are balanced to the lanes' mean arrival.
+sram_branches $macro_masters sg13g2_buf_8
+clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_ARGS)
