@@ -131,8 +131,11 @@ and it is not a pixel (lane 0's slot is empty). ``pix_cfg`` is ignored when
 ``pix_valid[0]`` is low. A frame start is a lane 0 word with ``pix_valid[0]`` and
 ``pix_sof[0]`` high and ``pix_cfg`` low, so ``pix_sof[0]`` with ``pix_cfg`` high is a
 configuration word and not a frame start. After reset every lane's delay is 2.
-When a lane's delay grows at a start, the words that it already passed on are not
-passed on a second time.
+When a lane's delay grows at a start, the lane's words already in the delay line
+have also gone out with the old delay, ahead of the start. A growth of one cycle is
+caught and the early copy is not passed on. With a growth of two or more cycles the
+early copies reach the lane as words outside a frame and set its ``frame_length``
+flag, while the frame itself is passed on whole.
 
 Lane processing
 ---------------
@@ -417,14 +420,18 @@ Pos   Top flag            Set by
 
 For each accepted frame the top shifts the four lane chains by four positions, at a
 fixed point of the frame after lane slot 479 has been processed and before the
-trailer. A flag is cleared as it is shifted out. An event in a shift cycle is held
-and joins its flag after the shift, so it is reported in the next trailer and never
-in a wrong position. The shifted-out bits are collected until a trailer is written.
+trailer. A flag is cleared as it is shifted out. An event that comes during a
+readout, from its first shift to its fourth, is held and joins its flag after the
+fourth shift, so it is reported in the next trailer and never in a wrong position. The shifted-out bits are collected until a trailer is written.
 A written trailer carries all lane flags collected since the last written trailer,
-and the top flags as they stand, which are then cleared (an event in the trailer's
-own cycle is kept for the next one). So an error from slots 0 to 479 of a frame, from
-the gap before it, or from its alignment is reported in that frame's trailer when
-the trailer is written, and otherwise in the next written trailer. ``err_flag`` is
+and the top flags as they stand when the trailer is formed, which are then cleared
+(an event in the trailer's own cycle is kept for the next one). So a lane error from
+slots 0 to 479 of a frame or from the gap before it is reported in that frame's
+trailer when the trailer is written, and otherwise in the next written trailer. A top
+flag goes into the next trailer formed after its event. The trailer of frame N is
+formed about 29 cycles after frame N+1's start at the minimum gap, so an alignment
+error or an access dropped at frame N+1's start is then reported in frame N's
+trailer. ``err_flag`` is
 the OR of a lane's four flags.
 
 Reset
