@@ -12,6 +12,7 @@ module four_state_tb;
     logic         out_valid;
     logic         out_last;
     logic [127:0] out_data;
+    // scan_out is defined only in shift, so it is left unchecked here
     logic [19:0]  scan_out;
 
     pce_top dut (
