@@ -35,7 +35,7 @@ LAYOUT_COMMON := flow/common/open.tcl flow/common/kit.tcl
 
 .SECONDEXPANSION:
 .PHONY: all synth lane top place views lane-final top-final final ci-flow check-floorplan check-floorplan-bad \
-    clean-lane clean-top FORCE
+    check-floorplan-final flat-timing clock-insertion flat-checks-bad signoff clean-lane clean-top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -110,7 +110,7 @@ $(eval $(call layout_stage,12_final,final,11_route.odb,,$(AFTER_TREE) FLOW_PARAS
 
 # Detailed routing runs alone, on more threads
 ROUTE_THREADS ?= 8
-$(BUILD)/%/11_route.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/%/11_route.odb: private THREADS = $(ROUTE_THREADS)
 
 # Every top stage reads the lanes' abstract and timing views
 TOP_STAGES := 2_floorplan 3_scan 4_grid 5_gplace 6_stitch 7_repair 8_place 9_clock 10_groute 11_route 12_final
@@ -158,12 +158,23 @@ $(BUILD)/%/reports/floorplan.txt: $(BUILD)/%/8_place.odb scripts/check_floorplan
 
 check-floorplan: $(LANE)/reports/floorplan.txt $(TOP)/reports/floorplan.txt
 
-# The checker must fail on the kept bad layout
+# A project check must run on its kept bad input and fail on exactly the items listed beside that input
+# expect_failure NAME COMMAND LOG EXPECTED
+define expect_failure
+	@mkdir -p $(dir $(3))
+	@if $(2) > $(3) 2>&1; then echo "$(1) passed a bad input"; exit 1; fi; \
+	if grep -q 'could not run' $(3) || ! grep -qE '^$(1) .*: [0-9]+ failed$$' $(3); then \
+	  tail -5 $(3); echo "$(1) could not run on the bad input"; exit 1; fi; \
+	grep -oE '^FAIL [^:]+' $(3) | sort > $(3).failed; \
+	if ! sort $(4) | diff - $(3).failed; then echo "$(1) failed on other items than expected"; exit 1; fi; \
+	echo "$(1) ran and failed on the $$(wc -l < $(3).failed) expected items"
+endef
+
+CHECKS := $(BUILD)/checks
+FLOORPLAN_CASE := tests/cases/check_floorplan
+
 check-floorplan-bad:
-	@if $(call FLOORPLAN_CHECK,pce_lane,tests/cases/check_floorplan/lane_bad.def,$(BUILD)/flowdev/floorplan_bad.txt) \
-	    > $(BUILD)/flowdev/floorplan_bad.log 2>&1; then \
-	  echo "check_floorplan passed a bad layout"; exit 1; \
-	else grep '^FAIL' $(BUILD)/flowdev/floorplan_bad.log; echo "check_floorplan failed the bad layout, as it must"; fi
+	$(call expect_failure,check_floorplan,$(call FLOORPLAN_CHECK,pce_lane,$(FLOORPLAN_CASE)/lane_bad.def,$(CHECKS)/floorplan_bad.txt),$(CHECKS)/floorplan_bad.log,$(FLOORPLAN_CASE)/lane_bad.expected)
 
 # CI: the lane from synthesis through global placement and scan stitch, with its checks
 ci-flow: $(LANE)/6_stitch.odb
@@ -171,9 +182,72 @@ ci-flow: $(LANE)/6_stitch.odb
 	$(call run_layout,ci_check,$(LANE)/6_stitch.odb,$(LANE),SIGNOFF_MODE=shift)
 	$(call FLOORPLAN_CHECK,pce_lane,$(LANE)/6_stitch.def,$(LANE)/reports/floorplan_ci.txt)
 
+# Floorplan targets on the routed layouts
+$(BUILD)/%/reports/floorplan_final.txt: $(BUILD)/%/12_final.odb scripts/check_floorplan.tcl flow/%/setup.tcl flow/%/targets.tcl
+	FLOW_LEGAL=1 $(call FLOORPLAN_CHECK,$*,$(BUILD)/$*/12_final.def,$@)
+
+check-floorplan-final: $(LANE)/reports/floorplan_final.txt $(TOP)/reports/floorplan_final.txt
+
+# Flat timing and clock insertion of the top with its four lanes, from both levels' routed netlists and wires
+STA_RUN = $(STA_EXE) -threads $(THREADS) -no_init -exit
+FLAT := $(BUILD)/flat
+FLAT_DESIGN = FLAT_TOP_NETLIST=$(TOP)/12_final.v FLAT_LANE_NETLIST=$(LANE)/12_final.v \
+    FLAT_TOP_SPEF=$(TOP)/12_final.spef FLAT_LANE_SPEF=$(LANE)/12_final.spef
+FLAT_CASE := tests/cases/flat_assembly
+FLAT_CASE_FILES := $(BUILD)/checks/flat_assembly
+FLAT_CASE_DESIGN := FLAT_TOP_NETLIST=$(FLAT_CASE_FILES)/pce_top.v FLAT_LANE_NETLIST=$(FLAT_CASE_FILES)/pce_lane.v \
+    FLAT_TOP_SPEF=$(FLAT_CASE_FILES)/pce_top.spef FLAT_LANE_SPEF=$(FLAT_CASE_FILES)/pce_lane.spef
+
+# flat_sessions SCRIPT DESIGN FOLDER SESSIONS: one timer session for each corner/mode; every session runs, and any failure fails
+define flat_sessions
+	@mkdir -p $(3)
+	@status=0; for session in $(4); do \
+	  corner=$${session%/*}; mode=$${session#*/}; \
+	  $(2) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_REPORT=$(3)/$(1)_$${mode}_$$corner.txt \
+	    $(STA_RUN) scripts/$(1).tcl > $(3)/$(1)_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|$(1) )' $(3)/$(1)_$${mode}_$$corner.log; \
+	done; exit $$status
+endef
+
+flat-timing: $(TOP)/12_final.odb $(LANE)/12_final.odb
+	$(call flat_sessions,flat_timing,$(FLAT_DESIGN),$(FLAT),slow/func fast/func slow/shift fast/shift)
+
+clock-insertion: $(TOP)/12_final.odb $(LANE)/12_final.odb
+	$(call flat_sessions,clock_insertion,$(FLAT_DESIGN),$(FLAT),slow/func fast/func)
+
+flat-checks-bad:
+	bash $(FLAT_CASE)/make_case.sh $(FLAT_CASE_FILES)
+	$(call expect_failure,flat_timing,$(FLAT_CASE_DESIGN) FLAT_CORNER=slow SIGNOFF_MODE=func FLAT_REPORT=$(CHECKS)/flat_timing_bad.txt \
+	  $(STA_RUN) scripts/flat_timing.tcl,$(CHECKS)/flat_timing_bad.log,$(FLAT_CASE)/flat_timing.expected)
+	$(call expect_failure,clock_insertion,$(FLAT_CASE_DESIGN) FLAT_CORNER=fast SIGNOFF_MODE=func FLAT_REPORT=$(CHECKS)/clock_insertion_bad.txt \
+	  $(STA_RUN) scripts/clock_insertion.tcl,$(CHECKS)/clock_insertion_bad.log,$(FLAT_CASE)/clock_insertion.expected)
+
 # ---------------------------------------------------------------------------------------------------------
 # Verification and sign-off targets (test, model, signoff) go here.
 # ---------------------------------------------------------------------------------------------------------
+
+# Sign-off: both levels rebuilt from nothing to GDS and views, the sign-off command on the lane and then on the
+# top, one whole run at a time, then the project's own checks. Every step after the build runs, and any failure
+# fails the target at the end. The configurations in signoff/ read the layouts under build/ and the lane's
+# report under build/signoff/pce_lane, so this target runs with the default BUILD only.
+SIGNOFF_OUT := build/signoff
+VERIFICATION_RUNS := "scripts/scan_shift.sh $(TOP)/12_final.v $(LANE)/12_final.v" scripts/four_state.sh
+
+signoff:
+	$(if $(filter build,$(BUILD)),,$(error make signoff runs with BUILD=build only))
+	rm -rf $(LANE) $(TOP) $(FLAT) $(SIGNOFF_OUT)/pce_lane $(SIGNOFF_OUT)/pce_top
+	$(MAKE) final
+	@status=0; \
+	$(SIGNOFF_EXE) run signoff/pce_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_lane || status=1; \
+	$(SIGNOFF_EXE) run signoff/pce_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_top || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) clock-insertion || status=1; \
+	$(MAKE) check-floorplan-final || status=1; \
+	for run in $(VERIFICATION_RUNS); do \
+	  set -- $$run; \
+	  if [ -x $$1 ]; then "$$@" || status=1; else echo "$$1 is missing"; status=1; fi; \
+	done; \
+	exit $$status
 
 clean-lane:
 	rm -rf $(LANE)

@@ -103,6 +103,17 @@ cell that each input needs, and hold is repaired at both corners.
 The two multiplies take two stages each, and the CRC is a parallel XOR tree of
 about eight levels.
 
+Constraint modes
+~~~~~~~~~~~~~~~~
+
+The constraints of each level have three modes. ``func`` and ``shift`` are the
+modes that sign-off times, each with ``scan_en`` and ``test_mode`` held by case
+analysis. The layout steps use a third mode, ``flow``: the functional clock and
+budgets with ``scan_en`` and ``test_mode`` left free. Repair then also sees the scan
+shift paths and the reset bypass, which ``func`` hides, so hold on the chains is
+repaired during layout and not found first at sign-off. In ``flow`` the shift paths
+are timed at the functional period, which is stricter than the 40 ns of ``shift``.
+
 Top port budgets
 ~~~~~~~~~~~~~~~~
 
@@ -119,27 +130,49 @@ enables.
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
-Each lane data port is registered on both sides of the boundary, with no logic
-between the lane pin and its register. The spine wires are the long part, so the
-top's side takes most of the cycle. The lane's own budgets are written so that both
-sides add up to one period.
+Every lane data port is registered on both sides of the boundary, with no logic
+between the lane pin and its register. The top's side carries the long spine wires,
+so it gets most of the cycle, and the lane keeps what its pin register or output
+register needs. All delays count from the mean clock arrival at the lane's
+registers, as the top's budgets do.
 
-================= ============= ================================================
-Lane ports        Budget        Derivation
-================= ============= ================================================
-inputs, max       6.0 ns        top register clock-to-Q 0.5 ns, a 2 mm buffered spine
-                                run of about 2.0 ns, margin 3.5 ns; 8.435 − 6.0 = 2.4 ns
-                                remain inside the lane for pin to register
-outputs, max      6.0 ns        the same run in reverse; 2.4 ns remain inside
-                                the lane from register to pin
-inputs, min       0.3 ns        the top's launch register and its hold buffers
-                                guarantee 0.3 ns after the mean clock arrival
-outputs, min      −0.3 ns       the top's capture register needs at most 0.3 ns of
-                                hold after the lane's pin
-================= ============= ================================================
+The functional period less the setup uncertainty is 8.695 − 0.26 = 8.435 ns. Taking
+the lane's input delay as 6.0 ns leaves 2.435 ns inside the lane for the wire from
+the pin to its register and the register's setup. On the top's side the 6.0 ns cover
+the launch register's clock-to-output (about 0.5 ns at the slow corner), a buffered
+spine run of up to 2 mm (about 2.0 ns) and about 3.5 ns of margin for OCV and the
+clock skew between the two levels. Outputs are the same path in reverse: 6.0 ns for
+the top's wire and capture register, 2.435 ns inside the lane from the output
+register to the pin.
+
+Hold across the boundary is left to the top, which pads its own side. The lane
+therefore assumes that an input changes no earlier than 0.3 ns after the mean clock
+arrival, which covers the hold uncertainty of 0.05 ns and up to 0.25 ns of skew of
+the pin registers against the mean. On outputs the lane assumes that the top's
+capture register needs no hold beyond the clock edge (minimum output delay 0 ns), so
+the lane adds no delay cells on its outputs and the top pads its capture side.
+
+================== ======== ======== ===============================================
+Ports              max, ns  min, ns  Note
+================== ======== ======== ===============================================
+data inputs        6.0      0.3      ``in_*``, ``cfg_*``, ``err_shift``, ``err_in``
+data outputs       6.0      0.0      ``res_*``, ``rb_*``, ``err_out``, ``err_flag``
+``rst_n``          4.0      0.3      from the top's synchronizer without a register
+``scan_in``        6.0      0.3      functional mode, where it is not timed by case
+``scan_out``       6.0      0.0      functional mode
+every port, shift  18.0     0.3/0.0  45% and 40% of the 40 ns period, as at the top
+================== ======== ======== ===============================================
+
+``rst_n`` gets 4.0 ns because the lane's own reset tree to its registers takes about
+2 ns at the slow corner, and recovery is checked against the full period. ``clk``,
+``scan_en`` and ``test_mode`` have no budget of their own. ``scan_en`` and
+``test_mode`` are held by case analysis in ``func`` and ``shift``.
 
 Hold across the boundary is met by delay on the top's side, never by skew, because
-OCV on the shared trunk can't be trusted for it.
+OCV on the shared trunk can't be trusted for it. In flat timing the two sides must
+add up: the top's launch register is clocked at the lanes' mean latency (the top's
+tree balances to it), and the lane's pin registers stay within the sign-off bound of
+2% of the period (0.17 ns) or 300 ps of their mean.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -192,15 +225,24 @@ About 3,500 scan flops at 63.5 um² take 222,000 um². The other 14,500 cells ta
 to 17 um² each in practice, about 210,000 um², so the cells need about 430,000 um²
 with scan, the tree, repair and the SRAM hold cells. At the target of 52% utilization
 (cells and macros over the core) the core must be (531,000 + 430,000) / 0.52 =
-1,850,000 um². The first cut is 2,220 x 835 um (1.85 mm²). A first cut of
+1,850,000 um². The first cut was 2,220 x 835 um (1.85 mm²). A first cut of
 2,100 x 800 um would have left only 342,000 um² for cells.
+
+The real lane came out smaller than the estimate. Its first synthesis gave 10,389
+cells with 2,434 registers, and in the first cut cells and macros covered 43.3% of
+the core after placement and 44% after routing. At the routed area of 791,700 um² a
+lane of 2,220 x 700 um comes to about 52.5%, so the lane is 2,220 x 700 um. Its core
+is 2,200.8 x 684.18 um (1,505,700 um²). Built again at that size, the lane measures
+51.9% after placement and 52.7% after routing. The floorplan check holds the placed
+lane between 48% and 56%.
 
 ``u_const_a``, ``u_const_b`` and ``u_mean`` stand along the far edge in R0 with
 their pins, which are on the macros' lower edge, facing the logic. Together they are
 1,887 um wide. ``u_var`` stands at the east end of the pin edge, mirrored (MX), with
 its pins facing ``u_mean`` across the tracking logic, so that tracking reads and
-writes both macros over a short distance. The 395 um between the rows hold the
-pipeline.
+writes both macros over a short distance. The tracking logic has the 241 um between
+``u_var`` and ``u_mean``. The pipeline has the 491 um between the core's south edge
+and the constant SRAMs, west of ``u_var``.
 
 All lane pins, about 120, lie on the edge that faces the spine, in its first 700 um
 from the lane's west corner, a pitch of about 6 um.
@@ -208,19 +250,63 @@ from the lane's west corner, a pitch of about 6 um.
 Top
 ~~~
 
-The top is 4,540 x 2,270 um, a 2:1 rectangle. Two lanes side by side take
-25 + 2,220 + 50 + 2,220 + 25 = 4,540 um, with a 50 um channel between the east and
-west lanes and 25 um to the die edge. Vertically 25 + 835 + 550 + 835 + 25 = 2,270 um,
-so the spine is 550 um tall over the full width.
+The top's outline follows from the lane's outline and the FIFO SRAM's height, both
+read from their views when the floorplan is built, so a change of the lane's size
+moves the top with it. The lane is 2,220 x 700 um and the two-port SRAM 685.49 x
+219.77 um.
+
+Two lanes side by side, with a 50 um channel between the east and west lanes and
+25 um to the die edge, take 25 + 2,220 + 50 + 2,220 + 25 = 4,540 um. The top is a
+2:1 rectangle, so it is 2,270 um tall. With 25 um from each lane to the north and
+south die edges, the spine takes the rest:
+
+    spine = 2,270 − 2 x 700 − 2 x 25 = 820 um
+
+The spine must hold the FIFO stack, two SRAM rows around the 110 um register
+channel, with at least 15 um of halo above and below:
+
+    2 x 219.77 + 110 + 2 x 15 = 579.54 um
+
+The 820 um spine holds it with 240 um to spare. Where the stack does not fit, the
+derivation makes the die taller and, to keep 2:1, widens the east and west margins
+beyond 25 um. With the first-cut lane of 835 um that gave a die of 4,600 x 2,300 um,
+a spine of 580 um and margins of 55 um. The planned spine of 550 um with that lane
+could not hold the stack (549.54 um) with any halo.
 
 ``u_lane0`` and ``u_lane1`` stand north of the spine in R0, ``u_lane2`` and
-``u_lane3`` south of it mirrored (MX), so every lane's pin edge faces the spine. The
-alignment and configuration logic sit at the spine's west end beside the west lanes'
-pins, the packer beside the east lanes' pins (x = 2,295 to 2,995 um), and the FIFO at
-the east end. The four FIFO SRAMs stand between x = 3,045 and 4,440 um, two in R0
-facing down and two mirrored facing up, around a 110 um channel for their
-registers: 2 x 219.77 + 110 = 549.5 um, which fills the spine's height. The output
-stage stands east of them, beside the east pins.
+``u_lane3`` south of it mirrored (MX), so every lane's pin edge faces the spine. On
+the placement grid the lanes stand at x = 24.96 and 2,294.88 um and at y = 25.2 and
+1,545.2 um, so the spine runs from y = 725.2 to 1,545.2 um.
+
+The alignment and configuration logic sit at the spine's west end beside the west
+lanes' pins, and the packer beside the east lanes' pins, which lie in the first
+700 um of those lanes (x = 2,325 to 2,975 um). The FIFO stack stands in the middle
+of the spine, east of the packer, so its channel keeps the planned 110 um and about
+135 um remain above and below it for the wires along the spine. The mirrored row
+stands at y = 860.16 um and the R0 row at y = 1,190.28 um, which leaves a channel of
+110.35 um and halos of 134.96 and 135.15 um. The first SRAM of each row starts
+700 um east of the east lanes' west edge, at x = 2,995.2 um, and the gap between
+the two SRAMs of a row is 40.3 um, which gives the channel's wiring a way out to the
+north and south. The second SRAM ends at x = 4,406.45 um, which leaves 134 um to the
+east die edge for the output stage beside the east pins. With the FIFO 50 um further
+east, the output stage had 84 um, and global routing overflowed at seven gcell edges
+beside the east pins.
+
+The west pins lie on the spine's stretch of the west edge, 10 um inside its ends
+(y = 735.2 to 1,535.2 um), with ``clk`` at the spine's centre (y = 1,135.2 um). The
+output stream lies on the same stretch of the east edge.
+
+======================= ================== ==================
+Figure                  First cut          Built
+======================= ================== ==================
+lane                    2,220 x 835 um     2,220 x 700 um
+die                     4,540 x 2,270 um   4,540 x 2,270 um
+east and west margins   25 um              25 um
+spine                   550 um             820 um
+FIFO halo, north/south  none               135.15 / 134.96 um
+FIFO SRAMs, x           3,045 to 4,440 um  2,995.2 to 4,406.45 um
+gap between FIFO SRAMs  24.0 um            40.3 um
+======================= ================== ==================
 
 Data run west to east along the spine. The long runs are the west lanes' results
 and the east lanes' inputs, each one registered cycle of about 2 mm.
@@ -233,7 +319,10 @@ also cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes, which are the l
 supply pins. The top grid is TopMetal1 and TopMetal2, with TopMetal2 over the lanes
 to their TopMetal1 pins. Over the FIFO SRAMs, TopMetal1 stripes lie on the macros'
 Metal4 supply columns and reach them by stacked vias, with Metal5 only as via
-landing.
+landing. The top's TopMetal1 stripes stop at the lanes, so the TopMetal2 stripes over
+the north and south lanes join the spine's grid only through TopMetal1 stripes beside
+the lanes. Their pattern is therefore set so that one VDD and one VSS stripe stand in
+the 50 um channel between the west and east lanes.
 
 The 3% static drop limit is shared between the levels, since their drops add:
 1.5% inside a lane and 1.5% in the top, fed at the points that the chip gives the

@@ -40,9 +40,9 @@ proc check {name passed text} {
     }
 }
 
-# True where the box lies in a region {edge ...} of the die: north, south, east, west or a window {x0 y0 x1 y1}
+# True where the box lies in a region of the layout's die: north, south or a window {x0 y0 x1 y1}
 proc in_region {left bottom right top region} {
-    lassign $::die_box die_left die_bottom die_right die_top
+    lassign $::layout_box die_left die_bottom die_right die_top
     set reach $::edge_reach
     switch -- [lindex $region 0] {
         north { return [expr {$top >= $die_top - $reach}] }
@@ -89,6 +89,7 @@ if {[catch {
     set die [$db_block getDieArea]
     set die_width [expr {double([$die dx]) / $dbu}]
     set die_height [expr {double([$die dy]) / $dbu}]
+    set layout_box [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($edge) / $dbu}}]
     lassign $die_box die_left die_bottom die_right die_top
     check outline [expr {abs($die_width - ($die_right - $die_left)) < 0.01 && abs($die_height - ($die_top - $die_bottom)) < 0.01}] \
         [format "%.2f x %.2f um, planned %.2f x %.2f" $die_width $die_height [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]

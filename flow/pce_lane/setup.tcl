@@ -1,6 +1,6 @@
 # Lane partition settings
-set die_box {0 0 2220 835}
-set core_box {9.6 7.56 2210.4 827.82}
+set die_box {0 0 2220 700}
+set core_box {9.6 7.56 2210.4 691.74}
 set macro_halo 15.0
 set target_utilization 0.52
 set place_density 0.60

@@ -1,7 +1,7 @@
 # Floorplan targets of the lane, held by the floorplan check
-# Placed cells and macros over the core; the tree and routing repair add a few points to reach the final 52%
-set utilization_min 44.0
-set utilization_max 54.0
+# Cells and macros over the core, around the 52% target; placement reads about one point below the routed figure
+set utilization_min 48.0
+set utilization_max 56.0
 
 set edge_reach 20.0
 set macro_places {

@@ -9,9 +9,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells
+# The TopMetal1 stripes stop at the lanes, so the lanes' bands join the spine's only through the stripes beside
+# the lanes. The pattern is set so that one VDD and one VSS stripe stand in the channel between west and east lanes.
+set db_block [ord::get_db_block]
+set lane_boxes [lmap inst [$db_block getInsts] {expr {[[$inst getMaster] getName] eq "pce_lane" ? [$inst getBBox] : [continue]}}]
+set west_lanes_edge [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMax}]]
+set east_lanes_edge [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMin}]]
+set channel_centre [ord::dbu_to_microns [expr {($west_lanes_edge + $east_lanes_edge) / 2}]]
+set core_left [ord::dbu_to_microns [[$db_block getCoreArea] xMin]]
+set stripe_width 2.2
+set stripe_spacing 35.6
+set stripe_pitch 75.6
+set stripe_offset [format %.2f [expr {fmod($channel_centre - ($stripe_width + $stripe_spacing) / 2 - $core_left, $stripe_pitch)}]]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 35.6 -pitch 75.6 -offset 13.6 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -spacing $stripe_spacing -pitch $stripe_pitch \
+    -offset $stripe_offset -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 36.0 -pitch 80.0 -offset 20.0 -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -23,7 +36,6 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 # FIFO SRAMs
 # Each SRAM gets a TopMetal1 stripe on every Metal4 supply column, found from its placed pins, so that the
 # stripes fit R0 and MX alike. Stacked vias join the columns, with Metal5 only as their landing.
-set db_block [ord::get_db_block]
 set fifo_count 0
 foreach inst [$db_block getInsts] {
     if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {

@@ -38,8 +38,8 @@ set spine_bottom [expr {$south_y + $lane_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 set north_y $spine_top
 
-# FIFO rows at least the halo inside the spine, east of the packer that serves the east lanes' pins
+# FIFO rows east of the packer that serves the east lanes' pins, centred in the spine around the register channel
 set fifo_west_x [on_grid [expr {$east_x + $fifo_offset}] 0.48 up]
 set fifo_east_x [on_grid [expr {$fifo_west_x + $sram_width + $fifo_gap}] 0.48 up]
-set fifo_south_y [on_grid [expr {$spine_bottom + $fifo_halo}] 0.42 up]
-set fifo_north_y [on_grid [expr {$spine_top - $fifo_halo - $sram_height}] 0.42 down]
+set fifo_south_y [on_grid [expr {$spine_bottom + ($spine_height - $spine_needed) / 2 + $fifo_halo}] 0.42 down]
+set fifo_north_y [on_grid [expr {$fifo_south_y + $sram_height + $fifo_channel}] 0.42 up]

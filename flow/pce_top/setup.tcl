@@ -12,13 +12,13 @@ set core_inset {4.8 3.78}
 set fifo_halo 15.0
 set fifo_channel 110.0
 set fifo_gap 40.0
-set fifo_offset 750.0
+set fifo_offset 700.0
 
 # Pins: inputs and scan on the west edge, the output stream on the east edge
 set pin_layers {Metal3 Metal5}
 set signal_layers Metal2-Metal5
 # Global routing keeps Metal2 clear for pin access and leads long wires on the upper layers
-set routing_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set routing_adjustments {Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set grid_layers {Metal1 TopMetal1 TopMetal2}
 set supply_pin_layer TopMetal2
 

@@ -9,7 +9,7 @@ ROW ROW_1 CoreSite 9600 11340 FS DO 4000 BY 1 STEP 480 0 ;
 COMPONENTS 6 ;
     - u_const_a/g_512x64/u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 9600 600000 ) N ;
     - u_const_b/g_512x32/u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 854400 600000 ) FS ;
-    - u_mean/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 1400000 570000 ) N ;
+    - u_mean/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 1400000 480000 ) N ;
     - u_var/u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + PLACED ( 1400000 7560 ) N ;
     - first_flop sg13g2_sdfrbpq_1 + PLACED ( 100000 7560 ) N ;
     - near_macro sg13g2_buf_1 + PLACED ( 20000 590000 ) N ;
