@@ -3,8 +3,8 @@ design = "designs/pce_lane.json"
 
 [files]
 synth = "build/pce_lane/1_synth.v"
-def = "build/pce_lane/final/pce_lane.def"
-gds = "build/pce_lane/final/pce_lane.gds"
+def = "build/pce_lane/12_final.def"
+gds = "build/pce_lane/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +30,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset stage of its own, so test_mode has nothing to bypass inside it; the port keeps every lane's ports equal to the plan's list"
+
+# Lane port budgets, derived in the plan, section Lane port budgets
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.3, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.3, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.75, 45.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

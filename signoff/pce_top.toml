@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/pce_top/1_synth.v"
-def = "build/pce_top/final/pce_top.def"
-gds = "build/pce_top/final/pce_top.gds"
+def = "build/pce_top/12_final.def"
+gds = "build/pce_top/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +26,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "pce_lane"
 lef = "build/pce_lane/views/pce_lane.lef"
-gds = "build/pce_lane/final/pce_lane.gds"
+gds = "build/pce_lane/views/pce_lane.gds"
 lib = { slow = "build/pce_lane/views/pce_lane_slow.lib", typical = "build/pce_lane/views/pce_lane_typ.lib", fast = "build/pce_lane/views/pce_lane_fast.lib" }
 report = "build/signoff/pce_lane/report.json"
 
@@ -35,3 +35,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
