@@ -226,6 +226,12 @@ flat-checks-bad:
 # Verification and sign-off targets (test, model, signoff) go here.
 # ---------------------------------------------------------------------------------------------------------
 
+# The project's test command, which CI runs: function checks of both levels, the lane through global
+# placement with its checks, equivalence, early sign-off and the floorplan check's bad case
+.PHONY: test
+test:
+	scripts/run_tests.sh
+
 # Sign-off: both levels rebuilt from nothing to GDS and views, the sign-off command on the lane and then on the
 # top, one whole run at a time, then the project's own checks. Every step after the build runs, and any failure
 # fails the target at the end. The configurations in signoff/ read the layouts under build/ and the lane's
