@@ -132,10 +132,10 @@ and it is not a pixel (lane 0's slot is empty). ``pix_cfg`` is ignored when
 ``pix_sof[0]`` high and ``pix_cfg`` low, so ``pix_sof[0]`` with ``pix_cfg`` high is a
 configuration word and not a frame start. After reset every lane's delay is 2.
 When a lane's delay grows at a start, the lane's words already in the delay line
-have also gone out with the old delay, ahead of the start. A growth of one cycle is
-caught and the early copy is not passed on. With a growth of two or more cycles the
-early copies reach the lane as words outside a frame and set its ``frame_length``
-flag, while the frame itself is passed on whole.
+have also gone out with the old delay, ahead of the start. A growth of one or two
+cycles is caught and the early copies are not passed on. With a growth of three or
+four cycles the early copies beyond the second reach the lane as words outside a
+frame and set its ``frame_length`` flag, while the frame itself is passed on whole.
 
 Lane processing
 ---------------
