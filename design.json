@@ -40,6 +40,8 @@
     "top": "pce_tb",
     "files": [
       "tb/pce_model.sv",
+      "tb/pce_stimulus.sv",
+      "tb/pce_scoreboard.sv",
       "tb/pce_tb.sv"
     ],
     "inc": [

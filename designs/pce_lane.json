@@ -40,6 +40,8 @@
       "rtl/top_out_fifo.sv",
       "rtl/top_packer.sv",
       "tb/pce_model.sv",
+      "tb/pce_stimulus.sv",
+      "tb/pce_scoreboard.sv",
       "tb/pce_tb.sv"
     ],
     "inc": [

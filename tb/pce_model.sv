@@ -16,15 +16,16 @@ package pce_model_pkg;
 
     // configuration timing
     localparam int CFG_LEAD = 3;
-    localparam int DARK_HOLD = 524;
+    localparam int DARK_HOLD = 522;
     localparam int QUEUE_DEPTH = 8;
 
     // Error reporting. Events from slots up to 479 are in the frame's own trailer; the chain
-    // shift point is otherwise free, so events from later slots may be in either trailer.
+    // readout point is otherwise free, so events from later slots may be in either trailer.
     localparam int LAST_REPORTED_SLOT = 479;
 
-    // A top flag event this many cycles or more before a trailer's presentation edge is
-    // certainly in that trailer. Closer events may land in either trailer.
+    // A top flag event this many cycles or more before a trailer is formed is certainly in
+    // that trailer. Closer events may land in either trailer, since the pipeline from the
+    // pins to the flag is not specified.
     localparam int TOP_FLAG_SETTLE = 16;
 
     // Readback latency allowance. The specification leaves the lane's read latency to the
@@ -37,14 +38,11 @@ package pce_model_pkg;
     localparam bit [7:0] TYPE_READBACK = 8'h03;
     localparam bit [7:0] TYPE_STATUS = 8'h04;
 
-    // Trailer layout. The specification's trailer table puts the frame number in [111:96] and
-    // also places the closed-early bit (104) and the top flags (96 to 99) inside that range.
-    // The flags are taken as written, and the frame number is checked on the remaining bits.
+    // trailer layout
     localparam int TRAILER_EARLY = 104;
     localparam int TRAILER_LANE_FLAGS = 80;
     localparam int TRAILER_TOP_FLAGS = 96;
-    localparam bit [127:0] TRAILER_NUMBER_MASK = 128'h0000_FEF0_0000_0000_0000_0000_0000_0000;
-    localparam bit [127:0] TRAILER_FLAG_MASK = 128'h0000_010F_FFFF_0000_0000_0000_0000_0000;
+    localparam int TRAILER_NUMBER = 64;
 
     // registers
     localparam int REG_RECIP = 0;
@@ -60,6 +58,7 @@ package pce_model_pkg;
     // lane flags
     localparam int LANE_PARITY = 0;
     localparam int LANE_FRAME_LENGTH = 1;
+    localparam int LANE_CFG_IN_FRAME = 2;
 
     typedef struct {
         longint cycle;
@@ -260,6 +259,16 @@ package pce_model_pkg;
         endcase
     endfunction
 
+    // trailer bits that carry neither flags, number, type nor CRC
+    function automatic bit [127:0] trailer_spare_bits(bit [127:0] beat);
+        beat[127:120] = '0;
+        beat[TRAILER_EARLY] = 1'b0;
+        beat[99:80] = '0;
+        beat[79:64] = '0;
+        beat[31:0] = '0;
+        return beat;
+    endfunction
+
     // expected packets
 
     class expected_frame;
@@ -279,7 +288,7 @@ package pce_model_pkg;
         bit [13:0] address;
         int count;
         bit [15:0] words[8];
-        int issued;
+        int done;
         longint last_issue;
         bit cancelled;
         bit [127:0] header;
@@ -291,6 +300,7 @@ package pce_model_pkg;
         int accepted;
         int completed;
         int errors;
+        int errors_uncertain;
     endclass
 
     class epoch_result;
@@ -379,13 +389,17 @@ package pce_model_pkg;
         longint starts[$];
         int frame_delay[$][LANES];
         int frame_reject_slot[$];
+        bit [15:0] growth_flags[$];
+        bit [3:0] frame_dark[$];
         access_t queue[$];
         register_write_t register_writes[$];
         bit [15:0] pending_registers[LANES][4];
         longint last_dark_start[LANES];
+        longint last_any_dark_start;
         int accepted_count;
         int completed_count;
         int error_count;
+        int uncertain_error_count;
         int holder_readback;
         longint holder_min;
         longint holder_max;
@@ -417,8 +431,11 @@ package pce_model_pkg;
             longint last;
             bit have_last;
             int delay[LANES];
+            int previous;
             int offsets[5] = '{0, -1, 1, -2, 2};
+            int first_index;
             bit found;
+            bit [15:0] growth;
             have_last = 0;
             foreach (delay[l]) delay[l] = 2;
             for (int i = 0; i < slots.size(); i++) begin
@@ -430,8 +447,10 @@ package pce_model_pkg;
                 last = slots[i].cycle;
                 have_last = 1;
                 starts.push_back(last);
+                growth = 16'h0;
                 for (int l = 1; l < LANES; l++) begin
                     found = 0;
+                    previous = delay[l];
                     foreach (offsets[j]) begin
                         if (!found && slot_sof(i + offsets[j], l)) begin
                             delay[l] = 2 - offsets[j];
@@ -439,8 +458,24 @@ package pce_model_pkg;
                         end
                     end
                     if (!found) top_event(last + 2, FLAG_ALIGN);
+
+                    // Early copies of a lane whose delay grew by two or more reach the lane as
+                    // words outside a frame, before the start, so they count in this frame.
+                    first_index = i + 2 - delay[l];
+                    if (delay[l] - previous >= 2) begin
+                        for (int w = 0; w < delay[l] - previous; w++)
+                            if (slot_valid(first_index + w, l)) growth[4 * l + LANE_FRAME_LENGTH] = 1'b1;
+                    end
+
+                    // words that a shrinking delay skips are not specified
+                    if (delay[l] < previous) begin
+                        for (int w = i + 2 - previous; w < first_index; w++)
+                            if (slot_valid(w, l))
+                                problem($sformatf("valid lane %0d word at %0d skipped by a delay shrink", l, slots[i].cycle));
+                    end
                 end
                 frame_delay.push_back(delay);
+                growth_flags.push_back(growth);
             end
             foreach (starts[k]) begin
                 frame_reject_slot.push_back(SLOTS);
@@ -511,14 +546,18 @@ package pce_model_pkg;
             bit [31:0] new_variance;
             bit [7:0] flags[SLOTS];
             bit dark;
+            bit [3:0] lanes_dark;
             int shift;
 
             frame.lane_tail = 16'h0;
+            lanes_dark = 4'h0;
+            while (flag_events.size() <= k) flag_events.push_back(16'h0);
+            flag_events[k] |= growth_flags[k];
             for (int l = 0; l < LANES; l++) begin
                 settings = frame_settings(l, starts[k]);
                 dark = settings[REG_TRACK][0];
                 shift = settings[REG_TRACK][7:4];
-                if (l == 0) frame.dark = dark;
+                lanes_dark[l] = dark;
                 if (dark) last_dark_start[l] = starts[k];
 
                 for (int p = 0; p < SLOTS; p++) begin
@@ -548,7 +587,6 @@ package pce_model_pkg;
                         variance_memory[l][p] = new_variance;
                     end
                     flags[p] = {missing, dark, 1'b0, clipped, parity, masked, 2'(code)};
-                    while (flag_events.size() <= k) flag_events.push_back(16'h0);
                     if (p <= LAST_REPORTED_SLOT) begin
                         if (parity) flag_events[k][4 * l + LANE_PARITY] = 1'b1;
                         if (missing) flag_events[k][4 * l + LANE_FRAME_LENGTH] = 1'b1;
@@ -575,6 +613,9 @@ package pce_model_pkg;
                     end
                 end
             end
+            frame.dark = lanes_dark != 0;
+            frame_dark.push_back(lanes_dark);
+            if (lanes_dark != 0) last_any_dark_start = starts[k];
 
             frame.beats[0] = '0;
             frame.beats[0][127:120] = TYPE_FRAME;
@@ -585,8 +626,7 @@ package pce_model_pkg;
             end
             frame.beats[FRAME_BEATS - 1] = '0;
             frame.beats[FRAME_BEATS - 1][127:120] = TYPE_TRAILER;
-            frame.beats[FRAME_BEATS - 1][111:96] = 16'(frame.number);
-            frame.beats[FRAME_BEATS - 1] = frame.beats[FRAME_BEATS - 1] & ~TRAILER_FLAG_MASK;
+            frame.beats[FRAME_BEATS - 1][TRAILER_NUMBER +: 16] = 16'(frame.number);
         endfunction
 
         function automatic bit [15:0] frame_settings_one(int lane, longint start, int index);
@@ -607,6 +647,18 @@ package pce_model_pkg;
         endfunction
 
         // lane memory and register accesses
+
+        function void read_done(access_t item, longint cycle, bit [15:0] value);
+            expected_readback packet;
+            packet = current.readbacks[item.readback];
+            packet.words[item.word] = value;
+            packet.done++;
+            packet.last_issue = cycle;
+            if (packet.done == packet.count + 1 && holder_readback == item.readback) begin
+                holder_min = cycle + 2;
+                holder_max = free_window(cycle + READ_ALLOWANCE) + 4;
+            end
+        endfunction
 
         function void apply_access(access_t item, longint cycle);
             int field;
@@ -657,17 +709,7 @@ package pce_model_pkg;
                     value = field == 8 ? variance_memory[item.lane][pixel][15:0] : variance_memory[item.lane][pixel][31:16];
                 end
             end
-            if (!item.write) begin
-                expected_readback packet;
-                packet = current.readbacks[item.readback];
-                packet.words[item.word] = value;
-                packet.issued++;
-                packet.last_issue = cycle;
-                if (packet.issued == packet.count + 1 && holder_readback == item.readback) begin
-                    holder_min = cycle + 2;
-                    holder_max = free_window(cycle + READ_ALLOWANCE) + 4;
-                end
-            end
+            if (!item.write) read_done(item, cycle, value);
         endfunction
 
         function bit may_issue(access_t item, longint cycle);
@@ -675,11 +717,17 @@ package pce_model_pkg;
             if (in_frame_window(cycle)) return 0;
             if (item.tracking && last_dark_start[item.lane] >= 0 && cycle < last_dark_start[item.lane] + DARK_HOLD)
                 return 0;
+
+            // A dark frame on another lane only: whether the hold covers this lane is not specified.
+            if (item.tracking && last_any_dark_start >= 0 && cycle < last_any_dark_start + DARK_HOLD &&
+                last_dark_start[item.lane] != last_any_dark_start)
+                problem($sformatf("tracking access to lane %0d at %0d, after a frame dark on other lanes only",
+                                  item.lane, cycle));
             return 1;
         endfunction
 
         function void enqueue(access_t item, longint cycle);
-            if (queue.size() >= QUEUE_DEPTH && item.write) begin
+            if (queue.size() >= QUEUE_DEPTH) begin
                 top_event(cycle, FLAG_PACKET);
                 return;
             end
@@ -693,7 +741,7 @@ package pce_model_pkg;
             item.write = write;
             item.data = data;
             item.word_cycle = cycle;
-            item.memory = address[13:9] != 5'd31;
+            item.memory = address[13:9] < 5'd10;
             item.tracking = address[13:9] >= 6 && address[13:9] <= 9;
             item.readback = -1;
             item.word = 0;
@@ -739,12 +787,14 @@ package pce_model_pkg;
                         if (state == 2) problem($sformatf("status packet at %0d while the status holder may be occupied", cycle));
                         if (state != 0) begin
                             top_event(cycle, FLAG_PACKET);
+                            uncertain_error_count++;
                         end else begin
                             status = new();
                             status.request = cycle;
                             status.accepted = accepted_count;
                             status.completed = completed_count;
                             status.errors = error_count;
+                            status.errors_uncertain = uncertain_error_count;
                             current.statuses.push_back(status);
                             status_busy = 1;
                             status_min = cycle + 2;
@@ -764,8 +814,11 @@ package pce_model_pkg;
                         completed_count++;
                         state = holder_state(cycle, holder_min, holder_max, holder_readback >= 0);
                         if (state == 2) problem($sformatf("read packet at %0d while the readback holder may be occupied", cycle));
+                        if (queue.size() + packet_count + 1 > QUEUE_DEPTH)
+                            problem($sformatf("read packet at %0d does not fit the access queue", cycle));
                         if (state != 0) begin
                             top_event(cycle, FLAG_PACKET);
+                            uncertain_error_count++;
                         end else begin
                             expected_readback packet;
                             packet = new();
@@ -773,7 +826,7 @@ package pce_model_pkg;
                             packet.lane = packet_lane;
                             packet.address = word[13:0];
                             packet.count = packet_count;
-                            packet.issued = 0;
+                            packet.done = 0;
                             packet.cancelled = 0;
                             foreach (packet.words[i]) packet.words[i] = 16'h0;
                             current.readbacks.push_back(packet);
@@ -806,13 +859,26 @@ package pce_model_pkg;
             endcase
         endfunction
 
+        // accesses still queued at a frame start are dropped, and dropped reads return 0
+        function void drop_queued(longint cycle);
+            bit dropped;
+            dropped = 0;
+            for (int q = 0; q < queue.size(); q++) begin
+                if (queue[q].memory) begin
+                    if (!queue[q].write) read_done(queue[q], cycle, 16'h0000);
+                    dropped = 1;
+                end
+            end
+            for (int q = queue.size() - 1; q >= 0; q--) if (queue[q].memory) queue.delete(q);
+            if (dropped) top_event(cycle, FLAG_PACKET);
+        endfunction
+
         function void end_epoch(longint end_cycle);
             bit [15:0] flag_events[$];
             int k;
             int report;
             int index;
             bit consumed[][LANES];
-            bit dropped;
             expected_frame frame;
 
             if (!epoch_open) return;
@@ -824,15 +890,19 @@ package pce_model_pkg;
             starts.delete();
             frame_delay.delete();
             frame_reject_slot.delete();
+            growth_flags.delete();
+            frame_dark.delete();
             queue.delete();
             register_writes.delete();
             for (int l = 0; l < LANES; l++) begin
                 for (int r = 0; r < 4; r++) pending_registers[l][r] = register_reset(r);
                 last_dark_start[l] = -1;
             end
+            last_any_dark_start = -1;
             accepted_count = 0;
             completed_count = 0;
             error_count = 0;
+            uncertain_error_count = 0;
             holder_readback = -1;
             status_busy = 0;
             packet_state = 0;
@@ -845,21 +915,7 @@ package pce_model_pkg;
                 cycle = slots[i].cycle;
                 k = accepted_at(cycle);
                 if (k >= 0) begin
-                    dropped = 0;
-                    for (int q = queue.size() - 1; q >= 0; q--) begin
-                        if (queue[q].memory) begin
-                            if (!queue[q].write && queue[q].readback >= 0) begin
-                                current.readbacks[queue[q].readback].cancelled = 1;
-                                if (holder_readback == queue[q].readback) begin
-                                    holder_min = cycle;
-                                    holder_max = cycle + 4;
-                                end
-                            end
-                            queue.delete(q);
-                            dropped = 1;
-                        end
-                    end
-                    if (dropped) top_event(cycle, FLAG_PACKET);
+                    drop_queued(cycle);
                     frame = new();
                     frame.start = cycle;
                     frame.number = k;
@@ -921,7 +977,7 @@ package pce_model_pkg;
                 packet.body = '0;
                 for (int w = 0; w <= packet.count; w++) packet.body[16 * w +: 16] = packet.words[w];
                 // accesses still queued at a reset are lost with the packet
-                if (packet.issued != packet.count + 1) packet.cancelled = 1;
+                if (packet.done != packet.count + 1) packet.cancelled = 1;
             end
             epochs.push_back(current);
         endfunction

@@ -2,7 +2,7 @@
 # Build the bench with the given RTL files and run every bench run
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-$root/build/bench}
+build=${BENCH_BUILD:-$root/build/bench2/run}
 period=${PERIOD_NS:-8.695}
 if [ $# -eq 0 ]; then
     echo "usage: tb/run.sh RTL_FILES..." >&2
@@ -48,7 +48,7 @@ CELL
 cd "$root"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
     --top-module pce_tb --Mdir "$build/obj" -o pce_tb \
-    "${models[@]}" "$build/sg13g2_slgcp_1.v" "$@" tb/pce_model.sv tb/pce_tb.sv > "$build/build.log" 2>&1
+    "${models[@]}" "$build/sg13g2_slgcp_1.v" "$@" tb/pce_model.sv tb/pce_stimulus.sv tb/pce_scoreboard.sv tb/pce_tb.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
     tail -30 "$build/build.log"
     echo "bench build failed"
