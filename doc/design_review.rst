@@ -64,7 +64,7 @@ stood, and each was settled in the interface specification and the reference mod
        the next accepted start, with the flag ``packet``. A configuration word must
        lead the next sof by 3 slots. The lane drops and flags any access that still
        reaches it inside a frame.
-     - bench ``window`` (tracking access after a dark frame at the minimum gap,
+     - bench ``gaps`` (tracking access after a dark frame at the minimum gap,
        constant write at 1 and 3 slots before sof)
    * - R5
      - ``out_ready`` stays low for more than 512 beats in mid-frame. Dropping the rest
@@ -94,7 +94,7 @@ stood, and each was settled in the interface specification and the reference mod
      - A readback or status packet starts only when no frame beat of any kind is due
        in its two cycles. The holder keeps one packet, and a read that finds it
        occupied is dropped and flagged.
-     - bench ``window`` (readback requests in minimum gaps, no interleaving)
+     - bench ``gaps`` (readback requests in minimum gaps, no interleaving)
    * - R8
      - 2,100 x 800 um leaves 342,000 um² for cells at 52%, against about 3,500 scan
        flops at 63.5 um² and 14,500 other cells at 12 to 17 um².

@@ -147,16 +147,16 @@ output flags.
 Constants. Each pixel has a 96-bit constant word of six 16-bit fields, three offsets
 and three gains, held in ``u_const_a`` (512x64) and ``u_const_b`` (512x32).
 
-===== ================== ============================ ===================================
-Field Held in            Name                         Layout
-===== ================== ============================ ===================================
-0     ``u_const_a[15:0]``  offset 0                   [15] parity, [14] mask, [13:0] offset
-1     ``u_const_a[31:16]`` gain 0                     [15] parity, [14:0] gain
-2     ``u_const_a[47:32]`` offset 1                   as field 0
-3     ``u_const_a[63:48]`` gain 1                     as field 1
-4     ``u_const_b[15:0]``  offset 2                   as field 0
-5     ``u_const_b[31:16]`` gain 2                     as field 1
-===== ================== ============================ ===================================
+===== ==================== ======== =====================================
+Field Held in              Name     Layout
+===== ==================== ======== =====================================
+0     ``u_const_a[15:0]``  offset 0 [15] parity, [14] mask, [13:0] offset
+1     ``u_const_a[31:16]`` gain 0   [15] parity, [14:0] gain
+2     ``u_const_a[47:32]`` offset 1 as field 0
+3     ``u_const_a[63:48]`` gain 1   as field 1
+4     ``u_const_b[15:0]``  offset 2 as field 0
+5     ``u_const_b[31:16]`` gain 2   as field 1
+===== ==================== ======== =====================================
 
 Each field has even parity: the XOR of its 16 bits is 0. A pixel uses the offset
 and gain fields of its stage. If either has odd parity, the pixel gets the flag
@@ -189,7 +189,7 @@ Discretization. With ``recip`` the 16-bit reciprocal setting,
    n = (C * recip + 2**21) >> 22             otherwise, limited to 255
 
 The energy is C / 16 as IEEE binary16, rounded toward zero. C = 0 gives 0x0000.
-Every non-zero C is a normal number, since 1/16 ≤ |C/16| ≤ 32768.
+Every non-zero C is a normal number, since the magnitude of C/16 lies between 1/16 and 32768.
 
 A masked pixel (mask bit, or missing word) gives energy 0x0000 and count 0.
 

@@ -18,22 +18,19 @@ placed four times as ``u_lane0`` to ``u_lane3``. ``pce_top`` holds the input
 alignment, the configuration decoder and loader, the packer with its CRC, the
 output FIFO and the error control, and the four lanes.
 
-=================== ======================================================= ==========
-Unit                Job                                                     Cycles
-=================== ======================================================= ==========
-lane input register port register                                           1
-``lane_const_fetch`` 96-bit constant word from ``u_const_a`` and ``u_const_b``,
-                    parity, stage select                                    3
-``lane_calibrate``  offset subtract, two-stage gain multiply                3
-``lane_cm_median``  sorted insertion array, lower median, delay line,
-                    saturating subtract                                     18
-``lane_discretize`` two-stage reciprocal multiply, rounding, FP16, flags    3
-lane output register port register                                          1
-``lane_track``      running mean and variance in ``u_mean`` and ``u_var``
-                    with clipping, beside the pipeline                      --
-``lane_regs``       settings, configuration decode, readback                --
-``lane_err_chain``  sticky flags and their serial chain                     --
-=================== ======================================================= ==========
+==================== ======================================================================================== ======
+Unit                 Job                                                                                      Cycles
+==================== ======================================================================================== ======
+lane input register  port register                                                                            1
+``lane_const_fetch`` 96-bit constant word from ``u_const_a`` and ``u_const_b``, parity, stage select          3
+``lane_calibrate``   offset subtract, two-stage gain multiply                                                 3
+``lane_cm_median``   sorted insertion array, lower median, delay line, saturating subtract                    18
+``lane_discretize``  two-stage reciprocal multiply, rounding, FP16, flags                                     3
+lane output register port register                                                                            1
+``lane_track``       running mean and variance in ``u_mean`` and ``u_var`` with clipping, beside the pipeline --
+``lane_regs``        settings, configuration decode, readback                                                 --
+``lane_err_chain``   sticky flags and their serial chain                                                      --
+==================== ======================================================================================== ======
 
 The memories are all the kit's macros at their real size: per lane ``u_const_a``
 (``RM_IHPSG13_1P_512x64_c2_bm_bist``), ``u_const_b`` (``RM_IHPSG13_1P_512x32_c2_bm_bist``),
@@ -62,14 +59,18 @@ The clock enters on the west edge at the spine centre. The lanes share the clock
 root with their neighbours, so their trees are built inside each lane and the top's
 tree drives each lane's ``clk`` pin.
 
-================================== ================ ===================
-Budget                             Limit            Plan
-================================== ================ ===================
-block pin to any sink              5.1 ns           3.8 ns
-inside a lane (lane pin to sinks)  2.7 ns           2.0 ns
-top trunk to a lane's ``clk`` pin  (5.1 − 2.7)      1.8 ns
-skew between any two sinks         0.8 ns           0.5 ns
-================================== ================ ===================
+=================================== ============ ========= ===========================
+Budget                              Limit        Plan      Measured, slow corner
+=================================== ============ ========= ===========================
+block pin to any sink               5.1 ns       3.8 ns    2.383 ns
+inside a lane (lane pin to sinks)   2.7 ns       2.0 ns    1.18 to 1.20 ns
+top trunk to a lane's ``clk`` pin   (5.1 − 2.7)  1.8 ns    about 1.2 ns
+skew between any two sinks          0.8 ns       0.5 ns    0.480 ns
+=================================== ============ ========= ===========================
+
+The measured column comes from the flat clock insertion script on the final layouts
+of commit 82ec8a9, with the flow's own extraction, so it is an estimate until the
+sign-off command's extraction confirms it.
 
 The top's tree balances its own registers and the FIFO SRAMs to the lanes' mean
 internal latency, which it takes from the lanes' timing views. Skew is never spent
@@ -198,11 +199,25 @@ readback and status packets of 2 beats each.
 Sizing
 ------
 
-A first count from the RTL gives about 3,500 flops a lane (pipeline, a delay line of
-18 x 20 bits, an array of 16 x 20 bits, tracking) and about 1,600 in the top. The
-planned size is 18,000 cells a lane and 13,000 in the top, 85,000 in all as placed.
-The first synthesis counts the cells. If a lane at ``CM_GROUP`` = 16 comes out far
-from 18,000, the planned size is corrected here; the design is neither padded nor cut.
+The plan's first count from the RTL gave about 3,500 flops a lane and about 1,600 in
+the top, and its planned size was 18,000 cells a lane and 13,000 in the top, 85,000 in
+all as placed. The first synthesis counted fewer in the lane and more flops in the top:
+
+=================================== =========== =========== =============
+Count                               Lane        Top         Whole block
+=================================== =========== =========== =============
+synthesized cells                   10,410      10,053      51,693
+registers                           2,436       3,201       12,945
+placed cells, final (no fill)       13,830      16,130      71,450
+=================================== =========== =========== =============
+
+The lane's figure at ``CM_GROUP`` = 8 was about 10,400 cells against about 11,200 at
+16 in a quick synthesis of the same RTL, so 16, the planned size, is also the nearer
+to the estimate and is kept. The planned size is corrected to about 14,000 cells a
+lane and 16,000 in the top as placed, 71,000 in all; the design was neither padded
+nor cut. The top holds more flops than planned because the FIFO keeps each entry's
+``out_last`` bit in a 512-bit register array beside the SRAMs, and the skid buffer
+has four 129-bit entries.
 
 Floorplan
 ---------
@@ -212,14 +227,14 @@ Lane
 
 The macros take 531,000 um²:
 
-================ ============================== ============== ===========
-Instance         Macro                          Size, um       Area, um²
-================ ============================== ============== ===========
-``u_const_a``    1P 512x64                      784.48 x 191.34 150,103
-``u_const_b``    1P 512x32                      416.64 x 191.34  79,720
-``u_mean``       2P 512x32                      685.49 x 219.77 150,650
-``u_var``        2P 512x32                      685.49 x 219.77 150,650
-================ ============================== ============== ===========
+============= ========= =============== =========
+Instance      Macro     Size, um        Area, um²
+============= ========= =============== =========
+``u_const_a`` 1P 512x64 784.48 x 191.34 150,103
+``u_const_b`` 1P 512x32 416.64 x 191.34 79,720
+``u_mean``    2P 512x32 685.49 x 219.77 150,650
+``u_var``     2P 512x32 685.49 x 219.77 150,650
+============= ========= =============== =========
 
 About 3,500 scan flops at 63.5 um² take 222,000 um². The other 14,500 cells take 12
 to 17 um² each in practice, about 210,000 um², so the cells need about 430,000 um²
