@@ -459,13 +459,12 @@ package pce_model_pkg;
                     end
                     if (!found) top_event(last + 2, FLAG_ALIGN);
 
-                    // Early copies of a lane whose delay grew by two or more reach the lane as
-                    // words outside a frame, before the start, so they count in this frame.
+                    // A growth of one or two is caught. Early copies beyond the second, in the order
+                    // they leave the delay line, reach the lane as words outside a frame before the
+                    // start, so they count in this frame.
                     first_index = i + 2 - delay[l];
-                    if (delay[l] - previous >= 2) begin
-                        for (int w = 0; w < delay[l] - previous; w++)
-                            if (slot_valid(first_index + w, l)) growth[4 * l + LANE_FRAME_LENGTH] = 1'b1;
-                    end
+                    for (int w = 2; w < delay[l] - previous; w++)
+                        if (slot_valid(first_index + w, l)) growth[4 * l + LANE_FRAME_LENGTH] = 1'b1;
 
                     // words that a shrinking delay skips are not specified
                     if (delay[l] < previous) begin

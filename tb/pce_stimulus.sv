@@ -215,7 +215,8 @@ package pce_stimulus_pkg;
         endfunction
 
         // mode bit 0 stops the clock while rst_n is low, bit 1 drives random pins, bit 2 raises
-        // test_mode for the first cycle of the reset, bit 3 keeps the clock stopped throughout
+        // test_mode for the first cycle of the reset, bit 3 keeps the clock stopped throughout,
+        // bit 4 with bit 3 holds test_mode high through the reset and four edges after it
         function void put_reset(int at, int low_cycles, int mode);
             plan_touch(at + 2);
             plan_reset[at] = low_cycles;
@@ -600,7 +601,7 @@ package pce_stimulus_pkg;
             end
             void'(put_write(starts[5] + 100, 3, 2 * SLOTS, data));
 
-            // absorbed skew with a growth of 4, then two read packets back to back
+            // a growth of 4 sets lane 2's frame_length flag, then two read packets back to back
             starts[6] = cursor;
             skew = '{0, 1, -2, 2};
             skews[6] = skew;
@@ -608,13 +609,13 @@ package pce_stimulus_pkg;
             void'(put_read(gap_slot(starts[6], 3), 0, 14'h3E00, 2));
             void'(put_read(gap_slot(starts[6], 5), 1, 14'h3E00, 2));
 
-            // skew of 3 cycles in each direction
+            // skew of 3 cycles in each direction; lane 3 grows by 3 (flag), then by 2 (no flag)
             starts[7] = cursor;
-            skew = '{0, 3, 0, 0};
+            skew = '{0, 3, 0, -1};
             skews[7] = skew;
             cursor = put_frame(cursor, skew) + 100;
             starts[8] = cursor;
-            skew = '{0, 0, -3, 0};
+            skew = '{0, 0, -3, 2};
             skews[8] = skew;
             cursor = put_frame(cursor, skew) + 100;
             starts[9] = cursor;
@@ -837,6 +838,18 @@ package pce_stimulus_pkg;
 
             // the next frame goes through the FIFO memories again
             put_ready(start + 152 + 60, 50, 0);
+
+            // reset while the FIFO memories are read, with the clock running, then with the
+            // clock stopped and test_mode high
+            for (int k = 0; k < 2; k++) begin
+                start = cursor;
+                void'(put_plain_frame(start));
+                put_ready(start + 60, 80, 0);
+                put_reset(start + 150 + k, 2, k == 0 ? 0 : 24);
+                for (int i = start + 150; i < start + 160; i++)
+                    for (int l = 0; l < LANES; l++) clear_word(i, l);
+                cursor = put_plain_frame(start + 160) + 40;
+            end
 
             // random pins during reset and in the two slots before the first one taken
             at = cursor;

@@ -126,11 +126,13 @@ module pce_tb;
 
     // mode bit 0 stops the clock while rst_n is low, bit 1 drives random pins, bit 2 raises
     // test_mode for the first cycle, where rst_n drives the internal reset directly, bit 3
-    // keeps the clock stopped until rst_n has risen
+    // keeps the clock stopped until rst_n has risen, bit 4 (with bit 3) holds test_mode high
+    // through the reset and four edges after it
     task automatic reset_now(int low_cycles, int mode);
         close_epoch(edge_count - 1, 1);
         if (mode[3]) begin
             clock_running = 1'b0;
+            if (mode[4]) test_mode = 1'b1;
             rst_n = 1'b0;
             in_reset = 1;
             monitor_on = 1;
@@ -144,6 +146,17 @@ module pce_tb;
             in_reset = 0;
             open_epoch(edge_count);
             clock_running = 1'b1;
+
+            // With test_mode high the internal reset ends with rst_n, before any edge.
+            if (mode[4]) begin
+                fork
+                    begin
+                        repeat (4) @(posedge clk);
+                        @(negedge clk);
+                        test_mode = 1'b0;
+                    end
+                join_none
+            end
             return;
         end
         if (mode[0]) clock_running = 1'b0;
