@@ -26,7 +26,7 @@ step() {
     grep -E '^(PASS|FAIL|OPEN|SIGNOFF|Verdict|check_floorplan|=== )|\] Verdict' "$out/$name.log" | tail -25
 }
 
-function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 step top_function signoff run signoff/pce_top.toml --only "$function_checks" --out "$out/signoff_top"
 step lane_function signoff run signoff/pce_lane.toml --only "$function_checks" --out "$out/signoff_lane"
