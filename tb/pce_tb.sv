@@ -234,6 +234,8 @@ module pce_tb;
             rst_n = 1'b0;
             in_reset = 1;
             monitor_on = 1;
+            // A register that starts low gets no reset edge, so judge out_valid after the first clock edge
+            @(posedge clk);
             #(period_ns / 8.0);
             if (out_valid !== 1'b0) board.mismatch("out_valid is not low in reset");
             repeat (4) @(negedge clk);
