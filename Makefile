@@ -34,7 +34,7 @@ CONSTRAINTS = constraints/$*.sdc constraints/pce_clock.tcl
 LAYOUT_COMMON := flow/common/open.tcl flow/common/kit.tcl
 
 .SECONDEXPANSION:
-.PHONY: all synth lane top place views lane-final top-final final ci-flow check-floorplan check-floorplan-bad \
+.PHONY: all synth lane top place views lane-final top-final final images ci-flow check-floorplan check-floorplan-bad \
     check-floorplan-final flat-timing clock-insertion flat-checks-bad signoff clean-lane clean-top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -134,11 +134,20 @@ $(BUILD)/%/12_final.gds: $(BUILD)/%/12_final.odb flow/common/gds.py $$(if $$(fil
 	$(PYTHON_EXE) flow/common/gds.py $(BUILD)/$*/12_final.def $@ $(if $(filter pce_top,$*),$(LANE)/views/pce_lane.lef $(LANE)/views/pce_lane.gds) \
 	  > $(BUILD)/$*/logs/12_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/12_final_gds.log; exit 1; }
 
-# A small picture of each level
-$(BUILD)/%/reports/layout.png: $(BUILD)/%/12_final.odb flow/common/image.tcl
-	FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_DEF=$(BUILD)/$*/12_final.def FLOW_MACROS="$(MACROS_$*)" FLOW_OUTPUT=$@ \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -exit flow/common/image.tcl > $(BUILD)/$*/logs/layout_png.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/logs/layout_png.log; exit 1; }
+# A small picture of each level from its final DEF, drawn as PPM and written as an indexed-colour PNG
+$(BUILD)/%/reports/layout.png: $(BUILD)/%/12_final.odb flow/common/image.tcl flow/common/png.py
+	FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_DEF=$(BUILD)/$*/12_final.def FLOW_MACROS="$(MACROS_$*)" \
+	  FLOW_OUTPUT=$(BUILD)/$*/reports/layout.ppm QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -exit flow/common/image.tcl \
+	  > $(BUILD)/$*/logs/layout_png.log 2>&1 || { tail -20 $(BUILD)/$*/logs/layout_png.log; exit 1; }
+	$(PYTHON_EXE) flow/common/png.py $(BUILD)/$*/reports/layout.ppm $@
+
+# make images: the pictures in doc/images (pce_lane.png, pce_top.png) from the final DEFs
+images: doc/images/pce_lane.png doc/images/pce_top.png
+
+doc/images/%.png: $(BUILD)/%/reports/layout.png
+	@mkdir -p $(@D)
+	cp $< $@
+	@if [ $$(stat -c %s $@) -gt 150000 ]; then echo "$@ is over 150 kB"; exit 1; fi
 
 # Lane views for the top and for hand-off, from the routed lane, one session a corner
 $(LANE)/views/pce_lane.lef: $(LANE)/12_final.odb flow/common/abstract.tcl

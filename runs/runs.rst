@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow corner in
+``func``, hold WNS is the worst hold over both corners. The flow's rows take them from
+the flow's timing reports on its own extraction, the sign-off rows from the sign-off
+report. Overflow counts the gcell edges that global routing left over capacity, and DRC
+the router's violations (flow rows) or the DRC deck's (sign-off rows). Cell area is the
+standard cells without macros or lanes, from the floorplan check or the sign-off report.
+A dash means the run stopped before that figure exists, and "not kept" that the run
+reached it but its report was overwritten. The record of each run is named in the first
+column.
+
+================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
+Run                                Date       Level Stage reached          WNS, ns  TNS, ns  Hold, ns Overflow DRC      Cells, um²
+================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
+01, lane at 2,220 x 835 um         2026-12-23 lane  placement              not kept not kept not kept –        –        250,235
+01, the same lane routed           2026-12-23 lane  GDS and views          met      0        met      0        0        about 260,600
+02, spine at 550 um, reproduction  2026-12-24 top   outline (stopped)      –        –        –        –        –        –
+02, top at 4,600 x 2,300 um        2026-12-23 top   placement              not kept not kept not kept –        –        294,976
+03, lane routed hold               2026-12-23 lane  detailed route         not kept not kept missed   0        not kept not kept
+04, top grid VSS                   2026-12-24 top   power grid (stopped)   –        –        –        –        –        –
+04, grid reproduction              2026-12-24 top   power grid (stopped)   –        –        –        –        –        –
+05, top FIFO at 750 um             2026-12-24 top   global route (stopped) –        –        –        7        –        –
+05, run in between                 2026-12-24 top   global route (stopped) –        –        –        2        –        –
+05, overflow reproduction          2026-12-24 top   global route (stopped) –        –        –        1        –        –
+05, both levels at 700 um          2026-12-24 both  GDS and views          not kept not kept not kept 0        0        250,062 (lane, placed)
+06, lane sign-off, no port buffers 2026-12-24 lane  sign-off, four groups  0.472    0        0.050    0        0        263,121
+06, lane with port buffers         2026-12-24 lane  GDS and views          0.746    0.000    0.058    0        0        263,540
+06, top with port buffers          2026-12-24 top   GDS                    0.802    0.000    0.083    0        0        328,415
+08, lane sign-off                  2026-12-24 lane  sign-off, four groups  0.749    0        0.057    0        0        263,540
+09, top sign-off                   2026-12-24 top   sign-off, four groups  0.821    0        0.109    0        2 so far 328,415
+================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
+
+Sources of the figures:
+
+- Lane at 835 um placed: the floorplan check in ``build/flowdev/all.log``. Routed: the
+  cell area from the routed area of 791,700 um² in the plan, section Floorplan, less the
+  SRAMs' 531,123 um². "Met", 0 overflow and 0 router violations as the change that added
+  routing records them.
+- Top at 4,600 x 2,300 um: the floorplan check in ``build/flowdev/all.log``.
+- Grid, overflow and the two levels at 700 um: the make logs in ``build/flowdev/step3``
+  (``full.log``, ``full2.log``, ``full3.log``, ``full4.log``). The reproductions are in
+  ``build/flowdev/repro``.
+- Sign-off without port buffers: ``build/snap1/so/report.json`` (the lane's routed
+  layout of the run in ``full4.log``).
+- Levels with port buffers: ``build/pce_lane`` and ``build/pce_top``, reports
+  ``12_final_timing_func.txt`` and ``floorplan_final.txt``, route DRC report
+  ``route_drc.rpt`` (empty).
+- Sign-off of this step: ``build/signoff/lane_layout/report.json`` and
+  ``build/signoff/top_layout/report.json``. The top's DRC count is from the rerun of its
+  last four checks (``build/signoff/top_layout_rerun/drc/extra5.log``), whose DRC had
+  not finished when this table was written.
+- The lane's sign-off without port buffers also has a record of its own, ``07``.
+
+The top's cell area counts only its own cells, not the lanes'. Its WNS and hold are
+those of the top's own paths, with the lanes by their timing views.
