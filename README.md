@@ -11,7 +11,8 @@ the top, `pce_top`, with 20 SRAMs in all.
 
 ![Placed and routed top, 4,540 x 2,270 um: four lanes, the spine and the FIFO SRAMs](doc/images/pce_top.png)
 
-The design is **not signed off**. Layout figures come from the build of commit
+The lane, `pce_lane`, passed a whole sign-off run (`SIGNOFF PASS`, runs/11). The
+block as a whole is **not signed off**: the top has no whole run yet. Layout figures come from the build of commit
 `fae19b6` (port buffers added), bench figures from commit `7e654e5`; each row names
 its source. Flow and flat figures rest on the flow's own extraction and are
 estimates; sign-off figures are the sign-off command's.
@@ -31,7 +32,8 @@ estimates; sign-off figures are the sign-off command's.
 | Frame period at full rate | 520 cycles | 520 | bench `workload` |
 | Static IR drop | 1.5% a level | lane 0.046%, top 0.07% (each fed at its own pins) | runs/08, runs/09 |
 | Scan chains | under 1,000 flops | 609 a lane chain, 798 to 801 in the top | scan shift simulation |
-| DRC, LVS | clean | lane clean; top LVS clean, DRC 2 M3.d faults so far | runs/08, runs/09 |
+| DRC, LVS | clean | lane clean; top LVS clean, DRC 2 M3.d faults so far | runs/11, runs/09 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS; top not run whole | runs/11 |
 | Coverage | 90% lines and branches | 100% lines, 99.7% (top) and 99.3% (lane) branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | top 29/30, 17/20; lane 27/30, 16/20 | sign-off mutants |
 | Cells | 85,000 planned, 71,000 corrected | 13,830 a lane and 16,130 top placed, 71,450 | final DEFs |
@@ -51,7 +53,7 @@ Open, each with its row in `signoff/pending`:
   `in_data[0]` pins, where the lane's shapes meet the top's black-box view of the
   lane; the cause is not found yet.
 - No whole sign-off run of the top yet, so its `levels` check is open. The lane's
-  whole run is recorded in runs/.
+  whole run passed (runs/11).
 - The top's views (LEF, Liberty) are not built yet; the lane's are.
 - The ECO and RTL freeze are not begun.
 
