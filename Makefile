@@ -28,13 +28,14 @@ RTL_pce_top = $(TOP_RTL_DIR)/pce_top.sv $(sort $(wildcard $(TOP_RTL_DIR)/top_*.s
 LANE := $(BUILD)/pce_lane
 TOP := $(BUILD)/pce_top
 LANE_VIEWS := $(LANE)/views/pce_lane.lef $(LANE)/views/pce_lane_slow.lib $(LANE)/views/pce_lane_fast.lib
-LANE_HANDOFF := $(LANE_VIEWS) $(LANE)/views/pce_lane_typ.lib $(LANE)/views/pce_lane.gds $(LANE)/views/pce_lane.v
+LANE_HANDOFF := $(LANE_VIEWS) $(LANE)/views/pce_lane_typ.lib $(LANE)/views/pce_lane.gds $(LANE)/views/pce_lane.v \
+    $(LANE)/views/pce_lane.spef
 stage_reports = $(1)/reports/$(2)_timing_func.txt $(1)/reports/$(2)_timing_shift.txt
 CONSTRAINTS = constraints/$*.sdc constraints/pce_clock.tcl
 LAYOUT_COMMON := flow/common/open.tcl flow/common/kit.tcl
 
 .SECONDEXPANSION:
-.PHONY: all synth lane top place views lane-final top-final final images ci-flow check-floorplan check-floorplan-bad \
+.PHONY: all synth lane top place views top-views lane-final top-final final images ci-flow check-floorplan check-floorplan-bad \
     check-floorplan-final flat-timing clock-insertion flat-checks-bad signoff clean-lane clean-top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -47,7 +48,7 @@ top: $(TOP)/8_place.odb $(call stage_reports,$(TOP),8_place) $(TOP)/reports/floo
 place: lane top
 views: $(LANE_VIEWS)
 lane-final: $(LANE)/12_final.gds $(LANE_HANDOFF) $(LANE)/reports/layout.png $(foreach stage,9_clock 10_groute 12_final,$(call stage_reports,$(LANE),$(stage)))
-top-final: $(TOP)/12_final.gds $(TOP)/reports/layout.png $(foreach stage,9_clock 10_groute 12_final,$(call stage_reports,$(TOP),$(stage)))
+top-final: $(TOP)/12_final.gds $$(TOP_HANDOFF) $(TOP)/reports/layout.png $(foreach stage,9_clock 10_groute 12_final,$(call stage_reports,$(TOP),$(stage)))
 final: lane-final top-final
 
 # Content stamps
@@ -149,15 +150,25 @@ doc/images/%.png: $(BUILD)/%/reports/layout.png
 	cp $< $@
 	@if [ $$(stat -c %s $@) -gt 150000 ]; then echo "$@ is over 150 kB"; exit 1; fi
 
-# Lane views for the top and for hand-off, from the routed lane, one session a corner
-$(LANE)/views/pce_lane.lef: $(LANE)/12_final.odb flow/common/abstract.tcl
-	$(call run_layout,abstract,$<,$(LANE))
-$(LANE)/views/pce_lane_%.lib: $(LANE)/12_final.odb flow/common/timing_view.tcl
-	$(call run_layout,timing_view,$<,$(LANE),FLOW_CORNERS=$* SDC_FOR_VIEWS=1 $(AFTER_TREE) FLOW_PARASITICS=extracted)
-$(LANE)/views/pce_lane.gds: $(LANE)/12_final.gds
-	cp $< $@
-$(LANE)/views/pce_lane.v: $(LANE)/12_final.odb
-	cp $(LANE)/12_final.v $@
+# Views of each level from its routed layout, one session a corner: the lane's for the top and both for
+# hand-off. The extracted wires are the final stage's.
+# level_views LEVEL
+define level_views
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/12_final.odb flow/common/abstract.tcl
+	$$(call run_layout,abstract,$$<,$(BUILD)/$(1))
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/12_final.odb flow/common/timing_view.tcl
+	$$(call run_layout,timing_view,$$<,$(BUILD)/$(1),FLOW_CORNERS=$$* SDC_FOR_VIEWS=1 $(AFTER_TREE) FLOW_PARASITICS=extracted)
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/12_final.gds
+	cp $$< $$@
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/12_final.odb
+	cp $(BUILD)/$(1)/12_final.v $$@
+$(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/12_final.odb
+	cp $(BUILD)/$(1)/12_final.spef $$@
+endef
+$(eval $(call level_views,pce_lane))
+$(eval $(call level_views,pce_top))
+TOP_HANDOFF := $(foreach v,.lef _slow.lib _typ.lib _fast.lib .gds .v .spef,$(TOP)/views/pce_top$(v))
+top-views: $(TOP_HANDOFF)
 
 # Floorplan and scan targets
 FLOORPLAN_CHECK = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_DEF=$(2) FLOW_MACROS="$(MACROS_$(1))" FLOW_REPORT=$(3) \
