@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: function checks of both levels, the lane through global placement with its
-# checks, equivalence of that netlist, early sign-off of both levels and the floorplan check.
+# checks, equivalence of that netlist, early sign-off of both levels, and the floorplan and lane edge area checks
+# on their bad inputs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,7 +24,7 @@ step() {
         failures+=("$name")
         echo "FAIL  $name ($((SECONDS - start)) s)"
     fi
-    grep -E '^(PASS|FAIL|OPEN|SIGNOFF|Verdict|check_floorplan|=== )|\] Verdict' "$out/$name.log" | tail -25
+    grep -E '^(PASS|FAIL|OPEN|SIGNOFF|Verdict|check_floorplan|lane_edge_area|=== )|\] Verdict' "$out/$name.log" | tail -25
 }
 
 function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
@@ -37,6 +38,7 @@ step lane_early signoff run signoff/pce_lane.toml --early "$out/build/pce_lane/6
 step top_synth make "$out/build/pce_top/1_synth.v" BUILD="$out/build"
 step top_early signoff run signoff/pce_top.toml --early "$out/build/pce_top/1_synth.v" --out "$out/early_top"
 step floorplan_bad make check-floorplan-bad BUILD="$out/build"
+step lane_edge_bad make lane-edge-area-bad BUILD="$out/build"
 
 echo
 if [ $failed -gt 0 ]; then
