@@ -353,6 +353,41 @@ all, each under 1,000 flops. ``scan_en`` drives every clock gate's ``SCE``.
 being reset. ``scan_en`` and ``test_mode`` are buffered trees, held by case analysis
 in each mode. A scan shift simulation flushes every chain.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``354313a``, the last commit that changed a file in
+``rtl/``; its content is the one that the first full pass built at both levels and
+ran through sign-off. ``rtl/freeze.sha256``, written by ``make rtl-freeze-list``, holds the
+hash of every RTL file, and ``make rtl-freeze``, part of ``make test``, fails when a
+file is changed, added or removed. After freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit together with a new list.
+
+What the first full pass was read for before the freeze, and what it asked of the RTL:
+
+- The lane's whole sign-off run (runs/11) passed all 28 checks. The top's layout
+  groups (runs/09) and its whole run (runs/12) ask nothing of the RTL: their open
+  items are layout and tool items.
+- Synthesis of the top (its log of the first full pass) warns twice that ``top_align`` reads ``tap_valid`` and
+  ``tap_data`` by ``delay_next``, which as a 3-bit index could pass the end of the
+  five taps. ``delay_next`` takes only 0 to 4: each of its assignments is one of the
+  constants 0 to 4 or ``delay_select``, which resets to 2 and loads only
+  ``delay_next``. No change.
+- Verilator's lint with ``-Wall`` finds nothing in ``rtl/`` but the lanes' outputs
+  ``res_valid``, ``res_sof`` and ``err_flag``, left open in the top. The packer's
+  fixed schedule makes them redundant; this stays a known weakness of the design,
+  listed in the README.
+- Coverage over all twelve bench runs is 100% of lines and 99.7% (top) and 99.3%
+  (lane) of branches, with no exclusion, against 90%.
+
+Outlines from the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 52% utilization the lane is 2,220 x 700 um: the sign-off command measures the
+routed lane at 52.8% (cells and macros over the core, runs/11), and the floorplan
+check 51.9% after placement. The top that follows from it is 4,540 x 2,270 um, a 2:1
+rectangle with an 820 um spine.
+
 ECO
 ---
 
