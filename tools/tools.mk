@@ -3,6 +3,7 @@ SYNTH_EXE ?= gatesyn
 PNR_EXE   ?= laypnr
 STA_EXE   ?= sta
 OPENROAD_EXE ?= openroad
+PYTHON_EXE ?= python3
 SIGNOFF_EXE ?= signoff
 SIGNOFF_HOME ?= /opt/signoff
 
