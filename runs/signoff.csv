@@ -13,3 +13,17 @@ pce_lane,setup_slack_ns,0.748691
 pce_lane,synth_cells,10406
 pce_lane,timed_endpoints,11274
 pce_lane,wire_length_um,659928
+pce_top,bench_frame_cycles,520
+pce_top,bench_latency_cycles,37
+pce_top,cell_area_um2,328415
+pce_top,core_area_um2,3.56186e+06
+pce_top,die_area_um2,1.03058e+07
+pce_top,excepted_endpoints,0
+pce_top,exceptions,4
+pce_top,hold_slack_ns,0.108632
+pce_top,period_ns,8.695
+pce_top,power_mw,76.1814
+pce_top,setup_slack_ns,0.820886
+pce_top,synth_cells,10045
+pce_top,timed_endpoints,14908
+pce_top,wire_length_um,1.64883e+06
