@@ -9,24 +9,30 @@ the plan gives the floorplan, clocking and budgets.
 Hand-off views
 --------------
 
-``make final`` builds both levels to GDS. The views of the top come from the routed
-top, those of the lane from the routed lane, and every file below is rebuilt from the
-repository and the installed tools.
+``make final`` builds both levels to GDS and writes the views of each level to
+``build/LEVEL/views/`` (``make top-views`` builds the top's alone). The views of the
+top come from the routed top, those of the lane from the routed lane, and every file
+below is rebuilt from the repository and the installed tools.
 
 =============================== ===========================================================
 View                            Made by
 =============================== ===========================================================
-GDS                             the flow's final stage, merged with the cells', SRAMs' and
+GDS (``pce_top.gds``)           the flow's final stage, merged with the cells', SRAMs' and
                                 lanes' GDS
-LEF abstract                    the flow's views stage, from the routed layout
+LEF abstract (``pce_top.lef``)  the flow's views stage, from the routed layout
 Liberty, slow / typical / fast  one session per corner, from the routed layout's extracted
-                                wires, with no driving cell in the SDC
-netlist                         the final stage, with scan chains stitched
-SPEF                            the final stage, from the flow's extraction; the sign-off
+(``pce_top_slow.lib`` ...)      wires, with no driving cell in the SDC
+netlist (``pce_top.v``)         the final stage, with scan chains stitched
+SPEF (``pce_top.spef``)         the final stage, from the flow's extraction; the sign-off
                                 command extracts its own
-SDC                             ``constraints/pce_top.sdc``, mode chosen by ``SIGNOFF_MODE``
-                                (``func`` or ``shift``)
+SDC                             ``constraints/pce_top.sdc`` with ``constraints/pce_clock.tcl``,
+                                mode chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)
 =============================== ===========================================================
+
+The top's Liberty gives a clock-to-output of 4.12, 2.65 and 1.82 ns at ``out_valid``
+at the slow, typical and fast corners (views of the layout of commit ``fae19b6``).
+The SPEF holds the top's own wires only; the lanes' are in the lane's
+``pce_lane.spef``, to be read with ``-path`` for each lane instance in a flat analysis.
 
 Placement
 ---------

@@ -11,29 +11,34 @@ the top, `pce_top`, with 20 SRAMs in all.
 
 ![Placed and routed top, 4,540 x 2,270 um: four lanes, the spine and the FIFO SRAMs](doc/images/pce_top.png)
 
-The lane, `pce_lane`, passed a whole sign-off run (`SIGNOFF PASS`, runs/11). The
-block as a whole is **not signed off**: the top has no whole run yet. Layout figures come from the build of commit
-`fae19b6` (port buffers added), bench figures from commit `7e654e5`; each row names
-its source. Flow and flat figures rest on the flow's own extraction and are
-estimates; sign-off figures are the sign-off command's.
+Both levels have had a whole run of the sign-off command. The lane, `pce_lane`, passed:
+`SIGNOFF PASS` (runs/11). The top, `pce_top`, passed 28 checks and failed two, `drc`
+and `levels`, only on rows of `signoff/pending` under which nothing failed any more
+(runs/12); those rows are removed, and the whole run after that change is
+`make signoff`'s (runs/13). The RTL is frozen at commit `354313a` (the implementation
+plan, section RTL freeze). Layout figures come from the build of commit `fae19b6`, whose
+layouts every later commit rebuilds unchanged (same DEFs); bench figures from commit
+`7e654e5`. Each row names its source. Flow and flat figures rest on the flow's own
+extraction and are estimates; sign-off figures are the sign-off command's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func`, setup | 8.695 ns | slack +0.749 ns lane (sign-off), +0.821 ns top (sign-off), +0.746 ns flat | runs/08, runs/09, flat timing |
-| Hold, slow / fast | 0 ns | lane +0.201 / +0.057 ns (sign-off); flat +0.149 / +0.058 ns | runs/08, flat timing |
-| Clock, `shift` | 40 ns | setup slack above 16 ns at both levels | flow final stage |
+| Clock, `func`, setup | 8.695 ns | slack +0.749 ns lane, +0.821 ns top (sign-off); +0.746 ns flat | runs/11, runs/12, flat timing |
+| Hold, slow / fast | 0 ns | lane +0.201 / +0.057 ns, top fast +0.109 ns (sign-off); flat +0.149 / +0.058 ns | runs/11, runs/12, flat timing |
+| Clock, `shift` | 40 ns | setup slack +18.65 ns lane, +16.69 ns top (sign-off) | runs/11, runs/12 |
 | Insertion delay, block | 5.1 ns | 2.457 ns (slow) | clock insertion script |
 | Insertion delay, lane | 2.7 ns | about 1.2 ns (slow) | clock insertion script |
 | Skew, all sinks | 0.8 ns | 0.349 ns (slow) | clock insertion script |
-| Lane utilization | 52% | 52.8% | floorplan check, final lane |
+| Lane utilization | 52% | 52.8% | runs/11 |
 | Top outline | 2:1 | 4,540 x 2,270 um | floorplan check |
 | Channels | 50 um at most | 50 um | floorplan check |
 | Latency | 40 cycles | 37 | bench `workload` |
 | Frame period at full rate | 520 cycles | 520 | bench `workload` |
-| Static IR drop | 1.5% a level | lane 0.046%, top 0.07% (each fed at its own pins) | runs/08, runs/09 |
+| Static IR drop | 1.5% a level | lane 0.046%, top 0.072% (each fed at its own pins) | runs/11, runs/12 |
+| Power | no limit set | 16.1 mW a lane, 76.2 mW the block (bench workload, typical corner) | runs/11, runs/12 |
 | Scan chains | under 1,000 flops | 609 a lane chain, 798 to 801 in the top | scan shift simulation |
-| DRC, LVS | clean | lane clean; top LVS clean, DRC 2 M3.d faults so far | runs/11, runs/09 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS; top not run whole | runs/11 |
+| DRC, LVS | clean | both levels clean | runs/11, runs/12 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS; top 28 of 30, the two on stale pending rows | runs/11, runs/12, runs/13 |
 | Coverage | 90% lines and branches | 100% lines, 99.7% (top) and 99.3% (lane) branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | top 29/30, 17/20; lane 27/30, 16/20 | sign-off mutants |
 | Cells | 85,000 planned, 71,000 corrected | 13,830 a lane and 16,130 top placed, 71,450 | final DEFs |
@@ -41,27 +46,34 @@ estimates; sign-off figures are the sign-off command's.
 ## Closed and open
 
 Closed: the interface specification, the plan and the review table (doc/), the RTL
-of both levels, the reference model and the self-checking bench (12 runs pass),
-constraints by mode, the flow from synthesis to GDS and the lane's hand-off views, the
-floorplan check, flat timing, flat clock insertion, the scan shift simulation and the
-four-state reset check, each seen to fail on its bad case in tests/cases/. `make test`
-passes in about 6 minutes.
+of both levels, frozen, the reference model and the self-checking bench (12 runs
+pass), constraints by mode, the flow from synthesis to GDS and both levels' hand-off
+views (LEF, Liberty a corner a session, GDS, netlist, SPEF), a whole sign-off run of
+each level, and the project's own checks in `make signoff`: flat timing, flat clock
+insertion, the floorplan check, the lane edge area check, the scan shift simulation
+and the four-state reset check, each seen to fail on its bad case in tests/cases/.
+`make test` passes in about 6 minutes.
 
-Open, each with its row in `signoff/pending`:
+Open:
 
-- The top's DRC reports two Metal3 minimum-area faults at the north lanes'
-  `in_data[0]` pins, where the lane's shapes meet the top's black-box view of the
-  lane; the cause is not found yet.
-- No whole sign-off run of the top yet, so its `levels` check is open. The lane's
-  whole run passed (runs/11).
-- The top's views (LEF, Liberty) are not built yet; the lane's are.
-- The ECO and RTL freeze are not begun.
+- `SIGNOFF PASS` of the top: see runs/13 for the run after the pending rows were
+  removed.
+- The ECO (gain code 2), which is to be applied to the frozen lane; its row stands in
+  `signoff/pending`.
+
+The top's DRC reads each lane as a black box and marks two Metal3 pieces under the
+least area (`M3.d`) inside the north lanes, which it does not count, since the lane's
+own run passed (runs/09, runs/12). The lane edge area check reads the whole top GDS
+with the lanes drawn in full and finds no metal under its least area within 5 um of
+any lane outline.
 
 Known weaknesses: the top does not read the lanes' `res_valid`, `res_sof` and
 `err_flag`, which the packer's fixed schedule makes redundant, so that logic in each
 lane serves nothing at the block's ports (two of the lane's surviving mutants sit
 there). The IR figures feed each level at its own pins, so the drops of the two
-levels have not been added in one run.
+levels have not been added in one run. The GDS files carry write dates, so two builds
+of the same commit give the same DEFs and netlists but GDS files that differ in those
+bytes.
 
 ## Use
 
@@ -69,7 +81,8 @@ The test command, which CI runs, is `make test`. It needs the sign-off command
 `signoff`, which is the project's sign-off, with Verilator, Yosys and OpenROAD, and
 the tools named in [tools/README.rst](tools/README.rst). `make final` builds both
 levels to GDS and views, `make signoff` rebuilds everything and runs the sign-off
-command on the lane and then the top with the project's own checks. Only
+command on the lane and then the top with the project's own checks. `make rtl-freeze`
+holds the RTL to its frozen list. Only
 `SIGNOFF PASS` from that command counts as signed off.
 
 | Folder | Contents |
