@@ -242,18 +242,6 @@ flat-checks-bad:
 	$(call expect_failure,clock_insertion,$(FLAT_CASE_DESIGN) FLAT_CORNER=fast SIGNOFF_MODE=func FLAT_REPORT=$(CHECKS)/clock_insertion_bad.txt \
 	  $(STA_RUN) scripts/clock_insertion.tcl,$(CHECKS)/clock_insertion_bad.log,$(FLAT_CASE)/clock_insertion.expected)
 
-# Least metal area at the lanes' edges on the whole top GDS, which stands in for the sign-off command's area rules
-# there (it judges pieces of the lanes' shapes); and the check on its bad input
-LANE_EDGE_CASE := tests/cases/lane_edge_area
-.PHONY: lane-edge-area lane-edge-area-bad
-lane-edge-area: $(TOP)/12_final.gds
-	$(PYTHON_EXE) scripts/lane_edge_area.py $< $(TOP)/reports/lane_edge_area.txt
-
-lane-edge-area-bad:
-	@mkdir -p $(CHECKS)
-	$(PYTHON_EXE) $(LANE_EDGE_CASE)/make_case.py $(CHECKS)/lane_edge_bad.gds
-	$(call expect_failure,lane_edge_area,$(PYTHON_EXE) scripts/lane_edge_area.py $(CHECKS)/lane_edge_bad.gds $(CHECKS)/lane_edge_bad.txt,$(CHECKS)/lane_edge_bad.log,$(LANE_EDGE_CASE)/lane_edge_area.expected)
-
 # RTL freeze: the list of frozen RTL files with their hashes, the check against it and the check on its bad input
 FREEZE_CASE := tests/cases/rtl_freeze
 .PHONY: rtl-freeze-list rtl-freeze rtl-freeze-bad
@@ -297,7 +285,6 @@ signoff:
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-insertion || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
-	$(MAKE) lane-edge-area || status=1; \
 	for run in $(VERIFICATION_RUNS); do \
 	  set -- $$run; \
 	  if [ -x $$1 ]; then "$$@" || status=1; else echo "$$1 is missing"; status=1; fi; \

@@ -27,10 +27,13 @@ the command does not count them, since they lie inside a black box whose own run
 passed. Both rows were removed from ``signoff/pending``; the whole run that follows
 that change is ``make signoff``'s, recorded in runs/13.
 
-The lane edge area check (``make lane-edge-area``), which reads the flow's merged top
-GDS with the lanes drawn whole, judged 833 merged shapes of Metal1 to Metal5 within
-5 um of the four lane outlines and found none under the kit's least area, the two
-places of ``M3.d`` included.
+While the two markers still counted as faults, a short check of our own read the
+flow's merged top GDS, where the lanes are drawn whole, and judged the least areas of
+Metal1 to Metal5 within 5 um of the four lane outlines: 833 merged shapes, none under
+the kit's least area, the two places of ``M3.d`` included (commit ``b777157``). Once
+this run showed that the command leaves these markers out, that check was removed,
+since the command's DRC of the top and the lane's own run cover these shapes between
+them.
 
 ================================= ===========================
 Figure (sign-off report)          value

@@ -31,6 +31,7 @@ Run                                Date       Level Stage reached          WNS, 
 08, lane sign-off                  2026-12-24 lane  sign-off, four groups  0.749    0        0.057    0        0        263,540
 09, top sign-off                   2026-12-24 top   sign-off, four groups  0.821    0        0.109    0        2 so far 328,415
 11, lane whole sign-off            2026-12-24 lane  SIGNOFF PASS           0.749    0        0.057    0        0        263,540
+12, top whole sign-off             2026-12-24 top   sign-off, all checks   0.821    0        0.109    0        0        328,415
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -55,6 +56,9 @@ Sources of the figures:
 - The lane's sign-off without port buffers also has a record of its own, ``07``.
 - The lane's whole sign-off run: ``build/signoff/pce_lane/report.json`` and
   ``runs/signoff.csv``, which that run wrote (record ``11``).
+- The top's whole sign-off run: ``build/signoff/pce_top/report.json`` and
+  ``runs/signoff.csv`` (record ``12``). It failed two checks only on stale pending
+  rows; its DRC count is the command's, which leaves out markers inside the lanes.
 
 The top's cell area counts only its own cells, not the lanes'. Its WNS and hold are
 those of the top's own paths, with the lanes by their timing views.

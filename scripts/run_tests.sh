@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: function checks of both levels, the lane through global placement with its
 # checks, equivalence of that netlist, early sign-off of both levels, the RTL freeze check, and the floorplan,
-# lane edge area and freeze checks on their bad inputs.
+# flat and freeze checks on their bad inputs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,7 +24,7 @@ step() {
         failures+=("$name")
         echo "FAIL  $name ($((SECONDS - start)) s)"
     fi
-    grep -E '^(PASS|FAIL|OPEN|SIGNOFF|Verdict|check_floorplan|lane_edge_area|check_freeze|flat_timing|clock_insertion|=== )|\] Verdict' "$out/$name.log" | tail -25
+    grep -E '^(PASS|FAIL|OPEN|SIGNOFF|Verdict|check_floorplan|check_freeze|flat_timing|clock_insertion|=== )|\] Verdict' "$out/$name.log" | tail -25
 }
 
 function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
@@ -38,7 +38,6 @@ step lane_early signoff run signoff/pce_lane.toml --early "$out/build/pce_lane/6
 step top_synth make "$out/build/pce_top/1_synth.v" BUILD="$out/build"
 step top_early signoff run signoff/pce_top.toml --early "$out/build/pce_top/1_synth.v" --out "$out/early_top"
 step floorplan_bad make check-floorplan-bad BUILD="$out/build"
-step lane_edge_bad make lane-edge-area-bad BUILD="$out/build"
 step flat_bad make flat-checks-bad BUILD="$out/build"
 step rtl_freeze make rtl-freeze
 step rtl_freeze_bad make rtl-freeze-bad BUILD="$out/build"

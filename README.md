@@ -50,7 +50,7 @@ of both levels, frozen, the reference model and the self-checking bench (12 runs
 pass), constraints by mode, the flow from synthesis to GDS and both levels' hand-off
 views (LEF, Liberty a corner a session, GDS, netlist, SPEF), a whole sign-off run of
 each level, and the project's own checks in `make signoff`: flat timing, flat clock
-insertion, the floorplan check, the lane edge area check, the scan shift simulation
+insertion, the floorplan check, the scan shift simulation
 and the four-state reset check, each seen to fail on its bad case in tests/cases/.
 `make test` passes in about 6 minutes.
 
@@ -63,9 +63,7 @@ Open:
 
 The top's DRC reads each lane as a black box and marks two Metal3 pieces under the
 least area (`M3.d`) inside the north lanes, which it does not count, since the lane's
-own run passed (runs/09, runs/12). The lane edge area check reads the whole top GDS
-with the lanes drawn in full and finds no metal under its least area within 5 um of
-any lane outline.
+own run passed on the whole lane (runs/09, runs/12).
 
 Known weaknesses: the top does not read the lanes' `res_valid`, `res_sof` and
 `err_flag`, which the packer's fixed schedule makes redundant, so that logic in each
