@@ -32,6 +32,7 @@ Run                                Date       Level Stage reached          WNS, 
 09, top sign-off                   2026-12-24 top   sign-off, four groups  0.821    0        0.109    0        2 so far 328,415
 11, lane whole sign-off            2026-12-24 lane  SIGNOFF PASS           0.749    0        0.057    0        0        263,540
 12, top whole sign-off             2026-12-24 top   sign-off, all checks   0.821    0        0.109    0        0        328,415
+14, strict antenna deck, top GDS   2026-12-24 both  antenna deck only      –        –        –        –        0        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -59,6 +60,8 @@ Sources of the figures:
 - The top's whole sign-off run: ``build/signoff/pce_top/report.json`` and
   ``runs/signoff.csv`` (record ``12``). It failed two checks only on stale pending
   rows; its DRC count is the command's, which leaves out markers inside the lanes.
+- The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
+  DRC column counts its markers.
 
 The top's cell area counts only its own cells, not the lanes'. Its WNS and hold are
 those of the top's own paths, with the lanes by their timing views.
