@@ -36,7 +36,8 @@ Port            Dir   Width Use
 
 A beat moves when ``out_valid`` and ``out_ready`` are both high at a rising edge.
 While ``out_valid`` is high and ``out_ready`` low, ``out_data`` and ``out_last``
-hold. ``out_valid`` never falls without a transfer. Every data input is registered
+hold. While ``out_valid`` is low, ``out_data`` and ``out_last`` carry no defined
+value. ``out_valid`` never falls without a transfer. Every data input is registered
 at its pin, and every output comes from a register. ``out_ready`` is the exception:
 it drives the load enables of the output register and its skid entry directly.
 
