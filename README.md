@@ -68,7 +68,9 @@ own run passed on the whole lane (runs/09, runs/12).
 Known weaknesses: the top does not read the lanes' `res_valid`, `res_sof` and
 `err_flag`, which the packer's fixed schedule makes redundant, so that logic in each
 lane serves nothing at the block's ports (two of the lane's surviving mutants sit
-there). The IR figures feed each level at its own pins, so the drops of the two
+there). The eleven surviving mutants of the last runs have no test, because none can
+change the block's outputs within the interface specification; the verification notes,
+section Surviving mutants, give the reason for each. The IR figures feed each level at its own pins, so the drops of the two
 levels have not been added in one run. The GDS files carry write dates, so two builds
 of the same commit give the same DEFs and netlists but GDS files that differ in those
 bytes.
@@ -92,5 +94,5 @@ holds the RTL to its frozen list. Only
 | `tools/` | tool commands, synthesis script, equivalence script |
 | `scripts/` | test command and the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `doc/` | specification, plan, review table, integration notes |
+| `doc/` | specification, plan, review table, verification and integration notes |
 | `runs/` | run table and records |
