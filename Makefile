@@ -268,6 +268,40 @@ rtl-freeze-bad:
 test:
 	scripts/run_tests.sh
 
+# ECO (gain code 2): the patches in eco/ applied to a copy of the RTL, the bench and the interface specification
+ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/interface.patch
+.PHONY: eco-sources eco-bench eco-bench-bad
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)/doc
+	cp -r rtl tb $(ECO_SOURCES)/
+	cp doc/interface.rst $(ECO_SOURCES)/doc/
+	for file in $(abspath $(ECO_PATCHES)); do \
+	  patch -d $(ECO_SOURCES) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
+	done
+
+eco-bench: eco-sources
+	cd $(ECO_SOURCES) && BENCH_BUILD=$(abspath $(ECO)/bench) tb/run.sh rtl/*.sv
+
+# The patched bench on the frozen RTL must run and fail exactly the runs that send gain code 2
+ECO_FROZEN_FAILS := errors gain gaps random,seed=1 random,seed=2 settings workload
+ECO_BAD_LOG := $(abspath $(ECO)/bench_frozen.log)
+
+eco-bench-bad: eco-sources
+	@if (cd $(ECO_SOURCES) && BENCH_BUILD=$(abspath $(ECO)/bench_frozen) tb/run.sh $(CURDIR)/rtl/*.sv) > $(ECO_BAD_LOG) 2>&1; then \
+	  echo "the ECO bench passed the frozen RTL"; exit 1; fi
+	@if ! grep -qE '^12 runs, [0-9]+ failed' $(ECO_BAD_LOG); then \
+	  tail -5 $(ECO_BAD_LOG); echo "the ECO bench could not run on the frozen RTL"; exit 1; fi
+	@sed -nE 's/^FAIL +test=([^ ]+).*/\1/p' $(ECO_BAD_LOG) | sort > $(ECO_BAD_LOG).failed
+	@if ! echo $(ECO_FROZEN_FAILS) | tr ' ' '\n' | sort | diff - $(ECO_BAD_LOG).failed; then \
+	  echo "the ECO bench failed the frozen RTL in other runs than expected"; exit 1; fi
+	@if ! grep -qE 'lane [0-3] slot [0-9]+ result [0-9a-f]+, expected' $(abspath $(ECO)/bench_frozen)/test=gain.log; then \
+	  echo "the gain run did not fail on a lane result"; exit 1; fi
+	@echo "the ECO bench ran and failed the frozen RTL in the $$(wc -l < $(ECO_BAD_LOG).failed) expected runs"
+
 # Sign-off: both levels rebuilt from nothing to GDS and views, the sign-off command on the lane and then on the
 # top, one whole run at a time, then the project's own checks. Every step after the build runs, and any failure
 # fails the target at the end. The configurations in signoff/ read the layouts under build/ and the lane's

@@ -84,8 +84,9 @@ stood, and each was settled in the interface specification and the reference mod
      - The raw gain code travels to ``lane_discretize`` and out in the flags. The ECO
        masks there, after the common-mode subtraction, and the median keeps the
        stage-2 value.
-     - bench ``gain`` (raw code in the flags for all four codes); the ECO's patched
-       bench (masking and the spare flag)
+     - bench ``gain`` (raw code in the flags for all four codes); ``make eco-bench``
+       (the ECO's patched bench on the patched RTL: masking and the spare flag) and
+       ``make eco-bench-bad`` (the same bench fails on the frozen RTL)
    * - R7
      - A read in the gap after frame N returns while the packer still writes N's data
        beats about 31 cycles behind the input. No header is due, so the readback

@@ -394,8 +394,9 @@ ECO
 After freeze, gain code 2 masks the pixel and sets the lane's spare error flag. The
 mask is applied in ``lane_discretize``, after the common-mode subtraction, from the
 raw gain code that already travels there, so the median keeps the pixel's stage-2
-value. The change touches ``lane_discretize`` and ``lane_err_chain`` only, and the
-spare chain position exists from the first RTL, so the top, the chain length and the
-trailer format do not change. The ECO is a script on the frozen lane's routed
+value. In the RTL the change touches ``lane_discretize`` only, because the spare
+chain position and its event input exist from the first RTL. In the netlist it also
+reaches ``lane_err_chain``, where synthesis folded the tied-off event into the
+position-3 logic. The top, the chain length and the trailer format do not change. The ECO is a script on the frozen lane's routed
 database that keeps outline and pins. Its RTL and bench changes are a patch in
 ``eco/``.

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: function checks of both levels, the lane through global placement with its
-# checks, equivalence of that netlist, early sign-off of both levels, the RTL freeze check, and the floorplan,
-# flat and freeze checks on their bad inputs.
+# checks, equivalence of that netlist, early sign-off of both levels, the RTL freeze check, the floorplan,
+# flat and freeze checks on their bad inputs, and the ECO's bench on its patched RTL and on the frozen RTL.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -41,6 +41,8 @@ step floorplan_bad make check-floorplan-bad BUILD="$out/build"
 step flat_bad make flat-checks-bad BUILD="$out/build"
 step rtl_freeze make rtl-freeze
 step rtl_freeze_bad make rtl-freeze-bad BUILD="$out/build"
+step eco_bench make eco-bench BUILD="$out/build"
+step eco_bench_bad make eco-bench-bad BUILD="$out/build"
 
 echo
 if [ $failed -gt 0 ]; then

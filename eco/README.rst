@@ -1,0 +1,50 @@
+ECO: gain code 2
+================
+
+After the RTL freeze, gain code 2 gets a rule. A pixel with code 2 is masked exactly
+like a pixel whose mask bit is set (energy 0x0000, count 0, ``masked`` set), and it sets
+the lane's spare error flag, chain position 3, which is sticky like the other flags.
+The pixel still takes part in the common-mode median with its stage-2 value, because
+the mask is applied in ``lane_discretize`` after the subtraction, from the raw gain
+code that already travels there.
+
+The frozen RTL, bench and interface specification stay as they are, so that make still
+rebuilds the frozen design. The ECO's changes are three patches, which make applies to
+a copy.
+
+===================== ===================================================================
+Patch                 Change
+===================== ===================================================================
+``rtl.patch``         In ``lane_discretize``, code 2 joins the mask, and a valid pixel
+                      with code 2 drives ``spare_event``.
+``tb.patch``          The reference model masks code 2 and sets the spare flag, which is
+                      reported like ``parity``. The ``errors`` run adds code 2 at slot 479
+                      of lane 0 and slot 480 of lane 1, on both sides of the chain readout.
+``interface.patch``   The code 2 rule, the ``masked`` bit and the row of lane flag 3 in the
+                      interface specification.
+===================== ===================================================================
+
+``lane_err_chain`` needs no RTL change. Its spare input has been wired to
+``lane_discretize`` since the first RTL, where it was tied to 0. Synthesis kept the
+chain's position-3 registers but folded the constant into their logic, so in the
+netlist the change reaches ``lane_err_chain`` too. It needs no new register and about
+four cells: the compare of the gain code with 2, an OR into the mask, an AND with the
+stage's valid bit for the event, and an OR of the event into the held bit of position 3,
+which feeds both the held and the flag register. The scan connections of the registers
+involved stay as they are.
+
+Make targets
+------------
+
+================== ======================================================================
+Target             Action
+================== ======================================================================
+``eco-sources``    copies ``rtl/``, ``tb/`` and ``doc/interface.rst`` to
+                   ``build/eco/src`` and applies the patches with ``patch -p1``, failing
+                   on any hunk that does not apply exactly
+``eco-bench``      all twelve runs of the patched bench on the patched RTL
+``eco-bench-bad``  the patched bench on the frozen RTL, which must run and fail exactly
+                   the seven runs that send gain code 2, the ``gain`` run on a result word
+================== ======================================================================
+
+Both bench targets are steps of ``make test``.
