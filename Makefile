@@ -302,6 +302,50 @@ eco-bench-bad: eco-sources
 	  echo "the gain run did not fail on a lane result"; exit 1; fi
 	@echo "the ECO bench ran and failed the frozen RTL in the $$(wc -l < $(ECO_BAD_LOG).failed) expected runs"
 
+# ECO layout: the patched lane synthesized with the lane's script and settings, for the equivalence check, and
+# the ECO script on the frozen routed lane with its GDS and timing reports
+ECO_LANE := $(BUILD)/pce_lane_eco
+ECO_LANE_RTL := $(patsubst $(LANE_RTL_DIR)/%,$(ECO_SOURCES)/rtl/%,$(RTL_pce_lane))
+.PHONY: eco-synth eco-lane
+
+eco-synth: $(ECO_LANE)/1_synth.v
+eco-lane: $(ECO_LANE)/12_final.gds $(call stage_reports,$(ECO_LANE),12_final)
+
+$(ECO_LANE_RTL): eco-sources ;
+
+$(ECO_LANE)/1_synth.stamp: $(ECO_LANE_RTL) constraints/pce_lane.sdc constraints/pce_clock.tcl tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_DONT_USE) $(MACROS_pce_lane) $(BLACKBOXES_pce_lane))
+
+$(ECO_LANE)/1_synth.v: $(ECO_LANE)/1_synth.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	SYNTH_TOP=pce_lane SYNTH_LIB=$(SLOW_LIB) \
+	SYNTH_MACRO_LIBS="$(foreach m,$(MACROS_pce_lane),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)" \
+	SYNTH_MACRO_LEFS="$(foreach m,$(MACROS_pce_lane),$(SRAM)/lef/$(m).lef)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_pce_lane)" SYNTH_RTL="$(ECO_LANE_RTL)" \
+	SYNTH_SDC=constraints/pce_lane.sdc SYNTH_NETLIST=$@ \
+	$(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(@D)/logs/1_synth.log | tee $(@D)/reports/synth_cells.txt
+
+# run_eco SCRIPT INPUT SETTINGS: one session of the router on the lane's setup, writing to the ECO's folder
+define run_eco
+	@mkdir -p $(ECO_LANE)/logs $(ECO_LANE)/reports
+	$(3) FLOW_BLOCK=pce_lane FLOW_BUILD=$(ECO_LANE) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ FLOW_MACROS="$(MACROS_pce_lane)" \
+	$(PNR_RUN) $(1) > $(ECO_LANE)/logs/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -30 $(ECO_LANE)/logs/$(notdir $(basename $@)).log; exit 1; }
+endef
+
+$(ECO_LANE)/12_final.stamp: $(LANE)/12_final.odb flow/pce_lane/eco.tcl $(LAYOUT_COMMON) flow/pce_lane/setup.tcl \
+    constraints/pce_lane.sdc constraints/pce_clock.tcl FORCE
+	$(call stamp,$(ROUTE_THREADS) $(AFTER_TREE) FLOW_PARASITICS=extracted)
+
+# Most of the session is detailed routing, so it runs on the routing threads
+$(ECO_LANE)/12_final.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO_LANE)/12_final.odb: $(ECO_LANE)/12_final.stamp
+	$(call run_eco,flow/pce_lane/eco.tcl,$(LANE)/12_final.odb,$(AFTER_TREE) FLOW_PARASITICS=extracted)
+
+$(call stage_reports,$(ECO_LANE),12_final): $(ECO_LANE)/reports/12_final_timing_%.txt: $(ECO_LANE)/12_final.odb flow/common/report_timing.tcl
+	$(call run_eco,flow/common/report_timing.tcl,$<,SIGNOFF_MODE=$* $(AFTER_TREE) FLOW_PARASITICS=extracted)
+
 # Sign-off: both levels rebuilt from nothing to GDS and views, the sign-off command on the lane and then on the
 # top, one whole run at a time, then the project's own checks. Every step after the build runs, and any failure
 # fails the target at the end. The configurations in signoff/ read the layouts under build/ and the lane's

@@ -48,3 +48,50 @@ Target             Action
 ================== ======================================================================
 
 Both bench targets are steps of ``make test``.
+
+Layout script
+-------------
+
+``flow/pce_lane/eco.tcl`` makes the change on the frozen routed lane,
+``build/pce_lane/12_final.odb``, and writes ``build/pce_lane_eco``. It finds the
+registers by their RTL names and adds three cells:
+
+==================================== =================== ==========================================
+Cell                                 Type                Output
+==================================== =================== ==========================================
+``u_discretize.eco_masked_code``     ``sg13g2_nor2b_1``  gain code 2, from ``flags_stage[2][3:2]``
+``u_discretize.eco_masked``          ``sg13g2_or2_1``    ``flags_stage[2][6]`` or code 2, which takes
+                                                         the place of ``flags_stage[2][6]`` at its
+                                                         loads
+``u_err_chain.eco_spare_event``      ``sg13g2_a21o_1``   ``held[3]``, or ``valid_stage[2]`` and code
+                                                         2, which takes the place of ``held[3]`` at
+                                                         its loads
+==================================== =================== ==========================================
+
+Moving the loads is exact. In the frozen RTL ``flags_stage[2][6]`` is read only as the
+mask, and in ``lane_err_chain`` the spare event enters the next state of ``held[3]`` and
+``flag[3]`` only as an OR with ``held[3]``. The scan data pins stay on the bare register
+outputs, so the chains do not change.
+
+The script removes the fill, locks every cell of the frozen layout while the new cells
+are legalized next to the cells on their nets, and puts the fill back. Only the five
+nets whose pins changed lose their wires before the incremental global route and the
+detailed route, and the script stops if the router leaves a violation. It writes the
+database, DEF, netlist and extracted SPEF as the final stage does.
+
+================== ======================================================================
+Target             Action
+================== ======================================================================
+``eco-synth``      synthesizes the patched lane with the lane's script and settings to
+                   ``build/pce_lane_eco/1_synth.v``, the netlist that sign-off proves the
+                   ECO layout equal to
+``eco-lane``       runs the script, then writes the GDS and the timing reports of both
+                   modes at both corners, as for the final stage
+================== ======================================================================
+
+``eco-lane`` depends on the lane's final database, so make rebuilds the lane first when
+any of its inputs has changed. The ECO's sign-off configuration is
+``signoff/pce_lane_eco.toml``. It holds the lane's limits and modes, reads the patched
+RTL and bench from ``build/eco/src``, and its ``[frozen]`` table keeps the ports, pin
+shapes, outline, placement and clock tree of the frozen lane. That table starts from the
+frozen lane's DEF, because sign-off cannot read the router's database format.
