@@ -32,6 +32,7 @@ Run                                Date       Level Stage reached          WNS, 
 09, top sign-off                   2026-12-24 top   sign-off, four groups  0.821    0        0.109    0        2 so far 328,415
 11, lane whole sign-off            2026-12-24 lane  SIGNOFF PASS           0.749    0        0.057    0        0        263,540
 12, top whole sign-off             2026-12-24 top   sign-off, all checks   0.821    0        0.109    0        0        328,415
+13, make signoff, clean checkout   2026-12-24 both  SIGNOFF PASS, both    0.749    0        0.057    0        0        591,955 (lane, top)
 14, strict antenna deck, top GDS   2026-12-24 both  antenna deck only      –        –        –        –        0        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
@@ -60,6 +61,9 @@ Sources of the figures:
 - The top's whole sign-off run: ``build/signoff/pce_top/report.json`` and
   ``runs/signoff.csv`` (record ``12``). It failed two checks only on stale pending
   rows; its DRC count is the command's, which leaves out markers inside the lanes.
+- make signoff: the clone's ``build/signoff/pce_lane/report.json`` and
+  ``build/signoff/pce_top/report.json`` (record ``13``); WNS and hold are the
+  lane's, the area the lane's and the top's own cells together.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

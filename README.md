@@ -11,15 +11,14 @@ the top, `pce_top`, with 20 SRAMs in all.
 
 ![Placed and routed top, 4,540 x 2,270 um: four lanes, the spine and the FIFO SRAMs](doc/images/pce_top.png)
 
-Both levels have had a whole run of the sign-off command. The lane, `pce_lane`, passed:
-`SIGNOFF PASS` (runs/11). The top, `pce_top`, passed 28 checks and failed two, `drc`
-and `levels`, only on rows of `signoff/pending` under which nothing failed any more
-(runs/12); those rows are removed, and the whole run after that change is
-`make signoff`'s (runs/13). The RTL is frozen at commit `354313a` (the implementation
-plan, section RTL freeze). Layout figures come from the build of commit `fae19b6`, whose
-layouts every later commit rebuilds unchanged (same DEFs); bench figures from commit
-`7e654e5`. Each row names its source. Flow and flat figures rest on the flow's own
-extraction and are estimates; sign-off figures are the sign-off command's.
+The block is signed off: `make signoff` from a clean checkout of commit `d7732fd`
+rebuilt both levels to GDS and gave `SIGNOFF PASS` for the lane, `pce_lane`, and for the
+top, `pce_top`, and the project's own checks passed (runs/13). The RTL is frozen at
+commit `354313a` (the implementation plan, section RTL freeze). Layout figures come
+from the build of commit `fae19b6`, whose layouts every later commit rebuilds unchanged
+(the same DEFs and netlists); bench figures from commit `7e654e5`. Each row names its
+source. Flow and flat figures rest on the flow's own extraction and are estimates;
+sign-off figures are the sign-off command's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,7 +37,7 @@ extraction and are estimates; sign-off figures are the sign-off command's.
 | Power | no limit set | 16.1 mW a lane, 76.2 mW the block (bench workload, typical corner) | runs/11, runs/12 |
 | Scan chains | under 1,000 flops | 609 a lane chain, 798 to 801 in the top | scan shift simulation |
 | DRC, LVS | clean | both levels clean | runs/11, runs/12 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS; top 28 of 30, the two on stale pending rows | runs/11, runs/12, runs/13 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS (29 checks), top PASS (31 checks) | runs/13 |
 | Coverage | 90% lines and branches | 100% lines, 99.7% (top) and 99.3% (lane) branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | top 29/30, 17/20; lane 27/30, 16/20 | sign-off mutants |
 | Cells | 85,000 planned, 71,000 corrected | 13,830 a lane and 16,130 top placed, 71,450 | final DEFs |
@@ -56,9 +55,10 @@ and the four-state reset check, each seen to fail on its bad case in tests/cases
 
 Open:
 
-- `SIGNOFF PASS` of the top: see runs/13 for the run after the pending rows were
-  removed.
-- The ECO (gain code 2), which is to be applied to the frozen lane; its row stands in
+- The ECO (gain code 2) on the frozen lane. Its patches, layout script and sign-off
+  configuration are in place, and the lane's sign-off groups pass on it, but it has
+  no whole sign-off run, the top has not been rebuilt and signed off with the ECO
+  lane, and `make signoff` does not build it yet. Its row stands in
   `signoff/pending`.
 
 The top's DRC reads each lane as a black box and marks two Metal3 pieces under the
