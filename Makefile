@@ -346,8 +346,26 @@ $(ECO_LANE)/12_final.odb: $(ECO_LANE)/12_final.stamp
 $(call stage_reports,$(ECO_LANE),12_final): $(ECO_LANE)/reports/12_final_timing_%.txt: $(ECO_LANE)/12_final.odb flow/common/report_timing.tcl
 	$(call run_eco,flow/common/report_timing.tcl,$<,SIGNOFF_MODE=$* $(AFTER_TREE) FLOW_PARASITICS=extracted)
 
+# ECO check: the top timed flat with the ECO lane's netlist and wires, the chains flushed through the ECO lane,
+# and the ECO lane's own sign-off run
+ECO_FLAT := $(BUILD)/flat_eco
+FLAT_DESIGN_ECO = FLAT_TOP_NETLIST=$(TOP)/12_final.v FLAT_LANE_NETLIST=$(ECO_LANE)/12_final.v \
+    FLAT_TOP_SPEF=$(TOP)/12_final.spef FLAT_LANE_SPEF=$(ECO_LANE)/12_final.spef
+.PHONY: flat-timing-eco eco-signoff
+
+flat-timing-eco: $(TOP)/12_final.odb $(ECO_LANE)/12_final.odb
+	$(call flat_sessions,flat_timing,$(FLAT_DESIGN_ECO),$(ECO_FLAT),slow/func fast/func slow/shift fast/shift)
+
+eco-signoff:
+	$(MAKE) eco-bench eco-lane
+	@status=0; \
+	$(SIGNOFF_EXE) run signoff/pce_lane_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_lane_eco || status=1; \
+	$(MAKE) flat-timing-eco || status=1; \
+	SCAN_SHIFT_BUILD=$(BUILD)/eco_scan scripts/scan_shift.sh $(TOP)/12_final.v $(ECO_LANE)/12_final.v || status=1; \
+	exit $$status
+
 # Sign-off: both levels rebuilt from nothing to GDS and views, the sign-off command on the lane and then on the
-# top, one whole run at a time, then the project's own checks. Every step after the build runs, and any failure
+# top, one whole run at a time, then the project's own checks, then the ECO on the lane with its checks. Every step after the build runs, and any failure
 # fails the target at the end. The configurations in signoff/ read the layouts under build/ and the lane's
 # report under build/signoff/pce_lane, so this target runs with the default BUILD only.
 SIGNOFF_OUT := build/signoff
@@ -355,7 +373,8 @@ VERIFICATION_RUNS := "scripts/scan_shift.sh $(TOP)/12_final.v $(LANE)/12_final.v
 
 signoff:
 	$(if $(filter build,$(BUILD)),,$(error make signoff runs with BUILD=build only))
-	rm -rf $(LANE) $(TOP) $(FLAT) $(SIGNOFF_OUT)/pce_lane $(SIGNOFF_OUT)/pce_top
+	rm -rf $(LANE) $(TOP) $(FLAT) $(ECO) $(ECO_LANE) $(ECO_FLAT) $(SIGNOFF_OUT)/pce_lane $(SIGNOFF_OUT)/pce_top \
+	  $(SIGNOFF_OUT)/pce_lane_eco
 	$(MAKE) final
 	@status=0; \
 	$(SIGNOFF_EXE) run signoff/pce_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_lane || status=1; \
@@ -367,6 +386,7 @@ signoff:
 	  set -- $$run; \
 	  if [ -x $$1 ]; then "$$@" || status=1; else echo "$$1 is missing"; status=1; fi; \
 	done; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean-lane:

@@ -34,6 +34,7 @@ Run                                Date       Level Stage reached          WNS, 
 12, top whole sign-off             2026-12-24 top   sign-off, all checks   0.821    0        0.109    0        0        328,415
 13, make signoff, clean checkout   2026-12-24 both  SIGNOFF PASS, both    0.749    0        0.057    0        0        591,955 (lane, top)
 14, strict antenna deck, top GDS   2026-12-24 both  antenna deck only      –        –        –        –        0        –
+15, ECO lane sign-off              2026-12-24 lane  SIGNOFF PASS (ECO)     0.749    0        0.057    0        0        263,570
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -64,6 +65,8 @@ Sources of the figures:
 - make signoff: the clone's ``build/signoff/pce_lane/report.json`` and
   ``build/signoff/pce_top/report.json`` (record ``13``); WNS and hold are the
   lane's, the area the lane's and the top's own cells together.
+- The ECO lane: ``build/signoff/pce_lane_eco/report.json`` and ``runs/signoff.csv``
+  (record ``15``).
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

@@ -13,6 +13,20 @@ pce_lane,setup_slack_ns,0.748691
 pce_lane,synth_cells,10406
 pce_lane,timed_endpoints,11274
 pce_lane,wire_length_um,659928
+pce_lane_eco,bench_frame_cycles,520
+pce_lane_eco,bench_latency_cycles,37
+pce_lane_eco,cell_area_um2,263571
+pce_lane_eco,core_area_um2,1.50574e+06
+pce_lane_eco,die_area_um2,1.554e+06
+pce_lane_eco,excepted_endpoints,0
+pce_lane_eco,exceptions,4
+pce_lane_eco,hold_slack_ns,0.057359
+pce_lane_eco,period_ns,8.695
+pce_lane_eco,power_mw,16.1232
+pce_lane_eco,setup_slack_ns,0.748691
+pce_lane_eco,synth_cells,10389
+pce_lane_eco,timed_endpoints,11274
+pce_lane_eco,wire_length_um,660301
 pce_top,bench_frame_cycles,520
 pce_top,bench_latency_cycles,37
 pce_top,cell_area_um2,328415

@@ -51,15 +51,16 @@ views (LEF, Liberty a corner a session, GDS, netlist, SPEF), a whole sign-off ru
 each level, and the project's own checks in `make signoff`: flat timing, flat clock
 insertion, the floorplan check, the scan shift simulation
 and the four-state reset check, each seen to fail on its bad case in tests/cases/.
-`make test` passes in about 6 minutes.
+`make test` passes in about 10 minutes.
 
 Open:
 
-- The ECO (gain code 2) on the frozen lane. Its patches, layout script and sign-off
-  configuration are in place, and the lane's sign-off groups pass on it, but it has
-  no whole sign-off run, the top has not been rebuilt and signed off with the ECO
-  lane, and `make signoff` does not build it yet. Its row stands in
-  `signoff/pending`.
+- The ECO (gain code 2). Its patches are in `eco/`, its layout script adds three cells
+  to the frozen routed lane, and the ECO lane passed a whole sign-off run
+  (`SIGNOFF PASS`, runs/15); flat timing of the top with the ECO lane passes with the
+  same figures. The top has not been rebuilt with the ECO lane's views and GDS and
+  signed off, and `make signoff`, which now runs the ECO last, has not run end to end
+  with it. Its row stands in `signoff/pending`.
 
 The top's DRC reads each lane as a black box and marks two Metal3 pieces under the
 least area (`M3.d`) inside the north lanes, which it does not count, since the lane's
