@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at 52% utilization, fixed at the RTL freeze: 2,220 x 700 um
+[[goal]]
+figure = "die_area_um2"
+max = 1554000

@@ -71,3 +71,8 @@ max = 520
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+# Outline at the RTL freeze: the 2:1 rectangle around four lanes and the spine, 4,540 x 2,270 um
+[[goal]]
+figure = "die_area_um2"
+max = 10305800
