@@ -2,7 +2,6 @@
 include tools/tools.mk
 
 THREADS ?= 4
-RTL_DIR ?= rtl
 BUILD ?= build
 SHELL := /bin/bash
 export PDK_ROOT FLOW_HOME THREADS SIGNOFF_HOME
@@ -18,12 +17,20 @@ MACROS_pce_top := RM_IHPSG13_2P_512x32_c2_bm_bist
 BLACKBOXES_pce_lane :=
 BLACKBOXES_pce_top := pce_lane
 
-# RTL of each level: its own modules and the shared wrappers; the top reads the lane as a black box
-LANE_RTL_DIR ?= $(RTL_DIR)
-TOP_RTL_DIR ?= $(RTL_DIR)
-rtl_wrappers = $(filter-out %/pce_lane.sv %/pce_top.sv,$(wildcard $(1)/pce_*.sv))
-RTL_pce_lane = $(LANE_RTL_DIR)/pce_lane.sv $(sort $(wildcard $(LANE_RTL_DIR)/lane_*.sv)) $(call rtl_wrappers,$(LANE_RTL_DIR))
-RTL_pce_top = $(TOP_RTL_DIR)/pce_top.sv $(sort $(wildcard $(TOP_RTL_DIR)/top_*.sv)) $(call rtl_wrappers,$(TOP_RTL_DIR)) \
+# The released design, after the ECO (gain code 2), stands in rtl/, tb/ and doc/interface.rst. The design
+# before the ECO is those files with the ECO's patches taken back, which make writes to PRE_ECO. Its path does
+# not follow BUILD, since the sign-off configurations of the design before the ECO name it (eco/README.rst).
+PRE_ECO := build/pre_eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/interface.patch
+
+# RTL of each level: its own modules and the shared wrappers; the top reads the lane as a black box.
+# The levels' layouts are those of the design before the ECO; the ECO lane is made from the lane's.
+LANE_RTL_DIR ?= $(PRE_ECO)/rtl
+TOP_RTL_DIR ?= $(PRE_ECO)/rtl
+rtl_names = $(sort $(notdir $(wildcard rtl/$(1))))
+RTL_WRAPPERS := $(filter-out pce_lane.sv pce_top.sv,$(call rtl_names,pce_*.sv))
+RTL_pce_lane = $(addprefix $(LANE_RTL_DIR)/,pce_lane.sv $(call rtl_names,lane_*.sv) $(RTL_WRAPPERS))
+RTL_pce_top = $(addprefix $(TOP_RTL_DIR)/,pce_top.sv $(call rtl_names,top_*.sv) $(RTL_WRAPPERS)) \
     $(LANE_RTL_DIR)/pce_lane.sv
 LANE := $(BUILD)/pce_lane
 TOP := $(BUILD)/pce_top
@@ -61,6 +68,23 @@ define stamp
 endef
 
 FORCE:
+
+# The design before the ECO: RTL, bench and interface specification with the ECO's patches taken back. The
+# patches must apply exactly, or the target fails. The copy is written beside its place and then moved there.
+PRE_ECO_INPUTS := $(sort $(shell find rtl tb -type f)) doc/interface.rst $(ECO_PATCHES)
+.PHONY: pre-eco-sources
+pre-eco-sources: $(PRE_ECO)/sources.done
+
+$(PRE_ECO)/sources.done: $(PRE_ECO_INPUTS)
+	rm -rf $(PRE_ECO).new && mkdir -p $(PRE_ECO).new/doc
+	cp -r rtl tb $(PRE_ECO).new/ && cp doc/interface.rst $(PRE_ECO).new/doc/
+	for file in $(abspath $(ECO_PATCHES)); do \
+	  patch -d $(PRE_ECO).new -p1 -R --batch --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
+	done
+	touch $(PRE_ECO).new/sources.done
+	rm -rf $(PRE_ECO) && mv $(PRE_ECO).new $(PRE_ECO)
+
+$(addprefix $(PRE_ECO)/,$(filter rtl/% tb/%,$(PRE_ECO_INPUTS)) doc/interface.rst): $(PRE_ECO)/sources.done ;
 
 # Synthesis
 $(BUILD)/%/1_synth.stamp: $$(RTL_$$*) $$(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
@@ -208,49 +232,17 @@ $(BUILD)/%/reports/floorplan_final.txt: $(BUILD)/%/12_final.odb scripts/check_fl
 
 check-floorplan-final: $(LANE)/reports/floorplan_final.txt $(TOP)/reports/floorplan_final.txt
 
-# Flat timing and clock insertion of the top with its four lanes, from both levels' routed netlists and wires
-STA_RUN = $(STA_EXE) -threads $(THREADS) -no_init -exit
-FLAT := $(BUILD)/flat
-FLAT_DESIGN = FLAT_TOP_NETLIST=$(TOP)/12_final.v FLAT_LANE_NETLIST=$(LANE)/12_final.v \
-    FLAT_TOP_SPEF=$(TOP)/12_final.spef FLAT_LANE_SPEF=$(LANE)/12_final.spef
-FLAT_CASE := tests/cases/flat_assembly
-FLAT_CASE_FILES := $(BUILD)/checks/flat_assembly
-FLAT_CASE_DESIGN := FLAT_TOP_NETLIST=$(FLAT_CASE_FILES)/pce_top.v FLAT_LANE_NETLIST=$(FLAT_CASE_FILES)/pce_lane.v \
-    FLAT_TOP_SPEF=$(FLAT_CASE_FILES)/pce_top.spef FLAT_LANE_SPEF=$(FLAT_CASE_FILES)/pce_lane.spef
-
-# flat_sessions SCRIPT DESIGN FOLDER SESSIONS: one timer session for each corner/mode; every session runs, and any failure fails
-define flat_sessions
-	@mkdir -p $(3)
-	@status=0; for session in $(4); do \
-	  corner=$${session%/*}; mode=$${session#*/}; \
-	  $(2) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_REPORT=$(3)/$(1)_$${mode}_$$corner.txt \
-	    $(STA_RUN) scripts/$(1).tcl > $(3)/$(1)_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FAIL|$(1) )' $(3)/$(1)_$${mode}_$$corner.log; \
-	done; exit $$status
-endef
-
-flat-timing: $(TOP)/12_final.odb $(LANE)/12_final.odb
-	$(call flat_sessions,flat_timing,$(FLAT_DESIGN),$(FLAT),slow/func fast/func slow/shift fast/shift)
-
-clock-insertion: $(TOP)/12_final.odb $(LANE)/12_final.odb
-	$(call flat_sessions,clock_insertion,$(FLAT_DESIGN),$(FLAT),slow/func fast/func)
-
-flat-checks-bad:
-	bash $(FLAT_CASE)/make_case.sh $(FLAT_CASE_FILES)
-	$(call expect_failure,flat_timing,$(FLAT_CASE_DESIGN) FLAT_CORNER=slow SIGNOFF_MODE=func FLAT_REPORT=$(CHECKS)/flat_timing_bad.txt \
-	  $(STA_RUN) scripts/flat_timing.tcl,$(CHECKS)/flat_timing_bad.log,$(FLAT_CASE)/flat_timing.expected)
-	$(call expect_failure,clock_insertion,$(FLAT_CASE_DESIGN) FLAT_CORNER=fast SIGNOFF_MODE=func FLAT_REPORT=$(CHECKS)/clock_insertion_bad.txt \
-	  $(STA_RUN) scripts/clock_insertion.tcl,$(CHECKS)/clock_insertion_bad.log,$(FLAT_CASE)/clock_insertion.expected)
-
-# RTL freeze: the list of frozen RTL files with their hashes, the check against it and the check on its bad input
+# RTL freeze: the list of frozen RTL files with their hashes, the check against it and the check on its bad input.
+# The released RTL is held to rtl/freeze.sha256, and the RTL before the ECO to the list of the first freeze.
 FREEZE_CASE := tests/cases/rtl_freeze
 .PHONY: rtl-freeze-list rtl-freeze rtl-freeze-bad
 rtl-freeze-list:
 	{ echo '# Frozen RTL, generated by make rtl-freeze-list; see the plan, section RTL freeze'; \
 	  sha256sum $(sort $(wildcard rtl/*.sv)); } > rtl/freeze.sha256
 
-rtl-freeze:
+rtl-freeze: pre-eco-sources
 	scripts/check_freeze.sh rtl rtl/freeze.sha256
+	scripts/check_freeze.sh $(PRE_ECO)/rtl eco/pre_eco.sha256
 
 rtl-freeze-bad:
 	rm -rf $(CHECKS)/rtl_freeze && mkdir -p $(CHECKS)/rtl_freeze && cp rtl/*.sv $(CHECKS)/rtl_freeze/
@@ -258,9 +250,7 @@ rtl-freeze-bad:
 	rm $(CHECKS)/rtl_freeze/top_crc32.sv && touch $(CHECKS)/rtl_freeze/lane_extra.sv
 	$(call expect_failure,check_freeze,scripts/check_freeze.sh $(CHECKS)/rtl_freeze rtl/freeze.sha256,$(CHECKS)/rtl_freeze.log,$(FREEZE_CASE)/rtl_freeze.expected)
 
-# ---------------------------------------------------------------------------------------------------------
-# Verification and sign-off targets (test, model, signoff) go here.
-# ---------------------------------------------------------------------------------------------------------
+include mk/eco.mk mk/flat.mk mk/handoff.mk
 
 # The project's test command, which CI runs: function checks of both levels, the lane through global
 # placement with its checks, equivalence, early sign-off and the floorplan check's bad case
@@ -268,113 +258,18 @@ rtl-freeze-bad:
 test:
 	scripts/run_tests.sh
 
-# ECO (gain code 2): the patches in eco/ applied to a copy of the RTL, the bench and the interface specification
-ECO := $(BUILD)/eco
-ECO_SOURCES := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/interface.patch
-.PHONY: eco-sources eco-bench eco-bench-bad
-
-eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)/doc
-	cp -r rtl tb $(ECO_SOURCES)/
-	cp doc/interface.rst $(ECO_SOURCES)/doc/
-	for file in $(abspath $(ECO_PATCHES)); do \
-	  patch -d $(ECO_SOURCES) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
-	done
-
-eco-bench: eco-sources
-	cd $(ECO_SOURCES) && BENCH_BUILD=$(abspath $(ECO)/bench) tb/run.sh rtl/*.sv
-
-# The patched bench on the frozen RTL must run and fail exactly the runs that send gain code 2
-ECO_FROZEN_FAILS := errors gain gaps random,seed=1 random,seed=2 settings workload
-ECO_BAD_LOG := $(abspath $(ECO)/bench_frozen.log)
-
-eco-bench-bad: eco-sources
-	@if (cd $(ECO_SOURCES) && BENCH_BUILD=$(abspath $(ECO)/bench_frozen) tb/run.sh $(CURDIR)/rtl/*.sv) > $(ECO_BAD_LOG) 2>&1; then \
-	  echo "the ECO bench passed the frozen RTL"; exit 1; fi
-	@if ! grep -qE '^12 runs, [0-9]+ failed' $(ECO_BAD_LOG); then \
-	  tail -5 $(ECO_BAD_LOG); echo "the ECO bench could not run on the frozen RTL"; exit 1; fi
-	@sed -nE 's/^FAIL +test=([^ ]+).*/\1/p' $(ECO_BAD_LOG) | sort > $(ECO_BAD_LOG).failed
-	@if ! echo $(ECO_FROZEN_FAILS) | tr ' ' '\n' | sort | diff - $(ECO_BAD_LOG).failed; then \
-	  echo "the ECO bench failed the frozen RTL in other runs than expected"; exit 1; fi
-	@if ! grep -qE 'lane [0-3] slot [0-9]+ result [0-9a-f]+, expected' $(abspath $(ECO)/bench_frozen)/test=gain.log; then \
-	  echo "the gain run did not fail on a lane result"; exit 1; fi
-	@echo "the ECO bench ran and failed the frozen RTL in the $$(wc -l < $(ECO_BAD_LOG).failed) expected runs"
-
-# ECO layout: the patched lane synthesized with the lane's script and settings, for the equivalence check, and
-# the ECO script on the frozen routed lane with its GDS and timing reports
-ECO_LANE := $(BUILD)/pce_lane_eco
-ECO_LANE_RTL := $(patsubst $(LANE_RTL_DIR)/%,$(ECO_SOURCES)/rtl/%,$(RTL_pce_lane))
-.PHONY: eco-synth eco-lane
-
-eco-synth: $(ECO_LANE)/1_synth.v
-eco-lane: $(ECO_LANE)/12_final.gds $(call stage_reports,$(ECO_LANE),12_final)
-
-$(ECO_LANE_RTL): eco-sources ;
-
-$(ECO_LANE)/1_synth.stamp: $(ECO_LANE_RTL) constraints/pce_lane.sdc constraints/pce_clock.tcl tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$(SYNTH_DONT_USE) $(MACROS_pce_lane) $(BLACKBOXES_pce_lane))
-
-$(ECO_LANE)/1_synth.v: $(ECO_LANE)/1_synth.stamp
-	@mkdir -p $(@D)/logs $(@D)/reports
-	SYNTH_TOP=pce_lane SYNTH_LIB=$(SLOW_LIB) \
-	SYNTH_MACRO_LIBS="$(foreach m,$(MACROS_pce_lane),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)" \
-	SYNTH_MACRO_LEFS="$(foreach m,$(MACROS_pce_lane),$(SRAM)/lef/$(m).lef)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_pce_lane)" SYNTH_RTL="$(ECO_LANE_RTL)" \
-	SYNTH_SDC=constraints/pce_lane.sdc SYNTH_NETLIST=$@ \
-	$(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
-	@grep -E '^(cells|registers|area) ' $(@D)/logs/1_synth.log | tee $(@D)/reports/synth_cells.txt
-
-# run_eco SCRIPT INPUT SETTINGS: one session of the router on the lane's setup, writing to the ECO's folder
-define run_eco
-	@mkdir -p $(ECO_LANE)/logs $(ECO_LANE)/reports
-	$(3) FLOW_BLOCK=pce_lane FLOW_BUILD=$(ECO_LANE) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ FLOW_MACROS="$(MACROS_pce_lane)" \
-	$(PNR_RUN) $(1) > $(ECO_LANE)/logs/$(notdir $(basename $@)).log 2>&1 \
-	  || { tail -30 $(ECO_LANE)/logs/$(notdir $(basename $@)).log; exit 1; }
-endef
-
-$(ECO_LANE)/12_final.stamp: $(LANE)/12_final.odb flow/pce_lane/eco.tcl $(LAYOUT_COMMON) flow/pce_lane/setup.tcl \
-    constraints/pce_lane.sdc constraints/pce_clock.tcl FORCE
-	$(call stamp,$(ROUTE_THREADS) $(AFTER_TREE) FLOW_PARASITICS=extracted)
-
-# Most of the session is detailed routing, so it runs on the routing threads
-$(ECO_LANE)/12_final.odb: private THREADS = $(ROUTE_THREADS)
-$(ECO_LANE)/12_final.odb: $(ECO_LANE)/12_final.stamp
-	$(call run_eco,flow/pce_lane/eco.tcl,$(LANE)/12_final.odb,$(AFTER_TREE) FLOW_PARASITICS=extracted)
-
-$(call stage_reports,$(ECO_LANE),12_final): $(ECO_LANE)/reports/12_final_timing_%.txt: $(ECO_LANE)/12_final.odb flow/common/report_timing.tcl
-	$(call run_eco,flow/common/report_timing.tcl,$<,SIGNOFF_MODE=$* $(AFTER_TREE) FLOW_PARASITICS=extracted)
-
-# ECO check: the top timed flat with the ECO lane's netlist and wires, the chains flushed through the ECO lane,
-# and the ECO lane's own sign-off run
-ECO_FLAT := $(BUILD)/flat_eco
-FLAT_DESIGN_ECO = FLAT_TOP_NETLIST=$(TOP)/12_final.v FLAT_LANE_NETLIST=$(ECO_LANE)/12_final.v \
-    FLAT_TOP_SPEF=$(TOP)/12_final.spef FLAT_LANE_SPEF=$(ECO_LANE)/12_final.spef
-.PHONY: flat-timing-eco eco-signoff
-
-flat-timing-eco: $(TOP)/12_final.odb $(ECO_LANE)/12_final.odb
-	$(call flat_sessions,flat_timing,$(FLAT_DESIGN_ECO),$(ECO_FLAT),slow/func fast/func slow/shift fast/shift)
-
-eco-signoff:
-	$(MAKE) eco-bench eco-lane
-	@status=0; \
-	$(SIGNOFF_EXE) run signoff/pce_lane_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_lane_eco || status=1; \
-	$(MAKE) flat-timing-eco || status=1; \
-	SCAN_SHIFT_BUILD=$(BUILD)/eco_scan scripts/scan_shift.sh $(TOP)/12_final.v $(ECO_LANE)/12_final.v || status=1; \
-	exit $$status
-
-# Sign-off: both levels rebuilt from nothing to GDS and views, the sign-off command on the lane and then on the
-# top, one whole run at a time, then the project's own checks, then the ECO on the lane with its checks. Every step after the build runs, and any failure
-# fails the target at the end. The configurations in signoff/ read the layouts under build/ and the lane's
-# report under build/signoff/pce_lane, so this target runs with the default BUILD only.
+# Sign-off: both levels before the ECO rebuilt from nothing to GDS and views, the sign-off command on the lane and
+# then on the top, one whole run at a time, the project's own checks, then the ECO lane and the top after the
+# ECO with their checks. Every step after the build runs, and any failure fails the target at the end. The
+# configurations in signoff/ read the layouts under build/ and the lanes' reports under build/signoff, so this
+# target runs with the default BUILD only.
 SIGNOFF_OUT := build/signoff
 VERIFICATION_RUNS := "scripts/scan_shift.sh $(TOP)/12_final.v $(LANE)/12_final.v" scripts/four_state.sh
 
 signoff:
 	$(if $(filter build,$(BUILD)),,$(error make signoff runs with BUILD=build only))
-	rm -rf $(LANE) $(TOP) $(FLAT) $(ECO) $(ECO_LANE) $(ECO_FLAT) $(SIGNOFF_OUT)/pce_lane $(SIGNOFF_OUT)/pce_top \
-	  $(SIGNOFF_OUT)/pce_lane_eco
+	rm -rf $(PRE_ECO) $(LANE) $(TOP) $(FLAT) $(ECO) $(ECO_LANE) $(ECO_TOP) $(ECO_FLAT) $(SIGNOFF_OUT)/pce_lane \
+	  $(SIGNOFF_OUT)/pce_top $(SIGNOFF_OUT)/pce_lane_eco $(SIGNOFF_OUT)/pce_top_eco
 	$(MAKE) final
 	@status=0; \
 	$(SIGNOFF_EXE) run signoff/pce_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_lane || status=1; \

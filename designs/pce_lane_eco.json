@@ -1,18 +1,18 @@
 {
   "top": "pce_lane",
   "files": [
-    "build/eco/src/rtl/lane_calibrate.sv",
-    "build/eco/src/rtl/lane_cm_median.sv",
-    "build/eco/src/rtl/lane_const_fetch.sv",
-    "build/eco/src/rtl/lane_discretize.sv",
-    "build/eco/src/rtl/lane_err_chain.sv",
-    "build/eco/src/rtl/lane_isqrt.sv",
-    "build/eco/src/rtl/lane_regs.sv",
-    "build/eco/src/rtl/lane_track.sv",
-    "build/eco/src/rtl/pce_clock_gate.sv",
-    "build/eco/src/rtl/pce_lane.sv",
-    "build/eco/src/rtl/pce_sram_sp.sv",
-    "build/eco/src/rtl/pce_sram_tp.sv"
+    "rtl/lane_calibrate.sv",
+    "rtl/lane_cm_median.sv",
+    "rtl/lane_const_fetch.sv",
+    "rtl/lane_discretize.sv",
+    "rtl/lane_err_chain.sv",
+    "rtl/lane_isqrt.sv",
+    "rtl/lane_regs.sv",
+    "rtl/lane_track.sv",
+    "rtl/pce_clock_gate.sv",
+    "rtl/pce_lane.sv",
+    "rtl/pce_sram_sp.sv",
+    "rtl/pce_sram_tp.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,22 +30,22 @@
   "bench": {
     "top": "pce_tb",
     "files": [
-      "build/eco/src/rtl/pce_reset_sync.sv",
-      "build/eco/src/rtl/pce_top.sv",
-      "build/eco/src/rtl/top_align.sv",
-      "build/eco/src/rtl/top_cfg_decode.sv",
-      "build/eco/src/rtl/top_cfg_loader.sv",
-      "build/eco/src/rtl/top_crc32.sv",
-      "build/eco/src/rtl/top_err_ctrl.sv",
-      "build/eco/src/rtl/top_out_fifo.sv",
-      "build/eco/src/rtl/top_packer.sv",
-      "build/eco/src/tb/pce_model.sv",
-      "build/eco/src/tb/pce_stimulus.sv",
-      "build/eco/src/tb/pce_scoreboard.sv",
-      "build/eco/src/tb/pce_tb.sv"
+      "rtl/pce_reset_sync.sv",
+      "rtl/pce_top.sv",
+      "rtl/top_align.sv",
+      "rtl/top_cfg_decode.sv",
+      "rtl/top_cfg_loader.sv",
+      "rtl/top_crc32.sv",
+      "rtl/top_err_ctrl.sv",
+      "rtl/top_out_fifo.sv",
+      "rtl/top_packer.sv",
+      "tb/pce_model.sv",
+      "tb/pce_stimulus.sv",
+      "tb/pce_scoreboard.sv",
+      "tb/pce_tb.sv"
     ],
     "inc": [
-      "build/eco/src/tb"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -65,8 +65,8 @@
       "+test=random +seed=2"
     ]
   },
-  "spec": "build/eco/src/doc/interface.rst",
-  "model": "build/eco/src/tb/pce_model.sv",
+  "spec": "doc/interface.rst",
+  "model": "tb/pce_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",

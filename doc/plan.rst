@@ -356,12 +356,19 @@ in each mode. A scan shift simulation flushes every chain.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``354313a``, the last commit that changed a file in
-``rtl/``; its content is the one that the first full pass built at both levels and
-ran through sign-off. ``rtl/freeze.sha256``, written by ``make rtl-freeze-list``, holds the
-hash of every RTL file, and ``make rtl-freeze``, part of ``make test``, fails when a
-file is changed, added or removed. After freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit together with a new list.
+The RTL was frozen at commit ``354313a``, the last commit that changed a file in
+``rtl/`` before the first full pass; its content is the one that the first full pass
+built at both levels and ran through sign-off. ``make rtl-freeze-list`` writes the hash of
+every RTL file, and ``make rtl-freeze``, part of ``make test``, fails when a file is
+changed, added or removed. After freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit together with a new list.
+
+One change has been made since, the ECO for gain code 2 (section ECO). Its failing test
+is ``make eco-bench-bad``: the bench with the code 2 rule fails the frozen RTL in the
+seven runs that send code 2. The ECO changes ``lane_discretize.sv`` only. The released
+RTL in ``rtl/`` is held to ``rtl/freeze.sha256``, and the RTL before the ECO, which make
+rebuilds from it by the ECO's patches in reverse, to the list of the first freeze,
+``eco/pre_eco.sha256``.
 
 What the first full pass was read for before the freeze, and what it asked of the RTL:
 

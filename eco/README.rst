@@ -8,9 +8,17 @@ The pixel still takes part in the common-mode median with its stage-2 value, bec
 the mask is applied in ``lane_discretize`` after the subtraction, from the raw gain
 code that already travels there.
 
-The frozen RTL, bench and interface specification stay as they are, so that make still
-rebuilds the frozen design. The ECO's changes are three patches, which make applies to
-a copy.
+The released design is the one after the ECO. ``rtl/``, ``tb/`` and
+``doc/interface.rst`` hold it, so that the RTL, the bench and the interface specification
+that a reader finds are the released ones. The three patches in this folder are the
+ECO's change, written as the step from the design before the ECO to the released one.
+The design before the ECO stays buildable from the same checkout: ``make
+pre-eco-sources`` copies ``rtl/``, ``tb/`` and ``doc/interface.rst`` to
+``build/pre_eco/src`` and takes the patches back with ``patch -R``, failing on any hunk
+that does not apply exactly. The layouts ``pce_lane`` and ``pce_top`` are built from that
+copy, as they were signed off before the ECO, and the ECO lane is made from the routed
+lane. ``eco/pre_eco.sha256`` holds the RTL before the ECO to the list of the first RTL
+freeze, and ``rtl/freeze.sha256`` the released RTL.
 
 ===================== ===================================================================
 Patch                 Change
@@ -24,6 +32,14 @@ Patch                 Change
                       interface specification.
 ===================== ===================================================================
 
+================== ================== ==================================================
+State              Sources            Sign-off configurations
+================== ================== ==================================================
+Before the ECO     ``build/pre_eco``  ``signoff/pce_lane.toml``, ``signoff/pce_top.toml``
+After the ECO      ``rtl/``, ``tb/``  ``signoff/pce_lane_eco.toml``,
+(released)                            ``signoff/pce_top_eco.toml``
+================== ================== ==================================================
+
 ``lane_err_chain`` needs no RTL change. Its spare input has been wired to
 ``lane_discretize`` since the first RTL, where it was tied to 0. Synthesis kept the
 chain's position-3 registers but folded the constant into their logic, so in the
@@ -36,18 +52,19 @@ involved stay as they are.
 Make targets
 ------------
 
-================== ======================================================================
-Target             Action
-================== ======================================================================
-``eco-sources``    copies ``rtl/``, ``tb/`` and ``doc/interface.rst`` to
-                   ``build/eco/src`` and applies the patches with ``patch -p1``, failing
-                   on any hunk that does not apply exactly
-``eco-bench``      all twelve runs of the patched bench on the patched RTL
-``eco-bench-bad``  the patched bench on the frozen RTL, which must run and fail exactly
-                   the seven runs that send gain code 2, the ``gain`` run on a result word
-================== ======================================================================
+=================== ======================================================================
+Target              Action
+=================== ======================================================================
+``pre-eco-sources`` writes the design before the ECO to ``build/pre_eco/src``
+``eco-bench``       all twelve runs of the released bench on the released RTL
+``pre-eco-bench``   the bench before the ECO on the RTL before the ECO
+``eco-bench-bad``   the released bench on the RTL before the ECO, which must run and fail
+                    exactly the seven runs that send gain code 2, the ``gain`` run on a
+                    result word
+=================== ======================================================================
 
-Both bench targets are steps of ``make test``.
+``make test`` runs the function checks of the released design, the bench of the design
+before the ECO and ``eco-bench-bad``.
 
 Layout script
 -------------
@@ -82,7 +99,7 @@ database, DEF, netlist and extracted SPEF as the final stage does.
 ================== ======================================================================
 Target             Action
 ================== ======================================================================
-``eco-synth``      synthesizes the patched lane with the lane's script and settings to
+``eco-synth``      synthesizes the released lane with the lane's script and settings to
                    ``build/pce_lane_eco/1_synth.v``, the netlist that sign-off proves the
                    ECO layout equal to
 ``eco-lane``       runs the script, then writes the GDS and the timing reports of both
@@ -90,8 +107,30 @@ Target             Action
 ================== ======================================================================
 
 ``eco-lane`` depends on the lane's final database, so make rebuilds the lane first when
-any of its inputs has changed. The ECO's sign-off configuration is
-``signoff/pce_lane_eco.toml``. It holds the lane's limits and modes, reads the patched
-RTL and bench from ``build/eco/src``, and its ``[frozen]`` table keeps the ports, pin
-shapes, outline, placement and clock tree of the frozen lane. That table starts from the
-frozen lane's DEF, because sign-off cannot read the router's database format.
+any of its inputs has changed. The ECO lane's sign-off configuration is
+``signoff/pce_lane_eco.toml``. It holds the lane's limits and modes, reads the released
+RTL and bench, and its ``[frozen]`` table keeps the ports, pin shapes, outline, placement
+and clock tree of the lane before the ECO. That table starts from the lane's DEF, because
+sign-off cannot read the router's database format.
+
+The top after the ECO
+---------------------
+
+The ECO keeps the lane's outline, pins and abstract (the ECO lane's LEF is the lane's,
+byte for byte), so the top's own layout stays as signed off before the ECO.
+``signoff/pce_top_eco.toml`` reads the top's DEF and synthesized netlist as they are, the
+released RTL, and the four lanes by the ECO lane's views and sign-off report. Its
+``[frozen]`` table starts from the same DEF and keeps ports, pins, outline, netlist,
+placement and clock tree.
+
+================== ======================================================================
+Target             Action
+================== ======================================================================
+``eco-views``      the ECO lane's abstract, timing views at the slow, typical and fast
+                   corners (one session a corner), GDS, netlist and SPEF
+``eco-top``        the top's DEF merged with the ECO lane's GDS, and the top's views:
+                   timing views written with the ECO lane's timing views, abstract,
+                   netlist and SPEF as the top's
+``eco-signoff``    the ECO lane's and then the top's whole sign-off run, flat timing of the
+                   assembly with the ECO lane, and the scan chains flushed through it
+================== ======================================================================

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The project's test command: function checks of both levels, the lane through global placement with its
-# checks, equivalence of that netlist, early sign-off of both levels, the RTL freeze check, the floorplan,
-# flat and freeze checks on their bad inputs, and the ECO's bench on its patched RTL and on the frozen RTL.
+# The project's test command: function checks of both levels of the released design, the bench of the design
+# before the ECO, the lane through global placement with its checks, equivalence of that netlist, early
+# sign-off of both levels, the RTL freeze check, and the project's checks on their bad inputs, among them the
+# released bench on the RTL before the ECO.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,19 +30,26 @@ step() {
 
 function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
-step top_function signoff run signoff/pce_top.toml --only "$function_checks" --out "$out/signoff_top"
-step lane_function signoff run signoff/pce_lane.toml --only "$function_checks" --out "$out/signoff_lane"
+# The released design, after the ECO
+step top_function signoff run signoff/pce_top_eco.toml --only "$function_checks" --out "$out/signoff_top"
+step lane_function signoff run signoff/pce_lane_eco.toml --only "$function_checks" --out "$out/signoff_lane"
+
+# The design before the ECO, whose layouts the ECO starts from
+step pre_eco_sources make pre-eco-sources
+step pre_eco_function signoff run signoff/pce_top.toml --only design,bench --out "$out/signoff_pre_eco"
 step lane_flow make ci-flow BUILD="$out/build"
 step lane_equiv tools/equiv.sh pce_lane "$out/build/pce_lane/6_stitch.def" "$out/equiv" \
-    rtl/pce_lane.sv rtl/lane_*.sv rtl/pce_sram_sp.sv rtl/pce_sram_tp.sv rtl/pce_clock_gate.sv
+    build/pre_eco/src/rtl/pce_lane.sv build/pre_eco/src/rtl/lane_*.sv build/pre_eco/src/rtl/pce_sram_sp.sv \
+    build/pre_eco/src/rtl/pce_sram_tp.sv build/pre_eco/src/rtl/pce_clock_gate.sv
 step lane_early signoff run signoff/pce_lane.toml --early "$out/build/pce_lane/6_stitch.def" --out "$out/early_lane"
 step top_synth make "$out/build/pce_top/1_synth.v" BUILD="$out/build"
 step top_early signoff run signoff/pce_top.toml --early "$out/build/pce_top/1_synth.v" --out "$out/early_top"
+
+# The project's checks on their bad inputs, and the freeze
 step floorplan_bad make check-floorplan-bad BUILD="$out/build"
 step flat_bad make flat-checks-bad BUILD="$out/build"
 step rtl_freeze make rtl-freeze
 step rtl_freeze_bad make rtl-freeze-bad BUILD="$out/build"
-step eco_bench make eco-bench BUILD="$out/build"
 step eco_bench_bad make eco-bench-bad BUILD="$out/build"
 
 echo

@@ -1,5 +1,5 @@
 include = "signoff/pce_top.limits.toml"
-design = "design.json"
+design = "designs/pce_top.json"
 
 [files]
 synth = "build/pce_top/1_synth.v"

@@ -59,6 +59,10 @@ package pce_model_pkg;
     localparam int LANE_PARITY = 0;
     localparam int LANE_FRAME_LENGTH = 1;
     localparam int LANE_CFG_IN_FRAME = 2;
+    localparam int LANE_SPARE = 3;
+
+    // gain code that masks the pixel
+    localparam int MASKED_CODE = 2;
 
     typedef struct {
         longint cycle;
@@ -572,7 +576,7 @@ package pce_model_pkg;
                     offset_field = constants[l][2 * stage][p];
                     gain_field = constants[l][2 * stage + 1][p];
                     parity = odd_parity(offset_field) || odd_parity(gain_field);
-                    masked = offset_field[14] || missing;
+                    masked = offset_field[14] || missing || code == MASKED_CODE;
                     energy[p] = calibrate(sample, offset_field[13:0], gain_field[14:0]);
                     clipped = 0;
                     if (dark && valid) begin
@@ -589,9 +593,11 @@ package pce_model_pkg;
                     if (p <= LAST_REPORTED_SLOT) begin
                         if (parity) flag_events[k][4 * l + LANE_PARITY] = 1'b1;
                         if (missing) flag_events[k][4 * l + LANE_FRAME_LENGTH] = 1'b1;
+                        if (code == MASKED_CODE) flag_events[k][4 * l + LANE_SPARE] = 1'b1;
                     end else begin
                         if (parity) frame.lane_tail[4 * l + LANE_PARITY] = 1'b1;
                         if (missing) frame.lane_tail[4 * l + LANE_FRAME_LENGTH] = 1'b1;
+                        if (code == MASKED_CODE) frame.lane_tail[4 * l + LANE_SPARE] = 1'b1;
                     end
                 end
 

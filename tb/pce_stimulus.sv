@@ -325,6 +325,12 @@ package pce_stimulus_pkg;
             return start + SLOTS - 1 + gap_cycle;
         endfunction
 
+        function int put_constant(int at, int lane, int field, int pixel);
+            bit [15:0] data[$];
+            data.push_back(constant_table[lane][field][pixel]);
+            return put_write(at, lane, field * SLOTS + pixel, data);
+        endfunction
+
         function bit [15:0] offset_value(int offset, bit mask);
             return with_parity({mask, 14'(offset)});
         endfunction
@@ -533,6 +539,7 @@ package pce_stimulus_pkg;
             int skews[14][LANES];
             int starts[14];
             int early;
+            int at;
             bit [15:0] data[$];
             bit [15:0] words[$];
             generate_codes = 2;
@@ -642,6 +649,16 @@ package pce_stimulus_pkg;
             void'(put_read(cursor, 3, 2 * SLOTS, 8));
             void'(put_read(cursor + 60, 3, 2 * SLOTS + 8, 4));
             cursor = put_status(cursor + 120) + 10;
+
+            // Gain code 2 at slot 479 of lane 0 in frame 10 and at slot 480 of lane 1 in frame 11, on
+            // either side of the chain readout. The run loads stage 2 for these two pixels only.
+            at = gap_slot(starts[8], 20);
+            at = put_constant(at, 0, 4, 479);
+            at = put_constant(at, 0, 5, 479);
+            at = put_constant(at, 1, 4, 480);
+            void'(put_constant(at, 1, 5, 480));
+            put_word(starts[10] + 479, 0, {2'd2, 14'(pedestal(0, 2, 479) + 2000)}, 0);
+            put_word(starts[11] + 480, 1, {2'd2, 14'(pedestal(1, 2, 480))}, 0);
 
             for (int i = 0; i < 14; i++) put_parity_pixels(starts[i], skews[i]);
         endfunction

@@ -60,5 +60,9 @@ if len(layout.top_cells()) != 1:
     print("gds: more than one top cell")
     sys.exit(1)
 
-layout.write(gds_file)
+# No write date in the file, so that the same layout gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("gds: wrote %s, top cell %s, %d cells" % (gds_file, top.name, layout.cells()))

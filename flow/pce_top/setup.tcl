@@ -32,8 +32,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend scan_ports [list "scan_in\[[expr {16 + $chain}]\]" "scan_out\[[expr {16 + $chain}]\]"]
 }
 
-# The lanes, as placed and characterized
-set lane_views $::env(FLOW_BUILD)/../pce_lane/views
+# The lanes, as placed and characterized; the top after the ECO reads the ECO lane's views
+if {[info exists ::env(FLOW_LANE_VIEWS)]} {
+    set lane_views $::env(FLOW_LANE_VIEWS)
+} else {
+    set lane_views $::env(FLOW_BUILD)/../pce_lane/views
+}
 set block_lefs [list $lane_views/pce_lane.lef]
 set block_views(slow) [list $lane_views/pce_lane_slow.lib]
 set block_views(fast) [list $lane_views/pce_lane_fast.lib]

@@ -1,0 +1,47 @@
+include = "signoff/pce_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pce_top/1_synth.v"
+def = "build/pce_top/12_final.def"
+gds = "build/pce_top_eco/12_final.gds"
+
+# The top after the ECO: its own layout is the top's as signed off before the ECO, and only the lanes change.
+# The start is that layout's DEF, which the configuration reads as the final layout too.
+[frozen]
+start = "build/pce_top/12_final.def"
+keep = ["ports", "pins", "outline", "netlist", "placement", "clock_tree"]
+reason = "the ECO changes only the inside of the lane partition, whose outline and pins stay, so the top's own cells, nets, pins and clock tree stay as signed off before the ECO"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pce_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pce_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "pce_lane"
+lef = "build/pce_lane_eco/views/pce_lane.lef"
+gds = "build/pce_lane_eco/views/pce_lane.gds"
+lib = { slow = "build/pce_lane_eco/views/pce_lane_slow.lib", typical = "build/pce_lane_eco/views/pce_lane_typ.lib", fast = "build/pce_lane_eco/views/pce_lane_fast.lib" }
+report = "build/signoff/pce_lane_eco/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
