@@ -260,7 +260,7 @@ test:
 
 # Sign-off: both levels before the ECO rebuilt from nothing to GDS and views, the sign-off command on the lane and
 # then on the top, one whole run at a time, the project's own checks, then the ECO lane and the top after the
-# ECO with their checks. Every step after the build runs, and any failure fails the target at the end. The
+# ECO with their checks, then the hand-off folder and the check of its plain SDC. Every step after the build runs, and any failure fails the target at the end. The
 # configurations in signoff/ read the layouts under build/ and the lanes' reports under build/signoff, so this
 # target runs with the default BUILD only.
 SIGNOFF_OUT := build/signoff
@@ -269,7 +269,7 @@ VERIFICATION_RUNS := "scripts/scan_shift.sh $(TOP)/12_final.v $(LANE)/12_final.v
 signoff:
 	$(if $(filter build,$(BUILD)),,$(error make signoff runs with BUILD=build only))
 	rm -rf $(PRE_ECO) $(LANE) $(TOP) $(FLAT) $(ECO) $(ECO_LANE) $(ECO_TOP) $(ECO_FLAT) $(SIGNOFF_OUT)/pce_lane \
-	  $(SIGNOFF_OUT)/pce_top $(SIGNOFF_OUT)/pce_lane_eco $(SIGNOFF_OUT)/pce_top_eco
+	  $(SIGNOFF_OUT)/pce_top $(SIGNOFF_OUT)/pce_lane_eco $(SIGNOFF_OUT)/pce_top_eco $(BUILD)/handoff
 	$(MAKE) final
 	@status=0; \
 	$(SIGNOFF_EXE) run signoff/pce_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_lane || status=1; \
@@ -282,6 +282,8 @@ signoff:
 	  if [ -x $$1 ]; then "$$@" || status=1; else echo "$$1 is missing"; status=1; fi; \
 	done; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) sdc-check || status=1; \
 	exit $$status
 
 clean-lane:

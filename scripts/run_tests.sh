@@ -48,6 +48,7 @@ step top_early signoff run signoff/pce_top.toml --early "$out/build/pce_top/1_sy
 # The project's checks on their bad inputs, and the freeze
 step floorplan_bad make check-floorplan-bad BUILD="$out/build"
 step flat_bad make flat-checks-bad BUILD="$out/build"
+step sdc_bad make sdc-check-bad BUILD="$out/build"
 step rtl_freeze make rtl-freeze
 step rtl_freeze_bad make rtl-freeze-bad BUILD="$out/build"
 step eco_bench_bad make eco-bench-bad BUILD="$out/build"
