@@ -276,6 +276,7 @@ signoff:
 	$(SIGNOFF_EXE) run signoff/pce_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_top || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-insertion || status=1; \
+	$(MAKE) ir-levels || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
 	for run in $(VERIFICATION_RUNS); do \
 	  set -- $$run; \

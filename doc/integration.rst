@@ -1,60 +1,188 @@
 Ajloun-PCE integration notes
 ============================
 
-``pce_top`` is a hard block of 4,540 x 2,270 um with one clock, one reset and the
-ports of the interface specification. This page is for the chip team that places it.
-The ports, the packet formats and the cycle rules are in the interface specification;
-the plan gives the floorplan, clocking and budgets.
+``pce_top`` is a hard block of 4,540 x 2,270 um in IHP SG13G2 with one clock, one
+reset and the ports of the interface specification. It holds four copies of the lane
+partition ``pce_lane``, the spine logic and four FIFO SRAMs. The released design is
+the one after the ECO for gain code 2. The design before the ECO stays buildable and
+is handed off beside it, so that both can be compared. This page is for the chip team
+that places the block. The ports, packet formats and cycle rules are in the interface
+specification, and the plan gives the floorplan, clocking and budgets.
 
-Hand-off views
---------------
+Every figure below names the report it comes from. Figures on the flow's own
+extraction, and the timing views that rest on it, are estimates. Figures from the
+sign-off runs use the sign-off command's own extraction at each corner.
 
-``make final`` builds both levels to GDS and writes the views of each level to
-``build/LEVEL/views/`` (``make top-views`` builds the top's alone). The views of the
-top come from the routed top, those of the lane from the routed lane, and every file
-below is rebuilt from the repository and the installed tools.
+Hand-off
+--------
 
-=============================== ===========================================================
-View                            Made by
-=============================== ===========================================================
-GDS (``pce_top.gds``)           the flow's final stage, merged with the cells', SRAMs' and
-                                lanes' GDS
-LEF abstract (``pce_top.lef``)  the flow's views stage, from the routed layout
-Liberty, slow / typical / fast  one session per corner, from the routed layout's extracted
-(``pce_top_slow.lib`` ...)      wires, with no driving cell in the SDC
-netlist (``pce_top.v``)         the final stage, with scan chains stitched
-SPEF (``pce_top.spef``)         the final stage, from the flow's extraction; the sign-off
-                                command extracts its own
-SDC                             ``constraints/pce_top.sdc`` with ``constraints/pce_clock.tcl``,
-                                mode chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)
-=============================== ===========================================================
+``make handoff`` collects both levels, before and after the ECO, into
+``build/handoff/``, one folder for each level and state:
 
-The top's Liberty gives a clock-to-output of 4.12, 2.65 and 1.82 ns at ``out_valid``
-at the slow, typical and fast corners (views of the layout of commit ``fae19b6``).
-The SPEF holds the top's own wires only; the lanes' are in the lane's
-``pce_lane.spef``, to be read with ``-path`` for each lane instance in a flat analysis.
+===================== ================= ===================================================
+Folder                Cell              Use
+===================== ================= ===================================================
+``pce_top_eco``       ``pce_top``       the released block, to be placed on the chip
+``pce_lane_eco``      ``pce_lane``      the released lane, for flat analysis inside the top
+``pce_top``           ``pce_top``       the block before the ECO
+``pce_lane``          ``pce_lane``      the lane before the ECO
+===================== ================= ===================================================
 
-Placement
----------
+Each folder holds the same set of files, named after the cell:
 
-The pixel inputs, ``clk``, ``rst_n`` and the test ports are on the west edge, along the
-spine, with ``clk`` at the spine's centre. The output stream is on the east edge. Signal
-pins are on Metal2 and Metal4. The block routes signals on Metal1 to Metal5 only, so
-TopMetal1 and TopMetal2 above it carry the block's grid, which the chip feeds from its
-own TopMetal2 straps. The neighbours share the clock root with the block.
+======================================= ==============================================================
+File                                    Source
+======================================= ==============================================================
+``CELL.gds``                            the routed layout merged with the cells', SRAMs' and (top)
+                                        lanes' GDS, the one that the level's sign-off run checked
+``CELL.lef``                            abstract of the routed layout
+``CELL_slow.lib``, ``_typ``, ``_fast``  timing view, one timer session a corner, on the flow's own
+                                        extraction (estimate)
+``CELL.v``                              the sign-off run's final netlist, with the scan chains
+``CELL_slow.spef``, ``_typ``, ``_fast`` the sign-off run's extraction at each corner
+``CELL_func.sdc``, ``CELL_shift.sdc``   plain SDC of each mode, written by a timer session from the
+                                        project's constraints on the hand-off netlist and SPEF
+======================================= ==============================================================
 
-Clock and reset
----------------
+``make final`` writes each level's GDS, abstract and timing views to
+``build/LEVEL/views/`` (``make top-views`` the top's alone, ``make eco-views`` and
+``make eco-top`` those after the ECO), and ``make handoff`` takes them from there.
 
-``clk`` is 115 MHz in functional mode and 25 MHz in scan shift. The block's own tree
-takes about 2.4 ns from the ``clk`` pin to the latest register at the slow corner,
-within the 5.1 ns allowed, and the port budgets count from the mean clock arrival at the
-port registers. ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer inside the block. Hold it low for at least two clock cycles. With
-``test_mode`` high the synchronizer is bypassed.
+``manifest.txt`` lists every file with its SHA-256, the make target that writes it and
+its source, and above them the commit, whether the working tree was clean, and the
+verdict of each level's sign-off run. ``make handoff`` runs only with the default
+``build/`` folder and copies nothing when a source is missing, when a view is older
+than its routed layout, or when a layout or GDS differs from the one that the level's
+sign-off run read.
+
+The top after the ECO keeps the top's own layout as signed off before the ECO. Its
+LEF, netlist and SPEF are the top's, its GDS is the top's layout merged with the ECO
+lane's, and its timing views are written again with the ECO lane's views. The ECO
+lane's LEF is the lane's, byte for byte.
+
+The plain SDC sources no script and reads no environment variable. The port delays
+count from a register clock pin inside the block, named in the file's header, which is
+the register nearest the mean clock arrival of that layout at the three corners.
+``make sdc-check`` times each level and mode twice, with the project's constraints and
+with the plain SDC alone, and fails unless every endpoint's setup and hold slack agree.
+
+For a flat analysis of the block, read the top's netlist and the lane's netlist of the
+same state, link ``pce_top``, read the top's SPEF, and read the lane's SPEF once for
+each of ``u_lane0`` to ``u_lane3`` with ``read_spef -path``. The top's SPEF holds the
+top's own wires only.
+
+Placement and pins
+------------------
+
+The block is a 2:1 rectangle. The lanes stand in its four corners, 25 um from the die
+edges, and the spine runs west to east between them. Its rows end 4.8 um inside the west
+and east edges and 3.78 um inside the north and south edges. Data run west to east, so
+the block is meant to be placed with its west edge toward the link receivers and its
+east edge toward the uplink serializers.
+
+All signal pins are on the west and east edges, along the spine's stretch, on Metal3
+and Metal5, 0.2 um wide and 0.72 um deep. The north and south edges have no pins. The
+table is read from ``build/pce_top/views/pce_top.lef``, and
+``flow/pce_top/floorplan.tcl`` places the pins.
+
+================================================ ====== ===================== ==============
+Ports                                            Edge   y, um                 Layers
+================================================ ====== ===================== ==============
+``clk``                                          west   1,135.26              Metal3
+``pix_valid``, ``pix_sof``, ``pix_data``,        west   735.74 to 1,534.78    Metal3, Metal5
+``pix_cfg``, ``rst_n``, ``scan_en``,
+``test_mode``, ``scan_in``, ``scan_out``
+``out_valid``, ``out_ready``, ``out_data``,      east   1,074.26 to 1,242.46  Metal3, Metal5
+``out_last``
+================================================ ====== ===================== ==============
+
+``clk`` sits at the spine's centre. The block routes signals on Metal1 to Metal5, and
+the abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so
+chip wires reach the pins from outside the block and nothing is routed across it.
+Every signal pin carries its antenna figures in the abstract (gate area on the
+inputs, diffusion area on the outputs), and every switching port has a buffer of its
+own at the pin.
+
+Clock
+-----
+
+``clk`` runs at 115 MHz in ``func`` and 25 MHz in ``shift``. The block builds its own
+tree from the ``clk`` pin: a top tree that drives its registers, the FIFO SRAMs and
+the four lanes' ``clk`` pins, and a tree inside each lane. The neighbours share the
+clock root with the block, so the chip's tree must deliver ``clk`` to the block's pin
+earlier than to the neighbours' sinks by the block's insertion delay.
+
+The table gives that insertion delay at each corner, from the ``clk`` pin to the clock
+pins of the registers and SRAMs. Clock gates are not sinks, since they pass the clock
+on. The block has 12,977 sinks: the top's 3,201 registers and the 8 clock pins of its
+FIFO SRAMs, and in each lane 2,436 registers and the 6 clock pins of its SRAMs.
+
+========================================================= ================ ================ ================
+Sinks, figure and source (ns)                             slow             typical          fast
+========================================================= ================ ================ ================
+top's own registers, mean, sign-off run (1)               2.223            1.408            0.948
+top's registers and FIFO SRAMs, earliest to latest (2)    2.080 to 2.432   1.332 to 1.570   0.906 to 1.077
+lanes' ``clk`` pins, at their drivers in the top (2)      1.012 to 1.074   0.664 to 0.713   0.459 to 0.500
+lanes' registers and SRAMs, earliest to latest (2)        2.090 to 2.329   1.357 to 1.516   0.930 to 1.048
+all sinks, latest with 5% OCV (2)                         2.554            1.648            1.131
+all sinks, project's flat check (3)                       2.172 to 2.542   not run          0.926 to 1.106
+``clk`` clock tree path in the timing view, min / max (4) 1.937 / 2.350    1.282 / 1.576    0.897 / 1.125
+========================================================= ================ ================ ================
+
+(1) ``clock_arrival_clk_func_<corner>_ns`` in ``build/signoff/pce_top/report.json``,
+the mean clock arrival at the top's own registers, the reference of that run's port
+budgets. That run times the lanes by their timing views, so its figure leaves out the
+lanes' registers and the SRAMs.
+
+(2) Timer sessions on the sign-off runs' final netlists and per-corner SPEF of both
+levels (``build/signoff/pce_top`` with ``build/signoff/pce_lane``, and again with
+``build/signoff/pce_lane_eco``, which gave the same figures), ``clk`` driven with a
+0.1 ns edge and no driving cell, nominal delays unless OCV is named. Logs in
+``build/integ2/insertion_pre_<corner>.log`` and ``insertion_eco_<corner>.log``.
+
+(3) ``make clock-insertion``, reports ``build/flat/clock_insertion_func_slow.txt`` and
+``_fast.txt``, on the same sign-off outputs, with the constraints' ``sg13g2_buf_4``
+driver on ``clk`` and 5% OCV, earliest to latest late arrival. It measured the
+specification's limits of 5.1 ns, 2.7 ns inside a lane and 0.8 ns of skew and met them.
+Inside the lanes it gave 1.30 to 1.32 ns at slow and 0.57 to 0.58 ns at fast, from the
+driver of each lane's ``clk`` pin to the latest lane sink. The same check on the flow's
+own extraction (``build/flat/flow_extraction``, an estimate) gave 2.108 to 2.457 ns at
+slow and 0.959 to 1.157 ns at fast.
+
+(4) ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
+``pce_top_<corner>.lib``, rise, at the table's input edge of 0.097 ns (estimate, flow's
+extraction). The chip's tree builder can balance with these tables.
+
+The sinks span 0.35 ns at the slow corner. Balancing the chip's tree to the middle of
+that span (about 2.26 ns at slow, 1.45 ns typical, 0.99 ns fast) puts every sink of the
+block within 0.18 ns of that target at the slow corner. The ECO kept the lanes'
+clock trees, so these figures hold before and after it.
+
+Reset
+-----
+
+``rst_n`` is active low and asserted asynchronously. Its release is synchronized by
+the two registers of ``pce_reset_sync`` in the top, whose output reaches the lanes'
+``rst_n`` without a further register, so every lane leaves reset on the same edge.
+Hold ``rst_n`` low for at least two cycles (17.4 ns in ``func``), with the clock running
+or stopped. Reset ends at the second rising edge after ``rst_n`` rises, and the first
+pin slot that is taken is the third. The constraints give ``rst_n`` the 3.9 ns input
+budget of the other inputs.
+
+During reset ``out_valid`` is low and no input is taken. A reset drops a frame in
+progress, a configuration packet in progress with the loader's queue, and the FIFO's
+contents, and returns settings, counters, flags and frame numbers to their reset
+values. The SRAMs keep their contents.
+
+With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the
+registers' asynchronous reset directly. Keep ``rst_n`` high while the chains shift,
+or every register is cleared.
 
 Port timing
 -----------
+
+The specification's budgets in ``func`` count from the mean clock arrival at the
+block's port registers:
 
 ======================= =============================================================
 Ports                   Budget, functional mode
@@ -67,8 +195,167 @@ Ports                   Budget, functional mode
 every other port        input 3.9 ns, output 3.5 ns
 ======================= =============================================================
 
-Minimum delays are 0 ns, the driver is ``sg13g2_buf_4`` and the load 10 fF. In scan shift
-every input gets 45% of the 40 ns period and every output 40%.
+Minimum delays are 0 ns, the driver is ``sg13g2_buf_4`` and the load 10 fF. In scan
+shift every input gets 45% of the 40 ns period and every output 40%. Every data input
+is registered at its pin and every output comes from a register, except ``out_ready``,
+which drives the load enables of the output register and its skid entry directly.
+
+The timing views give the same ports against the ``clk`` pin, so they include the
+block's clock insertion. The worst values of each group, at a 0.1 ns edge on clock
+and data and a 10 fF load, from ``build/pce_top/views/pce_top_<corner>.lib``
+(estimate):
+
+====================== ===================== =====================
+Arc (ns)               slow                  fast
+====================== ===================== =====================
+``pix_*`` setup        −0.78                 −0.41
+``pix_*`` hold         1.65                  0.79
+``out_ready`` setup    0.79                  0.29
+``out_ready`` hold     1.50                  0.74
+``clk`` to ``out_*``   2.98 to 4.39          1.35 to 1.93
+====================== ===================== =====================
+
+An input must therefore be held about 1.65 ns after the edge at the ``clk`` pin at the
+slow corner. With the chip's tree balanced as above, the neighbours' launching registers
+see their edge about as late as the block's port registers, and the specification's
+minimum input delay of 0 ns, counted from the mean arrival at those registers, covers
+it.
+
+The views are written in the flow's own mode, the functional clock with ``scan_en`` and
+``test_mode`` left free, so they also carry the scan and reset bypass arcs. The sign-off
+runs time ``func`` and ``shift`` with those pins held.
+
+Inside the block, the top with its four lanes timed flat on the sign-off runs' netlists
+and SPEF (``make flat-timing`` and ``make flat-timing-eco``, reports
+``build/flat/flat_timing_<mode>_<corner>.txt`` and ``build/flat_eco/``) has these worst
+slacks:
+
+=================== ============== ============== ============== ==============
+Slack (ns)          ``func`` slow  ``func`` fast  ``shift`` slow ``shift`` fast
+=================== ============== ============== ============== ==============
+setup               0.718          2.848          16.612         19.624
+hold                0.176          0.042          0.176          0.042
+=================== ============== ============== ============== ==============
+
+With the ECO lane the figures are the same to within 1 ps.
+
+Power
+-----
+
+The block's supply pins are horizontal TopMetal2 stripes, 4 um wide, from x = 4.8 to
+4,535.04 um: 29 VDD stripes with their lower edge at y = 21.78 + 80k um and 28 VSS
+stripes at y = 61.78 + 80k um, 40 um apart (``build/pce_top/views/pce_top.lef``). Below
+them the top's grid has TopMetal1 stripes on a 75.6 um pitch and Metal1 rails. The
+TopMetal2 stripes also cross the lanes' TopMetal1 supply pins, and TopMetal1 reaches the
+FIFO SRAMs' Metal4 supply columns by stacked vias (``flow/pce_top/grid.tcl``).
+
+TopMetal2 is the kit's top metal, and the abstract obstructs it over the block, so the
+chip's grid meets the stripes in TopMetal2 itself, at the block's west and east edges,
+or with TopMetal2 straps of its own laid on the stripes with the same net.
+
+The specification allows 3% of static drop on each rail, and the plan, section Power,
+shares it evenly between the lane and the top. The sign-off runs feed each level over
+all its pin stripes as ideal supplies. Adding the lane's worst drop to the top's drop at
+the lanes' supply pins (``make ir-levels``, report ``build/flat/ir_levels.txt``, on
+``build/signoff/pce_lane`` and ``build/signoff/pce_top``, and the same with
+``build/signoff/pce_lane_eco``, equal figures):
+
+======= ============= =================== ================= =============== ============
+Rail    Inside a lane Top at lane's pins  Lane and top      Top, worst      Block, worst
+======= ============= =================== ================= =============== ============
+VDD     0.537 mV      0.225 mV            0.762 mV          0.650 mV        0.064%
+VSS     0.551 mV      0.210 mV            0.761 mV          0.858 mV        0.072%
+======= ============= =================== ================= =============== ============
+
+Percentages are of 1.2 V. The block uses at most 0.072% of the 3%, with the stripes
+held ideal along their length. The rest is the chip's, and it includes the drop along
+the stripes themselves. A stripe is 16.4 Ω from end to end (0.0145 Ω a square in the
+kit's technology LEF). The block draws 63.5 mA at 1.2 V in the bench workload (76.2 mW,
+top's sign-off run), about 2.2 mA a VDD stripe if spread evenly. Fed at both ends only,
+the middle of a stripe then sits about 4.5 mV (0.4%) below its ends. This is an
+estimate by hand, not a run. The stripes over the lanes draw more than the average.
+
+Fill and density
+----------------
+
+The block has fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in every free site
+of its rows, so that wells and rails run through, and no decap cells, because the kit's
+decap cells break its Metal1 rules (``flow/common/detail_route.tcl``). It has no metal,
+Activ or GatPoly fill. That is left to the chip, for three reasons:
+
+* The kit's density rules are rules of the whole die. Metal1 to Metal5 must cover 35%
+  to 60% of the die, and 25% to 75% of every 800 x 800 um window, and TopMetal1 and
+  TopMetal2 25% to 70% (the kit's density deck). The block spans several windows, and
+  windows at its edges also cover the chip around it.
+* The kit's fill script fills the inside of the seal ring, which only the chip has.
+* Timing at both levels was signed off on wires without fill. The chip's own fill run
+  and its extraction with fill then cover the block and its neighbours together.
+
+Without fill the block lies under the kit's global minimum on every layer but GatPoly,
+so the chip's fill must cover it. Measured on the released block's merged GDS,
+``build/pce_top_eco/views/pce_top.gds``, as merged layer area over the outline
+(``build/integ2/density_global_top.txt``):
+
+=========== ========== =====================
+Layer       Block      Kit's global range
+=========== ========== =====================
+Activ       30.1%      35% to 55%
+GatPoly     25.0%      at least 15%
+Metal1      21.6%      35% to 60%
+Metal2      12.9%      35% to 60%
+Metal3      15.8%      35% to 60%
+Metal4      13.6%      35% to 60%
+Metal5      7.7%       35% to 60%
+TopMetal1   7.7%       25% to 70%
+TopMetal2   10.0%      25% to 70%
+=========== ========== =====================
+
+The 800 um window checks of the kit's density deck were started on the same GDS and
+stopped unfinished after 22 minutes, so the block's window densities are not known.
+The fill must be drawn on the merged GDS, not on the abstract, which obstructs every
+layer over the block. The plan does not discuss fill, and the sign-off runs note that
+density was not checked.
+
+Test
+----
+
+In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) every register lies on one of 20
+chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` opens every clock gate.
+``test_mode`` is a static input, held by case analysis in both timed modes, so set it
+before the first shift and change it only with the clock stopped. In ``func`` both are
+0, and ``scan_out`` carries no defined value.
+
+============= ====================== ===============
+Bits          Chains                 Registers each
+============= ====================== ===============
+0 to 15       lane l, chain c on     609
+              bit 4l + c
+16, 17, 18    top chains 0 to 2      801
+19            top chain 3            798
+============= ====================== ===============
+
+The lengths, 12,945 registers in all, come from the scan shift simulation that
+``make signoff`` runs on the final netlists. The same simulation through the ECO lane's
+netlist passed with the same 20 chains (the run records on make signoff from a clean
+checkout and on the ECO of gain code 2). The ECO kept every scan connection. Only the
+shift mode is timed for test. A capture cycle with ``test_mode`` high and
+``scan_en`` low has no timing mode of its own, and no test patterns are delivered.
+
+Gain code 2 after the ECO
+-------------------------
+
+The ECO changed nothing that the chip team sees at the pins. Ports, pin shapes,
+outline, abstract and clock trees are those of the block before the ECO, and the flat
+timing of the top with the ECO lane gave the same worst slacks to within 1 ps.
+
+What changed is the meaning of gain code 2 (the interface specification, section Lane
+processing). A pixel with code 2 is now masked like a pixel whose mask bit is set. Its
+result has energy 0x0000, count 0, ``masked`` set, and the raw code 2 still in bits
+[1:0]. It still takes part in the common-mode median with its stage-2 value. It also
+sets lane flag 3, ``spare``, which is sticky like the other flags and goes out in the
+frame trailer at bit 80 + 4l + 3 for lane l. Before the ECO that trailer bit was always
+0. Software that reads the trailers should read it as "gain code 2 seen on lane l". The
+chain length and the trailer format did not change.
 
 Bring-up
 --------
@@ -80,10 +367,55 @@ lane 0 in a gap long enough for them. Then set the reciprocal, the clip factor, 
 least clip distance and the tracking shift. A status packet reads back the block's frame
 and packet counters.
 
-Test
-----
+Cell counts
+-----------
 
-In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) every register lies on one of 20
-chains from ``scan_in[i]`` to ``scan_out[i]``: 16 lane chains of 609 flops and four top
-chains of 798 to 801 flops (scan shift simulation on the final netlists). ``scan_out``
-carries no defined value in functional mode.
+The README's cell count is every placed instance of the final DEF except fill cells,
+SRAMs and (in the top) the lanes. The block has no decap cells. Counted from the
+components of ``build/pce_lane/12_final.def``, ``build/pce_lane_eco/12_final.def`` and
+``build/pce_top/12_final.def`` by master and by the instance names that the flow gives
+its cells:
+
+======================================================= ========== ========== ==========
+Cells                                                   lane       ECO lane   top's own
+======================================================= ========== ========== ==========
+logic and buffers from synthesis                        7,554      7,557      6,114
+registers (``sg13g2_sdfrbpq_1``)                        2,436      2,436      3,201
+clock gates (``sg13g2_slgcp_1``)                        6          6          38
+clock tree buffers and inverters (``clkbuf_*``)         607        607        648
+repair buffers (timing, slew, fanout, port buffers)     2,044      2,044      3,600
+hold buffers and delay cells (``hold*``)                506        506        1,028
+tie cells                                               672        672        1,034
+antenna diodes (``sg13g2_antennanp``)                   5          5          467
+**counted in the README**                               **13,830** **13,833** **16,130**
+fill cells, not counted                                 51,232     51,233     180,756
+SRAMs, not counted                                      4          4          4
+lanes, not counted                                      –          –          4
+components in the DEF                                   65,066     65,070     196,894
+======================================================= ========== ========== ==========
+
+The block before the ECO counts 4 x 13,830 + 16,130 = 71,450 cells, and after it
+71,462. Of the top's antenna diodes, 456 sit beside the lanes' input pins and beside
+the gates that the lanes drive (``flow/pce_top/antenna.tcl``).
+
+Known weaknesses
+----------------
+
+* The top does not read the lanes' ``res_valid``, ``res_sof`` and ``err_flag``, which
+  the packer's fixed schedule makes redundant, so that logic in each lane serves
+  nothing at the block's ports.
+* Eleven mutants of the last sign-off runs survive without a test, because none can
+  change the block's outputs within the interface specification. The verification
+  notes, section Surviving mutants, give the reason for each.
+* The FIFO keeps each entry's ``out_last`` bit in a 512-bit register array beside the
+  SRAMs, which costs area.
+* The top's DRC reads each lane as a black box and marks two Metal3 pieces under the
+  least area (``M3.d``) inside the north lanes, which it does not count. The lane's own
+  DRC passed on the whole lane.
+* The block carries no metal or Activ fill, and its 800 um window densities were not
+  measured (see Fill and density).
+* No test mode other than scan shift is timed, and no test patterns are delivered.
+* The timing views rest on the flow's own extraction, one for every corner. The SPEF
+  and netlists handed off are the sign-off runs', one extraction a corner.
+* The top after the ECO has no whole sign-off run of its own yet, and ``make signoff``
+  has not run end to end with the ECO.

@@ -1,46 +1,72 @@
-# Flat timing and clock insertion of the assembly, included by the Makefile
+# Flat timing, clock insertion and IR drop of the top with its four lanes, included by the Makefile
+.PHONY: flat-timing clock-insertion flat-timing-eco ir-levels ir-levels-eco flat-checks-bad ir-levels-bad
 
-# Flat timing and clock insertion of the top with its four lanes, from both levels' routed netlists and wires
 STA_RUN = $(STA_EXE) -threads $(THREADS) -no_init -exit
 FLAT := $(BUILD)/flat
-FLAT_DESIGN = FLAT_TOP_NETLIST=$(TOP)/12_final.v FLAT_LANE_NETLIST=$(LANE)/12_final.v \
-    FLAT_TOP_SPEF=$(TOP)/12_final.spef FLAT_LANE_SPEF=$(LANE)/12_final.spef
-FLAT_CASE := tests/cases/flat_assembly
-FLAT_CASE_FILES := $(BUILD)/checks/flat_assembly
-FLAT_CASE_DESIGN := FLAT_TOP_NETLIST=$(FLAT_CASE_FILES)/pce_top.v FLAT_LANE_NETLIST=$(FLAT_CASE_FILES)/pce_lane.v \
-    FLAT_TOP_SPEF=$(FLAT_CASE_FILES)/pce_top.spef FLAT_LANE_SPEF=$(FLAT_CASE_FILES)/pce_lane.spef
+ECO_FLAT := $(BUILD)/flat_eco
+FLAT_SESSIONS := slow/func fast/func slow/shift fast/shift
 
-# flat_sessions SCRIPT DESIGN FOLDER SESSIONS: one timer session for each corner/mode; every session runs, and any failure fails
+# Sign-off runs read by the flat checks. The top after the ECO has its own run, which can be named on the command
+# line (ECO_FLAT_TOP_RUN=build/signoff/pce_top) while it does not exist, since the top's layout is the same.
+FLAT_TOP_RUN = $(SIGNOFF_OUT)/pce_top
+FLAT_LANE_RUN = $(SIGNOFF_OUT)/pce_lane
+ECO_FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/pce_top_eco
+ECO_FLAT_LANE_RUN = $(SIGNOFF_OUT)/pce_lane_eco
+
+# flat_sessions SCRIPT TOP_RUN LANE_RUN FOLDER: one timer session for each corner and mode, in a shell that has set
+# status; every session runs, and a failure sets status to 1
 define flat_sessions
-	@mkdir -p $(3)
-	@status=0; for session in $(4); do \
-	  corner=$${session%/*}; mode=$${session#*/}; \
-	  $(2) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_REPORT=$(3)/$(1)_$${mode}_$$corner.txt \
-	    $(STA_RUN) scripts/$(1).tcl > $(3)/$(1)_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FAIL|$(1) )' $(3)/$(1)_$${mode}_$$corner.log; \
-	done; exit $$status
+mkdir -p $(4); \
+for session in $(FLAT_SESSIONS); do \
+  corner=$${session%/*}; mode=$${session#*/}; \
+  FLAT_TOP_RUN=$(2) FLAT_LANE_RUN=$(3) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_REPORT=$(4)/$(1)_$${mode}_$$corner.txt \
+    $(STA_RUN) scripts/$(1).tcl > $(4)/$(1)_$${mode}_$$corner.log 2>&1 || status=1; \
+  grep -E '^(FAIL|$(1) )' $(4)/$(1)_$${mode}_$$corner.log; \
+done
 endef
 
-flat-timing: $(TOP)/12_final.odb $(LANE)/12_final.odb
-	$(call flat_sessions,flat_timing,$(FLAT_DESIGN),$(FLAT),slow/func fast/func slow/shift fast/shift)
+# ir_levels LANE_RUN TOP_RUN FOLDER
+define ir_levels
+@mkdir -p $(3)
+set -o pipefail; $(PYTHON_EXE) scripts/ir_levels.py $(1) $(2) | tee $(3)/ir_levels.txt
+endef
 
-clock-insertion: $(TOP)/12_final.odb $(LANE)/12_final.odb
-	$(call flat_sessions,clock_insertion,$(FLAT_DESIGN),$(FLAT),slow/func fast/func)
+# Before the ECO
+flat-timing:
+	@status=0; $(call flat_sessions,flat_timing,$(FLAT_TOP_RUN),$(FLAT_LANE_RUN),$(FLAT)); exit $$status
 
-flat-checks-bad:
+clock-insertion:
+	@status=0; $(call flat_sessions,clock_insertion,$(FLAT_TOP_RUN),$(FLAT_LANE_RUN),$(FLAT)); exit $$status
+
+ir-levels:
+	$(call ir_levels,$(FLAT_LANE_RUN),$(FLAT_TOP_RUN),$(FLAT))
+
+# After the ECO
+flat-timing-eco:
+	@status=0; \
+	$(call flat_sessions,flat_timing,$(ECO_FLAT_TOP_RUN),$(ECO_FLAT_LANE_RUN),$(ECO_FLAT)); \
+	$(call flat_sessions,clock_insertion,$(ECO_FLAT_TOP_RUN),$(ECO_FLAT_LANE_RUN),$(ECO_FLAT)); \
+	exit $$status
+
+ir-levels-eco:
+	$(call ir_levels,$(ECO_FLAT_LANE_RUN),$(ECO_FLAT_TOP_RUN),$(ECO_FLAT))
+
+# Bad cases
+# Each check runs on hand-made sign-off runs and must fail on exactly the items listed beside them
+FLAT_CASE := tests/cases/flat_assembly
+FLAT_CASE_FILES = $(CHECKS)/flat_assembly
+flat_case = FLAT_TOP_RUN=$(FLAT_CASE_FILES)/$(1)/pce_top FLAT_LANE_RUN=$(FLAT_CASE_FILES)/$(1)/pce_lane \
+    FLAT_CORNER=$(2) SIGNOFF_MODE=$(3) FLAT_REPORT=$(CHECKS)/$(4)_$(1).txt $(STA_RUN) scripts/$(4).tcl
+
+flat-checks-bad: ir-levels-bad
 	bash $(FLAT_CASE)/make_case.sh $(FLAT_CASE_FILES)
-	$(call expect_failure,flat_timing,$(FLAT_CASE_DESIGN) FLAT_CORNER=slow SIGNOFF_MODE=func FLAT_REPORT=$(CHECKS)/flat_timing_bad.txt \
-	  $(STA_RUN) scripts/flat_timing.tcl,$(CHECKS)/flat_timing_bad.log,$(FLAT_CASE)/flat_timing.expected)
-	$(call expect_failure,clock_insertion,$(FLAT_CASE_DESIGN) FLAT_CORNER=fast SIGNOFF_MODE=func FLAT_REPORT=$(CHECKS)/clock_insertion_bad.txt \
-	  $(STA_RUN) scripts/clock_insertion.tcl,$(CHECKS)/clock_insertion_bad.log,$(FLAT_CASE)/clock_insertion.expected)
+	$(call expect_failure,flat_timing,$(call flat_case,assembly,slow,func,flat_timing),$(CHECKS)/flat_timing_bad.log,$(FLAT_CASE)/flat_timing.expected)
+	$(call expect_failure,clock_insertion,$(call flat_case,assembly,slow,shift,clock_insertion),$(CHECKS)/clock_insertion_bad.log,$(FLAT_CASE)/clock_insertion.expected)
+	$(call expect_failure,flat_timing,$(call flat_case,stale,fast,func,flat_timing),$(CHECKS)/flat_timing_stale.log,$(FLAT_CASE)/stale.expected)
+	$(call expect_failure,clock_insertion,$(call flat_case,missing,fast,func,clock_insertion),$(CHECKS)/clock_insertion_missing.log,$(FLAT_CASE)/missing.expected)
 
-# ECO check: the top timed flat with the ECO lane's netlist and wires, the chains flushed through the ECO lane,
-# and the ECO lane's own sign-off run
-ECO_FLAT := $(BUILD)/flat_eco
-FLAT_DESIGN_ECO = FLAT_TOP_NETLIST=$(TOP)/12_final.v FLAT_LANE_NETLIST=$(ECO_LANE)/12_final.v \
-    FLAT_TOP_SPEF=$(TOP)/12_final.spef FLAT_LANE_SPEF=$(ECO_LANE)/12_final.spef
-.PHONY: flat-timing-eco eco-signoff
+IR_CASE := tests/cases/ir_levels
 
-flat-timing-eco: $(TOP)/12_final.odb $(ECO_LANE)/12_final.odb
-	$(call flat_sessions,flat_timing,$(FLAT_DESIGN_ECO),$(ECO_FLAT),slow/func fast/func slow/shift fast/shift)
-
+ir-levels-bad:
+	bash $(IR_CASE)/make_case.sh $(CHECKS)/ir_levels
+	$(call expect_failure,ir_levels,$(PYTHON_EXE) scripts/ir_levels.py $(CHECKS)/ir_levels/pce_lane $(CHECKS)/ir_levels/pce_top,$(CHECKS)/ir_levels_bad.log,$(IR_CASE)/ir_levels.expected)

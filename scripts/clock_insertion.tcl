@@ -1,26 +1,22 @@
-# Flat clock insertion delay and skew over every sink of the top and its lanes, one corner a session; run in sta
-proc check {name passed text} {
-    set line "[expr {$passed ? {PASS} : {FAIL}}] $name: $text"
-    puts $line
-    lappend ::summary $line
-    if {!$passed} {
-        incr ::failures
-    }
-}
+# Flat clock insertion and skew of the top with its lanes on the sign-off runs' wires, one session a corner and mode
 
-# Limits of the specification, in ns
+# Limits of the specification, in ns (the plan, section Clocking)
 set top_insertion_limit 5.1
 set lane_insertion_limit 2.7
 set skew_limit 0.8
 
 set failures 0
 set summary {}
+set mode ""
+set corner ""
 if {[catch {
+    set mode $::env(SIGNOFF_MODE)
+    set corner $::env(FLAT_CORNER)
     file mkdir [file dirname $::env(FLAT_REPORT)]
-    set ::env(SIGNOFF_MODE) func
     source scripts/flat_design.tcl
-    check parasitics [expr {$unannotated == 0 && $partial == 0}] \
-        "$unannotated unannotated and $partial partly annotated drivers, $open_outputs open outputs, at $corner"
+    if {!$loaded} {
+        return
+    }
 
     # Sinks
     # A clock pin is a sink unless its cell passes the clock on, as a clock gate does
@@ -57,9 +53,9 @@ if {[catch {
     lassign [lindex $arrivals 0] earliest_pin earliest
     lassign [lindex $arrivals end] latest_pin latest
 
-    check "top insertion $corner" [expr {$latest <= $top_insertion_limit}] \
+    check "insertion $mode $corner" [expr {$latest <= $top_insertion_limit}] \
         [format "%.3f ns at %s, limit %.1f ns" $latest $latest_pin $top_insertion_limit]
-    check "skew $corner" [expr {$latest - $earliest <= $skew_limit}] \
+    check "skew $mode $corner" [expr {$latest - $earliest <= $skew_limit}] \
         [format "%.3f ns, from %.3f ns at %s to %.3f ns at %s, limit %.1f ns" [expr {$latest - $earliest}] \
             $earliest $earliest_pin $latest $latest_pin $skew_limit]
 
@@ -87,7 +83,7 @@ if {[catch {
         }
         lassign [lindex $lane_arrivals end] lane_latest_pin lane_latest
         lassign [lindex $lane_arrivals 0] lane_earliest_pin lane_earliest
-        check "$name insertion $corner" [expr {$lane_latest - $entry <= $lane_insertion_limit}] \
+        check "$name insertion $mode $corner" [expr {$lane_latest - $entry <= $lane_insertion_limit}] \
             [format "%.3f ns to %s from %.3f ns at %s, earliest sink %.3f ns, %d sinks, limit %.1f ns" \
                 [expr {$lane_latest - $entry}] $lane_latest_pin $entry $driver \
                 [expr {$lane_earliest - $entry}] [llength $lane_arrivals] $lane_insertion_limit]
@@ -103,12 +99,12 @@ if {[catch {
         puts $report [format "%8.3f %s" [lindex $item 1] [lindex $item 0]]
     }
     close $report
-} message]} {
+} message] == 1} {
     puts "FAIL clock insertion could not run: $message"
     exit 1
 }
 
-set verdict "clock_insertion $corner: [expr {$failures ? "$failures failed" : "all passed"}]"
+set verdict "clock_insertion $mode $corner: [expr {$failures ? "$failures failed" : "all passed"}]"
 puts $verdict
 set out [open $::env(FLAT_REPORT) w]
 puts $out [join [concat $summary [list $verdict]] "\n"]

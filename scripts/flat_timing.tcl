@@ -1,33 +1,31 @@
-# Flat setup and hold of the top with its four lanes, one corner and mode a session; run in sta
-proc check {name passed text} {
-    set line "[expr {$passed ? {PASS} : {FAIL}}] $name: $text"
-    puts $line
-    lappend ::summary $line
-    if {!$passed} {
-        incr ::failures
-    }
-}
+# Flat setup and hold of the top with its lanes on the sign-off runs' wires, one session a corner and mode
 
-# Worst slack of the paths through some pins, or "none"
-proc worst_slack {delay pins} {
-    set text [report_text {
-        report_checks -path_delay $delay -through $pins -format end -digits 3
-    }]
-    if {![regexp -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text -> slack]} {
-        return none
+# Worst path of a class as {slack startpoint endpoint}, or nothing when no constrained path matches
+proc worst_path {delay filters} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay $delay {*}$filters -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
     }
-    return $slack
+    return $worst
 }
 
 set failures 0
 set summary {}
+set mode ""
+set corner ""
 if {[catch {
     set mode $::env(SIGNOFF_MODE)
+    set corner $::env(FLAT_CORNER)
     file mkdir [file dirname $::env(FLAT_REPORT)]
     source scripts/flat_design.tcl
+    if {!$loaded} {
+        return
+    }
     set report [open [file rootname $::env(FLAT_REPORT)].rpt w]
-    check parasitics [expr {$unannotated == 0 && $partial == 0}] \
-        "$unannotated unannotated and $partial partly annotated drivers, $open_outputs open outputs, $mode at $corner"
 
     puts $report "== check_setup"
     set text [report_text {
@@ -47,14 +45,14 @@ if {[catch {
         check "$kind $mode $corner" [expr {$worst >= 0}] "worst slack $worst ns, total negative slack $total ns"
         set text [report_text {
             report_checks -path_delay $delay -group_path_count 10 -format end -digits 3
-            report_checks -path_delay $delay -fields {slew cap fanout} -digits 3
         }]
-        puts $report "== $kind, worst paths\n$text"
+        puts $report "== $kind, worst endpoints\n$text"
     }
 
-    # Lane boundaries
-    # The runs along the spine start or end at the lane pins, so each lane's data inputs and outputs are reported
-    # apart. Clock, reset, test controls and scan are not registered at the boundary.
+    # Path classes
+    # Each class is one or more sets of path filters. Clock, reset, test controls and scan are not registered at
+    # the lane boundary, so only the lanes' data pins mark the runs along the spine.
+    set classes {}
     foreach lane $lanes {
         set name [get_full_name $lane]
         set inputs {}
@@ -73,22 +71,73 @@ if {[catch {
         if {![llength $inputs] || ![llength $outputs]} {
             error "$name has no data pins"
         }
-        foreach {kind delay} {setup max hold min} {
-            set into [worst_slack $delay $inputs]
-            set out_of [worst_slack $delay $outputs]
-            check "$name $kind $mode $corner" [expr {$into ne "none" && $out_of ne "none" && $into >= 0 && $out_of >= 0}] \
-                "worst slack into the lane $into ns, out of the lane $out_of ns"
-            set text [report_text {
-                puts "== $name inputs, $kind"
-                report_checks -path_delay $delay -through $inputs -fields {slew cap fanout} -digits 3
-                puts "== $name outputs, $kind"
-                report_checks -path_delay $delay -through $outputs -fields {slew cap fanout} -digits 3
-            }]
-            puts $report $text
+        lappend classes "$name inputs" [list [list -through $inputs]]
+        lappend classes "$name outputs" [list [list -through $outputs]]
+    }
+
+    # Registers and SRAMs of the top and of the lanes
+    set lane_names [lmap lane $lanes {get_full_name $lane}]
+    set memories {}
+    set lane_sequentials {}
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] {
+        if {[lindex [split [get_full_name $cell] /] 0] in $lane_names} {
+            lappend lane_sequentials $cell
+        } else {
+            lappend memories $cell
         }
     }
+    set top_registers {}
+    foreach cell [all_registers -cells] {
+        if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+            continue
+        }
+        if {[lindex [split [get_full_name $cell] /] 0] in $lane_names} {
+            lappend lane_sequentials $cell
+        } else {
+            lappend top_registers $cell
+        }
+    }
+    if {![llength $memories] || ![llength $top_registers]} {
+        error "[llength $memories] FIFO SRAMs and [llength $top_registers] registers found in the top"
+    }
+    lappend classes spine [list [list -from $top_registers -to $top_registers]]
+    lappend classes "fifo read" [list [list -from $memories]]
+    lappend classes "fifo inputs" [list [list -to $memories]]
+    lappend classes "inside lanes" [list [list -from $lane_sequentials -to $lane_sequentials]]
+    lappend classes ports [list [list -from [all_inputs]] [list -to [all_outputs]]]
+
+    foreach {class alternatives} $classes {
+        set figures {}
+        set passed 1
+        foreach {kind delay} {setup max hold min} {
+            set worst {}
+            foreach filters $alternatives {
+                set path [worst_path $delay $filters]
+                if {[llength $path] && (![llength $worst] || [lindex $path 0] < [lindex $worst 0])} {
+                    set worst $path
+                }
+            }
+            if {![llength $worst]} {
+                set passed 0
+                lappend figures "$kind none"
+                continue
+            }
+            lassign $worst slack from to
+            if {$slack < 0} {
+                set passed 0
+            }
+            lappend figures [format "%s %.3f ns from %s to %s" $kind $slack $from $to]
+            set text [report_text {
+                foreach filters $alternatives {
+                    report_checks -path_delay $delay {*}$filters -fields {slew cap fanout} -digits 3
+                }
+            }]
+            puts $report "== $class, $kind\n$text"
+        }
+        check "$class $mode $corner" $passed [join $figures ", "]
+    }
     close $report
-} message]} {
+} message] == 1} {
     puts "FAIL flat timing could not run: $message"
     exit 1
 }

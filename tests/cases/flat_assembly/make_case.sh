@@ -1,10 +1,63 @@
 #!/usr/bin/env bash
-# Writes the hand-made bad assembly for the flat checks into the folder given: make_case.sh FOLDER
+# Writes the bad sign-off runs for the flat checks into the folder given: make_case.sh FOLDER
 set -euo pipefail
-mkdir -p "$1"
+case_dir=$1
+rm -rf "$case_dir"
+mkdir -p "$case_dir/layout"
 
-cat > "$1/pce_top.v" <<'CASE'
-// A top that registers one pixel input into the four lanes and each lane's result, one of them to the output
+# Layouts that the runs record
+for design in pce_top pce_lane; do
+    printf 'VERSION 5.8 ;\nDESIGN %s ;\nEND DESIGN\n' "$design" > "$case_dir/layout/$design.def"
+done
+
+# report_json FOLDER DESIGN VERDICT DEF [HASH]
+report_json() {
+    local hash=${5:-$(sha256sum "$4" | cut -d' ' -f1)}
+    cat > "$1/report.json" <<JSON
+{"name": "$2", "top": "$2", "verdict": "$3", "inputs": {"$4": "$hash"}}
+JSON
+}
+
+# write_spef DESIGN: the header, then one net for each line "NET DRIVER LOAD..." on stdin. A driver or load
+# without a colon is a port.
+write_spef() {
+    local node
+    local index
+    printf '*SPEF "IEEE 1481-1998"\n*DESIGN "%s"\n*DATE ""\n*VENDOR ""\n*PROGRAM ""\n*VERSION ""\n' "$1"
+    printf '*DESIGN_FLOW ""\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER [ ]\n'
+    printf '*T_UNIT 1 NS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n'
+    while read -r net driver loads; do
+        set -- $driver $loads
+        printf '\n*D_NET %s %d\n*CONN\n' "$net" $((2 * $#))
+        for node in $driver; do
+            if [[ $node == *:* ]]; then echo "*I $node O"; else echo "*P $node I"; fi
+        done
+        for node in $loads; do
+            if [[ $node == *:* ]]; then echo "*I $node I"; else echo "*P $node O"; fi
+        done
+        echo "*CAP"
+        index=1
+        for node in $driver $loads; do
+            echo "$index $node 2"
+            index=$((index + 1))
+        done
+        echo "*RES"
+        index=1
+        for node in $loads; do
+            echo "$index $driver $node 20"
+            index=$((index + 1))
+        done
+        echo "*END"
+    done
+}
+
+assembly=$case_dir/assembly
+mkdir -p "$assembly/pce_top/layout" "$assembly/pce_top/parasitics" "$assembly/pce_lane/layout" "$assembly/pce_lane/parasitics"
+
+cat > "$assembly/pce_top/layout/final.v" <<'CASE'
+// A top that registers one pixel input into the four lanes, into an SRAM and into a register of its own, and
+// registers each lane's result through a delay cell and the SRAM's read data. The clock of the SRAM and of that
+// register passes four delay cells.
 module pce_top (
     input  clk,
     input  rst_n,
@@ -26,12 +79,35 @@ module pce_top (
     wire result_1;
     wire result_2;
     wire result_3;
+    wire delayed_0;
+    wire delayed_1;
+    wire delayed_2;
+    wire delayed_3;
+    wire memory_clock_1;
+    wire memory_clock_2;
+    wire memory_clock_3;
+    wire memory_clock_4;
+    wire [31:0] write_word;
+    wire [31:0] read_word;
 
     sg13g2_dfrbpq_1 pixel_register (.D(pix_valid[0]), .CLK(clk), .RESET_B(rst_n), .Q(pixel_q));
-    sg13g2_dfrbpq_1 result_register_0 (.D(result_0), .CLK(clk), .RESET_B(rst_n), .Q());
-    sg13g2_dfrbpq_1 result_register_1 (.D(result_1), .CLK(clk), .RESET_B(rst_n), .Q(out_valid));
-    sg13g2_dfrbpq_1 result_register_2 (.D(result_2), .CLK(clk), .RESET_B(rst_n), .Q());
-    sg13g2_dfrbpq_1 result_register_3 (.D(result_3), .CLK(clk), .RESET_B(rst_n), .Q());
+    sg13g2_dlygate4sd3_1 result_delay_0 (.A(result_0), .X(delayed_0));
+    sg13g2_dlygate4sd3_1 result_delay_1 (.A(result_1), .X(delayed_1));
+    sg13g2_dlygate4sd3_1 result_delay_2 (.A(result_2), .X(delayed_2));
+    sg13g2_dlygate4sd3_1 result_delay_3 (.A(result_3), .X(delayed_3));
+    sg13g2_dfrbpq_1 result_register_0 (.D(delayed_0), .CLK(clk), .RESET_B(rst_n), .Q());
+    sg13g2_dfrbpq_1 result_register_1 (.D(delayed_1), .CLK(clk), .RESET_B(rst_n), .Q(out_valid));
+    sg13g2_dfrbpq_1 result_register_2 (.D(delayed_2), .CLK(clk), .RESET_B(rst_n), .Q());
+    sg13g2_dfrbpq_1 result_register_3 (.D(delayed_3), .CLK(clk), .RESET_B(rst_n), .Q());
+    sg13g2_dfrbpq_1 spine_register (.D(pixel_q), .CLK(memory_clock_4), .RESET_B(rst_n), .Q());
+    sg13g2_dfrbpq_1 write_register (.D(pixel_q), .CLK(clk), .RESET_B(rst_n), .Q(write_word[0]));
+    sg13g2_dfrbpq_1 read_register (.D(read_word[0]), .CLK(clk), .RESET_B(rst_n), .Q());
+    sg13g2_dlygate4sd3_1 memory_clock_delay_1 (.A(clk), .X(memory_clock_1));
+    sg13g2_dlygate4sd3_1 memory_clock_delay_2 (.A(memory_clock_1), .X(memory_clock_2));
+    sg13g2_dlygate4sd3_1 memory_clock_delay_3 (.A(memory_clock_2), .X(memory_clock_3));
+    sg13g2_dlygate4sd3_1 memory_clock_delay_4 (.A(memory_clock_3), .X(memory_clock_4));
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_out_fifo (.A_CLK(memory_clock_4), .B_CLK(memory_clock_4), .B_DIN(write_word),
+        .A_DOUT(read_word));
     pce_lane u_lane0 (.clk(clk), .rst_n(rst_n), .in_valid(pixel_q), .res_valid(result_0));
     pce_lane u_lane1 (.clk(clk), .rst_n(rst_n), .in_valid(pixel_q), .res_valid(result_1));
     pce_lane u_lane2 (.clk(clk), .rst_n(rst_n), .in_valid(pixel_q), .res_valid(result_2));
@@ -39,7 +115,28 @@ module pce_top (
 endmodule
 CASE
 
-cat > "$1/pce_lane.v" <<'CASE'
+lanes="u_lane0 u_lane1 u_lane2 u_lane3"
+top_registers="pixel_register result_register_0 result_register_1 result_register_2 result_register_3 write_register read_register"
+{
+    echo "clk clk $(for cell in $top_registers; do echo -n "$cell:CLK "; done)memory_clock_delay_1:A $(for lane in $lanes; do echo -n "$lane:clk "; done)"
+    echo "rst_n rst_n $(for cell in $top_registers spine_register; do echo -n "$cell:RESET_B "; done)$(for lane in $lanes; do echo -n "$lane:rst_n "; done)"
+    echo "pix_valid[0] pix_valid[0] pixel_register:D"
+    echo "pixel_q pixel_register:Q write_register:D spine_register:D $(for lane in $lanes; do echo -n "$lane:in_valid "; done)"
+    for index in 0 1 2 3; do
+        echo "result_$index u_lane$index:res_valid result_delay_$index:A"
+        echo "delayed_$index result_delay_$index:X result_register_$index:D"
+    done
+    echo "out_valid result_register_1:Q out_valid"
+    echo "memory_clock_1 memory_clock_delay_1:X memory_clock_delay_2:A"
+    echo "memory_clock_2 memory_clock_delay_2:X memory_clock_delay_3:A"
+    echo "memory_clock_3 memory_clock_delay_3:X memory_clock_delay_4:A"
+    echo "memory_clock_4 memory_clock_delay_4:X u_out_fifo:A_CLK u_out_fifo:B_CLK spine_register:CLK"
+    echo "write_word[0] write_register:Q u_out_fifo:B_DIN[0]"
+    echo "read_word[0] u_out_fifo:A_DOUT[0] read_register:D"
+} | write_spef pce_top > "$assembly/pce_top/parasitics/slow_1p08V_125C.spef"
+cp "$assembly/pce_top/parasitics/slow_1p08V_125C.spef" "$assembly/pce_top/parasitics/fast_1p32V_m40C.spef"
+
+cat > "$assembly/pce_lane/layout/final.v" <<'CASE'
 // A lane whose clock passes twelve delay cells and whose one register path passes sixteen
 module pce_lane (
     input  clk,
@@ -65,7 +162,6 @@ module pce_lane (
     input  [3:0] scan_in,
     output [3:0] scan_out
 );
-    wire clock_0;
     wire clock_1;
     wire clock_2;
     wire clock_3;
@@ -95,8 +191,7 @@ module pce_lane (
     wire path_14;
     wire path_15;
     wire path_16;
-    assign clock_0 = clk;
-    sg13g2_dlygate4sd3_1 clock_delay_1 (.A(clock_0), .X(clock_1));
+    sg13g2_dlygate4sd3_1 clock_delay_1 (.A(clk), .X(clock_1));
     sg13g2_dlygate4sd3_1 clock_delay_2 (.A(clock_1), .X(clock_2));
     sg13g2_dlygate4sd3_1 clock_delay_3 (.A(clock_2), .X(clock_3));
     sg13g2_dlygate4sd3_1 clock_delay_4 (.A(clock_3), .X(clock_4));
@@ -129,59 +224,42 @@ module pce_lane (
 endmodule
 CASE
 
-cat > "$1/pce_top.spef" <<'CASE'
-*SPEF "IEEE 1481-1998"
-*DESIGN "pce_top"
-*DATE ""
-*VENDOR ""
-*PROGRAM ""
-*VERSION ""
-*DESIGN_FLOW ""
-*DIVIDER /
-*DELIMITER :
-*BUS_DELIMITER [ ]
-*T_UNIT 1 NS
-*C_UNIT 1 PF
-*R_UNIT 1 OHM
-*L_UNIT 1 HENRY
+# Every lane net has its wire except path_9, which is the driver without wires under each lane's path
+{
+    echo "clk clk clock_delay_1:A"
+    for index in $(seq 1 11); do
+        echo "clock_$index clock_delay_$index:X clock_delay_$((index + 1)):A"
+    done
+    echo "clock_12 clock_delay_12:X in_register:CLK out_register:CLK"
+    echo "rst_n rst_n in_register:RESET_B out_register:RESET_B"
+    echo "in_valid in_valid in_register:D"
+    echo "in_q in_register:Q path_delay_1:A"
+    for index in $(seq 1 15); do
+        if [ "$index" -ne 9 ]; then
+            echo "path_$index path_delay_$index:X path_delay_$((index + 1)):A"
+        fi
+    done
+    echo "path_16 path_delay_16:X out_register:D"
+    echo "res_valid out_register:Q res_valid"
+} | write_spef pce_lane > "$assembly/pce_lane/parasitics/slow_1p08V_125C.spef"
+cp "$assembly/pce_lane/parasitics/slow_1p08V_125C.spef" "$assembly/pce_lane/parasitics/fast_1p32V_m40C.spef"
 
-*D_NET pixel_q 0.1
-*CONN
-*I pixel_register:Q O
-*I u_lane0:in_valid I
-*I u_lane1:in_valid I
-*I u_lane2:in_valid I
-*I u_lane3:in_valid I
-*CAP
-1 pixel_register:Q 0.1
-*RES
-*END
-CASE
+report_json "$assembly/pce_top" pce_top PASS "$case_dir/layout/pce_top.def"
+report_json "$assembly/pce_lane" pce_lane PASS "$case_dir/layout/pce_lane.def"
 
-cat > "$1/pce_lane.spef" <<'CASE'
-*SPEF "IEEE 1481-1998"
-*DESIGN "pce_lane"
-*DATE ""
-*VENDOR ""
-*PROGRAM ""
-*VERSION ""
-*DESIGN_FLOW ""
-*DIVIDER /
-*DELIMITER :
-*BUS_DELIMITER [ ]
-*T_UNIT 1 NS
-*C_UNIT 1 PF
-*R_UNIT 1 OHM
-*L_UNIT 1 HENRY
+# Stale runs: the top's run did not pass, the lane's layout has changed since its run, and the lane's run has no
+# SPEF for the fast corner
+stale=$case_dir/stale
+mkdir -p "$stale"
+cp -r "$assembly/pce_top" "$assembly/pce_lane" "$stale/"
+report_json "$stale/pce_top" pce_top FAIL "$case_dir/layout/pce_top.def"
+cp "$case_dir/layout/pce_lane.def" "$case_dir/layout/pce_lane_changed.def"
+report_json "$stale/pce_lane" pce_lane PASS "$case_dir/layout/pce_lane_changed.def"
+echo "# a cell moved after the run" >> "$case_dir/layout/pce_lane_changed.def"
+rm "$stale/pce_lane/parasitics/fast_1p32V_m40C.spef"
 
-*D_NET in_q 0.2
-*CONN
-*I in_register:Q O
-*I path_delay_1:A I
-*CAP
-1 in_register:Q 0.1
-2 path_delay_1:A 0.1
-*RES
-1 in_register:Q path_delay_1:A 500
-*END
-CASE
+# Missing outputs: the top's run has no netlist and the lane's no report
+missing=$case_dir/missing
+mkdir -p "$missing"
+cp -r "$assembly/pce_top" "$assembly/pce_lane" "$missing/"
+rm "$missing/pce_top/layout/final.v" "$missing/pce_lane/report.json"
