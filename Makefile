@@ -23,7 +23,7 @@ BLACKBOXES_pce_top := pce_lane
 PRE_ECO := build/pre_eco/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/interface.patch
 
-# RTL of each level: its own modules and the shared wrappers; the top reads the lane as a black box.
+# RTL of each level: its own modules and the common wrappers; the top reads the lane as a black box.
 # The levels' layouts are those of the design before the ECO; the ECO lane is made from the lane's.
 LANE_RTL_DIR ?= $(PRE_ECO)/rtl
 TOP_RTL_DIR ?= $(PRE_ECO)/rtl
