@@ -149,3 +149,93 @@ stood, and each was settled in the interface specification and the reference mod
        variance. The clip distance has a programmed minimum ``clip_min`` (reset value
        1 ADU).
      - bench ``dark`` (pedestal step of 100 ADU, a pixel with zero variance)
+
+Findings of the closure and release passes
+------------------------------------------
+
+C1 to C4 come from reading what had landed as a block owner's hand-off, after both levels
+had passed sign-off at the frozen RTL. E1 to E4 were found on the way to the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The specification's limits now bound the outline fixed at the RTL freeze, at most
+       1,554,000 um² for the lane and 10,305,800 um² for the top. A later pass that grows
+       either outline would go unnoticed, since no check read a bound on it.
+     - low
+     - The limits with both goals are the project's; both outlines equal their goals
+       (2,220 x 700 um and 4,540 x 2,270 um).
+     - the goals check of every whole sign-off run since (runs/17, runs/18)
+   * - C2
+     - Flat timing read the flow's own extraction, one SPEF for both corners. The fast
+       hold of 0.058 ns that it gave was smaller than the difference between two
+       extractions, so it could not show the margin. On the sign-off command's parasitics
+       the same path, at the lanes' SRAM write inputs and not across the spine, had
+       0.042 ns.
+     - medium
+     - Flat timing and flat clock insertion read each level's sign-off netlist and the SPEF
+       of each corner, and fail on a stale or missing run, a corner without its SPEF or a
+       driver without wires. The repair after routing now keeps 0.1 ns of hold margin,
+       as the repairs before it, so that the nominal extraction it measures on leaves room
+       for sign-off's minimum capacitance.
+     - ``make flat-timing``, ``make clock-insertion`` and their bad cases in
+       ``make flat-checks-bad``; runs/16 (both extractions compared), runs/18
+   * - C3
+     - Eleven mutants survived, each changing only behaviour inside the block: when an
+       SRAM is enabled, a read and a write of a single-port SRAM in one cycle, a clock
+       gate's enable, the lanes' unread outputs, a memory access inside a frame. The bench
+       observed the block's ports only.
+     - medium
+     - White-box checks in the bench from the rules of the specification and the plan:
+       the SRAM access schedule at every wrapper, each clock gate's enable against the
+       cycles in which its stage holds data, every lane's boundary outputs against the
+       reference model, a directed run with a memory access inside a frame, and the
+       four-state reset check with ``test_mode`` high.
+     - the bench's runs and ``make whitebox-bad``; the mutant runs named in the
+       verification notes, section Surviving mutants
+   * - C4
+     - The 3% static drop is shared by the two levels, whose drops add, and each level's
+       figure was given alone.
+     - low
+     - ``make ir-levels`` adds the lane's worst drop to the top's drop at that lane's
+       supply pins, for VDD and VSS apart, from the sign-off reports of the same layouts.
+     - ``make ir-levels`` and ``make ir-levels-eco`` with their bad case; runs/16, runs/18
+   * - E1
+     - The GDS files carried their write dates, so two builds of the same layout differed
+       in those bytes. A sign-off run then no longer matched the GDS of the next build, and
+       the hand-off could not show by its hash that a GDS was the signed-off one.
+     - medium
+     - The GDS merge writes no dates. Two builds of the lane's DEF now give the same bytes.
+     - the hand-off's source check in ``make handoff``
+   * - E2
+     - The constraints source a helper from the sign-off command's installation and take
+       their mode from the environment, so a chip team's timer could not read them.
+     - high
+     - ``make handoff`` writes a plain SDC for each level and mode from the constraints in
+       a timer session, with clock, uncertainty, derates, case analysis and port budgets.
+     - ``make sdc-check``, which requires equal slack at every endpoint with both, and its
+       bad cases in ``make sdc-check-bad``
+   * - E3
+     - The sign-off command times with its own copy of the cell Liberty, an older revision
+       than the kit's that the flow and the hand-off read. The lane's worst setup at slow
+       reads 0.749 ns in sign-off and 0.718 ns with the kit's Liberty on the same layout.
+     - low
+     - None in the design: both revisions pass, and the kit's, which the chip team will
+       read, is the more pessimistic here. The integration notes say which figures come
+       from which.
+     - flat timing and ``make sdc-check`` (kit's Liberty) beside the sign-off runs
+   * - E4
+     - Four ``sg13g2_buf_1`` cells in each level drive nothing. Synthesis places them on
+       the scan outputs, which the RTL ties low, and the scan stitch takes the outputs to
+       the chains' last flops without removing them; in the lane a repair buffer feeds them.
+     - low
+     - None in this release: removing them changes the signed-off layouts. The scan stitch
+       should delete a cell whose output it disconnects.
+     - listed in the README's known weaknesses

@@ -119,9 +119,9 @@ The top after the ECO
 The ECO keeps the lane's outline, pins and abstract (the ECO lane's LEF is the lane's,
 byte for byte), so the top's own layout stays as signed off before the ECO.
 ``signoff/pce_top_eco.toml`` reads the top's DEF and synthesized netlist as they are, the
-released RTL, and the four lanes by the ECO lane's views and sign-off report. Its
-``[frozen]`` table starts from the same DEF and keeps ports, pins, outline, netlist,
-placement and clock tree.
+released RTL, and the four lanes by the ECO lane's views and sign-off report. It has no
+``[frozen]`` table: the sign-off command refuses a start that is the final layout itself
+(runs/17), and the configuration reads the very DEF file of the top before the ECO.
 
 ================== ======================================================================
 Target             Action

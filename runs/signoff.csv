@@ -41,3 +41,17 @@ pce_top,setup_slack_ns,0.820886
 pce_top,synth_cells,10045
 pce_top,timed_endpoints,14908
 pce_top,wire_length_um,1.64883e+06
+pce_top_eco,bench_frame_cycles,520
+pce_top_eco,bench_latency_cycles,37
+pce_top_eco,cell_area_um2,328415
+pce_top_eco,core_area_um2,3.56186e+06
+pce_top_eco,die_area_um2,1.03058e+07
+pce_top_eco,excepted_endpoints,0
+pce_top_eco,exceptions,4
+pce_top_eco,hold_slack_ns,0.108385
+pce_top_eco,period_ns,8.695
+pce_top_eco,power_mw,76.1663
+pce_top_eco,setup_slack_ns,0.820886
+pce_top_eco,synth_cells,10045
+pce_top_eco,timed_endpoints,14908
+pce_top_eco,wire_length_um,1.64883e+06
