@@ -172,7 +172,7 @@ had passed sign-off at the frozen RTL. E1 to E4 were found on the way to the rel
      - low
      - The limits with both goals are the project's; both outlines equal their goals
        (2,220 x 700 um and 4,540 x 2,270 um).
-     - the goals check of every whole sign-off run since (runs/17, runs/18)
+     - the goals check of every whole sign-off run since (runs/17)
    * - C2
      - Flat timing read the flow's own extraction, one SPEF for both corners. The fast
        hold of 0.058 ns that it gave was smaller than the difference between two
@@ -186,7 +186,8 @@ had passed sign-off at the frozen RTL. E1 to E4 were found on the way to the rel
        as the repairs before it, so that the nominal extraction it measures on leaves room
        for sign-off's minimum capacitance.
      - ``make flat-timing``, ``make clock-insertion`` and their bad cases in
-       ``make flat-checks-bad``; runs/16 (both extractions compared), runs/18
+       ``make flat-checks-bad``; runs/16 (both extractions compared); the layouts with the
+       new margin have flow figures only so far (hold at fast 0.101 ns in the lane)
    * - C3
      - Eleven mutants survived, each changing only behaviour inside the block: when an
        SRAM is enabled, a read and a write of a single-port SRAM in one cycle, a clock
@@ -197,16 +198,16 @@ had passed sign-off at the frozen RTL. E1 to E4 were found on the way to the rel
        the SRAM access schedule at every wrapper, each clock gate's enable against the
        cycles in which its stage holds data, every lane's boundary outputs against the
        reference model, a directed run with a memory access inside a frame, and the
-       four-state reset check with ``test_mode`` high.
-     - the bench's runs and ``make whitebox-bad``; the mutant runs named in the
-       verification notes, section Surviving mutants
+       four-state reset check with ``test_mode`` high. Not landed yet.
+     - open: the eleven survivors stay listed with their reasons in the verification
+       notes, section Surviving mutants
    * - C4
      - The 3% static drop is shared by the two levels, whose drops add, and each level's
        figure was given alone.
      - low
      - ``make ir-levels`` adds the lane's worst drop to the top's drop at that lane's
        supply pins, for VDD and VSS apart, from the sign-off reports of the same layouts.
-     - ``make ir-levels`` and ``make ir-levels-eco`` with their bad case; runs/16, runs/18
+     - ``make ir-levels`` and ``make ir-levels-eco`` with their bad case; runs/16
    * - E1
      - The GDS files carried their write dates, so two builds of the same layout differed
        in those bytes. A sign-off run then no longer matched the GDS of the next build, and

@@ -11,7 +11,11 @@ specification, and the plan gives the floorplan, clocking and budgets.
 
 Every figure below names the report it comes from. Figures on the flow's own
 extraction, and the timing views that rest on it, are estimates. Figures from the
-sign-off runs use the sign-off command's own extraction at each corner.
+sign-off runs use the sign-off command's own extraction at each corner. They are of the
+layouts signed off in runs/13 and runs/17, built with the route repair's hold margin of
+0.05 ns. The layouts of commit ``fb0743d`` and later add hold buffers (24 in the lane,
+159 in the top) and have no whole sign-off run yet, so the cell counts and clock figures
+below will move slightly with the release run.
 
 Hand-off
 --------

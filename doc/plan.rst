@@ -407,3 +407,29 @@ reaches ``lane_err_chain``, where synthesis folded the tied-off event into the
 position-3 logic. The top, the chain length and the trailer format do not change. The ECO is a script on the frozen lane's routed
 database that keeps outline and pins. Its RTL and bench changes are a patch in
 ``eco/``.
+
+The released design is the one after the ECO: ``rtl/``, the bench and the interface
+specification hold it, and make rebuilds the design before the ECO from them by the ECO's
+patches in reverse (the ECO's notes in ``eco/``). The top's own layout does not change:
+the ECO lane keeps the lane's outline, pins and abstract.
+
+Figures before and after the ECO, on the layouts with the route repair's hold margin of
+0.05 ns (before commit ``fb0743d``). Sign-off figures are the sign-off command's; flat
+figures come from the flat scripts on the sign-off runs' netlists and parasitics.
+
+=============================== ====================== ====================== ===============
+Figure                          Before the ECO         After the ECO          Runs
+=============================== ====================== ====================== ===============
+Cells added / moved in the lane –                      3 / 0                  runs/17
+Lane setup / hold (fast), ns    0.749 / 0.057          0.749 / 0.057          runs/13, 17
+Top setup / hold (fast), ns     0.821 / 0.109          0.821 / 0.108          runs/13, 17
+Flat setup / hold (fast), ns    0.718 / 0.042          within 0.003           runs/16
+Flat insertion / skew, slow, ns 2.542 / 0.370          within 0.003           runs/16
+Power, lane / block, mW         16.12 / 76.2           16.12 / 76.17          runs/13, 17
+IR, lane / top, % of 1.2 V      0.046 / 0.072          0.046 / 0.071          runs/13, 17
+IR of both levels, VDD / VSS    0.762 / 0.761 mV       the same               runs/16
+=============================== ====================== ====================== ===============
+
+The flat figures after the ECO took the top's run before the ECO, whose layout is the
+same, since the top after the ECO had no run yet. The top's whole run after the ECO
+failed only its frozen table (runs/17), which the configuration no longer has.

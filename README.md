@@ -11,80 +11,91 @@ the top, `pce_top`, with 20 SRAMs in all.
 
 ![Placed and routed top, 4,540 x 2,270 um: four lanes, the spine and the FIFO SRAMs](doc/images/pce_top.png)
 
-The block is signed off: `make signoff` from a clean checkout of commit `d7732fd`
-rebuilt both levels to GDS and gave `SIGNOFF PASS` for the lane, `pce_lane`, and for the
-top, `pce_top`, and the project's own checks passed (runs/13). The RTL is frozen at
-commit `354313a` (the implementation plan, section RTL freeze). Layout figures come
-from the build of commit `fae19b6`, whose layouts every later commit rebuilds unchanged
-(the same DEFs and netlists); bench figures from commit `7e654e5`. Each row names its
-source. Flow and flat figures rest on the flow's own extraction and are estimates;
-sign-off figures are the sign-off command's.
+The released design is the one after the gain code 2 ECO: `rtl/`, the bench in `tb/` and
+the interface specification hold it. The design before the ECO stays buildable and
+signed off from the same checkout: make takes the ECO's patches back into
+`build/pre_eco/src` and builds the levels `pce_lane` and `pce_top` from it; the ECO lane
+is made from the routed lane by a script, and the top after the ECO is the same top
+layout with the ECO lane's views and GDS (`eco/README.rst`).
+
+Sign-off state. Before the ECO, `make signoff` from a clean checkout of commit `d7732fd`
+gave `SIGNOFF PASS` for `pce_lane` and `pce_top` (runs/13). After the ECO, at commit
+`23708a0`, the ECO lane passed its whole run, and the top after the ECO passed every
+check but a frozen table of its configuration, since dropped (runs/17). Commit `fb0743d`
+then raised the route repair's hold margin from 0.05 to 0.1 ns (runs/16 found 0.042 ns
+of flat hold at fast), which changed both levels' layouts; these layouts have flow
+figures only and no whole sign-off run yet. Flow figures are the flow's own extraction
+and are estimates; sign-off and flat figures are the sign-off command's parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func`, setup | 8.695 ns | slack +0.749 ns lane, +0.821 ns top (sign-off); +0.746 ns flat | runs/11, runs/12, flat timing |
-| Hold, slow / fast | 0 ns | lane +0.201 / +0.057 ns, top fast +0.109 ns (sign-off); flat +0.149 / +0.058 ns | runs/11, runs/12, flat timing |
+| Clock, `func`, setup | 8.695 ns | slack lane +0.749, top +0.821 ns (sign-off, both states); flat +0.718 ns | runs/13, runs/17, runs/16 |
+| Hold, fast | 0 ns | lane +0.057, top +0.109 ns (sign-off); flat +0.042 ns | runs/13, runs/16 |
+| Same, layouts of `fb0743d` | | setup lane 0.746, top 0.697 ns; hold fast lane 0.101, top 0.100 ns (flow, estimates) | flow final reports |
 | Clock, `shift` | 40 ns | setup slack +18.65 ns lane, +16.69 ns top (sign-off) | runs/11, runs/12 |
-| Insertion delay, block | 5.1 ns | 2.457 ns (slow) | clock insertion script |
-| Insertion delay, lane | 2.7 ns | about 1.2 ns (slow) | clock insertion script |
-| Skew, all sinks | 0.8 ns | 0.349 ns (slow) | clock insertion script |
+| Insertion delay, block | 5.1 ns | 2.542 ns (slow, flat on sign-off parasitics) | runs/16 |
+| Insertion delay, lane | 2.7 ns | 1.318 ns (slow) | runs/16 |
+| Skew, all sinks | 0.8 ns | 0.370 ns (slow) | runs/16 |
+| Outline goals | 1,554,000 / 10,305,800 um² | equal to both goals | runs/17 (goals check) |
 | Lane utilization | 52% | 52.8% | runs/11 |
-| Top outline | 2:1 | 4,540 x 2,270 um | floorplan check |
 | Channels | 50 um at most | 50 um | floorplan check |
 | Latency | 40 cycles | 37 | bench `workload` |
 | Frame period at full rate | 520 cycles | 520 | bench `workload` |
-| Static IR drop | 1.5% a level | lane 0.046%, top 0.072% (each fed at its own pins) | runs/11, runs/12 |
-| Power | no limit set | 16.1 mW a lane, 76.2 mW the block (bench workload, typical corner) | runs/11, runs/12 |
+| Static IR drop, both levels | 3% | 0.0635% VDD, 0.0634% VSS (lane worst plus top at the lane's pins) | runs/16 |
+| Power | no limit set | 16.1 mW a lane, 76.2 mW the block (bench workload, typical corner) | runs/13, runs/17 |
 | Scan chains | under 1,000 flops | 609 a lane chain, 798 to 801 in the top | scan shift simulation |
-| DRC, LVS | clean | both levels clean | runs/11, runs/12 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS (29 checks), top PASS (31 checks) | runs/13 |
+| DRC, LVS | clean | clean at both levels and after the ECO | runs/13, runs/17 |
 | Coverage | 90% lines and branches | 100% lines, 99.7% (top) and 99.3% (lane) branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | top 29/30, 17/20; lane 27/30, 16/20 | sign-off mutants |
-| Cells | 85,000 planned, 71,000 corrected | 13,830 a lane and 16,130 top placed, 71,450 | final DEFs |
+| Cells | 85,000 planned, 71,000 corrected | 13,830 a lane and 16,130 top placed, 71,450 (logic, registers, clock tree, repair and hold buffers, tie cells; no fill or decap) | final DEFs of runs/13 |
 
 ## Closed and open
 
-Closed: the interface specification, the plan and the review table (doc/), the RTL
-of both levels, frozen, the reference model and the self-checking bench (12 runs
-pass), constraints by mode, the flow from synthesis to GDS and both levels' hand-off
-views (LEF, Liberty a corner a session, GDS, netlist, SPEF), a whole sign-off run of
-each level, and the project's own checks in `make signoff`: flat timing, flat clock
-insertion, the floorplan check, the scan shift simulation
-and the four-state reset check, each seen to fail on its bad case in tests/cases/.
-`make test` passes in about 10 minutes.
+Closed: the interface specification, the plan and the review table (doc/), the RTL of
+both levels, frozen with one ECO, the reference model and the self-checking bench,
+constraints by mode, the flow from synthesis to GDS and views at both levels and for the
+ECO lane and the top after it, the hand-off folder (`make handoff`: both levels, both
+states, GDS, LEF, Liberty at three corners, sign-off netlist, SPEF for each corner, plain
+SDC for each mode, manifest) with its SDC check, flat timing, flat clock insertion and the
+IR drop of both levels on the sign-off command's outputs, the floorplan check, the scan
+shift simulation and the four-state reset check, each seen to fail on its bad case in
+tests/cases/, and the integration notes. GDS files carry no write date, so a build of the
+same layout gives the same bytes.
 
 Open:
 
-- The ECO (gain code 2). Its patches are in `eco/`, its layout script adds three cells
-  to the frozen routed lane, and the ECO lane passed a whole sign-off run
-  (`SIGNOFF PASS`, runs/15); flat timing of the top with the ECO lane passes with the
-  same figures. The top has not been rebuilt with the ECO lane's views and GDS and
-  signed off, and `make signoff`, which now runs the ECO last, has not run end to end
-  with it. Its row stands in `signoff/pending`.
+- The release. The layouts of commit `fb0743d` (route repair margin 0.1 ns) have no whole
+  sign-off run; `make signoff`, which builds everything and runs the four configurations
+  (`pce_lane`, `pce_top`, `pce_lane_eco`, `pce_top_eco`) and the project's checks, has not
+  run end to end with the ECO and the hand-off. Its row stands in `signoff/pending`.
+- White-box checks in the bench for the surviving mutants (SRAM access schedule, clock
+  gate enables, every lane's boundary outputs, a memory access inside a frame, reset with
+  `test_mode` high) are not landed; the eleven survivors of the last mutant runs stay
+  listed with their reasons in the verification notes, section Surviving mutants.
 
 The top's DRC reads each lane as a black box and marks two Metal3 pieces under the
 least area (`M3.d`) inside the north lanes, which it does not count, since the lane's
 own run passed on the whole lane (runs/09, runs/12).
 
 Known weaknesses: the top does not read the lanes' `res_valid`, `res_sof` and
-`err_flag`, which the packer's fixed schedule makes redundant, so that logic in each
-lane serves nothing at the block's ports (two of the lane's surviving mutants sit
-there). The eleven surviving mutants of the last runs have no test, because none can
-change the block's outputs within the interface specification; the verification notes,
-section Surviving mutants, give the reason for each. The IR figures feed each level at its own pins, so the drops of the two
-levels have not been added in one run. The GDS files carry write dates, so two builds
-of the same commit give the same DEFs and netlists but GDS files that differ in those
-bytes.
+`err_flag`, which the packer's fixed schedule makes redundant. Four `sg13g2_buf_1` cells
+in each level drive nothing: synthesis puts them on the scan outputs, which the RTL ties
+low, and the scan stitch leaves them when it moves the outputs to the chains. The sign-off
+command times with its own copy of the cell Liberty, an older revision than the kit's,
+which the flow and the hand-off read (lane setup 0.749 ns there, 0.718 ns with the kit's).
+The IR figures feed each net over all its pin shapes as ideal sources, not at the chip's
+feed points.
 
 ## Use
 
 The test command, which CI runs, is `make test`. It needs the sign-off command
 `signoff`, which is the project's sign-off, with Verilator, Yosys and OpenROAD, and
 the tools named in [tools/README.rst](tools/README.rst). `make final` builds both
-levels to GDS and views, `make signoff` rebuilds everything and runs the sign-off
-command on the lane and then the top with the project's own checks. `make rtl-freeze`
-holds the RTL to its frozen list. Only
-`SIGNOFF PASS` from that command counts as signed off.
+levels to GDS and views, `make eco-lane eco-views eco-top` the ECO lane and the top
+after the ECO, `make handoff` the hand-off folder, and `make signoff` rebuilds everything
+and runs the sign-off command on the four configurations with the project's own checks.
+`make rtl-freeze` holds the released RTL and the RTL before the ECO to their frozen lists.
+Only `SIGNOFF PASS` from that command counts as signed off.
 
 | Folder | Contents |
 |---|---|
@@ -95,5 +106,7 @@ holds the RTL to its frozen list. Only
 | `tools/` | tool commands, synthesis script, equivalence script |
 | `scripts/` | test command and the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
+| `eco/` | the ECO's patches and notes, the frozen list of the RTL before the ECO |
+| `mk/` | make targets of the ECO, the flat checks and the hand-off |
 | `doc/` | specification, plan, review table, verification and integration notes |
 | `runs/` | run table and records |
