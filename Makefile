@@ -291,3 +291,11 @@ clean-lane:
 	rm -rf $(LANE)
 clean-top:
 	rm -rf $(TOP)
+
+# White-box checks and the four-state check on their kept bad inputs (about 25 minutes, outside make test)
+.PHONY: whitebox-cases four-state-bad
+whitebox-cases:
+	WHITEBOX_CASES_BUILD=$(BUILD)/whitebox_cases scripts/whitebox_cases.sh
+
+four-state-bad:
+	scripts/four_state.sh --bad

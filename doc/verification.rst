@@ -7,10 +7,15 @@ the reference model, and checks every packet that leaves ``out_data`` against th
 model: headers, every data beat, trailers with their CRC and flags, readback and
 status packets, and the cycle of each beat while ``out_ready`` stays high. The lane
 has no bench of its own. It is tested where it stands, as ``u_lane0`` inside the top,
-so a fault in the lane counts only when it changes the top's outputs.
+so a fault in the lane counts only when it changes the top's outputs. White-box checks
+(below) add what the ports cannot show: the memories' enables, the clock gates and the
+lanes' own ports.
 
-``tb/run.sh rtl/*.sv`` builds the bench in the simulator and runs all twelve runs in
-about 3 seconds. The sign-off configurations of both levels run the same list.
+``tb/run.sh rtl/*.sv`` builds the bench with the white-box checks in the simulator,
+which takes about 75 seconds, then runs the twelve runs in about 11 seconds and the
+white-box run ``frame_access`` in under a second. Without the white-box checks the
+twelve runs take about 3 seconds. The sign-off configurations of both levels run the
+twelve runs on the bench without the white-box files.
 
 Bench runs
 ----------
@@ -52,29 +57,170 @@ Run                         What it drives
                             high, with random pins, and from a random start state.
 ``random`` (seeds 1 and 2)  Random frames, skews, missing words, register writes and
                             reads. Seed 2 adds random back-pressure.
+``frame_access``            White-box run. Memory accesses presented at the lane ports
+                            inside frames and next to them, which the top never sends
+                            (see White-box checks).
 =========================== ==========================================================
+
+White-box checks
+----------------
+
+The sign-off bench must stay outside the design, since it also runs on the netlists,
+and it may have twelve runs. So the white-box checks are three further files, which
+``tb/run.sh`` compiles with the bench and which attach themselves by ``bind``:
+
+======================== ================================================================
+File                     Contents
+======================== ================================================================
+``pce_whitebox.sv``      the checks, a watcher for each kind of instance, and a module
+                         that records the resets and hands the checks to the bench
+``pce_whitebox_cells.sv`` watchers on the kit's memory macros and clock gate cells, which
+                         every form of the design keeps, the mutant netlists included
+``pce_whitebox_lanes.sv`` watchers on the lane ports, and the accesses of
+                         ``frame_access``. Only where the lanes keep their ports: the RTL
+                         and the lane configurations' mutants, not the top's.
+======================== ================================================================
+
+The watchers record each edge: the memory operations with address, data and mask, the
+edges at which each gate passes the clock, and the lane ports. After the run, each
+check compares the record with the reference model's frames and accesses, and every
+fault is a mismatch of the run. A watcher that is missing or whose instance name is
+not one the checks know also fails the run, as does a run whose forced accesses did
+not all reach the lane ports.
+
+The lane port timing that the checks use, in cycles. S is the pin slot of a frame's
+sof and u the cycle in which an access is presented at a lane port.
+
+======================================= ===========================================
+Event                                   Cycle
+======================================= ===========================================
+slot p presented to the lanes           S + 5 + p (the plan's latency table)
+memories read for slot p                S + 7 + p
+memory operation of an access           u + 2
+tracking write-back of slot p           after its read, by S + 5 + p + 12
+result of slot p at the lane ports      S + 34 + p (lane latency 29)
+read data of an access                  u + 5
+======================================= ===========================================
+
+============== ==========================================================================
+Check          Rule
+============== ==========================================================================
+memory pins    A single-port memory never reads in a write cycle and is enabled only
+               with a read or a write. A two-port memory reads only on port A and
+               writes only on port B, never one address on both in a cycle. BIST is
+               off.
+memory         Every lane memory operation is asked for: a read of u_const_a and
+schedule       u_const_b for every slot, reads of u_mean and u_var for every slot of a
+               dark frame, a write-back of both for every dark slot with a word, and
+               one operation for each memory access sent to the lane (fields 0 to 3
+               on u_const_a, 4 and 5 on u_const_b, 6 and 7 on u_mean, 8 and 9 on u_var,
+               a write with its field's mask and data). Every one of these happens, and
+               nothing happens in a reset.
+FIFO           The four FIFO memories act together. Entries are written and read in
+               turn from entry 0 after reset, never read before they are written or
+               written while full, and every written beat leaves on out_data in order.
+clock gates    Constant and tracking read registers: exactly on the edge after a read
+               of their memories. Tracking arithmetic: only 2 to 10 edges after a dark
+               slot's read. Calibration, common mode and discretization: only while a
+               frame is in the lane (S + 6 to S + 545). FIFO read register: exactly on
+               the edge after a FIFO read. Last-beat marks: exactly with the FIFO writes
+               to their 32 entries. Skid entries: one at a time, two edges after each
+               FIFO read, once for each beat that leaves. Result capture: only from
+               S + 34 to S + 546. Beat register: once for each beat that leaves. Write
+               register: the edge after the beat register. Queue entries: in turn, once
+               for each queued request. Lane port registers: once for each access sent
+               to the lane. Readback holder: once for each read packet and each word
+               returned. Status holder: once for each status packet taken. No gate
+               passes the clock in a reset.
+lane ports     res_valid exactly on the 512 result cycles of every accepted frame, with
+               res_sof on slot 0 and res_data as the model has it. The accesses at the
+               ports are the ones the model sends, in order, and each memory access
+               reaches its memory 2 cycles later. rb_valid exactly 5 cycles after each
+               read, with the model's data. Each chain readout of four shifts holds the
+               flags that the model gives for its frame, err_flag after the first shift
+               is the OR of the four bits, and err_flag falls only during a readout.
+============== ==========================================================================
+
+The run ``frame_access`` loads the constants of all lanes and the tracking memories of
+lane 3, which tracks, and sends five frames 40 cycles apart. The bench writes nine
+accesses into the top's lane port registers, which drive the lane ports with no logic
+between, for one cycle each. The model judges them by the lane's drop rule.
+
+=================================== ========== ===============================================
+Access                              Lane       Outcome
+=================================== ========== ===============================================
+constant write in frame 0, slot 100 1          dropped, ``cfg_in_frame`` in frame 0's trailer
+constant read in frame 0, slot 0    2          dropped, ``cfg_in_frame``
+constant write in frame 0, slot 511 0          dropped, ``cfg_in_frame`` in frame 0's or 1's
+constant read one cycle before      2          carried out, read data returned
+frame 1's slot 0
+constant read one cycle after       0          carried out
+frame 1's slot 511
+u_var write in the last write-back  3          dropped, ``cfg_in_frame``
+cycle after frame 2
+u_mean read one cycle later         3          carried out, with the tracked mean
+reciprocal write in frame 3         1          kept, applies from frame 4
+register read in frame 3            2          kept
+=================================== ========== ===============================================
+
+The data of a dropped read are not checked, because the interface specification does
+not give them. Every white-box check fails on a bad copy of the RTL, kept in
+``tests/cases/whitebox`` and run by ``scripts/whitebox_cases.sh``, about 25 minutes for
+all fifteen cases.
+
+The four-state reset check runs a second copy of the top in test mode, with its clock
+stopped from the start to the end of the reset, since with ``test_mode`` high the
+internal reset follows ``rst_n`` at once. Its kept cases are in
+``tests/cases/four_state``.
 
 Surviving mutants
 -----------------
 
-The sign-off mutant check injects one fault at a time into the RTL and runs the
-twelve runs. The last whole runs of both levels left the eleven survivors below
-(numbers from those runs' draws). Each was judged against the interface
-specification. None of them can change the top's outputs under any stimulus that the
-specification allows, so none gets a new test, and the table gives the reason.
+The sign-off mutant check injects one fault at a time into the RTL and runs the bench.
+Its last whole runs left eleven survivors (numbers from those runs' draws), none of
+which changes the top's outputs. The white-box checks were then added, and the
+mutant check was run again on both released configurations, once with the
+configurations as they stand and once with the white-box bench added as their extra
+bench (``top`` = ``pce_tb``, the twelve runs, and ``frame_access`` at the lane level).
 
-We checked each reason in simulation too. Each fault was applied to a copy of the RTL
-(in every lane where the draw named one lane). The copy and the frozen RTL were each
-run on the stimulus of all ten directed runs and of ``random`` seeds 1 to 6, from an
-all-ones start and from a random start, and their traces were compared. The top's
-outputs were compared in every cycle after the first reset, valid or not, and so were
-the ports of ``u_lane0`` and ``u_lane1``. The top's outputs never differed. At the lane ports the
-only differences were in ``rb_data`` while ``rb_valid`` was low, in ``res_data``
-while ``res_valid`` was low, and in ``err_flag``. The top reads none of these.
+================================ ============= ============= ===================
+Configuration                    all           control       survivors
+================================ ============= ============= ===================
+top, sign-off bench alone        29 of 30      17 of 20      17, 92, 100, 111
+top, with the white-box bench    30 of 30      17 of 20      92, 100, 111
+lane, sign-off bench alone       27 of 30      16 of 20      2, 9, 10, 103 to 106
+lane, with the white-box bench   30 of 30      20 of 20      none
+================================ ============= ============= ===================
 
-With the bench as it stands, the mutant check leaves the same survivors at both levels
-and meets its bars: 29 of 30 and 17 of 20 in control logic at the top, 27 of 30 and
-16 of 20 in the lane.
+The runs were ``signoff run signoff/pce_top_eco.toml --only mutants`` and the same for
+the lane, and the same commands on copies of both configurations with the extra
+bench. The bars are 26 of 30 and 14 of 20. At a release only the sign-off bench counts,
+which gives the first and third rows.
+
+========= ===== =================================================== ================================
+Level     No.   Fault                                               Killed by
+========= ===== =================================================== ================================
+top       17    ``lane_discretize``'s clock gate of ``u_lane1``     clock gates: the pipeline gate
+                held open                                           is open between frames
+lane      2     ``u_const_a`` read whenever ``cfg_addr`` holds      memory schedule: reads that no
+                field 0 to 3                                        slot or access asks for
+lane      9     ``err_flag`` inverted                               lane ports: ``err_flag`` after a
+                                                                    readout's first shift
+lane      10    ``u_const_a``'s read enable high during writes      memory pins: read in a write
+lane      103   ``const_a_enable`` without reset                    memory schedule: enabled in a
+                                                                    reset
+lane      104   every ``u_var`` write also reads ``u_var``          memory pins: read and write of
+                                                                    one address in a cycle
+lane      105   every configuration access reads ``u_const_a``      memory schedule
+lane      106   a ``u_const_b`` write loads the constant read       clock gates: read registers open
+                registers                                           without a read
+========= ===== =================================================== ================================
+
+With the white-box bench the lane's draw also kept its mutant 1 (``u_var``'s enable
+stuck high with no read), which the memory pin rule kills and which the sign-off bench
+alone sets aside.
+
+Three faults of the top's draw still survive. They stay here as misses.
 
 .. list-table::
    :header-rows: 1
@@ -83,81 +229,29 @@ and meets its bars: 29 of 30 and 17 of 20 in control logic at the top, 27 of 30 
    * - Level
      - No.
      - Fault
-     - Why no test can catch it
-   * - top
-     - 17
-     - ``lane_discretize``: the clock gate of ``u_lane1`` held open (``busy`` stuck
-       at 1)
-     - The gate only stops the discretization registers between frames. Each of them
-       is a pipeline stage that the next frame's first pixel refills before
-       ``res_valid`` rises, so an open gate changes ``res_data`` only while
-       ``res_valid`` is low, and the packer never captures it then.
+     - Why it survives
    * - top
      - 92
      - ``lane_cm_median``: the array slots of ``u_lane0`` load without ``in_valid``
      - ``in_valid`` is high on every cycle of a frame, so the extra loads happen only
        between frames. A group's first value clears the occupied flags, so those
        values are never compared or read, and the median register takes the last
-       group's value at the same edge as the first extra load.
+       group's value at the same edge as the first extra load. The array's registers
+       are inside the lane and none of the white-box watchers sees them. The array's
+       clock gate is the pipeline gate, whose enable does not change.
    * - top
      - 100
      - ``top_packer``: ``w_last`` has no reset
-     - The synchronizer holds the internal reset for two edges after ``rst_n``
-       rises, and at the first of them ``w_last`` loads ``p1_last``, which is held
-       at 0. Only with ``test_mode`` high and the clock stopped through the reset can
-       a stale 1 pass, and then it reaches ``out_last`` for one cycle while
-       ``out_valid`` is low.
+     - Only with ``test_mode`` high and the clock stopped through the reset can a stale
+       1 pass, and then it reaches ``out_last`` for one cycle while ``out_valid`` is
+       low, which the specification leaves undefined. The four-state check in test mode
+       finds it (``tests/cases/four_state/w_last_no_reset.patch``), but the mutant check
+       runs only the bench.
    * - top
      - 111
      - ``lane_regs``: ``is_memory`` of ``u_lane0`` stuck at 0, so the lane never
        drops a memory access
-     - The lane drops only memory accesses presented inside a frame or in the 12
-       cycles of write-back after a dark frame. The loader blocks exactly those
-       cycles, so the top never presents such an access, as the interface
-       specification, section Lane port timing, requires.
-   * - lane
-     - 2
-     - ``lane_regs``: ``const_a_enable`` without ``access`` (reads ``u_const_a``
-       whenever ``cfg_addr`` holds field 0 to 3)
-     - The extra reads reload the constant read registers between frames. Every slot
-       and every readback of ``u_const_a`` reads the memory again before it uses the
-       word, and a readback of ``u_const_b`` takes the other register, so only idle
-       ``rb_data`` and ``res_data`` change.
-   * - lane
-     - 9
-     - ``lane_err_chain``: ``any_flag`` inverted
-     - ``any_flag`` drives only the lane's ``err_flag``, which the top leaves open
-       because the chains carry the same flags.
-   * - lane
-     - 10
-     - ``pce_sram_sp``: ``A_REN`` of ``u_const_a`` high during writes
-     - The macro then writes through, so its output shows the written word instead of
-       the last one read. That output reaches the read register only through a
-       following ``u_const_b`` read, whose readback takes ``u_const_b``'s word, and
-       every later use of ``u_const_a`` reads the memory again first.
-   * - lane
-     - 103
-     - ``lane_regs``: ``const_a_enable`` has no reset
-     - Its inputs come from registers that are in reset, so it loads 0 at the first
-       edge of the synchronizer's two. With ``test_mode`` high and the clock stopped
-       it can give one extra read of ``u_const_a``, which, as for mutant 2, changes
-       only idle ``rb_data``.
-   * - lane
-     - 104
-     - ``lane_regs``: every ``u_var`` write also reads ``u_var``
-     - The read reloads the tracking read registers. They feed only the tracking
-       arithmetic, which works on dark-frame slots that read both memories again, and
-       every readback of ``u_mean`` or ``u_var`` reads again, so only idle ``rb_data``
-       changes.
-   * - lane
-     - 105
-     - ``lane_regs``: every configuration access also reads ``u_const_a``
-     - The same reason as mutant 2. The reads happen on accesses to other addresses,
-       and each use of ``u_const_a`` reads it again first.
-   * - lane
-     - 106
-     - ``lane_regs``: a ``u_const_b`` write also loads the constant read registers
-     - The macros keep their last read word on their outputs during a write, and the
-       registers already hold that word after every read, so the load changes them
-       only from a random start state. Every slot and constant readback reads the
-       memory again before it uses the word.
+     - The top never presents such an access, and the top's mutant netlist holds the
+       lanes flattened into the top, so the ``frame_access`` run cannot present one at
+       a lane port there. The same fault in the lane is killed by ``frame_access``
+       (``tests/cases/whitebox/lane_keeps_frame_access.patch``).

@@ -32,6 +32,17 @@ package pce_model_pkg;
     // plan, so the model only bounds it.
     localparam int READ_ALLOWANCE = 24;
 
+    // Lane port timing, in cycles. Slot 0 of a frame is presented to the lanes 5 cycles after
+    // its pin slot (the plan's latency table: 1 + 1 + 2 + 1). From the cycle in which a slot or
+    // an access is presented, the lane's memories act 2 cycles later, a read answers 5 cycles
+    // later, a tracking write-back lands at most 12 cycles later, and the result leaves 29
+    // cycles later.
+    localparam int LANE_START = 5;
+    localparam int MEMORY_STAGE = 2;
+    localparam int LANE_READ_LATENCY = 5;
+    localparam int TRACK_WRITE_LIMIT = 12;
+    localparam int LANE_LATENCY = 29;
+
     // packet types
     localparam bit [7:0] TYPE_FRAME = 8'h01;
     localparam bit [7:0] TYPE_TRAILER = 8'h02;
@@ -97,6 +108,25 @@ package pce_model_pkg;
         int register_index;
         bit [15:0] value;
     } register_write_t;
+
+    // An access that reached a lane: from the queue at a pin slot, or presented at the lane's
+    // ports by the bench itself in a lane cycle, where the lane may drop it.
+    typedef struct {
+        longint cycle;
+        access_t access;
+        bit [15:0] value;
+        bit forced;
+        bit dropped;
+        longint lane_cycle;
+    } applied_access_t;
+
+    typedef struct {
+        longint lane_cycle;
+        int lane;
+        bit write;
+        bit [13:0] address;
+        bit [15:0] data;
+    } lane_request_t;
 
     // arithmetic
 
@@ -284,6 +314,8 @@ package pce_model_pkg;
         bit [15:0] lane_tail;
         bit [127:0] beats[FRAME_BEATS];
         bit [31:0] result[LANES][SLOTS];
+        bit [3:0] lane_dark;
+        bit present[LANES][SLOTS];
     endclass
 
     class expected_readback;
@@ -316,6 +348,8 @@ package pce_model_pkg;
         expected_status statuses[$];
         top_event_t top_events[$];
         longint rejected[$];
+        applied_access_t applied[$];
+        int pushes;
     endclass
 
     // observed output stream
@@ -645,6 +679,15 @@ package pce_model_pkg;
             return value;
         endfunction
 
+        // the lanes' dark settings and the slots that carry a word, for the white-box checks
+        function void describe_slots(int k, expected_frame frame);
+            int index;
+            frame.lane_dark = frame_dark[k];
+            for (int l = 0; l < LANES; l++) begin
+                for (int p = 0; p < SLOTS; p++) frame.present[l][p] = frame_slot(k, l, p, index);
+            end
+        endfunction
+
         function settings_t frame_settings(int lane, longint start);
             settings_t settings;
             for (int r = 0; r < 4; r++) settings[r] = frame_settings_one(lane, start, r);
@@ -665,7 +708,7 @@ package pce_model_pkg;
             end
         endfunction
 
-        function void apply_access(access_t item, longint cycle);
+        function bit [15:0] perform_access(access_t item, longint cycle);
             int field;
             int pixel;
             bit [15:0] value;
@@ -714,7 +757,69 @@ package pce_model_pkg;
                     value = field == 8 ? variance_memory[item.lane][pixel][15:0] : variance_memory[item.lane][pixel][31:16];
                 end
             end
-            if (!item.write) read_done(item, cycle, value);
+            return value;
+        endfunction
+
+        function void apply_access(access_t item, longint cycle);
+            applied_access_t record;
+            record.cycle = cycle;
+            record.access = item;
+            record.value = perform_access(item, cycle);
+            record.forced = 0;
+            record.dropped = 0;
+            record.lane_cycle = -1;
+            current.applied.push_back(record);
+            if (!item.write) read_done(item, cycle, record.value);
+        endfunction
+
+        // Accesses that the bench presents at a lane's ports itself, judged by the lane's own
+        // drop rule: a memory access in a frame's slots, or a tracking memory access in the
+        // write-back cycles after a dark frame, is dropped and flagged.
+        lane_request_t lane_requests[$];
+        int lane_requests_made;
+
+        function void lane_access(longint lane_cycle, int lane, bit write, bit [13:0] address, bit [15:0] data);
+            lane_request_t request;
+            request.lane_cycle = lane_cycle;
+            request.lane = lane;
+            request.write = write;
+            request.address = address;
+            request.data = data;
+            lane_requests.push_back(request);
+            lane_requests_made++;
+        endfunction
+
+        function void lane_requests_at(longint cycle, ref bit [15:0] flag_events[$]);
+            lane_request_t request;
+            applied_access_t record;
+            int k;
+            int slot;
+            for (int r = 0; r < lane_requests.size(); r++) begin
+                request = lane_requests[r];
+                if (request.lane_cycle - LANE_START != cycle) continue;
+                record.access = make_access(request.lane, request.address, request.write, request.data, cycle);
+                record.forced = 1;
+                record.lane_cycle = request.lane_cycle;
+                record.cycle = cycle;
+                record.value = 16'h0000;
+                record.dropped = 0;
+                k = -1;
+                foreach (starts[f]) if (starts[f] <= cycle) k = f;
+                slot = k >= 0 ? int'(cycle - starts[k]) : SLOTS + TRACK_WRITE_LIMIT + 1;
+                if (record.access.memory && slot < SLOTS) record.dropped = 1;
+                if (record.access.tracking && frame_dark.size() > k && k >= 0 && frame_dark[k][request.lane] &&
+                    slot < SLOTS + TRACK_WRITE_LIMIT)
+                    record.dropped = 1;
+                if (record.dropped) begin
+                    while (flag_events.size() <= k + 1) flag_events.push_back(16'h0);
+                    if (slot <= LAST_REPORTED_SLOT) flag_events[k][4 * request.lane + LANE_CFG_IN_FRAME] = 1'b1;
+                    else current.frames[k].lane_tail[4 * request.lane + LANE_CFG_IN_FRAME] = 1'b1;
+                end else begin
+                    // a register write presented in lane cycle u counts like a word at pin slot u - 7
+                    record.value = perform_access(record.access, request.lane_cycle - LANE_START + 1 - CFG_LEAD);
+                end
+                current.applied.push_back(record);
+            end
         endfunction
 
         function bit may_issue(access_t item, longint cycle);
@@ -737,6 +842,7 @@ package pce_model_pkg;
                 return;
             end
             queue.push_back(item);
+            current.pushes++;
         endfunction
 
         function access_t make_access(int lane, bit [13:0] address, bit write, bit [15:0] data, longint cycle);
@@ -838,6 +944,7 @@ package pce_model_pkg;
                             holder_readback = current.readbacks.size() - 1;
                             holder_min = cycle + 1000000;
                             holder_max = cycle + 1000000;
+                            current.pushes++;
                             for (int i = 0; i <= packet_count; i++) begin
                                 access_t item;
                                 item = make_access(packet_lane, 14'(word[13:0] + i), 0, 16'h0, cycle);
@@ -926,9 +1033,12 @@ package pce_model_pkg;
                     frame.number = k;
                     frame.delay = frame_delay[k];
                     process_frame(k, frame, flag_events);
+                    describe_slots(k, frame);
                     current.frames.push_back(frame);
                     accepted_count++;
                 end
+
+                lane_requests_at(cycle, flag_events);
 
                 if (slots[i].valid[0] && slots[i].cfg) configuration_word(slots[i].data[15:0], cycle);
                 else if (slot_valid(i, 0) && packet_state != 0) packet_error(cycle);

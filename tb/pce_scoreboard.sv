@@ -479,4 +479,11 @@ package pce_scoreboard_pkg;
 
     endclass
 
+    // Checks that other bench files add, judged after the output stream
+    virtual class pce_extra_check;
+        pure virtual function void finish(pce_model model, pce_scoreboard board);
+    endclass
+
+    pce_extra_check extra_checks[$];
+
 endpackage

@@ -5,12 +5,24 @@ package pce_stimulus_pkg;
 
     import pce_model_pkg::*;
 
+    // An access that the bench presents at a lane's ports itself, in the lane cycle that is
+    // offset cycles from the one in which a frame's slot 0 is presented
+    typedef struct {
+        int frame_slot;
+        int offset;
+        int lane;
+        bit write;
+        bit [13:0] address;
+        bit [15:0] data;
+    } lane_force_t;
+
     class pce_stimulus;
 
         int seed;
         bit [63:0] random_state;
         bit loss_allowed;
         string problems[$];
+        lane_force_t lane_forces[$];
 
         // own seeded generator, since gate-level runs reseed $urandom
         function bit [31:0] random_word();
@@ -212,6 +224,17 @@ package pce_stimulus_pkg;
                 plan_touch(i);
                 plan_ready[i] = value;
             end
+        endfunction
+
+        function void put_lane_force(int frame_slot, int offset, int lane, bit write, int address, bit [15:0] data);
+            lane_force_t access;
+            access.frame_slot = frame_slot;
+            access.offset = offset;
+            access.lane = lane;
+            access.write = write;
+            access.address = 14'(address);
+            access.data = data;
+            lane_forces.push_back(access);
         endfunction
 
         // mode bit 0 stops the clock while rst_n is low, bit 1 drives random pins, bit 2 raises
@@ -883,6 +906,42 @@ package pce_stimulus_pkg;
             cursor = put_plain_frame(cursor) + 8;
         endfunction
 
+        // Memory accesses presented at the lanes' ports inside frames and next to them. The top
+        // never presents these, so the bench forces them onto the lane ports.
+        function void test_frame_access();
+            int starts[$];
+            generate_codes = 0;
+            cursor = 4;
+            cursor = put_load_all(cursor, 0, 5);
+            cursor = put_load(cursor, 3, 6, 9);
+            cursor = put_register_all(cursor, REG_RECIP, 16'd6554);
+            cursor = put_register(cursor, 3, REG_TRACK, 16'h0041);
+            cursor += 20;
+            put_frames(5, 40, starts);
+
+            // dropped inside frame 0: slot 100, slot 0 and slot 511
+            put_lane_force(starts[0], 100, 1, 1, 100, ~constant_table[1][0][100]);
+            put_lane_force(starts[0], 0, 2, 0, 4 * SLOTS + 7, 16'h0);
+            put_lane_force(starts[0], SLOTS - 1, 0, 1, 511, ~constant_table[0][0][511]);
+
+            // carried out one cycle before frame 1's slot 0 and one after its slot 511
+            put_lane_force(starts[1], -1, 2, 0, 3, 16'h0);
+            put_lane_force(starts[1], SLOTS, 0, 0, 5 * SLOTS + 9, 16'h0);
+
+            // lane 3 tracks: a variance write in the last write-back cycle after frame 2 is dropped,
+            // and a mean read one cycle later is carried out
+            put_lane_force(starts[2], SLOTS - 1 + TRACK_WRITE_LIMIT, 3, 1, 8 * SLOTS + 4, 16'h5555);
+            put_lane_force(starts[2], SLOTS + TRACK_WRITE_LIMIT, 3, 0, 7 * SLOTS + 4, 16'h0);
+
+            // register accesses are never dropped: a reciprocal written in frame 3 applies from frame 4
+            put_lane_force(starts[3], 200, 1, 1, 14'h3E00, 16'd9000);
+            put_lane_force(starts[3], 250, 2, 0, 14'h3E00, 16'h0);
+
+            cursor += 40;
+            cursor = put_read(cursor, 1, 14'h3E00, 2) + 45;
+            cursor = put_status(cursor) + 10;
+        endfunction
+
         // random mix; even seeds add random back-pressure
         function void test_random();
             int starts[$];
@@ -964,6 +1023,7 @@ package pce_stimulus_pkg;
                 "gaps": test_gaps();
                 "reset": test_reset();
                 "random": test_random();
+                "frame_access": test_frame_access();
                 default: problems.push_back($sformatf("unknown test %s", name));
             endcase
         endfunction

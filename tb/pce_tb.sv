@@ -250,6 +250,10 @@ module pce_tb;
         board.finish(model, $test$plusargs("verbose"));
         if (test_name == "dark") board.check_dark_intent(model);
         if (test_name == "workload") board.report_figures();
+        foreach (extra_checks[i]) extra_checks[i].finish(model, board);
+        if (model.lane_requests_made != stimulus.lane_forces.size())
+            board.mismatch($sformatf("the run asks for %0d accesses at the lanes' ports, and %0d were presented",
+                                     stimulus.lane_forces.size(), model.lane_requests_made));
 
         if (board.mismatches > 0) $display("BENCH FAIL %s: %0d mismatches", test_name, board.mismatches);
         else $display("BENCH PASS");

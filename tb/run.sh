@@ -24,6 +24,12 @@ runs=(
     "+test=random +seed=2"
 )
 
+# Runs of the white-box checks alone. They force accesses onto the lane ports, which the
+# sign-off bench must not reach, so its list has only the runs above.
+whitebox_runs=(
+    "+test=frame_access"
+)
+
 # the kit's behavioural SRAM models
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=(
@@ -48,20 +54,21 @@ CELL
 cd "$root"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
     --top-module pce_tb --Mdir "$build/obj" -o pce_tb \
-    "${models[@]}" "$build/sg13g2_slgcp_1.v" "$@" tb/pce_model.sv tb/pce_stimulus.sv tb/pce_scoreboard.sv tb/pce_tb.sv > "$build/build.log" 2>&1
+    "${models[@]}" "$build/sg13g2_slgcp_1.v" "$@" tb/pce_model.sv tb/pce_stimulus.sv tb/pce_scoreboard.sv tb/pce_tb.sv \
+    tb/pce_whitebox.sv tb/pce_whitebox_cells.sv tb/pce_whitebox_lanes.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
     tail -30 "$build/build.log"
     echo "bench build failed"
     exit 1
 fi
 
-failed=0
-total_start=$(date +%s.%N)
-for run in "${runs[@]}"; do
-    name=$(echo "$run" | sed 's/+//g; s/ /,/g')
+# run_one PLUSARGS: one run, counted in failed
+run_one() {
+    local name start status seconds last
+    name=$(echo "$1" | sed 's/+//g; s/ /,/g')
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    "$build/obj/pce_tb" $run +period_ns=$period > "$build/$name.log" 2>&1
+    "$build/obj/pce_tb" $1 +period_ns=$period > "$build/$name.log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -v '^- ' "$build/$name.log" | tail -1)
@@ -71,8 +78,23 @@ for run in "${runs[@]}"; do
         printf "FAIL  %-24s %6.2f s  %s\n" "$name" "$seconds" "$last"
         failed=$((failed + 1))
     fi
+}
+
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+    run_one "$run"
 done
 seconds=$(echo "$(date +%s.%N) - $total_start" | bc)
 grep -h "^FIGURE" "$build/test=workload.log" 2>/dev/null
 printf "%d runs, %d failed, %.1f s\n" "${#runs[@]}" "$failed" "$seconds"
-[ $failed -eq 0 ]
+
+bench_failed=$failed
+failed=0
+total_start=$(date +%s.%N)
+for run in "${whitebox_runs[@]}"; do
+    run_one "$run"
+done
+seconds=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf "%d white-box runs, %d failed, %.1f s\n" "${#whitebox_runs[@]}" "$failed" "$seconds"
+[ $bench_failed -eq 0 ] && [ $failed -eq 0 ]
