@@ -198,9 +198,11 @@ had passed sign-off at the frozen RTL. E1 to E4 were found on the way to the rel
        the SRAM access schedule at every wrapper, each clock gate's enable against the
        cycles in which its stage holds data, every lane's boundary outputs against the
        reference model, a directed run with a memory access inside a frame, and the
-       four-state reset check with ``test_mode`` high. Not landed yet.
-     - open: the eleven survivors stay listed with their reasons in the verification
-       notes, section Surviving mutants
+       four-state reset check with ``test_mode`` high. They run as an extra bench, since
+       the sign-off command's design check refuses a bench that reaches inside the design.
+     - the extra bench of the released configurations and ``make whitebox-cases`` (15 bad
+       RTL copies); mutants 30/30 at both levels with it, three survivors left as misses
+       in the verification notes, section Surviving mutants
    * - C4
      - The 3% static drop is shared by the two levels, whose drops add, and each level's
        figure was given alone.

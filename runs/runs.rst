@@ -32,12 +32,13 @@ Run                                Date       Level Stage reached          WNS, 
 09, top sign-off                   2026-12-24 top   sign-off, four groups  0.821    0        0.109    0        2 so far 328,415
 11, lane whole sign-off            2026-12-24 lane  SIGNOFF PASS           0.749    0        0.057    0        0        263,540
 12, top whole sign-off             2026-12-24 top   sign-off, all checks   0.821    0        0.109    0        0        328,415
-13, make signoff, clean checkout   2026-12-24 both  SIGNOFF PASS, both    0.749    0        0.057    0        0        591,955 (lane, top)
+13, make signoff, clean checkout   2026-12-24 both  SIGNOFF PASS, both     0.749    0        0.057    0        0        591,955 (lane, top)
 14, strict antenna deck, top GDS   2026-12-24 both  antenna deck only      –        –        –        –        0        –
 15, ECO lane sign-off              2026-12-24 lane  SIGNOFF PASS (ECO)     0.749    0        0.057    0        0        263,570
 16, flat on sign-off parasitics    2026-12-24 both  flat timing, IR sum    0.718    0        0.042    –        –        –
 17, ECO lane whole sign-off        2026-12-24 lane  SIGNOFF PASS (ECO)     0.749    0        0.057    0        0        263,570
 17, top after the ECO, whole       2026-12-24 top   FAIL on frozen only    0.821    0        0.108    0        0        328,415
+18, lane release run, margin 0.1   2026-12-24 lane  SIGNOFF PASS, release  0.749    0        0.103    0        0        263,780
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:

@@ -23,15 +23,16 @@ gave `SIGNOFF PASS` for `pce_lane` and `pce_top` (runs/13). After the ECO, at co
 `23708a0`, the ECO lane passed its whole run, and the top after the ECO passed every
 check but a frozen table of its configuration, since dropped (runs/17). Commit `fb0743d`
 then raised the route repair's hold margin from 0.05 to 0.1 ns (runs/16 found 0.042 ns
-of flat hold at fast), which changed both levels' layouts; these layouts have flow
-figures only and no whole sign-off run yet. Flow figures are the flow's own extraction
+of flat hold at fast), which changed both levels' layouts. On these layouts the lane passed a release run
+(`--release`, `SIGNOFF PASS`, hold at fast 0.103 ns, runs/18); the ECO lane and both tops
+have flow figures only. Flow figures are the flow's own extraction
 and are estimates; sign-off and flat figures are the sign-off command's parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, `func`, setup | 8.695 ns | slack lane +0.749, top +0.821 ns (sign-off, both states); flat +0.718 ns | runs/13, runs/17, runs/16 |
 | Hold, fast | 0 ns | lane +0.057, top +0.109 ns (sign-off); flat +0.042 ns | runs/13, runs/16 |
-| Same, layouts of `fb0743d` | | setup lane 0.746, top 0.697 ns; hold fast lane 0.101, top 0.100 ns (flow, estimates) | flow final reports |
+| Same, layouts of `fb0743d` | | lane setup 0.749, hold fast 0.103 ns (sign-off); top setup 0.697, hold fast 0.100 ns (flow, estimates) | runs/18, flow final reports |
 | Clock, `shift` | 40 ns | setup slack +18.65 ns lane, +16.69 ns top (sign-off) | runs/11, runs/12 |
 | Insertion delay, block | 5.1 ns | 2.542 ns (slow, flat on sign-off parasitics) | runs/16 |
 | Insertion delay, lane | 2.7 ns | 1.318 ns (slow) | runs/16 |
@@ -46,7 +47,7 @@ and are estimates; sign-off and flat figures are the sign-off command's parasiti
 | Scan chains | under 1,000 flops | 609 a lane chain, 798 to 801 in the top | scan shift simulation |
 | DRC, LVS | clean | clean at both levels and after the ECO | runs/13, runs/17 |
 | Coverage | 90% lines and branches | 100% lines, 99.7% (top) and 99.3% (lane) branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | top 29/30, 17/20; lane 27/30, 16/20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | with the white-box bench: top 30/30, 17/20; lane 30/30, 20/20 (bench alone: 29/30 and 27/30) | sign-off mutants, commit `c0999f3` |
 | Cells | 85,000 planned, 71,000 corrected | 13,830 a lane and 16,130 top placed, 71,450 (logic, registers, clock tree, repair and hold buffers, tie cells; no fill or decap) | final DEFs of runs/13 |
 
 ## Closed and open
@@ -59,19 +60,21 @@ states, GDS, LEF, Liberty at three corners, sign-off netlist, SPEF for each corn
 SDC for each mode, manifest) with its SDC check, flat timing, flat clock insertion and the
 IR drop of both levels on the sign-off command's outputs, the floorplan check, the scan
 shift simulation and the four-state reset check, each seen to fail on its bad case in
-tests/cases/, and the integration notes. GDS files carry no write date, so a build of the
+tests/cases/, white-box checks in the bench (SRAM access schedule, clock gate enables, every lane's
+boundary outputs, a memory access inside a frame, reset with `test_mode` high; mutants
+30/30 at both levels with them), and the integration notes. GDS files carry no write date, so a build of the
 same layout gives the same bytes.
 
 Open:
 
-- The release. The layouts of commit `fb0743d` (route repair margin 0.1 ns) have no whole
-  sign-off run; `make signoff`, which builds everything and runs the four configurations
+- The release. Of the layouts of commit `fb0743d` (route repair margin 0.1 ns) only the
+  lane has a whole run (runs/18); `make signoff`, which builds everything and runs the four configurations
   (`pce_lane`, `pce_top`, `pce_lane_eco`, `pce_top_eco`) and the project's checks, has not
   run end to end with the ECO and the hand-off. Its row stands in `signoff/pending`.
-- White-box checks in the bench for the surviving mutants (SRAM access schedule, clock
-  gate enables, every lane's boundary outputs, a memory access inside a frame, reset with
-  `test_mode` high) are not landed; the eleven survivors of the last mutant runs stay
-  listed with their reasons in the verification notes, section Surviving mutants.
+- Three mutants survive the white-box checks and stay listed as misses (verification
+  notes, section Surviving mutants). The white-box checks run as an extra bench, which a
+  release run does not count, and were not run in gate-level simulation or for coverage,
+  nor in the configurations before the ECO.
 
 The top's DRC reads each lane as a black box and marks two Metal3 pieces under the
 least area (`M3.d`) inside the north lanes, which it does not count, since the lane's
