@@ -258,22 +258,35 @@ include mk/eco.mk mk/flat.mk mk/handoff.mk
 test:
 	scripts/run_tests.sh
 
-# Sign-off: both levels before the ECO rebuilt from nothing to GDS and views, the sign-off command on the lane and
-# then on the top, one whole run at a time, the project's own checks, then the ECO lane and the top after the
-# ECO with their checks, then the hand-off folder and the check of its plain SDC. Every step after the build runs, and any failure fails the target at the end. The
-# configurations in signoff/ read the layouts under build/ and the lanes' reports under build/signoff, so this
-# target runs with the default BUILD only.
+# Sign-off: both levels before the ECO and the ECO lane with the top after the ECO rebuilt from nothing to GDS and
+# views; then the sign-off command's whole runs with --release (SIGNOFF_FLAGS), one at a time: the lane, the top,
+# the project's own checks, the ECO lane, the top after the ECO and their own checks; then the hand-off folder and
+# the check of its plain SDC. Beside them, two streams of single-check runs without --release
+# (scripts/signoff_extra.sh): the kit's extra DRC rules, which a release of over 10,000 cells leaves out, on all
+# four configurations, and the white-box benches with the mutants, which a release does not count, on the two
+# released configurations. Every step runs, and any failure fails the target at the end. The configurations in
+# signoff/ read the layouts under build/ and the lanes' reports under build/signoff, so this target runs with the
+# default BUILD only.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_THREADS ?= 7
+SIGNOFF_FLAGS ?=
+EXTRA_THREADS ?= 4
+EXTRA_OUT := $(SIGNOFF_OUT)/extra
+EXTRA_RUNS_1 := pce_top:drc pce_lane:drc pce_lane_eco:bench,mutants
+EXTRA_RUNS_2 := pce_top_eco:drc pce_lane_eco:drc pce_top_eco:bench,mutants
 VERIFICATION_RUNS := "scripts/scan_shift.sh $(TOP)/12_final.v $(LANE)/12_final.v" scripts/four_state.sh
 
 signoff:
 	$(if $(filter build,$(BUILD)),,$(error make signoff runs with BUILD=build only))
 	rm -rf $(PRE_ECO) $(LANE) $(TOP) $(FLAT) $(ECO) $(ECO_LANE) $(ECO_TOP) $(ECO_FLAT) $(SIGNOFF_OUT)/pce_lane \
-	  $(SIGNOFF_OUT)/pce_top $(SIGNOFF_OUT)/pce_lane_eco $(SIGNOFF_OUT)/pce_top_eco $(BUILD)/handoff
+	  $(SIGNOFF_OUT)/pce_top $(SIGNOFF_OUT)/pce_lane_eco $(SIGNOFF_OUT)/pce_top_eco $(EXTRA_OUT) $(BUILD)/handoff
 	$(MAKE) final
-	@status=0; \
-	$(SIGNOFF_EXE) run signoff/pce_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_lane || status=1; \
-	$(SIGNOFF_EXE) run signoff/pce_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pce_top || status=1; \
+	$(MAKE) eco-lane eco-views eco-top
+	@mkdir -p $(EXTRA_OUT); status=0; \
+	scripts/signoff_extra.sh $(EXTRA_OUT) $(EXTRA_THREADS) $(EXTRA_RUNS_1) >$(EXTRA_OUT)/stream1.txt 2>&1 & extra1=$$!; \
+	scripts/signoff_extra.sh $(EXTRA_OUT) $(EXTRA_THREADS) $(EXTRA_RUNS_2) >$(EXTRA_OUT)/stream2.txt 2>&1 & extra2=$$!; \
+	$(SIGNOFF_EXE) run signoff/pce_lane.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/pce_lane || status=1; \
+	$(SIGNOFF_EXE) run signoff/pce_top.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/pce_top || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-insertion || status=1; \
 	$(MAKE) ir-levels || status=1; \
@@ -282,9 +295,12 @@ signoff:
 	  set -- $$run; \
 	  if [ -x $$1 ]; then "$$@" || status=1; else echo "$$1 is missing"; status=1; fi; \
 	done; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) sdc-check || status=1; \
+	wait $$extra1 || status=1; \
+	wait $$extra2 || status=1; \
+	cat $(EXTRA_OUT)/stream1.txt $(EXTRA_OUT)/stream2.txt; \
 	exit $$status
 
 clean-lane:
