@@ -75,12 +75,15 @@ Port            Dir   Width Use
 ``scan_out``    out   4     chain outputs
 =============== ===== ===== ==============================================================
 
-Lane port timing. Let a port be "presented in cycle u" when the top's register
-drives it during cycle u, so the lane's boundary register takes it at the end of u.
+Lane port timing. Let an input port be "presented in cycle u" when the top's
+register drives it during cycle u, so the lane's boundary register takes it at the
+end of u. An output is presented in cycle u when the lane's register drives it during
+cycle u, so the top's register takes it at the end of u.
 
 * A frame's ``in_sof`` is presented with its slot 0 in cycle S\ :sub:`l`. Slot p is
   presented in cycle S\ :sub:`l` + p, for p = 0 to 511, with ``in_valid`` high
-  when the slot carries a word.
+  when the slot carries a word. On every lane S\ :sub:`l` = S + 5, where S is the
+  pin slot of the frame's accepted lane 0 start.
 * A configuration access presented in cycle u reaches the lane's memories at the
   same stage as a pixel word presented in cycle u.
 * The lane drops a memory access (constants, ``u_mean``, ``u_var``) that is presented
@@ -92,9 +95,20 @@ drives it during cycle u, so the lane's boundary register takes it at the end of
   whose sof is presented in S\ :sub:`l`; one presented later applies from the
   frame after it.
 * ``rb_valid`` and ``rb_data`` follow a read access by a fixed number of cycles
-  (the lane's read latency, stated in the plan). Reads complete in order.
+  (the lane's read latency, stated in the plan's section Lane schedule), and
+  ``rb_valid`` is low in every other cycle. Reads complete in order. A read that
+  the lane drops is answered too, but its ``rb_data`` carries no defined value.
 * ``res_sof`` and the 512 results of a frame leave on 512 consecutive cycles,
-  a fixed number of cycles (the lane latency) after slot 0.
+  a fixed number of cycles (the lane latency, also in that section) after slot 0.
+  ``res_valid`` is low in every other cycle.
+* An ``err_shift`` presented in cycle n moves the chain at the end of cycle n + 1.
+  The bit that it shifts out is on ``err_out`` in cycle n + 1, and ``err_in``
+  presented in cycle n enters position 0. ``err_flag`` follows the flags one cycle
+  late. In cycle n it is the OR of the four flags as they stand in cycle n − 1, so
+  if a readout's first shift is presented in cycle n, ``err_flag`` in cycle n + 2 is
+  the OR of the four bits that the readout shifts out. Only shifts clear a flag, so
+  outside a reset ``err_flag`` falls only during a readout, from cycle n + 3 to the
+  third cycle after its fourth shift is presented.
 
 Frames and pixel input
 ----------------------

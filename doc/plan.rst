@@ -79,6 +79,77 @@ on the SRAM read paths or on hold across the boundary (see Timing).
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``pce_clock_gate``. ``scan_en``
 drives every gate's ``SCE``, so all gates are open in ``shift``.
 
+Clock gate windows
+~~~~~~~~~~~~~~~~~~
+
+In ``func`` each gate passes the clock only at the edges at which its registers take
+new data, and no gate passes it while ``rst_n`` is low. Cycles are counted as in the
+interface specification, section Lane port timing: S is a frame's pin slot, slot p
+is presented at the lane ports in cycle S\ :sub:`l` + p, and u is the cycle in which
+an access is presented to a lane. Cycle n ends at rising edge n, and a gate passes
+edge n when its enable is high during cycle n. The first four rows are gates in
+each lane, whose windows follow from the slot timing in section Lane schedule, and
+the others are in the top. Figures are for ``CM_GROUP`` = 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Gate
+     - Registers
+     - Edges passed
+   * - ``u_const_fetch.u_gate``
+     - constant read registers
+     - the edge after each read of ``u_const_a`` or ``u_const_b``: S\ :sub:`l` + p + 3
+       for slot p, u + 3 for a read access
+   * - ``u_track.u_read_gate``
+     - tracking read registers
+     - the edge after each read of ``u_mean`` or ``u_var``: S\ :sub:`l` + p + 3 for a
+       slot of a dark frame, u + 3 for a read access
+   * - ``u_track.u_arithmetic_gate``
+     - tracking stages 5 to 11
+     - S\ :sub:`l` + p + 4 to S\ :sub:`l` + p + 10 for every slot p of a dark frame,
+       with or without a word
+   * - ``u_gate`` in ``u_calibrate``, ``u_cm_median`` and ``u_discretize``
+     - pipeline stages
+     - S\ :sub:`l` + 2 to S\ :sub:`l` + 538 of every accepted frame
+       (S\ :sub:`l` + 522 + ``CM_GROUP`` in general), from ``busy`` in
+       ``lane_const_fetch``
+   * - ``u_cfg_loader.g_entry[i]``
+     - queue entry i
+     - each edge at which a request is queued into entry i, the entries in turn
+   * - ``u_cfg_loader.g_port[l]``
+     - lane l's configuration port registers
+     - u − 1 for each access presented to lane l in cycle u
+   * - ``u_cfg_loader.u_gate_holder``
+     - readback holder
+     - the edge at which a read packet's request is queued, and u + 6 for each of its
+       reads presented in cycle u, as the answer is taken in
+   * - ``u_packer.u_gate_capture``
+     - result capture
+     - S + 34 to S + 546 of every accepted frame, fewer when the frame is closed early
+       or dropped whole
+   * - ``u_packer.u_gate_status``
+     - status holder
+     - the edge at which a status request finds the holder free
+   * - ``u_packer.u_gate_beat``
+     - beat register
+     - each edge at which a beat is formed, once for every beat that leaves on
+       ``out_data``
+   * - ``u_packer.u_gate_write``
+     - write register
+     - the edge after each edge of the beat register
+   * - ``u_out_fifo.g_mark[g]``
+     - last-beat marks of entries 32g to 32g + 31
+     - exactly the edges at which the FIFO memories write one of these entries
+   * - ``u_out_fifo.u_gate_read``
+     - FIFO read register
+     - the edge after each read of the FIFO memories
+   * - ``u_out_fifo.g_skid[i]``
+     - skid entry i
+     - the edge at which a beat reaches the output side while entry i is the tail,
+       2 edges after its FIFO read or with its bypass write, one entry for each beat
+
 Timing
 ------
 
@@ -195,6 +266,132 @@ A lane that leads lane 0 by 2 cycles waits 2 cycles longer in the alignment, so 
 latency is 39. An output frame is a header, 512 data beats and a trailer: 514 beats
 in the 520 cycles of the fastest frame rate, which leaves 6 free slots a frame for
 readback and status packets of 2 beats each.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+Every step of a slot or an access in the lane has a fixed cycle. The counting is the
+interface specification's (section Lane port timing): slot p of a frame is presented
+at the lane ports in cycle S\ :sub:`l` + p, and an access in cycle u. Cycle n ends at
+rising edge n, and an operation at edge n has its enable high during cycle n.
+
+================================================= ==========================
+Step                                              Cycle or edge
+================================================= ==========================
+slot p taken by the lane's port registers         edge S\ :sub:`l` + p
+constant and tracking reads of slot p             edge S\ :sub:`l` + p + 2
+read registers loaded                             edge S\ :sub:`l` + p + 3
+tracking write-back of slot p                     edge S\ :sub:`l` + p + 12
+result of slot p presented                        cycle S\ :sub:`l` + p + 29
+access taken by the lane's port registers         edge u
+access kept or dropped                            cycle u + 1
+memory operation of a kept access                 edge u + 2
+read answer presented (``rb_valid``, ``rb_data``) cycle u + 5
+================================================= ==========================
+
+The lane latency is 29 cycles (13 + ``CM_GROUP`` in general), the lane row of the
+latency table above, and the lane's read latency is 5 cycles. ``lane_regs`` decides
+the drop rule in cycle u + 1, against the slot of that cycle (``slot_valid`` from
+``lane_const_fetch``) and, after a dark frame, against its write-back counter
+``hold_count``, which is non-zero in cycles S\ :sub:`l` + 513 to
+S\ :sub:`l` + 524. A read answers after 5 cycles whether it is kept or dropped,
+because its valid bit and data source pass the same three registers either way, so
+reads stay in order.
+
+Memory schedule
+~~~~~~~~~~~~~~~
+
+Every memory input comes from a register. ``lane_regs`` drives the lane's memories,
+and the FIFO's own pointers and the packer's write register drive the FIFO. The
+operations of each memory are exactly those below. No memory is enabled while
+``rst_n`` is low, and BIST is never enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Memories
+     - Operations
+   * - ``u_const_a``, ``u_const_b`` (single-port)
+     - A read of pixel p at edge S\ :sub:`l` + p + 2 for every slot of every accepted
+       frame, with or without a word. For each kept access presented in cycle u to
+       fields 0 to 3 (``u_const_a``) or 4 and 5 (``u_const_b``), a read or a write of
+       its pixel at edge u + 2. A write sets the mask bits of its own 16-bit field
+       only.
+   * - ``u_mean``, ``u_var`` (two-port)
+     - Port A: a read of pixel p at edge S\ :sub:`l` + p + 2 for every slot of a frame
+       with the lane's dark setting, with or without a word, and a read at u + 2 for
+       each kept read access to fields 6 and 7 (``u_mean``) or 8 and 9 (``u_var``).
+       Port B: the write-back of pixel p at edge S\ :sub:`l` + p + 12 with all 32
+       mask bits, for every slot of a dark frame that carries a word, in slot order,
+       and a write at u + 2 for each kept write access, with the mask bits of its
+       16-bit half.
+   * - ``u_fifo0`` to ``u_fifo3`` (two-port)
+     - The same operation on all four at every edge. Port B writes the entries in
+       turn from entry 0 after reset, with all mask bits, and never while 512 entries
+       are written and not yet read. Port A reads them in turn, each at least 2 edges
+       after its write. Every written beat leaves on ``out_data``, in order.
+
+The operations never meet on a port. The constant memories read slots at
+S\ :sub:`l` + 2 to S\ :sub:`l` + 513, while a kept access presented before
+S\ :sub:`l` acts by S\ :sub:`l` + 1 and one presented after S\ :sub:`l` + 511 acts
+from S\ :sub:`l` + 514. Their wrapper drives the read enable as the inverse of the
+write enable, so a single-port macro is never read in a write cycle. A two-port
+memory never reads and writes one address at one edge. Tracking reads pixel p 10
+edges before writing it back and reads other pixels in between, and the next frame
+reads pixel p at least 510 edges after that write-back. After a dark frame the last
+write-back lands at S\ :sub:`l` + 523, and a kept ``u_mean`` or ``u_var`` access is
+presented from S\ :sub:`l` + 524 on, so it acts from S\ :sub:`l` + 526. The FIFO
+reads an entry at least 2 edges after writing it and never writes over an entry
+that has not been read.
+
+Checks of the schedule
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's white-box checks in ``tb/pce_whitebox.sv``, with watchers bound to the
+memory macros and clock gate cells (``tb/pce_whitebox_cells.sv``) and to the lane
+ports (``tb/pce_whitebox_lanes.sv``), compare the design with these rules. The
+reference model ``tb/pce_model.sv`` holds the counts as ``LANE_START`` (5),
+``MEMORY_STAGE`` (2), ``LANE_READ_LATENCY`` (5), ``TRACK_WRITE_LIMIT`` (12) and
+``LANE_LATENCY`` (29). Where a check allows a wider window than the design uses, the
+table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Rules it rests on
+   * - ``pce_memory_watch``
+     - Memory schedule: a single-port memory never reads in a write cycle, a two-port
+       memory only reads on port A and only writes on port B, never one address on
+       both, and BIST is off.
+   * - ``check_lane_memories``
+     - Memory schedule of the lane: every operation is asked for by a slot, a
+       write-back or a kept access, and each of these is carried out. A write-back
+       is accepted from the edge after its read to S\ :sub:`l` + p + 12.
+   * - ``check_fifo``
+     - Memory schedule of the FIFO, and the windows of the FIFO read register, the
+       last-beat marks, the skid entries and the packer's beat and write registers.
+   * - ``check_lane_gates``
+     - Clock gate windows of the lane. The check allows the tracking arithmetic up to
+       the write-back edge S\ :sub:`l` + p + 12 and the pipeline stages from
+       S\ :sub:`l` + 1 to S\ :sub:`l` + 540.
+   * - ``check_top_gates``
+     - Clock gate windows of the result capture, the status holder, the queue
+       entries, the lane port registers and the readback holder.
+   * - ``check_gates_in_reset``
+     - No gate passes the clock while ``rst_n`` is low.
+   * - ``check_lane_ports``
+     - Lane port timing of the interface specification and the lane schedule: slot 0
+       at S\ :sub:`l`, results at S\ :sub:`l` + 29 + p and no other ``res_valid``,
+       the accesses in the model's order, each kept memory access at its memory at
+       edge u + 2, ``rb_valid`` at u + 5 with the model's data for kept reads, the
+       bits of each chain readout, ``err_flag`` in cycle n + 2 of a readout and its
+       falls (allowed from cycle n + 2).
+   * - run ``frame_access``
+     - The lane's drop rule, with accesses that ``tb/pce_whitebox_lanes.sv`` presents
+       at the lane ports itself, judged by the model's ``lane_requests_at``.
 
 Sizing
 ------
