@@ -154,7 +154,7 @@ Findings of the closure and release passes
 ------------------------------------------
 
 C1 to C4 come from reading what had landed as a block owner's hand-off, after both levels
-had passed sign-off at the frozen RTL. E1 to E4 were found on the way to the release.
+had passed sign-off at the frozen RTL. E1 to E5 were found on the way to the release.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,16 @@ had passed sign-off at the frozen RTL. E1 to E4 were found on the way to the rel
      - None in this release: removing them changes the signed-off layouts. The scan stitch
        should delete a cell whose output it disconnects.
      - listed in the README's known weaknesses
+   * - E5
+     - A gain code 2 pixel at lane slot 482 or 483 loses its spare flag: the top takes
+       the first bit of the error readout from ``err_out`` one cycle before the shift is
+       presented, and the lane shifts that position out and clears it at the end of the
+       cycle after, so a flag set in between reaches no trailer. The interface
+       specification, section Error flags, has every flag reach its frame's trailer or
+       the next.
+     - medium
+     - Open in release 1.0, whose RTL is frozen and signed off. The fix takes the bit
+       from ``err_out`` in the cycle after the shift is presented, with a new frozen
+       list, and the directed run below must then pass.
+     - bench run ``spare_tail``, a listed miss in the verification notes, section Known
+       misses, failing with 2 mismatches

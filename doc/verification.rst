@@ -255,3 +255,35 @@ Three faults of the top's draw still survive. They stay here as misses.
        lanes flattened into the top, so the ``frame_access`` run cannot present one at
        a lane port there. The same fault in the lane is killed by ``frame_access``
        (``tests/cases/whitebox/lane_keeps_frame_access.patch``).
+
+Known misses
+------------
+
+Bench runs that fail on the released RTL stay in the bench, listed here and in the
+``known_misses`` list of ``tb/run.sh``, which runs them after the white-box runs and
+reports each as a miss when every mismatch holds the text listed with it. A run that
+fails otherwise, or cannot run, fails the script: an unknown run name in the list
+failed it so. ``make eco-bench`` and ``make test`` run them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - What fails
+     - Cause and state
+   * - ``spare_tail``
+     - Frames of gain code 0 with one gain code 2 pixel a lane at slots 481 to 484,
+       in the reverse order two frames later. The spare flag of a pixel at slot 482
+       or 483 reaches neither its frame's trailer nor the next (2 mismatches: trailer
+       lane flags ``8000`` for ``8880`` and ``0008`` for ``0888``), against the
+       interface specification, section Error flags.
+     - ``top_err_ctrl`` records the first bit of a readout from ``err_out`` as it
+       stood one cycle before the first shift is presented, while the lane shifts
+       out, and clears, position 3 at the end of the cycle after. A spare event in
+       the two cycles between (slots 482 and 483, whose flag is set at
+       S\ :sub:`l` + p + 27) is shifted out unrecorded. Flags 0 to 2 move on to later
+       shifts and are not lost. Found by reading the RTL for the lane schedule, then
+       shown by this run on commit ``e90bd25``. Not fixed in release 1.0, whose RTL
+       is frozen and signed off; the fix is to take the bit from ``err_out`` in the
+       cycle after the shift is presented.

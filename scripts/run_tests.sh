@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# The project's test command: function checks of both levels of the released design, the bench of the design
-# before the ECO, the lane through global placement with its checks, equivalence of that netlist, early
-# sign-off of both levels, the RTL freeze check, and the project's checks on their bad inputs, among them the
-# released bench on the RTL before the ECO.
+# The project's test command: function checks of both levels of the released design, the released bench with
+# its white-box runs and listed misses, the bench of the design before the ECO, the lane through global placement
+# with its checks, equivalence of that netlist, early sign-off of both levels, the RTL freeze check, and the
+# project's checks on their bad inputs, among them the released bench on the RTL before the ECO.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,7 +25,7 @@ step() {
         failures+=("$name")
         echo "FAIL  $name ($((SECONDS - start)) s)"
     fi
-    grep -E '^(PASS|FAIL|OPEN|SIGNOFF|Verdict|check_floorplan|check_freeze|flat_timing|clock_insertion|=== )|\] Verdict' "$out/$name.log" | tail -25
+    grep -E '^(pass|miss|[0-9]+ (runs|white-box)|PASS|FAIL|OPEN|SIGNOFF|Verdict|check_floorplan|check_freeze|flat_timing|clock_insertion|=== )|\] Verdict' "$out/$name.log" | tail -25
 }
 
 function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
@@ -33,6 +33,7 @@ function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 # The released design, after the ECO
 step top_function signoff run signoff/pce_top_eco.toml --only "$function_checks" --out "$out/signoff_top"
 step lane_function signoff run signoff/pce_lane_eco.toml --only "$function_checks" --out "$out/signoff_lane"
+step eco_bench make eco-bench BUILD="$out/build"
 
 # The design before the ECO, whose layouts the ECO starts from
 step pre_eco_sources make pre-eco-sources

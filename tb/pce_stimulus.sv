@@ -1010,6 +1010,22 @@ package pce_stimulus_pkg;
             end
         endfunction
 
+        // Gain code 2 pixels next to the first shift of the error readout, one lane each, on
+        // frames that carry only code 0 otherwise. The spare flag of each must reach the frame's
+        // trailer or the next (interface specification, section Error flags).
+        function void test_spare_tail();
+            int starts[$];
+            int slots[LANES] = '{481, 482, 483, 484};
+            generate_codes = 0;
+            cursor = 4;
+            cursor = put_load_all(cursor, 0, 5);
+            cursor = put_register_all(cursor, REG_RECIP, 16'd6554);
+            cursor += 20;
+            put_frames(4, 40, starts);
+            for (int l = 0; l < LANES; l++) put_word(starts[0] + slots[l], l, {2'd2, 14'd900}, 0);
+            for (int l = 0; l < LANES; l++) put_word(starts[2] + slots[LANES - 1 - l], l, {2'd2, 14'd900}, 0);
+        endfunction
+
         function void build(string name);
             case (name)
                 "workload": test_workload();
@@ -1024,6 +1040,7 @@ package pce_stimulus_pkg;
                 "reset": test_reset();
                 "random": test_random();
                 "frame_access": test_frame_access();
+                "spare_tail": test_spare_tail();
                 default: problems.push_back($sformatf("unknown test %s", name));
             endcase
         endfunction

@@ -30,6 +30,14 @@ whitebox_runs=(
     "+test=frame_access"
 )
 
+# Runs that fail on the released RTL, kept as listed misses (verification notes, section
+# Known misses), each with the text that all its mismatches hold. A run that fails so is
+# reported as a miss, and one that passes is reported so that the list is brought up to
+# date. A run that fails in any other way, or cannot run, fails the script.
+known_misses=(
+    "+test=spare_tail|trailer lane flags"
+)
+
 # the kit's behavioural SRAM models
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=(
@@ -97,4 +105,23 @@ for run in "${whitebox_runs[@]}"; do
 done
 seconds=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf "%d white-box runs, %d failed, %.1f s\n" "${#whitebox_runs[@]}" "$failed" "$seconds"
+
+for entry in "${known_misses[@]}"; do
+    run=${entry%%|*}
+    expected=${entry#*|}
+    name=$(echo "$run" | sed 's/+//g; s/ /,/g')
+    # shellcheck disable=SC2086
+    "$build/obj/pce_tb" $run +period_ns=$period > "$build/$name.log" 2>&1
+    last=$(grep -v '^- ' "$build/$name.log" | tail -1)
+    others=$(grep '^MISMATCH' "$build/$name.log" | grep -cvF "$expected")
+    if [[ "$last" =~ ^BENCH\ FAIL\ .*:\ [0-9]+\ mismatches$ ]] && [ "$others" -eq 0 ] \
+        && grep -q '^MISMATCH' "$build/$name.log"; then
+        printf "miss  %-24s listed miss: %s\n" "$name" "$last"
+    elif [ "$last" = "BENCH PASS" ]; then
+        printf "pass  %-24s a listed miss passed: bring the list up to date\n" "$name"
+    else
+        printf "FAIL  %-24s not as listed (%s mismatches without \"%s\"): %s\n" "$name" "$others" "$expected" "$last"
+        failed=$((failed + 1))
+    fi
+done
 [ $bench_failed -eq 0 ] && [ $failed -eq 0 ]
