@@ -261,19 +261,18 @@ test:
 # Sign-off: both levels before the ECO and the ECO lane with the top after the ECO rebuilt from nothing to GDS and
 # views; then the sign-off command's whole runs with --release (SIGNOFF_FLAGS), one at a time: the lane, the top,
 # the project's own checks, the ECO lane, the top after the ECO and their own checks; then the hand-off folder and
-# the check of its plain SDC. Beside them, two streams of single-check runs without --release
-# (scripts/signoff_extra.sh): the kit's extra DRC rules, which a release of over 10,000 cells leaves out, on all
-# four configurations, and the white-box benches with the mutants, which a release does not count, on the two
-# released configurations. Every step runs, and any failure fails the target at the end. The configurations in
-# signoff/ read the layouts under build/ and the lanes' reports under build/signoff, so this target runs with the
-# default BUILD only.
+# the check of its plain SDC. Beside them run single-check runs without --release (scripts/signoff_extra.sh): the
+# kit's extra DRC rules, which a release of over 10,000 cells leaves out, on all four configurations, and the
+# white-box benches with the mutants, which a release does not count, on the two released configurations. A top's
+# DRC reads its lane's sign-off report, so it starts once that lane's whole run is over. Every step runs, and any
+# failure fails the target at the end. The configurations in signoff/ read the layouts under build/ and the lanes'
+# reports under build/signoff, so this target runs with the default BUILD only.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?=
-EXTRA_THREADS ?= 4
+EXTRA_THREADS ?= 3
 EXTRA_OUT := $(SIGNOFF_OUT)/extra
-EXTRA_RUNS_1 := pce_top:drc pce_lane:drc pce_lane_eco:bench,mutants
-EXTRA_RUNS_2 := pce_top_eco:drc pce_lane_eco:drc pce_top_eco:bench,mutants
+EXTRA_RUNS := pce_lane:drc pce_lane_eco:drc pce_lane_eco:bench,mutants pce_top_eco:bench,mutants
 VERIFICATION_RUNS := "scripts/scan_shift.sh $(TOP)/12_final.v $(LANE)/12_final.v" scripts/four_state.sh
 
 signoff:
@@ -283,9 +282,9 @@ signoff:
 	$(MAKE) final
 	$(MAKE) eco-lane eco-views eco-top
 	@mkdir -p $(EXTRA_OUT); status=0; \
-	scripts/signoff_extra.sh $(EXTRA_OUT) $(EXTRA_THREADS) $(EXTRA_RUNS_1) >$(EXTRA_OUT)/stream1.txt 2>&1 & extra1=$$!; \
-	scripts/signoff_extra.sh $(EXTRA_OUT) $(EXTRA_THREADS) $(EXTRA_RUNS_2) >$(EXTRA_OUT)/stream2.txt 2>&1 & extra2=$$!; \
+	scripts/signoff_extra.sh $(EXTRA_OUT) $(EXTRA_THREADS) $(EXTRA_RUNS) >$(EXTRA_OUT)/stream1.txt 2>&1 & extra1=$$!; \
 	$(SIGNOFF_EXE) run signoff/pce_lane.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/pce_lane || status=1; \
+	scripts/signoff_extra.sh $(EXTRA_OUT) $(EXTRA_THREADS) pce_top:drc >$(EXTRA_OUT)/stream2.txt 2>&1 & extra2=$$!; \
 	$(SIGNOFF_EXE) run signoff/pce_top.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/pce_top || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-insertion || status=1; \
@@ -295,12 +294,12 @@ signoff:
 	  set -- $$run; \
 	  if [ -x $$1 ]; then "$$@" || status=1; else echo "$$1 is missing"; status=1; fi; \
 	done; \
-	$(MAKE) eco-signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) eco-signoff SIGNOFF_FLAGS=--release ECO_EXTRA=1 || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) sdc-check || status=1; \
 	wait $$extra1 || status=1; \
 	wait $$extra2 || status=1; \
-	cat $(EXTRA_OUT)/stream1.txt $(EXTRA_OUT)/stream2.txt; \
+	cat $(EXTRA_OUT)/stream*.txt; \
 	exit $$status
 
 clean-lane:

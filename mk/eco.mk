@@ -120,15 +120,19 @@ $(ECO_TOP)/views/pce_top.spef: $(TOP)/views/pce_top.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# ECO sign-off (SIGNOFF_FLAGS=--release from make signoff): the ECO lane's whole run, then the top after the ECO, one whole run at a time, then flat timing
+# ECO sign-off (SIGNOFF_FLAGS=--release and ECO_EXTRA=1 from make signoff, which also starts the top's extra
+# DRC rules once the ECO lane's run is over): the ECO lane's whole run, then the top after the ECO, one whole run at a time, then flat timing
 # and clock insertion of the assembly with the ECO lane, the IR drop of both levels, and the chains flushed
 # through the ECO lane. Every step runs; any failure fails.
 eco-signoff:
 	$(MAKE) eco-lane eco-views eco-top
-	@status=0; \
+	@status=0; extra=; \
 	$(SIGNOFF_EXE) run signoff/pce_lane_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pce_lane_eco || status=1; \
+	$(if $(ECO_EXTRA),mkdir -p $(EXTRA_OUT); scripts/signoff_extra.sh $(EXTRA_OUT) $(EXTRA_THREADS) pce_top_eco:drc \
+	  >$(EXTRA_OUT)/stream3.txt 2>&1 & extra=$$!;) \
 	$(SIGNOFF_EXE) run signoff/pce_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pce_top_eco || status=1; \
 	$(MAKE) flat-timing-eco || status=1; \
 	$(MAKE) ir-levels-eco || status=1; \
 	SCAN_SHIFT_BUILD=$(BUILD)/eco_scan scripts/scan_shift.sh $(TOP)/12_final.v $(ECO_LANE)/12_final.v || status=1; \
+	if [ -n "$$extra" ]; then wait $$extra || status=1; fi; \
 	exit $$status
