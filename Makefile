@@ -280,7 +280,7 @@ signoff:
 	rm -rf $(PRE_ECO) $(LANE) $(TOP) $(FLAT) $(ECO) $(ECO_LANE) $(ECO_TOP) $(ECO_FLAT) $(SIGNOFF_OUT)/pce_lane \
 	  $(SIGNOFF_OUT)/pce_top $(SIGNOFF_OUT)/pce_lane_eco $(SIGNOFF_OUT)/pce_top_eco $(EXTRA_OUT) $(BUILD)/handoff
 	$(MAKE) final
-	$(MAKE) eco-lane eco-views eco-top
+	$(MAKE) eco-synth eco-lane eco-views eco-top
 	@mkdir -p $(EXTRA_OUT); status=0; \
 	scripts/signoff_extra.sh $(EXTRA_OUT) $(EXTRA_THREADS) $(EXTRA_RUNS) >$(EXTRA_OUT)/stream1.txt 2>&1 & extra1=$$!; \
 	$(SIGNOFF_EXE) run signoff/pce_lane.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/pce_lane || status=1; \

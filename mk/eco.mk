@@ -125,7 +125,7 @@ $(ECO_TOP)/views/pce_top.spef: $(TOP)/views/pce_top.spef
 # and clock insertion of the assembly with the ECO lane, the IR drop of both levels, and the chains flushed
 # through the ECO lane. Every step runs; any failure fails.
 eco-signoff:
-	$(MAKE) eco-lane eco-views eco-top
+	$(MAKE) eco-synth eco-lane eco-views eco-top
 	@status=0; extra=; \
 	$(SIGNOFF_EXE) run signoff/pce_lane_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pce_lane_eco || status=1; \
 	$(if $(ECO_EXTRA),mkdir -p $(EXTRA_OUT); scripts/signoff_extra.sh $(EXTRA_OUT) $(EXTRA_THREADS) pce_top_eco:drc \
