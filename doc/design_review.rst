@@ -248,7 +248,8 @@ had passed sign-off at the frozen RTL. E1 to E5 were found on the way to the rel
        presented, and the lane shifts that position out and clears it at the end of the
        cycle after, so a flag set in between reaches no trailer. The interface
        specification, section Error flags, has every flag reach its frame's trailer or
-       the next.
+       the next. Only the spare flag is hit, which the gain code 2 ECO set to work: before
+       the ECO nothing set it, and flags 0 to 2 set in that window move on to later shifts.
      - medium
      - Open in release 1.0, whose RTL is frozen and signed off. The fix takes the bit
        from ``err_out`` in the cycle after the shift is presented, with a new frozen

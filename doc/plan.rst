@@ -610,23 +610,23 @@ specification hold it, and make rebuilds the design before the ECO from them by 
 patches in reverse (the ECO's notes in ``eco/``). The top's own layout does not change:
 the ECO lane keeps the lane's outline, pins and abstract.
 
-Figures before and after the ECO, on the layouts with the route repair's hold margin of
-0.05 ns (before commit ``fb0743d``). Sign-off figures are the sign-off command's; flat
-figures come from the flat scripts on the sign-off runs' netlists and parasitics.
+Figures before and after the ECO, from the release run (runs/19, commit ``3d8c930``), in
+which all four configurations passed their whole runs with ``--release``. Sign-off figures
+are the sign-off command's; flat figures come from the flat scripts on the sign-off runs'
+netlists and parasitics.
 
 =============================== ====================== ====================== ===============
 Figure                          Before the ECO         After the ECO          Runs
 =============================== ====================== ====================== ===============
-Cells added / moved in the lane –                      3 / 0                  runs/17
-Lane setup / hold (fast), ns    0.749 / 0.057          0.749 / 0.057          runs/13, 17
-Top setup / hold (fast), ns     0.821 / 0.109          0.821 / 0.108          runs/13, 17
-Flat setup / hold (fast), ns    0.718 / 0.042          within 0.003           runs/16
-Flat insertion / skew, slow, ns 2.542 / 0.370          within 0.003           runs/16
-Power, lane / block, mW         16.12 / 76.2           16.12 / 76.17          runs/13, 17
-IR, lane / top, % of 1.2 V      0.046 / 0.072          0.046 / 0.071          runs/13, 17
-IR of both levels, VDD / VSS    0.762 / 0.761 mV       the same               runs/16
+Cells added / moved in the lane –                      3 / 0                  runs/19
+Lane setup / hold (fast), ns    0.749 / 0.103          0.749 / 0.103          runs/19
+Top setup / hold (fast), ns     0.916 / 0.114          0.916 / 0.114          runs/19
+Flat setup / hold (fast), ns    0.718 / 0.056          0.718 / 0.059          runs/19
+Flat insertion / skew, slow, ns 2.558 / 0.544          2.558 / 0.544          runs/19
+Power, lane / block, mW         16.13 / 76.11          16.12 / 76.09          runs/19
+IR, lane / top, % of 1.2 V      0.046 / 0.066          0.046 / 0.066          runs/19
+IR of both levels, VDD / VSS    0.762 / 0.761 mV       0.762 / 0.761 mV       runs/19
 =============================== ====================== ====================== ===============
 
-The flat figures after the ECO took the top's run before the ECO, whose layout is the
-same, since the top after the ECO had no run yet. The top's whole run after the ECO
-failed only its frozen table (runs/17), which the configuration no longer has.
+The flat hold at fast is at an input port of the top (``pix_data`` to its first register),
+whose budget the constraints set; inside the lanes it is 0.086 ns in both states.

@@ -283,7 +283,8 @@ failed it so. ``make eco-bench`` and ``make test`` run them.
        out, and clears, position 3 at the end of the cycle after. A spare event in
        the two cycles between (slots 482 and 483, whose flag is set at
        S\ :sub:`l` + p + 27) is shifted out unrecorded. Flags 0 to 2 move on to later
-       shifts and are not lost. Found by reading the RTL for the lane schedule, then
+       shifts and are not lost, and before the gain code 2 ECO nothing set the spare
+       flag, so the miss belongs to the released design only. Found by reading the RTL for the lane schedule, then
        shown by this run on commit ``e90bd25``. Not fixed in release 1.0, whose RTL
        is frozen and signed off; the fix is to take the bit from ``err_out`` in the
        cycle after the shift is presented.
