@@ -69,17 +69,17 @@ The sign-off bench must stay outside the design, since it also runs on the netli
 and it may have twelve runs. So the white-box checks are three further files, which
 ``tb/run.sh`` compiles with the bench and which attach themselves by ``bind``:
 
-======================== ================================================================
-File                     Contents
-======================== ================================================================
-``pce_whitebox.sv``      the checks, a watcher for each kind of instance, and a module
-                         that records the resets and hands the checks to the bench
+========================= ================================================================
+File                      Contents
+========================= ================================================================
+``pce_whitebox.sv``       the checks, a watcher for each kind of instance, and a module
+                          that records the resets and hands the checks to the bench
 ``pce_whitebox_cells.sv`` watchers on the kit's memory macros and clock gate cells, which
-                         every form of the design keeps, the mutant netlists included
+                          every form of the design keeps, the mutant netlists included
 ``pce_whitebox_lanes.sv`` watchers on the lane ports, and the accesses of
-                         ``frame_access``. Only where the lanes keep their ports: the RTL
-                         and the lane configurations' mutants, not the top's.
-======================== ================================================================
+                          ``frame_access``. Only where the lanes keep their ports: the RTL
+                          and the lane configurations' mutants, not the top's.
+========================= ================================================================
 
 The watchers record each edge: the memory operations with address, data and mask, the
 edges at which each gate passes the clock, and the lane ports. After the run, each
