@@ -13,8 +13,9 @@ eco-bench:
 pre-eco-bench: pre-eco-sources
 	cd $(PRE_ECO) && BENCH_BUILD=$(abspath $(ECO)/bench_pre_eco) tb/run.sh rtl/*.sv
 
-# The released bench on the RTL before the ECO must run and fail exactly the runs that send gain code 2
-ECO_FROZEN_FAILS := errors gain gaps random,seed=1 random,seed=2 settings workload
+# The released bench on the RTL before the ECO must run and fail exactly the runs that send gain code 2, the
+# listed miss spare_tail among them (it then fails on results, not as listed)
+ECO_FROZEN_FAILS := errors gain gaps random,seed=1 random,seed=2 settings spare_tail workload
 ECO_BAD_LOG := $(abspath $(ECO)/bench_frozen.log)
 
 eco-bench-bad: pre-eco-sources
