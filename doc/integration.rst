@@ -11,11 +11,14 @@ specification, and the plan gives the floorplan, clocking and budgets.
 
 Every figure below names the report it comes from. Figures on the flow's own
 extraction, and the timing views that rest on it, are estimates. Figures from the
-sign-off runs use the sign-off command's own extraction at each corner. They are of the
-layouts signed off in runs/13 and runs/17, built with the route repair's hold margin of
-0.05 ns. The layouts of commit ``fb0743d`` and later add hold buffers (24 in the lane,
-159 in the top) and have no whole sign-off run yet, so the cell counts and clock figures
-below will move slightly with the release run.
+sign-off runs use the sign-off command's own extraction at each corner. Unless a figure
+says otherwise, it comes from the release run (runs/19, commit ``3d8c930``), in which
+``make signoff`` rebuilt both levels before and after the ECO from a clean checkout, with
+the route repair's hold margin of 0.1 ns. Its reports lie under that checkout's
+``build/`` at the paths named below, except ``build/integ2``, ``build/integ_refresh``
+and ``build/flat/flow_extraction``, which are in the working tree. The few figures that
+the release run does not make are of the earlier layouts with the hold margin of
+0.05 ns (runs/13 and runs/17), and are marked so.
 
 Hand-off
 --------
@@ -124,43 +127,55 @@ FIFO SRAMs, and in each lane 2,436 registers and the 6 clock pins of its SRAMs.
 ========================================================= ================ ================ ================
 Sinks, figure and source (ns)                             slow             typical          fast
 ========================================================= ================ ================ ================
-top's own registers, mean, sign-off run (1)               2.223            1.408            0.948
+top's own registers, mean, sign-off run (1)               2.192            1.396            0.949
 top's registers and FIFO SRAMs, earliest to latest (2)    2.080 to 2.432   1.332 to 1.570   0.906 to 1.077
 lanes' ``clk`` pins, at their drivers in the top (2)      1.012 to 1.074   0.664 to 0.713   0.459 to 0.500
 lanes' registers and SRAMs, earliest to latest (2)        2.090 to 2.329   1.357 to 1.516   0.930 to 1.048
 all sinks, latest with 5% OCV (2)                         2.554            1.648            1.131
-all sinks, project's flat check (3)                       2.172 to 2.542   not run          0.926 to 1.106
-``clk`` clock tree path in the timing view, min / max (4) 1.937 / 2.350    1.282 / 1.576    0.897 / 1.125
+all sinks, project's flat check (3)                       2.014 to 2.558   not run          0.866 to 1.149
+``clk`` clock tree path in the timing view, min / max (4) 1.711 / 2.284    1.137 / 1.557    0.805 / 1.140
 ========================================================= ================ ================ ================
 
-(1) ``clock_arrival_clk_func_<corner>_ns`` in ``build/signoff/pce_top/report.json``,
-the mean clock arrival at the top's own registers, the reference of that run's port
-budgets. That run times the lanes by their timing views, so its figure leaves out the
-lanes' registers and the SRAMs.
+(1) ``clock_arrival_clk_func_<corner>_ns`` in ``build/signoff/pce_top/report.json``
+(equal in ``build/signoff/pce_top_eco/report.json``), the mean clock arrival at the
+top's own registers, the reference of that run's port budgets. That run times the
+lanes by their timing views, so its figure leaves out the lanes' registers and the
+SRAMs.
 
 (2) Timer sessions on the sign-off runs' final netlists and per-corner SPEF of both
 levels (``build/signoff/pce_top`` with ``build/signoff/pce_lane``, and again with
 ``build/signoff/pce_lane_eco``, which gave the same figures), ``clk`` driven with a
 0.1 ns edge and no driving cell, nominal delays unless OCV is named. Logs in
-``build/integ2/insertion_pre_<corner>.log`` and ``insertion_eco_<corner>.log``.
+``build/integ2/insertion_pre_<corner>.log`` and ``insertion_eco_<corner>.log``. These
+rows are of the earlier layouts (runs/13 and runs/17), since the release run does not
+repeat these sessions. The release run's top has 712 clock tree buffers and inverters
+where the earlier one had 648, so its figures differ. Row (3) and its note give the
+release run's figures, with OCV.
 
-(3) ``make clock-insertion``, reports ``build/flat/clock_insertion_func_slow.txt`` and
-``_fast.txt``, on the same sign-off outputs, with the constraints' ``sg13g2_buf_4``
-driver on ``clk`` and 5% OCV, earliest to latest late arrival. It measured the
-specification's limits of 5.1 ns, 2.7 ns inside a lane and 0.8 ns of skew and met them.
-Inside the lanes it gave 1.30 to 1.32 ns at slow and 0.57 to 0.58 ns at fast, from the
-driver of each lane's ``clk`` pin to the latest lane sink. The same check on the flow's
-own extraction (``build/flat/flow_extraction``, an estimate) gave 2.108 to 2.457 ns at
-slow and 0.959 to 1.157 ns at fast.
+(3) ``make clock-insertion`` in the release run, reports
+``build/flat/clock_insertion_func_slow.txt`` and ``_fast.txt``, on that run's sign-off
+outputs, with the constraints' ``sg13g2_buf_4`` driver on ``clk`` and 5% OCV, earliest
+to latest late arrival. It measured the specification's limits of 5.1 ns, 2.7 ns inside
+a lane and 0.8 ns of skew and met them, with a skew of 0.544 ns at slow and 0.283 ns at
+fast. The sink lists in the ``.rpt`` files beside the reports give the top's registers
+and FIFO SRAMs 2.163 to 2.558 ns at slow and 0.891 to 1.149 ns at fast, and the lanes'
+registers and SRAMs 2.014 to 2.420 ns and 0.866 to 1.086 ns. The drivers of the lanes'
+``clk`` pins see the edge at 0.901 to 1.120 ns at slow and 0.380 to 0.517 ns at fast,
+and from there to the latest lane sink takes 1.286 to 1.317 ns at slow and 0.565 to
+0.574 ns at fast. The same check on the flow's own extraction of the earlier layouts
+(``build/flat/flow_extraction``, an estimate) gave 2.108 to 2.457 ns at slow and 0.959
+to 1.157 ns at fast.
 
 (4) ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
 ``pce_top_<corner>.lib``, rise, at the table's input edge of 0.097 ns (estimate, flow's
 extraction). The chip's tree builder can balance with these tables.
 
-The sinks span 0.35 ns at the slow corner. Balancing the chip's tree to the middle of
-that span (about 2.26 ns at slow, 1.45 ns typical, 0.99 ns fast) puts every sink of the
-block within 0.18 ns of that target at the slow corner. The ECO kept the lanes'
-clock trees, so these figures hold before and after it.
+With OCV the sinks span 0.544 ns at the slow corner and 0.283 ns at the fast corner
+(row (3)). Balancing the chip's tree to the middle of that span (about 2.29 ns at slow
+and 1.01 ns at fast) puts every sink of the block within 0.28 ns of that target at the
+slow corner. The check does not time the typical corner. The ECO kept the lanes'
+clock trees, so these figures hold before and after it, and the same check after the
+ECO (``build/flat_eco/clock_insertion_*``) gave the same figures.
 
 Reset
 -----
@@ -206,20 +221,20 @@ which drives the load enables of the output register and its skid entry directly
 
 The timing views give the same ports against the ``clk`` pin, so they include the
 block's clock insertion. The worst values of each group, at a 0.1 ns edge on clock
-and data and a 10 fF load, from ``build/pce_top/views/pce_top_<corner>.lib``
-(estimate):
+and data and a 10 fF load, from ``build/pce_top/views/pce_top_<corner>.lib`` of the
+release run (estimate):
 
 ====================== ===================== =====================
 Arc (ns)               slow                  fast
 ====================== ===================== =====================
-``pix_*`` setup        −0.78                 −0.41
-``pix_*`` hold         1.65                  0.79
-``out_ready`` setup    0.79                  0.29
-``out_ready`` hold     1.50                  0.74
-``clk`` to ``out_*``   2.98 to 4.39          1.35 to 1.93
+``pix_*`` setup        −0.61                 −0.36
+``pix_*`` hold         1.62                  0.74
+``out_ready`` setup    1.06                  0.37
+``out_ready`` hold     1.39                  0.74
+``clk`` to ``out_*``   2.67 to 4.22          1.25 to 1.88
 ====================== ===================== =====================
 
-An input must therefore be held about 1.65 ns after the edge at the ``clk`` pin at the
+An input must therefore be held about 1.62 ns after the edge at the ``clk`` pin at the
 slow corner. With the chip's tree balanced as above, the neighbours' launching registers
 see their edge about as late as the block's port registers, and the specification's
 minimum input delay of 0 ns, counted from the mean arrival at those registers, covers
@@ -230,18 +245,20 @@ The views are written in the flow's own mode, the functional clock with ``scan_e
 runs time ``func`` and ``shift`` with those pins held.
 
 Inside the block, the top with its four lanes timed flat on the sign-off runs' netlists
-and SPEF (``make flat-timing`` and ``make flat-timing-eco``, reports
+and SPEF (``make flat-timing`` and ``make flat-timing-eco`` in the release run, reports
 ``build/flat/flat_timing_<mode>_<corner>.txt`` and ``build/flat_eco/``) has these worst
 slacks:
 
 =================== ============== ============== ============== ==============
 Slack (ns)          ``func`` slow  ``func`` fast  ``shift`` slow ``shift`` fast
 =================== ============== ============== ============== ==============
-setup               0.718          2.848          16.612         19.624
-hold                0.176          0.042          0.176          0.042
+setup               0.718          2.808          17.051         19.794
+hold                0.188          0.056          0.188          0.056
 =================== ============== ============== ============== ==============
 
-With the ECO lane the figures are the same to within 1 ps.
+With the ECO lane (the top after the ECO and its lane, ``build/flat_eco/``) the figures
+are the same to within 3 ps, with the largest change at the fast corner (hold 0.059 ns,
+setup 2.811 ns in ``func``).
 
 Power
 -----
@@ -260,23 +277,27 @@ or with TopMetal2 straps of its own laid on the stripes with the same net.
 The specification allows 3% of static drop on each rail, and the plan, section Power,
 shares it evenly between the lane and the top. The sign-off runs feed each level over
 all its pin stripes as ideal supplies. Adding the lane's worst drop to the top's drop at
-the lanes' supply pins (``make ir-levels``, report ``build/flat/ir_levels.txt``, on
-``build/signoff/pce_lane`` and ``build/signoff/pce_top``, and the same with
-``build/signoff/pce_lane_eco``, equal figures):
+the lanes' supply pins (``make ir-levels`` in the release run, report
+``build/flat/ir_levels.txt``, on ``build/signoff/pce_lane`` and
+``build/signoff/pce_top``):
 
 ======= ============= =================== ================= =============== ============
 Rail    Inside a lane Top at lane's pins  Lane and top      Top, worst      Block, worst
 ======= ============= =================== ================= =============== ============
-VDD     0.537 mV      0.225 mV            0.762 mV          0.650 mV        0.064%
-VSS     0.551 mV      0.210 mV            0.761 mV          0.858 mV        0.072%
+VDD     0.537 mV      0.225 mV            0.762 mV          0.548 mV        0.064%
+VSS     0.551 mV      0.210 mV            0.761 mV          0.789 mV        0.066%
 ======= ============= =================== ================= =============== ============
 
-Percentages are of 1.2 V. The block uses at most 0.072% of the 3%, with the stripes
-held ideal along their length. The rest is the chip's, and it includes the drop along
-the stripes themselves. A stripe is 16.4 Ω from end to end (0.0145 Ω a square in the
-kit's technology LEF). The block draws 63.5 mA at 1.2 V in the bench workload (76.2 mW,
-top's sign-off run), about 2.2 mA a VDD stripe if spread evenly. Fed at both ends only,
-the middle of a stripe then sits about 4.5 mV (0.4%) below its ends. This is an
+After the ECO, on ``build/signoff/pce_lane_eco`` and ``build/signoff/pce_top_eco``
+(``build/flat_eco/ir_levels.txt``), every figure is the same except the top's worst VSS
+drop of 0.788 mV. Percentages are of 1.2 V.
+
+The block uses at most 0.066% of the 3%, with the stripes held ideal along their
+length. The rest is the chip's, and it includes the drop along the stripes themselves.
+A stripe is 16.4 Ω from end to end (0.0145 Ω a square in the kit's technology LEF). The
+block draws 63.4 mA at 1.2 V in the bench workload (76.1 mW, the top's sign-off run
+before and after the ECO), about 2.2 mA a VDD stripe if spread evenly. Fed at both ends
+only, the middle of a stripe then sits about 4.5 mV (0.4%) below its ends. This is an
 estimate by hand, not a run. The stripes over the lanes draw more than the average.
 
 Fill and density
@@ -296,26 +317,27 @@ Activ or GatPoly fill. That is left to the chip, for three reasons:
   and its extraction with fill then cover the block and its neighbours together.
 
 Without fill the block lies under the kit's global minimum on every layer but GatPoly,
-so the chip's fill must cover it. Measured on the released block's merged GDS,
-``build/pce_top_eco/views/pce_top.gds``, as merged layer area over the outline
-(``build/integ2/density_global_top.txt``):
+so the chip's fill must cover it. Measured on the released block's merged GDS of the
+release run, ``build/pce_top_eco/views/pce_top.gds``, as merged layer area over the
+outline (``build/integ_refresh/density_release_top_eco.txt``):
 
 =========== ========== =====================
 Layer       Block      Kit's global range
 =========== ========== =====================
 Activ       30.1%      35% to 55%
 GatPoly     25.0%      at least 15%
-Metal1      21.6%      35% to 60%
+Metal1      21.7%      35% to 60%
 Metal2      12.9%      35% to 60%
-Metal3      15.8%      35% to 60%
-Metal4      13.6%      35% to 60%
+Metal3      15.7%      35% to 60%
+Metal4      13.7%      35% to 60%
 Metal5      7.7%       35% to 60%
 TopMetal1   7.7%       25% to 70%
 TopMetal2   10.0%      25% to 70%
 =========== ========== =====================
 
-The 800 um window checks of the kit's density deck were started on the same GDS and
-stopped unfinished after 22 minutes, so the block's window densities are not known.
+The 800 um window checks of the kit's density deck were started on the earlier
+layouts' GDS and stopped unfinished after 22 minutes, so the block's window densities
+are not known.
 The fill must be drawn on the merged GDS, not on the abstract, which obstructs every
 layer over the block. The plan does not discuss fill, and the sign-off runs note that
 density was not checked.
@@ -339,18 +361,18 @@ Bits          Chains                 Registers each
 ============= ====================== ===============
 
 The lengths, 12,945 registers in all, come from the scan shift simulation that
-``make signoff`` runs on the final netlists. The same simulation through the ECO lane's
-netlist passed with the same 20 chains (the run records on make signoff from a clean
-checkout and on the ECO of gain code 2). The ECO kept every scan connection. Only the
-shift mode is timed for test. A capture cycle with ``test_mode`` high and
-``scan_en`` low has no timing mode of its own, and no test patterns are delivered.
+``make signoff`` runs on the final netlists. In the release run the same simulation
+passed before and after the ECO, through the ECO lane's netlist with the same 20 chains
+and lengths. The ECO kept every scan connection. Only the shift mode is timed for
+test. A capture cycle with ``test_mode`` high and ``scan_en`` low has no timing mode of
+its own, and no test patterns are delivered.
 
 Gain code 2 after the ECO
 -------------------------
 
 The ECO changed nothing that the chip team sees at the pins. Ports, pin shapes,
 outline, abstract and clock trees are those of the block before the ECO, and the flat
-timing of the top with the ECO lane gave the same worst slacks to within 1 ps.
+timing of the top with the ECO lane gave the same worst slacks to within 3 ps.
 
 What changed is the meaning of gain code 2 (the interface specification, section Lane
 processing). A pixel with code 2 is now masked like a pixel whose mask bit is set. Its
@@ -358,8 +380,9 @@ result has energy 0x0000, count 0, ``masked`` set, and the raw code 2 still in b
 [1:0]. It still takes part in the common-mode median with its stage-2 value. It also
 sets lane flag 3, ``spare``, which is sticky like the other flags and goes out in the
 frame trailer at bit 80 + 4l + 3 for lane l. Before the ECO that trailer bit was always
-0. Software that reads the trailers should read it as "gain code 2 seen on lane l". The
-chain length and the trailer format did not change.
+0. Software that reads the trailers should read it as "gain code 2 seen on lane l",
+bearing in mind that a pixel at lane slot 482 or 483 does not set it (see Known
+weaknesses). The chain length and the trailer format did not change.
 
 Bring-up
 --------
@@ -376,50 +399,64 @@ Cell counts
 
 The README's cell count is every placed instance of the final DEF except fill cells,
 SRAMs and (in the top) the lanes. The block has no decap cells. Counted from the
-components of ``build/pce_lane/12_final.def``, ``build/pce_lane_eco/12_final.def`` and
-``build/pce_top/12_final.def`` by master and by the instance names that the flow gives
-its cells:
+components of the release run's ``build/pce_lane/12_final.def``,
+``build/pce_lane_eco/12_final.def`` and ``build/pce_top/12_final.def`` by master and by
+the instance names that the flow gives its cells:
 
 ======================================================= ========== ========== ==========
 Cells                                                   lane       ECO lane   top's own
 ======================================================= ========== ========== ==========
-logic and buffers from synthesis                        7,554      7,557      6,114
-registers (``sg13g2_sdfrbpq_1``)                        2,436      2,436      3,201
+logic and buffers from synthesis                        7,554      7,557      6,103
+registers (``sg13g2_sdfrbpq_1`` and ``_2``)             2,436      2,436      3,201
 clock gates (``sg13g2_slgcp_1``)                        6          6          38
-clock tree buffers and inverters (``clkbuf_*``)         607        607        648
-repair buffers (timing, slew, fanout, port buffers)     2,044      2,044      3,600
-hold buffers and delay cells (``hold*``)                506        506        1,028
+clock tree buffers and inverters (``clkbuf_*``)         607        607        712
+repair buffers (timing, slew, fanout, port buffers)     2,044      2,044      3,653
+hold buffers and delay cells (``hold*``)                529        529        847
 tie cells                                               672        672        1,034
-antenna diodes (``sg13g2_antennanp``)                   5          5          467
-**counted in the README**                               **13,830** **13,833** **16,130**
-fill cells, not counted                                 51,232     51,233     180,756
+antenna diodes (``sg13g2_antennanp``)                   5          5          472
+**counted in the README**                               **13,853** **13,856** **16,060**
+fill cells, not counted                                 51,219     51,220     181,009
 SRAMs, not counted                                      4          4          4
 lanes, not counted                                      –          –          4
-components in the DEF                                   65,066     65,070     196,894
+components in the DEF                                   65,076     65,080     197,077
 ======================================================= ========== ========== ==========
 
-The block before the ECO counts 4 x 13,830 + 16,130 = 71,450 cells, and after it
-71,462. Of the top's antenna diodes, 456 sit beside the lanes' input pins and beside
+The block before the ECO counts 4 x 13,853 + 16,060 = 71,472 cells, and after it
+71,484. Of the top's antenna diodes, 456 sit beside the lanes' input pins and beside
 the gates that the lanes drive (``flow/pce_top/antenna.tcl``).
 
 Known weaknesses
 ----------------
 
+* A pixel with gain code 2 at lane slot 482 or 483 loses its spare flag, which then
+  reaches neither its frame's trailer nor the next, against the interface
+  specification, section Error flags. The top takes the first bit of an error readout
+  from the lane one cycle before the shift is presented, and the lane shifts that
+  position out and clears it in between. Flags 0 to 2 set in that window move on to
+  later shifts and are not lost. This is open in release 1.0. The bench run
+  ``spare_tail`` shows it (a listed miss in the verification notes, section Known
+  misses), and it is row E5 of the findings table in the design review.
 * The top does not read the lanes' ``res_valid``, ``res_sof`` and ``err_flag``, which
   the packer's fixed schedule makes redundant, so that logic in each lane serves
   nothing at the block's ports.
-* Eleven mutants of the last sign-off runs survive without a test, because none can
-  change the block's outputs within the interface specification. The verification
-  notes, section Surviving mutants, give the reason for each.
+* Eleven mutants of the release run's sign-off runs survive without a test, the same
+  ones before and after the ECO, because none can change the block's outputs within
+  the interface specification. The verification notes, section Surviving mutants, give
+  the reason for each.
 * The FIFO keeps each entry's ``out_last`` bit in a 512-bit register array beside the
   SRAMs, which costs area.
-* The top's DRC reads each lane as a black box and marks two Metal3 pieces under the
-  least area (``M3.d``) inside the north lanes, which it does not count. The lane's own
-  DRC passed on the whole lane.
+* The top's DRC reads each lane as a black box. In the release run its extra rules
+  mark one Metal3 piece under the least area (``M3.d``) inside the north-east lane
+  (``u_lane1``), about 0.7 um inside its pin edge, before and after the ECO, and do not
+  count it. The lane's own DRC, extra rules included, passed on the whole lane.
 * The block carries no metal or Activ fill, and its 800 um window densities were not
   measured (see Fill and density).
 * No test mode other than scan shift is timed, and no test patterns are delivered.
 * The timing views rest on the flow's own extraction, one for every corner. The SPEF
   and netlists handed off are the sign-off runs', one extraction a corner.
-* The top after the ECO has no whole sign-off run of its own yet, and ``make signoff``
-  has not run end to end with the ECO.
+* In the release run every level passed its whole sign-off run, before and after the
+  ECO, and the flat checks and scan shift simulations passed too. ``make handoff``
+  then copied nothing, because it found the top's GDS and timing views older than its
+  routed database, and ``make sdc-check`` failed for want of the hand-off files. So
+  that run ended in failure, and the hand-off folder and its plain SDC described under
+  Hand-off have not yet been written and checked on the release layouts.

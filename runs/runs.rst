@@ -38,6 +38,11 @@ Run                                Date       Level Stage reached          WNS, 
 16, flat on sign-off parasitics    2026-12-24 both  flat timing, IR sum    0.718    0        0.042    –        –        –
 17, ECO lane whole sign-off        2026-12-24 lane  SIGNOFF PASS (ECO)     0.749    0        0.057    0        0        263,570
 17, top after the ECO, whole       2026-12-24 top   FAIL on frozen only    0.821    0        0.108    0        0        328,415
+19, release, pce_lane              2026-12-24 lane  SIGNOFF PASS (release) 0.749    0        0.103    0        0        263,779
+19, release, pce_top               2026-12-24 top   SIGNOFF PASS (release) 0.916    0        0.114    0        0        325,003
+19, release, pce_lane_eco          2026-12-24 lane  SIGNOFF PASS (release) 0.749    0        0.103    0        0        263,810
+19, release, pce_top_eco           2026-12-24 top   SIGNOFF PASS (release) 0.916    0        0.114    0        0        325,003
+19, release, flat                  2026-12-24 both  flat timing, IR sum    0.718    0        0.056    –        –        –
 18, lane release run, margin 0.1   2026-12-24 lane  SIGNOFF PASS, release  0.749    0        0.103    0        0        263,780
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
@@ -71,6 +76,9 @@ Sources of the figures:
   lane's, the area the lane's and the top's own cells together.
 - The ECO lane: ``build/signoff/pce_lane_eco/report.json`` and ``runs/signoff.csv``
   (record ``15``).
+- The release run: the clone's four ``build/signoff/*/report.json`` and the flat reports in
+  ``build/flat`` (record ``19``); DRC is the release's main deck, with the kit's extra rules
+  in runs of their own.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 
