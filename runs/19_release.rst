@@ -76,7 +76,11 @@ its SDC check did not run in this ``make signoff``. After the run, in the same c
 streamed from the top's DEF has the SHA-256 that the top's whole run recorded for its GDS
 (``f72213d8...``), and the DEF the one it recorded (``bfe4baa7...``), so the layout that
 was signed off is the one built. ``make handoff`` then found all four levels current and
-copied 36 files. The hand-off manifest and ``make sdc-check`` after it were still running when this record was written.
+copied 36 files. It wrote the manifest of 44 files (commit ``3d8c930``, tree
+clean, all four runs PASS), and ``make sdc-check`` passed all 16 sessions (four levels, two
+modes, the project's constraints and the plain SDC, three corners each), in 7 minutes.
+These two steps ran by hand after ``make signoff``, not inside it, so they do not make
+the release run whole.
 
 Figures
 -------

@@ -38,8 +38,11 @@ drop of both levels, the floorplan check, the scan shift simulation and the four
 reset check passed in both states. The hand-off step failed, and with it the SDC check, so
 `make signoff` ended with status 2 after 158 minutes: the make step that builds the ECO
 views runs the top's final layout stage a second time, which leaves the top's views older
-than its database, and `make handoff` refuses such views. The release is complete only
-when that is fixed and `make signoff` passes end to end. Commits after `3d8c930` change
+than its database, and `make handoff` refuses such views. Run by hand afterwards in the same clone, `make
+top-views eco-top` rewrote the views (the GDS with the hash that the top's run recorded),
+`make handoff` wrote its 44 files and manifest, and `make sdc-check` passed all 16
+sessions. The release is complete only when the second run is fixed and `make signoff`
+passes end to end. Commits after `3d8c930` change
 only documents, run records and one test list: `make test` of the release
 commit failed its step `eco_bench_bad`, whose list of runs that fail on the RTL before the
 ECO lacked the new run `spare_tail` (commit `899036e`).
@@ -89,7 +92,8 @@ Open:
 
 - The release (runs/19): the hand-off and its SDC check did not pass in `make signoff`,
   because the top's final layout stage runs a second time when the ECO views are built
-  (cause in the make rules not yet found). The four whole runs passed.
+  (cause in the make rules not yet found). The four whole runs passed, and the hand-off
+  and SDC check passed when run by hand after it.
 - A gain code 2 pixel at lane slot 482 or 483 loses its spare flag (review table, E5):
   the top takes the first bit of the error readout one cycle before the shift is
   presented. The bench run `spare_tail` shows it and stays in as a listed miss
