@@ -147,9 +147,13 @@ runs the top's final layout stage a second time: ``build/pce_top/12_final.odb`` 
 though the stage's input stamp is unchanged, and make prints no changed input. In the
 earlier try at commit ``aaeddc6``, a GDS streamed from the DEF of the second run was byte
 for byte the GDS of the first, so the layout that the runs judged is the one built; but
-the top's views are then older than the database, which stopped the hand-off here. The
-cause in the make rules is not found yet. It is the first thing to fix before the
-release run is repeated.
+the top's views are then older than the database, which stopped the hand-off here. It
+reproduces in a scratch clone: after ``make final``, ``make -d eco-synth eco-lane
+eco-views eco-top`` reports ``update target 'build/pce_top/12_final.odb' due to: unknown
+reasons`` right after finding its only prerequisite, the stage's stamp, older than it and
+unchanged; the lane's final stage, built the same way, is not remade, and a further
+invocation remakes nothing. The cause in the make rules is not found yet. It is the first
+thing to fix before the release run is repeated.
 
 Not checked
 -----------
