@@ -44,7 +44,14 @@ LAYOUT_COMMON := flow/common/open.tcl flow/common/kit.tcl
 .SECONDEXPANSION:
 .PHONY: all synth lane top place views top-views lane-final top-final final images ci-flow check-floorplan check-floorplan-bad \
     check-floorplan-final flat-timing clock-insertion flat-checks-bad signoff clean-lane clean-top FORCE
-.SECONDARY:
+# No file is intermediate, so none is deleted after a build. An intermediate file's forced stamp would also
+# make its dependents stale: with files kept by .SECONDARY, a later make that searched a pattern rule through
+# the top's final database ran its final stage again for that reason alone, and the hand-off refused the
+# top's views as older than it. .NOTINTERMEDIATE needs GNU make 4.4.
+ifeq ($(filter notintermediate,$(.FEATURES)),)
+$(error GNU make 4.4 or later is needed (.NOTINTERMEDIATE))
+endif
+.NOTINTERMEDIATE:
 .DELETE_ON_ERROR:
 
 all: place
