@@ -251,8 +251,11 @@ had passed sign-off at the frozen RTL. E1 to E5 were found on the way to the rel
        the next. Only the spare flag is hit, which the gain code 2 ECO set to work: before
        the ECO nothing set it, and flags 0 to 2 set in that window move on to later shifts.
      - medium
-     - Open in release 1.0, whose RTL is frozen and signed off. The fix takes the bit
-       from ``err_out`` in the cycle after the shift is presented, with a new frozen
-       list, and the directed run below must then pass.
-     - bench run ``spare_tail``, a listed miss in the verification notes, section Known
-       misses, failing with 2 mismatches
+     - Fixed before release 1.0: ``top_err_ctrl`` takes each bit of the readout from
+       ``err_out`` in the cycle after the shift is presented, as the interface
+       specification, section Lane port timing, puts it there. Both states share the
+       change, with a new frozen list (plan, section RTL freeze); the top's layout is
+       built again, the lane's and the ECO lane's are not.
+     - bench run ``spare_tail``: 2 mismatches on the RTL before the fix, none after; now
+       one of the bench's runs in ``make test`` and in the white-box sign-off bench of
+       both ECO configurations. The release run builds and signs off the fixed top.

@@ -560,12 +560,16 @@ every RTL file, and ``make rtl-freeze``, part of ``make test``, fails when a fil
 changed, added or removed. After freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit together with a new list.
 
-One change has been made since, the ECO for gain code 2 (section ECO). Its failing test
-is ``make eco-bench-bad``: the bench with the code 2 rule fails the frozen RTL in the
-seven runs that send code 2. The ECO changes ``lane_discretize.sv`` only. The released
-RTL in ``rtl/`` is held to ``rtl/freeze.sha256``, and the RTL before the ECO, which make
-rebuilds from it by the ECO's patches in reverse, to the list of the first freeze,
-``eco/pre_eco.sha256``.
+Two changes have been made since. The first is the ECO for gain code 2 (section ECO).
+Its failing test is ``make eco-bench-bad``: the bench with the code 2 rule fails the
+frozen RTL in the eight runs that send code 2. The ECO changes ``lane_discretize.sv``
+only. The second is the fix of the lost spare flag (design review, findings table, E5),
+whose failing test is the bench run ``spare_tail`` (2 mismatches on the RTL before the
+fix). It changes ``top_err_ctrl.sv`` only, in both states, so the top's layout is built
+again from it; the lane and the ECO lane do not change. The released RTL in ``rtl/`` is
+held to ``rtl/freeze.sha256``, and the RTL before the ECO, which make rebuilds from it by
+the ECO's patches in reverse, to ``eco/pre_eco.sha256``: the list of the first freeze with
+the new hash of ``top_err_ctrl.sv``.
 
 What the first full pass was read for before the freeze, and what it asked of the RTL:
 

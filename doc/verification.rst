@@ -12,10 +12,12 @@ so a fault in the lane counts only when it changes the top's outputs. White-box 
 lanes' own ports.
 
 ``tb/run.sh rtl/*.sv`` builds the bench with the white-box checks in the simulator,
-which takes about 75 seconds, then runs the twelve runs in about 11 seconds and the
+which takes about 75 seconds, then runs the thirteen runs in about 12 seconds and the
 white-box run ``frame_access`` in under a second. Without the white-box checks the
-twelve runs take about 3 seconds. The sign-off configurations of both levels run the
-twelve runs on the bench without the white-box files.
+twelve runs of the sign-off bench take about 3 seconds. The sign-off configurations of
+both levels run those twelve runs (the sign-off bench may have no more) on the bench
+without the white-box files; ``spare_tail``, the thirteenth, runs in ``tb/run.sh`` and
+in the white-box bench of both ECO configurations.
 
 Bench runs
 ----------
@@ -57,6 +59,10 @@ Run                         What it drives
                             high, with random pins, and from a random start state.
 ``random`` (seeds 1 and 2)  Random frames, skews, missing words, register writes and
                             reads. Seed 2 adds random back-pressure.
+``spare_tail``              Frames of gain code 0 with one gain code 2 pixel a lane at
+                            slots 481 to 484, in the reverse order two frames later:
+                            every spare flag of the readout's edge reaches a trailer
+                            (design review, E5).
 ``frame_access``            White-box run. Memory accesses presented at the lane ports
                             inside frames and next to them, which the top never sends
                             (see White-box checks).
@@ -265,26 +271,15 @@ reports each as a miss when every mismatch holds the text listed with it. A run 
 fails otherwise, or cannot run, fails the script: an unknown run name in the list
 failed it so. ``make eco-bench`` and ``make test`` run them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 46 40
-
-   * - Run
-     - What fails
-     - Cause and state
-   * - ``spare_tail``
-     - Frames of gain code 0 with one gain code 2 pixel a lane at slots 481 to 484,
-       in the reverse order two frames later. The spare flag of a pixel at slot 482
-       or 483 reaches neither its frame's trailer nor the next (2 mismatches: trailer
-       lane flags ``8000`` for ``8880`` and ``0008`` for ``0888``), against the
-       interface specification, section Error flags.
-     - ``top_err_ctrl`` records the first bit of a readout from ``err_out`` as it
-       stood one cycle before the first shift is presented, while the lane shifts
-       out, and clears, position 3 at the end of the cycle after. A spare event in
-       the two cycles between (slots 482 and 483, whose flag is set at
-       S\ :sub:`l` + p + 27) is shifted out unrecorded. Flags 0 to 2 move on to later
-       shifts and are not lost, and before the gain code 2 ECO nothing set the spare
-       flag, so the miss belongs to the released design only. Found by reading the RTL for the lane schedule, then
-       shown by this run on commit ``e90bd25``. Not fixed in release 1.0, whose RTL
-       is frozen and signed off; the fix is to take the bit from ``err_out`` in the
-       cycle after the shift is presented.
+The list is empty. Its one entry, ``spare_tail``, failed with 2 mismatches (trailer lane
+flags ``8000`` for ``8880`` and ``0008`` for ``0888``): frames of gain code 0 with one
+gain code 2 pixel a lane at slots 481 to 484, in the reverse order two frames later,
+where the spare flag of a pixel at slot 482 or 483 reached no trailer. ``top_err_ctrl``
+recorded the first bit of a readout from ``err_out`` as it stood one cycle before the
+first shift was presented, while the lane shifts out, and clears, position 3 at the end
+of the cycle after; a spare event in the two cycles between (flag set at
+S\ :sub:`l` + p + 27) was shifted out unrecorded. It was found by reading the RTL for the
+lane schedule and shown by this run on commit ``e90bd25`` (design review, E5). The fix
+samples ``err_out`` in the cycle after each shift is presented; the run then passes and
+is one of the bench's runs (``runs`` in ``tb/run.sh``, 13 runs), and of the white-box
+sign-off bench of both ECO configurations.

@@ -56,10 +56,10 @@ Make targets
 Target              Action
 =================== ======================================================================
 ``pre-eco-sources`` writes the design before the ECO to ``build/pre_eco/src``
-``eco-bench``       all twelve runs of the released bench on the released RTL
+``eco-bench``       all thirteen runs of the released bench on the released RTL
 ``pre-eco-bench``   the bench before the ECO on the RTL before the ECO
 ``eco-bench-bad``   the released bench on the RTL before the ECO, which must run and fail
-                    exactly the seven runs that send gain code 2, the ``gain`` run on a
+                    exactly the eight runs that send gain code 2, the ``gain`` run on a
                     result word
 =================== ======================================================================
 

@@ -1,4 +1,5 @@
-# RTL before the ECO, frozen at the RTL freeze: the list that make rtl-freeze-list wrote then; see the plan, section RTL freeze
+# RTL before the ECO, frozen at the RTL freeze: the list that make rtl-freeze-list wrote then, with the hash of
+# top_err_ctrl.sv after the fix of the lost spare flag (review E5), which both states share; see the plan, section RTL freeze
 ed28cd1dc9c03c36a55fe41987fd13da75e57ab3e720e6a2a64583c70dd7355b  rtl/lane_calibrate.sv
 e5ae1a7bcce2428b7de080a847677bdaa3ee0064636b34655e88da8d7c780ac5  rtl/lane_cm_median.sv
 14249c94631b5aa4e84a25d2d49ecb17470e0bf6cc0b824c39e4a7d4835bcacc  rtl/lane_const_fetch.sv
@@ -17,6 +18,6 @@ ad11cc880f557dcc77fd92071c27cd6c7b322b894f69091ecb32aca1ac0871f8  rtl/top_align.
 b7ba880dddd165b9153bfed8bdb1ac86a338f76d54cdcd9ca8200a36986b87b3  rtl/top_cfg_decode.sv
 90586fd2334a3c4176f254a3168fb5c4b1155936111d98e9eefbb647f4c56a80  rtl/top_cfg_loader.sv
 6edfb41d723243f4db7d8206aec48ff3cf3f863d5ef6f6143fa1e8e4df87f1ca  rtl/top_crc32.sv
-f955e1433d270d0f4ec8f13ff09f77415ed5aeb3bd1866ac57b031d4f07d9668  rtl/top_err_ctrl.sv
+2629d8fe6833d1220c2fc2755a0abf404b068d488f4af39d81a6282d4e6a2843  rtl/top_err_ctrl.sv
 d343fd16391996a4ff715544b2774bbde10ebe13704a4b8cbd5bea985f7b7162  rtl/top_out_fifo.sv
 925b46bd959b37b4f20af7c3906f6298c9c0a269c1f2c69aae9f589fa4d5e4a4  rtl/top_packer.sv

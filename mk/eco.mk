@@ -14,7 +14,7 @@ pre-eco-bench: pre-eco-sources
 	cd $(PRE_ECO) && BENCH_BUILD=$(abspath $(ECO)/bench_pre_eco) tb/run.sh rtl/*.sv
 
 # The released bench on the RTL before the ECO must run and fail exactly the runs that send gain code 2, the
-# listed miss spare_tail among them (it then fails on results, not as listed)
+# run spare_tail among them
 ECO_FROZEN_FAILS := errors gain gaps random,seed=1 random,seed=2 settings spare_tail workload
 ECO_BAD_LOG := $(abspath $(ECO)/bench_frozen.log)
 
@@ -22,7 +22,7 @@ eco-bench-bad: pre-eco-sources
 	@mkdir -p $(ECO)
 	@if BENCH_BUILD=$(abspath $(ECO)/bench_frozen) tb/run.sh $(PRE_ECO)/rtl/*.sv > $(ECO_BAD_LOG) 2>&1; then \
 	  echo "the released bench passed the RTL before the ECO"; exit 1; fi
-	@if ! grep -qE '^12 runs, [0-9]+ failed' $(ECO_BAD_LOG); then \
+	@if ! grep -qE '^13 runs, [0-9]+ failed' $(ECO_BAD_LOG); then \
 	  tail -5 $(ECO_BAD_LOG); echo "the released bench could not run on the RTL before the ECO"; exit 1; fi
 	@sed -nE 's/^FAIL +test=([^ ]+).*/\1/p' $(ECO_BAD_LOG) | sort > $(ECO_BAD_LOG).failed
 	@if ! echo $(ECO_FROZEN_FAILS) | tr ' ' '\n' | sort | diff - $(ECO_BAD_LOG).failed; then \

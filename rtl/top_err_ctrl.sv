@@ -1,9 +1,10 @@
 // Error chain control and the top's own flags.
 // Once per accepted frame the four lane chains are shifted by four positions, one shift
-// every 8 cycles, starting after the lanes have put out slot 479's result. Each lane's
-// chain output is sampled in the cycle a shift is presented, before that shift reaches the
-// lane, so the lane has 8 cycles to show the next position. The bits are collected, and a
-// written trailer carries and clears them with the top flags.
+// every 8 cycles, starting after the lanes have put out slot 479's result. A shift
+// presented in cycle n moves a lane's chain at the end of cycle n + 1, and the bit that it
+// moves out is on err_out in cycle n + 1 (interface specification, Lane port timing), so
+// each lane's chain output is sampled in that cycle. The bits are collected, and a written
+// trailer carries and clears them with the top flags.
 module top_err_ctrl (
     input  logic        clk,
     input  logic        rst_n,
@@ -53,18 +54,18 @@ module top_err_ctrl (
         end
     end
 
-    // Chain sampling
-    logic [3:0]  err_captured;
+    // Chain sampling, in the cycle after each shift is presented
+    logic        shift_seen;
     logic [1:0]  shift_count;
     logic [15:0] sampled;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            err_captured <= 4'd0;
+            shift_seen <= 1'b0;
             shift_count <= 2'd0;
         end else begin
-            err_captured <= err_out;
-            if (err_shift[0]) begin
+            shift_seen <= err_shift[0];
+            if (shift_seen) begin
                 shift_count <= shift_count + 2'd1;
             end
         end
@@ -74,7 +75,7 @@ module top_err_ctrl (
     always_comb begin
         sampled = '0;
         for (int lane = 0; lane < 4; lane++) begin
-            sampled[4*lane + 3 - int'(shift_count)] = err_shift[0] && err_captured[lane];
+            sampled[4*lane + 3 - int'(shift_count)] = shift_seen && err_out[lane];
         end
     end
 

@@ -74,4 +74,4 @@ load_ff = 10
 top = "pce_tb"
 files = ["rtl/pce_reset_sync.sv", "rtl/pce_top.sv", "rtl/top_align.sv", "rtl/top_cfg_decode.sv", "rtl/top_cfg_loader.sv", "rtl/top_crc32.sv", "rtl/top_err_ctrl.sv", "rtl/top_out_fifo.sv", "rtl/top_packer.sv", "tb/pce_model.sv", "tb/pce_stimulus.sv", "tb/pce_scoreboard.sv", "tb/pce_tb.sv", "tb/pce_whitebox.sv", "tb/pce_whitebox_cells.sv", "tb/pce_whitebox_lanes.sv"]
 inc = ["tb"]
-plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=frame_access"]
+plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=spare_tail", "+test=frame_access"]

@@ -49,4 +49,4 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 top = "pce_tb"
 files = ["tb/pce_model.sv", "tb/pce_stimulus.sv", "tb/pce_scoreboard.sv", "tb/pce_tb.sv", "tb/pce_whitebox.sv", "tb/pce_whitebox_cells.sv"]
 inc = ["tb"]
-plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
+plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=spare_tail"]

@@ -22,6 +22,7 @@ runs=(
     "+test=reset"
     "+test=random +seed=1"
     "+test=random +seed=2"
+    "+test=spare_tail"
 )
 
 # Runs of the white-box checks alone. They force accesses onto the lane ports, which the
@@ -35,7 +36,6 @@ whitebox_runs=(
 # reported as a miss, and one that passes is reported so that the list is brought up to
 # date. A run that fails in any other way, or cannot run, fails the script.
 known_misses=(
-    "+test=spare_tail|trailer lane flags"
 )
 
 # the kit's behavioural SRAM models
