@@ -29,29 +29,29 @@ pce_lane_eco,timed_endpoints,11274
 pce_lane_eco,wire_length_um,660301
 pce_top,bench_frame_cycles,520
 pce_top,bench_latency_cycles,37
-pce_top,cell_area_um2,328415
+pce_top,cell_area_um2,323566
 pce_top,core_area_um2,3.56186e+06
 pce_top,die_area_um2,1.03058e+07
 pce_top,excepted_endpoints,0
 pce_top,exceptions,4
-pce_top,hold_slack_ns,0.108632
+pce_top,hold_slack_ns,0.099889
 pce_top,period_ns,8.695
-pce_top,power_mw,76.1814
-pce_top,setup_slack_ns,0.820886
-pce_top,synth_cells,10045
-pce_top,timed_endpoints,14908
-pce_top,wire_length_um,1.64883e+06
+pce_top,power_mw,76.1084
+pce_top,setup_slack_ns,0.744788
+pce_top,synth_cells,9740
+pce_top,timed_endpoints,14890
+pce_top,wire_length_um,1.67271e+06
 pce_top_eco,bench_frame_cycles,520
 pce_top_eco,bench_latency_cycles,37
-pce_top_eco,cell_area_um2,328415
+pce_top_eco,cell_area_um2,323566
 pce_top_eco,core_area_um2,3.56186e+06
 pce_top_eco,die_area_um2,1.03058e+07
 pce_top_eco,excepted_endpoints,0
 pce_top_eco,exceptions,4
-pce_top_eco,hold_slack_ns,0.108385
+pce_top_eco,hold_slack_ns,0.09972
 pce_top_eco,period_ns,8.695
 pce_top_eco,power_mw,76.1663
-pce_top_eco,setup_slack_ns,0.820886
-pce_top_eco,synth_cells,10045
-pce_top_eco,timed_endpoints,14908
-pce_top_eco,wire_length_um,1.64883e+06
+pce_top_eco,setup_slack_ns,0.744788
+pce_top_eco,synth_cells,9740
+pce_top_eco,timed_endpoints,14890
+pce_top_eco,wire_length_um,1.67271e+06
