@@ -154,7 +154,7 @@ Findings of the closure and release passes
 ------------------------------------------
 
 C1 to C4 come from reading what had landed as a block owner's hand-off, after both levels
-had passed sign-off at the frozen RTL. E1 to E5 were found on the way to the release.
+had passed sign-off at the frozen RTL. E1 to E6 were found on the way to the release.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,21 @@ had passed sign-off at the frozen RTL. E1 to E5 were found on the way to the rel
      - bench run ``spare_tail``: 2 mismatches on the RTL before the fix, none after; now
        one of the bench's runs in ``make test`` and in the white-box sign-off bench of
        both ECO configurations. The release run builds and signs off the fixed top.
+   * - E6
+     - ``make signoff`` ran the top's final layout stage a second time when it built the
+       ECO views after ``make final``, so the top's GDS and timing views were older than
+       its routed database, and ``make handoff`` refused them (release run of commit
+       ``3d8c930``, runs/19). The stage's stamp had not changed, and make gave no changed
+       input (``make --debug=why``: ``due to: unknown reasons``). It showed only in the
+       invocation that first built the ECO targets, with every target secondary
+       (``.SECONDARY``), under which make treats files reached through pattern rules as
+       intermediate and judges them by their own, here forced, prerequisites. With no
+       file intermediate it did not show.
+     - medium
+     - No file is intermediate (``.NOTINTERMEDIATE``, GNU make 4.4, in place of
+       ``.SECONDARY``); the Makefile stops on an older make. In a copy of the release
+       build, ``make --debug=why`` of the ECO targets reported ``update target
+       'build/pce_top/12_final.odb' due to: unknown reasons`` before and remade nothing
+       of the top after.
+     - the release run of the fixed commit (runs/20), whose hand-off and SDC check ran
+       inside ``make signoff``
