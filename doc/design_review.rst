@@ -258,7 +258,7 @@ had passed sign-off at the frozen RTL. E1 to E6 were found on the way to the rel
        built again, the lane's and the ECO lane's are not.
      - bench run ``spare_tail``: 2 mismatches on the RTL before the fix, none after; now
        one of the bench's runs in ``make test`` and in the white-box sign-off bench of
-       both ECO configurations. The release run builds and signs off the fixed top.
+       both ECO configurations. The release run (runs/20) built and signed off the fixed top.
    * - E6
      - ``make signoff`` ran the top's final layout stage a second time when it built the
        ECO views after ``make final``, so the top's GDS and timing views were older than

@@ -12,19 +12,22 @@ specification, and the plan gives the floorplan, clocking and budgets.
 Every figure below names the report it comes from. Figures on the flow's own
 extraction, and the timing views that rest on it, are estimates. Figures from the
 sign-off runs use the sign-off command's own extraction at each corner. Unless a figure
-says otherwise, it comes from the release run (runs/19, commit ``3d8c930``), in which
+says otherwise, it comes from the release run (runs/20, commit ``a4e68ce``), in which
 ``make signoff`` rebuilt both levels before and after the ECO from a clean checkout, with
 the route repair's hold margin of 0.1 ns. Its reports lie under that checkout's
-``build/`` at the paths named below, except ``build/integ2``, ``build/integ_refresh``
-and ``build/flat/flow_extraction``, which are in the working tree. The few figures that
-the release run does not make are of the earlier layouts with the hold margin of
-0.05 ns (runs/13 and runs/17), and are marked so.
+``build/`` at the paths named below; ``build/integration`` holds the figures that
+``make integration-figures`` (``scripts/integration/``) took from that checkout's build
+after the run. ``build/integ2`` and ``build/flat/flow_extraction`` are of earlier layouts
+with the hold margin of 0.05 ns (runs/13 and runs/17), in the working tree, and the
+figures from them are marked so.
 
 Hand-off
 --------
 
 ``make handoff`` collects both levels, before and after the ECO, into
-``build/handoff/``, one folder for each level and state:
+``build/handoff/``, one folder for each level and state. The release run's
+``make signoff`` wrote it (44 files, manifest at commit ``a4e68ce``, tree clean), and its
+plain SDC passed ``make sdc-check`` in all 16 sessions:
 
 ===================== ================= ===================================================
 Folder                Cell              Use
@@ -99,7 +102,7 @@ Ports                                            Edge   y, um                 La
 ``pix_valid``, ``pix_sof``, ``pix_data``,        west   735.74 to 1,534.78    Metal3, Metal5
 ``pix_cfg``, ``rst_n``, ``scan_en``,
 ``test_mode``, ``scan_in``, ``scan_out``
-``out_valid``, ``out_ready``, ``out_data``,      east   1,074.26 to 1,242.46  Metal3, Metal5
+``out_valid``, ``out_ready``, ``out_data``,      east   1,031.42 to 1,215.58  Metal3, Metal5
 ``out_last``
 ================================================ ====== ===================== ==============
 
@@ -121,19 +124,19 @@ earlier than to the neighbours' sinks by the block's insertion delay.
 
 The table gives that insertion delay at each corner, from the ``clk`` pin to the clock
 pins of the registers and SRAMs. Clock gates are not sinks, since they pass the clock
-on. The block has 12,977 sinks: the top's 3,201 registers and the 8 clock pins of its
+on. The block has 12,974 sinks: the top's 3,198 registers and the 8 clock pins of its
 FIFO SRAMs, and in each lane 2,436 registers and the 6 clock pins of its SRAMs.
 
 ========================================================= ================ ================ ================
 Sinks, figure and source (ns)                             slow             typical          fast
 ========================================================= ================ ================ ================
-top's own registers, mean, sign-off run (1)               2.192            1.396            0.949
+top's own registers, mean, sign-off run (1)               2.027            1.299            0.891
 top's registers and FIFO SRAMs, earliest to latest (2)    2.080 to 2.432   1.332 to 1.570   0.906 to 1.077
 lanes' ``clk`` pins, at their drivers in the top (2)      1.012 to 1.074   0.664 to 0.713   0.459 to 0.500
 lanes' registers and SRAMs, earliest to latest (2)        2.090 to 2.329   1.357 to 1.516   0.930 to 1.048
 all sinks, latest with 5% OCV (2)                         2.554            1.648            1.131
-all sinks, project's flat check (3)                       2.014 to 2.558   not run          0.866 to 1.149
-``clk`` clock tree path in the timing view, min / max (4) 1.711 / 2.284    1.137 / 1.557    0.805 / 1.140
+all sinks, project's flat check (3)                       1.991 to 2.334   not run          0.889 to 1.078
+``clk`` clock tree path in the timing view, min / max (4) 1.716 / 2.147    1.152 / 1.476    0.822 / 1.088
 ========================================================= ================ ================ ================
 
 (1) ``clock_arrival_clk_func_<corner>_ns`` in ``build/signoff/pce_top/report.json``
@@ -148,7 +151,7 @@ levels (``build/signoff/pce_top`` with ``build/signoff/pce_lane``, and again wit
 0.1 ns edge and no driving cell, nominal delays unless OCV is named. Logs in
 ``build/integ2/insertion_pre_<corner>.log`` and ``insertion_eco_<corner>.log``. These
 rows are of the earlier layouts (runs/13 and runs/17), since the release run does not
-repeat these sessions. The release run's top has 712 clock tree buffers and inverters
+repeat these sessions. The release run's top has 699 clock tree buffers and inverters
 where the earlier one had 648, so its figures differ. Row (3) and its note give the
 release run's figures, with OCV.
 
@@ -156,23 +159,24 @@ release run's figures, with OCV.
 ``build/flat/clock_insertion_func_slow.txt`` and ``_fast.txt``, on that run's sign-off
 outputs, with the constraints' ``sg13g2_buf_4`` driver on ``clk`` and 5% OCV, earliest
 to latest late arrival. It measured the specification's limits of 5.1 ns, 2.7 ns inside
-a lane and 0.8 ns of skew and met them, with a skew of 0.544 ns at slow and 0.283 ns at
+a lane and 0.8 ns of skew and met them, with a skew of 0.343 ns at slow and 0.189 ns at
 fast. The sink lists in the ``.rpt`` files beside the reports give the top's registers
-and FIFO SRAMs 2.163 to 2.558 ns at slow and 0.891 to 1.149 ns at fast, and the lanes'
-registers and SRAMs 2.014 to 2.420 ns and 0.866 to 1.086 ns. The drivers of the lanes'
-``clk`` pins see the edge at 0.901 to 1.120 ns at slow and 0.380 to 0.517 ns at fast,
-and from there to the latest lane sink takes 1.286 to 1.317 ns at slow and 0.565 to
-0.574 ns at fast. The same check on the flow's own extraction of the earlier layouts
+and FIFO SRAMs 1.991 to 2.334 ns at slow and 0.889 to 1.078 ns at fast, and the lanes'
+registers and SRAMs 2.005 to 2.215 ns and 0.930 to 1.039 ns
+(``build/integration/insertion.txt``). The drivers of the lanes' ``clk`` pins see the
+edge at 0.873 to 0.911 ns at slow and 0.435 to 0.463 ns at fast, and from there to the
+latest lane sink takes 1.299 to 1.315 ns at slow and 0.573 to 0.576 ns at fast. The same check on the flow's own extraction of the earlier layouts
 (``build/flat/flow_extraction``, an estimate) gave 2.108 to 2.457 ns at slow and 0.959
 to 1.157 ns at fast.
 
 (4) ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
-``pce_top_<corner>.lib``, rise, at the table's input edge of 0.097 ns (estimate, flow's
-extraction). The chip's tree builder can balance with these tables.
+``pce_top_<corner>.lib``, rise, at an input edge of 0.1 ns (estimate, flow's
+extraction; ``build/integration/view_arcs.txt`` for slow and fast). The chip's tree
+builder can balance with these tables.
 
-With OCV the sinks span 0.544 ns at the slow corner and 0.283 ns at the fast corner
-(row (3)). Balancing the chip's tree to the middle of that span (about 2.29 ns at slow
-and 1.01 ns at fast) puts every sink of the block within 0.28 ns of that target at the
+With OCV the sinks span 0.343 ns at the slow corner and 0.189 ns at the fast corner
+(row (3)). Balancing the chip's tree to the middle of that span (about 2.16 ns at slow
+and 0.98 ns at fast) puts every sink of the block within 0.18 ns of that target at the
 slow corner. The check does not time the typical corner. The ECO kept the lanes'
 clock trees, so these figures hold before and after it, and the same check after the
 ECO (``build/flat_eco/clock_insertion_*``) gave the same figures.
@@ -220,21 +224,23 @@ is registered at its pin and every output comes from a register, except ``out_re
 which drives the load enables of the output register and its skid entry directly.
 
 The timing views give the same ports against the ``clk`` pin, so they include the
-block's clock insertion. The worst values of each group, at a 0.1 ns edge on clock
-and data and a 10 fF load, from ``build/pce_top/views/pce_top_<corner>.lib`` of the
-release run (estimate):
+block's clock insertion. The worst values of each group (the largest setup and hold
+constraint, and the range of clock-to-output delays, early to late), at a 0.1 ns edge on
+clock and data and a 10 fF load, from ``build/pce_top/views/pce_top_<corner>.lib`` of the
+release run (estimate; ``build/integration/view_arcs.txt``, equal for the views after
+the ECO):
 
 ====================== ===================== =====================
 Arc (ns)               slow                  fast
 ====================== ===================== =====================
-``pix_*`` setup        −0.61                 −0.36
-``pix_*`` hold         1.62                  0.74
-``out_ready`` setup    1.06                  0.37
-``out_ready`` hold     1.39                  0.74
-``clk`` to ``out_*``   2.67 to 4.22          1.25 to 1.88
+``pix_*`` setup        −0.09                 −0.12
+``pix_*`` hold         1.55                  0.77
+``out_ready`` setup    1.40                  0.45
+``out_ready`` hold     1.07                  0.61
+``clk`` to ``out_*``   2.53 to 3.43          1.18 to 1.58
 ====================== ===================== =====================
 
-An input must therefore be held about 1.62 ns after the edge at the ``clk`` pin at the
+An input must therefore be held about 1.55 ns after the edge at the ``clk`` pin at the
 slow corner. With the chip's tree balanced as above, the neighbours' launching registers
 see their edge about as late as the block's port registers, and the specification's
 minimum input delay of 0 ns, counted from the mean arrival at those registers, covers
@@ -252,13 +258,15 @@ slacks:
 =================== ============== ============== ============== ==============
 Slack (ns)          ``func`` slow  ``func`` fast  ``shift`` slow ``shift`` fast
 =================== ============== ============== ============== ==============
-setup               0.718          2.808          17.051         19.794
-hold                0.188          0.056          0.188          0.056
+setup               0.585          2.729          17.017         19.766
+hold                0.202          0.078          0.202          0.078
 =================== ============== ============== ============== ==============
 
-With the ECO lane (the top after the ECO and its lane, ``build/flat_eco/``) the figures
-are the same to within 3 ps, with the largest change at the fast corner (hold 0.059 ns,
-setup 2.811 ns in ``func``).
+The worst setup at slow is at the ``out_ready`` input and the worst hold at fast at
+``pix_sof``, both against the constraints' port budgets; inside the lanes the worst are
+0.718 ns setup at slow and 0.086 ns hold at fast. With the ECO lane (the top after the
+ECO and its lane, ``build/flat_eco/``) the figures are the same to within 13 ps (setup
+0.573 ns at slow and hold 0.073 ns at fast in ``func``).
 
 Power
 -----
@@ -284,15 +292,14 @@ the lanes' supply pins (``make ir-levels`` in the release run, report
 ======= ============= =================== ================= =============== ============
 Rail    Inside a lane Top at lane's pins  Lane and top      Top, worst      Block, worst
 ======= ============= =================== ================= =============== ============
-VDD     0.537 mV      0.225 mV            0.762 mV          0.548 mV        0.064%
-VSS     0.551 mV      0.210 mV            0.761 mV          0.789 mV        0.066%
+VDD     0.537 mV      0.225 mV            0.762 mV          0.699 mV        0.064%
+VSS     0.551 mV      0.210 mV            0.761 mV          1.040 mV        0.087%
 ======= ============= =================== ================= =============== ============
 
 After the ECO, on ``build/signoff/pce_lane_eco`` and ``build/signoff/pce_top_eco``
-(``build/flat_eco/ir_levels.txt``), every figure is the same except the top's worst VSS
-drop of 0.788 mV. Percentages are of 1.2 V.
+(``build/flat_eco/ir_levels.txt``), every figure is the same. Percentages are of 1.2 V.
 
-The block uses at most 0.066% of the 3%, with the stripes held ideal along their
+The block uses at most 0.087% of the 3%, with the stripes held ideal along their
 length. The rest is the chip's, and it includes the drop along the stripes themselves.
 A stripe is 16.4 Ω from end to end (0.0145 Ω a square in the kit's technology LEF). The
 block draws 63.4 mA at 1.2 V in the bench workload (76.1 mW, the top's sign-off run
@@ -319,7 +326,7 @@ Activ or GatPoly fill. That is left to the chip, for three reasons:
 Without fill the block lies under the kit's global minimum on every layer but GatPoly,
 so the chip's fill must cover it. Measured on the released block's merged GDS of the
 release run, ``build/pce_top_eco/views/pce_top.gds``, as merged layer area over the
-outline (``build/integ_refresh/density_release_top_eco.txt``):
+outline (``build/integration/density_top_eco.txt``):
 
 =========== ========== =====================
 Layer       Block      Kit's global range
@@ -328,8 +335,8 @@ Activ       30.1%      35% to 55%
 GatPoly     25.0%      at least 15%
 Metal1      21.7%      35% to 60%
 Metal2      12.9%      35% to 60%
-Metal3      15.7%      35% to 60%
-Metal4      13.7%      35% to 60%
+Metal3      15.8%      35% to 60%
+Metal4      13.6%      35% to 60%
 Metal5      7.7%       35% to 60%
 TopMetal1   7.7%       25% to 70%
 TopMetal2   10.0%      25% to 70%
@@ -356,11 +363,11 @@ Bits          Chains                 Registers each
 ============= ====================== ===============
 0 to 15       lane l, chain c on     609
               bit 4l + c
-16, 17, 18    top chains 0 to 2      801
+16, 17, 18    top chains 0 to 2      800
 19            top chain 3            798
 ============= ====================== ===============
 
-The lengths, 12,945 registers in all, come from the scan shift simulation that
+The lengths, 12,942 registers in all, come from the scan shift simulation that
 ``make signoff`` runs on the final netlists. In the release run the same simulation
 passed before and after the ECO, through the ECO lane's netlist with the same 20 chains
 and lengths. The ECO kept every scan connection. Only the shift mode is timed for
@@ -372,7 +379,7 @@ Gain code 2 after the ECO
 
 The ECO changed nothing that the chip team sees at the pins. Ports, pin shapes,
 outline, abstract and clock trees are those of the block before the ECO, and the flat
-timing of the top with the ECO lane gave the same worst slacks to within 3 ps.
+timing of the top with the ECO lane gave the same worst slacks to within 13 ps.
 
 What changed is the meaning of gain code 2 (the interface specification, section Lane
 processing). A pixel with code 2 is now masked like a pixel whose mask bit is set. Its
@@ -380,9 +387,10 @@ result has energy 0x0000, count 0, ``masked`` set, and the raw code 2 still in b
 [1:0]. It still takes part in the common-mode median with its stage-2 value. It also
 sets lane flag 3, ``spare``, which is sticky like the other flags and goes out in the
 frame trailer at bit 80 + 4l + 3 for lane l. Before the ECO that trailer bit was always
-0. Software that reads the trailers should read it as "gain code 2 seen on lane l",
-bearing in mind that a pixel at lane slot 482 or 483 does not set it (see Known
-weaknesses). The chain length and the trailer format did not change.
+0. Software that reads the trailers should read it as "gain code 2 seen on lane l".
+A pixel at any slot sets it: the top reads each bit of the error readout in the cycle
+after the shift is presented (design review, E5, fixed in this release). The chain
+length and the trailer format did not change.
 
 Bring-up
 --------
@@ -401,41 +409,33 @@ The README's cell count is every placed instance of the final DEF except fill ce
 SRAMs and (in the top) the lanes. The block has no decap cells. Counted from the
 components of the release run's ``build/pce_lane/12_final.def``,
 ``build/pce_lane_eco/12_final.def`` and ``build/pce_top/12_final.def`` by master and by
-the instance names that the flow gives its cells:
+the instance names that the flow gives its cells (``build/integration/cells.txt``):
 
 ======================================================= ========== ========== ==========
 Cells                                                   lane       ECO lane   top's own
 ======================================================= ========== ========== ==========
-logic and buffers from synthesis                        7,554      7,557      6,103
-registers (``sg13g2_sdfrbpq_1`` and ``_2``)             2,436      2,436      3,201
+logic and buffers from synthesis                        7,554      7,557      5,914
+registers (``sg13g2_sdfrbpq_1`` and ``_2``)             2,436      2,436      3,198
 clock gates (``sg13g2_slgcp_1``)                        6          6          38
-clock tree buffers and inverters (``clkbuf_*``)         607        607        712
-repair buffers (timing, slew, fanout, port buffers)     2,044      2,044      3,653
-hold buffers and delay cells (``hold*``)                529        529        847
+clock tree buffers and inverters (``clkbuf_*``)         607        607        699
+repair buffers (timing, slew, fanout, port buffers)     2,044      2,044      3,604
+hold buffers and delay cells (``hold*``)                529        529        861
 tie cells                                               672        672        1,034
 antenna diodes (``sg13g2_antennanp``)                   5          5          472
-**counted in the README**                               **13,853** **13,856** **16,060**
-fill cells, not counted                                 51,219     51,220     181,009
+**counted in the README**                               **13,853** **13,856** **15,820**
+fill cells, not counted                                 51,219     51,220     180,963
 SRAMs, not counted                                      4          4          4
 lanes, not counted                                      –          –          4
-components in the DEF                                   65,076     65,080     197,077
+components in the DEF                                   65,076     65,080     196,791
 ======================================================= ========== ========== ==========
 
-The block before the ECO counts 4 x 13,853 + 16,060 = 71,472 cells, and after it
-71,484. Of the top's antenna diodes, 456 sit beside the lanes' input pins and beside
+The block before the ECO counts 4 x 13,853 + 15,820 = 71,232 cells, and after it
+71,244. Of the top's antenna diodes, 456 sit beside the lanes' input pins and beside
 the gates that the lanes drive (``flow/pce_top/antenna.tcl``).
 
 Known weaknesses
 ----------------
 
-* A pixel with gain code 2 at lane slot 482 or 483 loses its spare flag, which then
-  reaches neither its frame's trailer nor the next, against the interface
-  specification, section Error flags. The top takes the first bit of an error readout
-  from the lane one cycle before the shift is presented, and the lane shifts that
-  position out and clears it in between. Flags 0 to 2 set in that window move on to
-  later shifts and are not lost. This is open in release 1.0. The bench run
-  ``spare_tail`` shows it (a listed miss in the verification notes, section Known
-  misses), and it is row E5 of the findings table in the design review.
 * The top does not read the lanes' ``res_valid``, ``res_sof`` and ``err_flag``, which
   the packer's fixed schedule makes redundant, so that logic in each lane serves
   nothing at the block's ports.
@@ -445,18 +445,13 @@ Known weaknesses
   the reason for each.
 * The FIFO keeps each entry's ``out_last`` bit in a 512-bit register array beside the
   SRAMs, which costs area.
-* The top's DRC reads each lane as a black box. In the release run its extra rules
-  mark one Metal3 piece under the least area (``M3.d``) inside the north-east lane
-  (``u_lane1``), about 0.7 um inside its pin edge, before and after the ECO, and do not
-  count it. The lane's own DRC, extra rules included, passed on the whole lane.
+* The top's DRC reads each lane as a black box. In the release run the top's extra-rule
+  run left no marker in any of its reports (``build/signoff/extra/pce_top-drc/drc``);
+  the earlier layout of runs/19 had one Metal3 piece under the least area (``M3.d``)
+  marked inside the north-east lane, not counted. The lane's own DRC, extra rules
+  included, passed on the whole lane.
 * The block carries no metal or Activ fill, and its 800 um window densities were not
   measured (see Fill and density).
 * No test mode other than scan shift is timed, and no test patterns are delivered.
 * The timing views rest on the flow's own extraction, one for every corner. The SPEF
   and netlists handed off are the sign-off runs', one extraction a corner.
-* In the release run every level passed its whole sign-off run, before and after the
-  ECO, and the flat checks and scan shift simulations passed too. ``make handoff``
-  then copied nothing, because it found the top's GDS and timing views older than its
-  routed database, and ``make sdc-check`` failed for want of the hand-off files. So
-  that run ended in failure, and the hand-off folder and its plain SDC described under
-  Hand-off have not yet been written and checked on the release layouts.

@@ -614,23 +614,26 @@ specification hold it, and make rebuilds the design before the ECO from them by 
 patches in reverse (the ECO's notes in ``eco/``). The top's own layout does not change:
 the ECO lane keeps the lane's outline, pins and abstract.
 
-Figures before and after the ECO, from the release run (runs/19, commit ``3d8c930``), in
+Figures before and after the ECO, from the release run (runs/20, commit ``a4e68ce``), in
 which all four configurations passed their whole runs with ``--release``. Sign-off figures
 are the sign-off command's; flat figures come from the flat scripts on the sign-off runs'
-netlists and parasitics.
+netlists and parasitics. The top's layout of this run carries the fix of the lost spare
+flag (design review, E5), so its figures differ from those of runs/19.
 
 =============================== ====================== ====================== ===============
 Figure                          Before the ECO         After the ECO          Runs
 =============================== ====================== ====================== ===============
-Cells added / moved in the lane –                      3 / 0                  runs/19
-Lane setup / hold (fast), ns    0.749 / 0.103          0.749 / 0.103          runs/19
-Top setup / hold (fast), ns     0.916 / 0.114          0.916 / 0.114          runs/19
-Flat setup / hold (fast), ns    0.718 / 0.056          0.718 / 0.059          runs/19
-Flat insertion / skew, slow, ns 2.558 / 0.544          2.558 / 0.544          runs/19
-Power, lane / block, mW         16.13 / 76.11          16.12 / 76.09          runs/19
-IR, lane / top, % of 1.2 V      0.046 / 0.066          0.046 / 0.066          runs/19
-IR of both levels, VDD / VSS    0.762 / 0.761 mV       0.762 / 0.761 mV       runs/19
+Cells added / moved in the lane –                      3 / 0                  runs/20
+Lane setup / hold (fast), ns    0.749 / 0.103          0.749 / 0.103          runs/20
+Top setup / hold (fast), ns     0.745 / 0.100          0.745 / 0.100          runs/20
+Flat setup / hold (fast), ns    0.585 / 0.078          0.573 / 0.073          runs/20
+Flat insertion / skew, slow, ns 2.334 / 0.343          2.334 / 0.343          runs/20
+Power, lane / block, mW         16.13 / 76.11          16.12 / 76.10          runs/20
+IR, lane / top, % of 1.2 V      0.046 / 0.087          0.046 / 0.087          runs/20
+IR of both levels, VDD / VSS    0.762 / 0.761 mV       0.762 / 0.761 mV       runs/20
 =============================== ====================== ====================== ===============
 
-The flat hold at fast is at an input port of the top (``pix_data`` to its first register),
-whose budget the constraints set; inside the lanes it is 0.086 ns in both states.
+The flat setup at slow is at the ``out_ready`` input (to the FIFO's skid count), whose
+budget the constraints set; inside the lanes it is 0.718 ns. The flat hold at fast is at
+an input port of the top (``pix_sof`` to its first register); inside the lanes it is
+0.086 ns in both states.

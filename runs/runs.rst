@@ -44,6 +44,12 @@ Run                                Date       Level Stage reached          WNS, 
 19, release, pce_top_eco           2026-12-24 top   SIGNOFF PASS (release) 0.916    0        0.114    0        0        325,003
 19, release, flat                  2026-12-24 both  flat timing, IR sum    0.718    0        0.056    –        –        –
 18, lane release run, margin 0.1   2026-12-24 lane  SIGNOFF PASS, release  0.749    0        0.103    0        0        263,780
+20, record of the rebuilt tops     2026-12-24 top   seven checks, record   0.745    0        0.100    0        –        323,566
+20, release, pce_lane              2026-12-24 lane  SIGNOFF PASS (release) 0.749    0        0.103    0        0        263,779
+20, release, pce_top               2026-12-24 top   SIGNOFF PASS (release) 0.745    0        0.100    0        0        323,566
+20, release, pce_lane_eco          2026-12-24 lane  SIGNOFF PASS (release) 0.749    0        0.103    0        0        263,810
+20, release, pce_top_eco           2026-12-24 top   SIGNOFF PASS (release) 0.745    0        0.100    0        0        323,566
+20, release, flat                  2026-12-24 both  flat timing, IR sum    0.585    0        0.078    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -79,6 +85,11 @@ Sources of the figures:
 - The release run: the clone's four ``build/signoff/*/report.json`` and the flat reports in
   ``build/flat`` (record ``19``); DRC is the release's main deck, with the kit's extra rules
   in runs of their own.
+- The record of the rebuilt tops: ``build/signoff/rec_pce_top/report.json`` in the working
+  tree, a run of seven checks with ``--record`` that wrote ``runs/signoff.csv`` (record
+  ``20``); the top after the ECO gave the same figures except power.
+- The release 1.0 run: the clone's four ``build/signoff/*/report.json`` and the flat reports
+  in ``build/flat`` (record ``20``), with the kit's extra DRC rules in runs of their own.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 
