@@ -110,7 +110,7 @@ command times with its own copy of the cell Liberty, an older revision than the 
 which the flow and the hand-off read (lane setup 0.749 ns there, 0.718 ns with the kit's,
 runs/16). The IR figures feed each net over all its pin shapes as ideal sources, not at
 the chip's feed points. The sign-off record of the top after the ECO keeps its power
-figure from runs/17 (76.17 mW; this run measured 76.10 mW), since the partial run that
+figure from runs/17 (76.17 mW; the release run measured 76.10 mW), since the partial run that
 renewed the top's record had no whole run of the ECO lane beside it.
 
 ## Use
