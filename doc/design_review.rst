@@ -277,3 +277,99 @@ had passed sign-off at the frozen RTL. E1 to E6 were found on the way to the rel
        of the top after.
      - the release run of the fixed commit (runs/20), whose hand-off and SDC check ran
        inside ``make signoff``
+
+Review of the release 1.1 outline
+---------------------------------
+
+Release 1.1 builds the released design in a smaller outline (plan, section
+Floorplan). O1 to O3 come from a reading of the outline's derivation before the plan's
+section was written. O4 to O10 come from a review of that section, before the first
+layout, by a reviewer who had only the requirements and the plan, and who worked
+area, pin and track counts, the runs across the spine, the grid and the clock
+through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A 2 x 2 FIFO stack does not fit a smaller outline. At a spine of 580 um the lane
+       is 2,076.6 x 748.3 um and the die 4,253.3 x 2,126.6 um, and the stack east of the
+       packer ends 9.6 um past the die edge before the output stage; between the pin
+       stretches every spine wire would cross it.
+     - medium
+     - The FIFO SRAMs stand in one row of four.
+     - the outline derivation in the plan; the top's global route without overflow
+   * - O2
+     - The row of four, about 2,893 um long, can't stand clear of the lanes' pin
+       stretches, so the packer's results and the FIFO data meet across it, and the
+       read data run up to 3 mm, while only about 1.0 ns is left after the SRAM's read.
+     - medium
+     - The plan states the row's place, the ways across it (ends, slot and gaps), each
+       band's contents and the output stage's area. Each SRAM has its own 32-bit read
+       and write register slices at its pins, placed there by the floorplan script.
+     - placed and routed timing of the FIFO read and write paths and of the
+       lane-to-packer runs at slow; the top's global route and congestion map
+   * - O3
+     - The narrowest lane of an earlier example (1,974 um) is narrower than its
+       far-edge macro row, 1,996.37 um with the released spacing.
+     - low
+     - The lane is 1,996.80 um wide; its floorplan script stops when the row leaves
+       less than two halos between ``u_const_b`` and ``u_mean``.
+     - the lane's floorplan and its whole sign-off run
+   * - O4
+     - The centre slot of 300.43 um holds 123,300 um² of rows, and the packer
+       (36,200 um²), the loader (42,500 um²), the 512 last-beat marks with their
+       read multiplexer (about 41,800 um²) and the pointers (about 2,000 um²) would
+       fill 99% of it, where every lane result and write bit crosses.
+     - high
+     - The slot is 600.43 um wide (246,000 um² of rows). The west end keeps 315.7 um
+       and the output stage 335.15 um (147,600 um², against 109,500 um² in release 1.0).
+     - the top's placement density and global route
+   * - O5
+     - One clock gate drives the read register's four slices 3.1 mm apart, and one the
+       write register's, so a slice can't share its SRAM's clock branch; at the
+       skew limit the read path keeps about 0.03 ns.
+     - medium
+     - None in the netlist: cloning the gates is a netlist change that the RTL does not
+       hold. The slices hang below their gates, and the tree's skew on these paths is
+       read rather than assumed.
+     - setup at slow and hold at fast of the FIFO read and write paths at every stage
+       and at sign-off
+   * - O6
+     - Release 1.0's worst flat setup path, from ``out_ready`` to the skid count
+       (0.585 ns), had no place in the spine; in the slot it would gain 1.9 mm.
+     - medium
+     - The output register and the skid buffer's pointers and count stand in the
+       output stage, within 0.5 mm of the pin; the run is in the plan's table.
+     - setup at the ``out_ready`` input, sign-off and flat
+   * - O7
+     - The south band's worst cut is at the slot's west edge with about 326 signals
+       (bypass data included), not 210 at x = 1,190 um; the north band's has about 186.
+     - low
+     - The counts are corrected (80% of the tracks after the reserve), and the
+       configuration buses stay in the slot.
+     - the top's congestion map at global route
+   * - O8
+     - The four lane clock pins are not equidistant from the clock port (1.89 and
+       2.65 mm along the wires).
+     - low
+     - The statement is corrected: the pins are symmetric about the centre line.
+     - flat clock insertion and skew
+   * - O9
+     - ``rst_n`` reaches the lanes from the synchronizer without a register over up to
+       3.0 mm, and the lane port budget still counted a spine run of 2 mm.
+     - low
+     - The plan names the run and its checks, and the lane port budget counts 3 mm.
+     - recovery and removal slack in sign-off, both levels
+   * - O10
+     - The plan gave 521 um as the spine under which the 2 x 2 stack does not fit; with
+       the lanes' halos it needs 609.54 um.
+     - low
+     - Corrected in the plan.
+     - the plan, section Floorplan

@@ -212,7 +212,7 @@ The functional period less the setup uncertainty is 8.695 − 0.26 = 8.435 ns. T
 the lane's input delay as 6.0 ns leaves 2.435 ns inside the lane for the wire from
 the pin to its register and the register's setup. On the top's side the 6.0 ns cover
 the launch register's clock-to-output (about 0.5 ns at the slow corner), a buffered
-spine run of up to 2 mm (about 2.0 ns) and about 3.5 ns of margin for OCV and the
+spine run of up to 3 mm (about 3.0 ns) and about 2.5 ns of margin for OCV and the
 clock skew between the two levels. Outputs are the same path in reverse: 6.0 ns for
 the top's wire and capture register, 2.435 ns inside the lane from the output
 register to the pin.
@@ -419,6 +419,60 @@ has four 129-bit entries.
 Floorplan
 ---------
 
+Release 1.1 keeps the function, the RTL and the ECO of release 1.0 and every target,
+and builds both levels in a smaller outline. The rules of the outline stay: a 2:1
+top, rectangular lanes at 52% utilization with their pins on the edge that faces the
+spine, and channels of at most 50 um. The lane gets a new aspect ratio, the spine a
+new height, the FIFO a new arrangement, and the lanes a new orientation in the top.
+No lane is rotated by 90 degrees. Release 1.0's outline is kept at the end of this
+section.
+
+Outline
+~~~~~~~
+
+With a lane of width Lw and height Lh, a 50 um channel between the west and east
+lanes and 25 um from each lane to the die edge, the top is 2 Lw + 100 wide and
+2 Lh + 50 + S tall for a spine of height S. The 2:1 rule gives
+
+    S = Lw − 2 Lh
+
+The lane's area stays at most its goal of 1,554,000 um², so a narrower lane is a
+taller one and leaves a lower spine. Two limits bound the outline from below:
+
+- The lane's far edge holds ``u_const_a``, ``u_const_b`` and ``u_mean`` in a row:
+  9.6 (core inset) + 784.48 + 60.32 + 416.64 + 30.24 + 685.49 + 9.6 (core inset) =
+  1,996.37 um with the spacing of release 1.0 (a 60 um gap, then the two 15 um
+  halos). On the 0.48 um site grid the lane is 1,996.80 um wide.
+- The spine must hold the FIFO SRAMs and two bands of wires and registers beside
+  them. The 2 x 2 stack of release 1.0 (579.54 um, 609.54 um with the lanes' halos)
+  does not fit a spine under 609.54 um,
+  and at this width it can't stand east of the packer either, so the FIFO SRAMs
+  stand in one row of four, 219.77 um tall (see Spine).
+
+The smallest outline is therefore the narrowest lane, 1,996.80 um, at the greatest
+height its goal allows, 1,554,000 / 1,996.80 = 778.24 um, which is 778.20 um:
+
+============================ ======================== ========================
+Figure                       Release 1.0              Release 1.1
+============================ ======================== ========================
+lane                         2,220 x 700 um           1,996.80 x 778.20 um
+lane area                    1,554,000 um²            1,553,910 um²
+lane core                    2,200.8 x 684.18 um      1,977.6 x 759.78 um
+die                          4,540 x 2,270 um         4,093.60 x 2,046.80 um
+die area                     10,305,800 um²           8,378,780 um² (−18.7%)
+spine                        820 um                   440.40 um
+FIFO SRAMs                   2 x 2 stack              one row of four
+============================ ======================== ========================
+
+The lane's core is 201 rows of 3.78 um from y = 7.56 um. Its macros take 531,123 um²
+and its cells, as routed in release 1.0, 263,779 um², so cells and macros cover
+52.9% of the core, as in release 1.0 (52.8%). The floorplan check still holds the
+placed lane between 48% and 56%.
+
+The scripts derive all of this from the views: ``flow/pce_lane/setup.tcl`` holds the
+lane's outline, and ``flow/pce_top/outline.tcl`` reads the lane's and the SRAM's
+sizes from their LEF views and stops when a row or a band does not fit.
+
 Lane
 ~~~~
 
@@ -433,95 +487,198 @@ Instance      Macro     Size, um        Area, um²
 ``u_var``     2P 512x32 685.49 x 219.77 150,650
 ============= ========= =============== =========
 
-About 3,500 scan flops at 63.5 um² take 222,000 um². The other 14,500 cells take 12
-to 17 um² each in practice, about 210,000 um², so the cells need about 430,000 um²
-with scan, the tree, repair and the SRAM hold cells. At the target of 52% utilization
-(cells and macros over the core) the core must be (531,000 + 430,000) / 0.52 =
-1,850,000 um². The first cut was 2,220 x 835 um (1.85 mm²). A first cut of
-2,100 x 800 um would have left only 342,000 um² for cells.
+``u_const_a``, ``u_const_b`` and ``u_mean`` stand along the far edge in R0 with their
+pins, which are on the macros' lower edge, facing the logic. ``u_const_a`` starts at
+the core's west edge, ``u_const_b`` 60.32 um east of it (x = 854.40 um) and ``u_mean``
+at the core's east edge (x = 1,301.28 um), 30.24 um from ``u_const_b``. The row fills
+the far edge, so the lane can't be narrower without another macro arrangement.
+``u_var`` stands at the east end of the pin edge, mirrored (MX), with its pins facing
+``u_mean`` across the tracking logic, which has 317 um between them (241 um in
+release 1.0). The pipeline has the 567 um between the core's south edge and the
+constant SRAMs (491 um before), west of ``u_var``.
 
-The real lane came out smaller than the estimate. Its first synthesis gave 10,389
-cells with 2,434 registers, and in the first cut cells and macros covered 43.3% of
-the core after placement and 44% after routing. At the routed area of 791,700 um² a
-lane of 2,220 x 700 um comes to about 52.5%, so the lane is 2,220 x 700 um. Its core
-is 2,200.8 x 684.18 um (1,505,700 um²). Built again at that size, the lane measures
-51.9% after placement and 52.7% after routing. The floorplan check holds the placed
-lane between 48% and 56%.
+The lane's pins, 117 signals and the clock, stay where they were: on the edge that
+faces the spine, in its first 700 um from the lane's west corner (x = 29.6 to
+680 um), about 6 um apart. ``clk`` is in the middle of that stretch, at x = 354.8 um.
 
-``u_const_a``, ``u_const_b`` and ``u_mean`` stand along the far edge in R0 with
-their pins, which are on the macros' lower edge, facing the logic. Together they are
-1,887 um wide. ``u_var`` stands at the east end of the pin edge, mirrored (MX), with
-its pins facing ``u_mean`` across the tracking logic, so that tracking reads and
-writes both macros over a short distance. The tracking logic has the 241 um between
-``u_var`` and ``u_mean``. The pipeline has the 491 um between the core's south edge
-and the constant SRAMs, west of ``u_var``.
+Lanes in the top
+~~~~~~~~~~~~~~~~
 
-All lane pins, about 120, lie on the edge that faces the spine, in its first 700 um
-from the lane's west corner, a pitch of about 6 um.
+All four lanes turn their pin stretches toward the die's centre line, so that every
+lane's pins face the spine beside the packer. The four clock pins stand symmetric
+about the centre line, 1.89 mm (lanes 0 and 2) and 2.65 mm (lanes 1 and 3) along the
+wires from the clock port:
 
-Top
-~~~
+=========== ========== =========== ======================== ============
+Lane        Place      Orientation Pin stretch, x, um       ``clk``, x
+=========== ========== =========== ======================== ============
+``u_lane0`` north-west MY          1,341.76 to 1,992.16     1,666.96 um
+``u_lane1`` north-east R0          2,101.28 to 2,751.68     2,426.48 um
+``u_lane2`` south-west R180        1,341.76 to 1,992.16     1,666.96 um
+``u_lane3`` south-east MX          2,101.28 to 2,751.68     2,426.48 um
+=========== ========== =========== ======================== ============
 
-The top's outline follows from the lane's outline and the FIFO SRAM's height, both
-read from their views when the floorplan is built, so a change of the lane's size
-moves the top with it. The lane is 2,220 x 700 um and the two-port SRAM 685.49 x
-219.77 um.
+MY mirrors a lane east to west and R180 mirrors it both ways, so the pins stay on
+the edge that faces the spine. The lanes stand at x = 24.96 and 2,071.68 um (a
+channel of 49.92 um) and at y = 25.2 and 1,243.80 um, so the spine runs from
+y = 803.40 to 1,243.80 um. The east margin is 25.12 um and the north margin
+24.80 um.
 
-Two lanes side by side, with a 50 um channel between the east and west lanes and
-25 um to the die edge, take 25 + 2,220 + 50 + 2,220 + 25 = 4,540 um. The top is a
-2:1 rectangle, so it is 2,270 um tall. With 25 um from each lane to the north and
-south die edges, the spine takes the rest:
+Spine
+~~~~~
 
-    spine = 2,270 − 2 x 700 − 2 x 25 = 820 um
+The spine is 4,093.60 x 440.40 um. The lanes' halos take 15 um at each of its long
+edges. Its middle holds the FIFO row, with a slot for the packer at the centre line,
+and two bands run along the row, one under the north lanes and one over the south
+lanes:
 
-The spine must hold the FIFO stack, two SRAM rows around the 110 um register
-channel, with at least 15 um of halo above and below:
+============================== ======================= ========================================
+Part                           x, um                   Holds
+============================== ======================= ========================================
+west end                       4.8 to 320.5            pin registers and alignment, the
+                                                       configuration decoder, scan and reset
+                                                       entry, the clock entry
+``u_fifo0``, ``u_fifo1``       335.52 to 1,746.77      SRAMs in R0, pins facing the south band
+centre slot                    1,746.77 to 2,347.20    result capture and packer, CRC, the
+                                                       configuration loader, FIFO pointers,
+                                                       shared address and enable registers,
+                                                       the 512 last-beat marks
+``u_fifo2``, ``u_fifo3``       2,347.20 to 3,758.45    SRAMs in MX, pins facing the north band
+east end (output stage)        3,773.5 to 4,088.8      read pipeline end, skid buffer with its
+                                                       pointers and count, output register,
+                                                       ``out_*`` pins
+north band                     full length             lanes 0 and 1: inputs from the west end,
+                                                       results and readback to the slot;
+                                                       ``u_fifo2`` and ``u_fifo3`` read and write
+                                                       registers and their wires
+south band                     full length             lanes 2 and 3 alike; ``u_fifo0`` and
+                                                       ``u_fifo1`` read and write registers, and
+                                                       their read and bypass data to the east end
+============================== ======================= ========================================
 
-    2 x 219.77 + 110 + 2 x 15 = 579.54 um
+The row stands at y = 913.50 um, which leaves a band of 110.10 um to the south lanes
+and 110.53 um to the north lanes, of which 95 um are rows outside the halos. The two
+SRAMs of a pair are 40.27 um apart, and the slot is 600.43 um wide, with 246,000 um²
+of rows for about 122,500 um² of logic: packer 36,200, loader 42,500, the last-beat
+marks with their read multiplexer about 41,800 and the pointers about 2,000 um² (the
+figures of release 1.0).
 
-The 820 um spine holds it with 240 um to spare. Where the stack does not fit, the
-derivation makes the die taller and, to keep 2:1, widens the east and west margins
-beyond 25 um. With the first-cut lane of 835 um that gave a die of 4,600 x 2,300 um,
-a spine of 580 um and margins of 55 um. The planned spine of 550 um with that lane
-could not hold the stack (549.54 um) with any halo.
+The FIFO is 512 x 128 bits, 32 bits in each SRAM, so the write register (the packer's
+``w_data``) and the read register (``held_data``) are each four slices of 32 flops, one
+for each SRAM. Each slice stands at its own SRAM's pin edge, in the band on that
+side, because only about 1.0 ns is left after the SRAM's read of 7.21 ns (slow, with
+the 5% derate). The address, enable and control registers are shared by the four
+SRAMs and stand in the slot. The east pair faces north and the west pair south, so
+that each band carries the data of two SRAMs only. The write slices also feed the
+FIFO bypass, so their data run on to the output stage too.
 
-``u_lane0`` and ``u_lane1`` stand north of the spine in R0, ``u_lane2`` and
-``u_lane3`` south of it mirrored (MX), so every lane's pin edge faces the spine. On
-the placement grid the lanes stand at x = 24.96 and 2,294.88 um and at y = 25.2 and
-1,545.2 um, so the spine runs from y = 725.2 to 1,545.2 um.
+The read register's 128 flops share one clock gate (``u_gate_read``), and the write
+register's one more (``u_gate_write`` in the packer), so a slice can't share its
+SRAM's clock branch, as a register beside a lane SRAM does. Cloning the gates would be
+a netlist change that the RTL does not hold. The slices therefore hang below their
+gates on the tree, the read path takes the skew that the tree leaves between an
+SRAM's branch and its slice, and the read and write paths' slack at the slow corner
+and hold at the fast corner are read at every stage and at sign-off.
 
-The alignment and configuration logic sit at the spine's west end beside the west
-lanes' pins, and the packer beside the east lanes' pins, which lie in the first
-700 um of those lanes (x = 2,325 to 2,975 um). The FIFO stack stands in the middle
-of the spine, east of the packer, so its channel keeps the planned 110 um and about
-135 um remain above and below it for the wires along the spine. The mirrored row
-stands at y = 860.16 um and the R0 row at y = 1,190.28 um, which leaves a channel of
-110.35 um and halos of 134.96 and 135.15 um. The first SRAM of each row starts
-700 um east of the east lanes' west edge, at x = 2,995.2 um, and the gap between
-the two SRAMs of a row is 40.3 um, which gives the channel's wiring a way out to the
-north and south. The second SRAM ends at x = 4,406.45 um, which leaves 134 um to the
-east die edge for the output stage beside the east pins. With the FIFO 50 um further
-east, the output stage had 84 um, and global routing overflowed at seven gcell edges
-beside the east pins.
+Wires cross the row at its ends, through the slot and through the two 40 um gaps of
+the pairs. Over an SRAM, Metal1 to Metal4 are blocked and Metal5 is cut by the
+grid's vias on the supply columns, so no signal crosses an SRAM. Along the row the
+bands carry the horizontal wires on Metal3 and Metal5 (0.42 um pitch), 262 tracks a
+layer in a 110 um band, about 400 after the router's reserve (30% on Metal3, 15% on
+Metal5). The worst cut is in the south band between ``u_fifo0`` and ``u_fifo1``
+(x = 1,745 um), at the slot's west edge, with about 326 signals: lane 3's inputs (42),
+lane 2's inputs and results (69), the two SRAMs' write data and the shared control
+(87), their read data to the east end (64) and their write data to the bypass (64).
+That is 80% of the tracks after the reserve. The configuration buses leave the
+loader in the slot and stay out of the bands. The north band's worst cut, at the
+slot's east edge, has about 186. The slot has about 1,600 vertical tracks on Metal2
+and Metal4 after the reserve.
 
-The west pins lie on the spine's stretch of the west edge, 10 um inside its ends
-(y = 735.2 to 1,535.2 um), with ``clk`` at the spine's centre (y = 1,135.2 um). The
-output stream lies on the same stretch of the east edge.
+The output stage at the east end has 335.15 um from ``u_fifo3``'s east edge to the
+die edge, 147,600 um², against 133.55 x 820 um (109,500 um²) in release 1.0. The
+registers that ``out_ready`` reaches with no register between (the output register,
+the skid buffer's pointers and count) stand there, within 0.5 mm of the pin. A
+stage of 84 um there overflowed in release 1.0's global route.
 
-======================= ================== ==================
-Figure                  First cut          Built
-======================= ================== ==================
-lane                    2,220 x 835 um     2,220 x 700 um
-die                     4,540 x 2,270 um   4,540 x 2,270 um
-east and west margins   25 um              25 um
-spine                   550 um             820 um
-FIFO halo, north/south  none               135.15 / 134.96 um
-FIFO SRAMs, x           3,045 to 4,440 um  2,995.2 to 4,406.45 um
-gap between FIFO SRAMs  24.0 um            40.3 um
-======================= ================== ==================
+The top's inputs and scan ports lie on the spine's stretch of the west edge, 10 um
+inside its ends (y = 813.4 to 1,233.8 um), ``clk`` at the spine's centre line
+(y = 1,023.60 um). The output stream lies on the same stretch of the east edge.
 
-Data run west to east along the spine. The long runs are the west lanes' results
-and the east lanes' inputs, each one registered cycle of about 2 mm.
+Timing across the spine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run across the spine is one registered cycle, launched and captured by
+registers at the pins, so each has 8.435 ns (the period less 260 ps). With 1 ns a
+millimetre for buffered wire, a deliberately slow figure:
+
+=========================================== ========== ===============================
+Run                                         Length     Budget
+=========================================== ========== ===============================
+alignment to the farthest lane pin (lane 1) 3.0 mm     0.5 + 3.0 + 0.2 = 3.7 ns
+lane result pin to the slot                 0.7 mm     0.5 + 0.7 + 0.2 = 1.4 ns
+packer to the farthest write slice          1.5 mm     0.5 + 1.5 + 0.2 = 2.2 ns
+shared control to the farthest SRAM pins    1.5 mm     0.5 + 1.5 + 0.2 = 2.2 ns
+SRAM read to its own read slice             0.1 mm     7.21 + 0.1 + 0.2 = 7.5 ns
+``u_fifo0`` read slice to the output stage  3.6 mm     0.5 + 3.6 + 0.7 = 4.8 ns
+``out_ready`` to the output register loads  0.5 mm     4.3 + 0.5 + 0.7 = 5.5 ns
+``out_ready`` to the skid count             0.5 mm     4.3 + 0.5 + 1.0 = 5.8 ns
+skid count to the read enable in the slot   1.9 mm     0.5 + 1.9 + 1.0 + 0.2 = 3.6 ns
+=========================================== ========== ===============================
+
+The SRAM read leaves 0.9 ns for the skew between the SRAM's branch and its slice,
+OCV and the wire. ``rst_n`` reaches the lanes from the top's synchronizer with no
+register, a run of up to 3.0 mm that its recovery and removal checks cover.
+
+Clock
+~~~~~
+
+``clk`` enters at the west edge on the spine's centre line, beside the west end of
+the FIFO row. The tree runs east along the spine to the four lanes' clock pins, which
+stand at x = 1,666.96 um (lanes 0 and 2) and 2,426.48 um (lanes 1 and 3) on the bands'
+outer edges, 1.89 and 2.65 mm from the port along the wires, and to the top's
+registers. Release 1.0's
+lane pins stood 0.4 and 2.6 mm from it. Each FIFO SRAM gets its own branch buffer at
+its clock pins, since the four stand up to 3.1 mm apart: one branch for the four, as
+in the 2 x 2 stack, would be a 3 mm clock net. The read register's clock gate stays
+on the tree. The tree balances the top's registers and SRAMs to the lanes' mean
+latency from their timing views, as before.
+
+======================================= ============ ==========================
+Budget                                  Limit        Plan, slow corner
+======================================= ============ ==========================
+block pin to any sink                   5.1 ns       about 2.5 ns
+inside a lane                           2.7 ns       about 1.3 ns
+top trunk to a lane's ``clk`` pin       2.4 ns       about 1.2 ns
+skew between any two sinks              0.8 ns       about 0.4 ns
+======================================= ============ ==========================
+
+Power grid
+~~~~~~~~~~
+
+The lane's TopMetal1 stripes keep their pattern from the core's west edge: 2.2 um
+wide, a VDD and a VSS stripe 37.8 um apart, every 75.6 um, the first VDD stripe
+13.6 um inside the core. The 1,977.6 um core holds 26 pairs, the last VSS stripe
+ending 34 um inside the core's east edge. The Metal5 straps over the lane's SRAMs keep
+their 20 um pitch. Mirrored lanes carry the same stripes mirrored, which the top's
+TopMetal2 stripes cross anywhere.
+
+In the top the TopMetal1 stripes stop at the lanes, so the TopMetal2 stripes over
+the lanes join the spine's grid only through TopMetal1 stripes beside the lanes.
+Their offset is set from the channel's centre line (x = 2,046.72 um), so that one
+VDD and one VSS stripe stand in the 49.92 um channel, 37.8 um apart. TopMetal2 keeps its 80 um pitch, about ten stripes across each
+lane. Each FIFO SRAM gets a TopMetal1 stripe on each of its Metal4 supply columns, as
+before, whatever its orientation.
+
+Release 1.0 outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's lane was first cut at 2,220 x 835 um and built at 2,220 x 700 um, once
+its first placement showed 43.3% utilization at the larger size. The top followed
+from the lane as 4,540 x 2,270 um, and the 2:1 rule left an 820 um spine, where the
+2 x 2 FIFO stack needed 579.54 um. The spine's cells (323,566 um²) and the FIFO SRAMs
+(602,600 um²) covered about a quarter of its 4,490 x 820 um. The stack stood east of
+the packer, between x = 2,995.2 and 4,406.45 um, with a 110 um register channel,
+and all lane pins stood at the lanes' west ends.
 
 Power
 -----
