@@ -1,6 +1,8 @@
 # Shared clock branches for SRAMs: the clock pins of each SRAM and of the registers that capture its read data
 # move to one buffer, placed off the SRAM's pin edge, so that the tree reaches them all through one branch.
-# SRAMs whose read data meet in the same registers or behind the same clock gate share a branch.
+# SRAMs whose read data meet in the same registers or behind the same clock gate share a branch, unless the
+# block keeps them apart (shared 0): then each SRAM has its own branch, and a sink that two of them share stays
+# on the tree.
 
 # The pin on the clock net through which a register is clocked: its own, or that of its clock gate
 proc branch_sink {clock_pin clock_net} {
@@ -20,11 +22,12 @@ proc branch_sink {clock_pin clock_net} {
     return ""
 }
 
-proc sram_branches {masters buffer_master} {
+proc sram_branches {masters buffer_master {shared 1}} {
     set db_block [ord::get_db_block]
 
     # Groups of {clock net, SRAM clock pins, other sinks}
     set groups {}
+    set dropped {}
     foreach inst [$db_block getInsts] {
         if {[[$inst getMaster] getName] ni $masters} {
             continue
@@ -54,8 +57,13 @@ proc sram_branches {masters buffer_master} {
             set kept {}
             foreach group $groups {
                 lassign $group net pins others
-                set shared [llength [lmap sink $others {expr {$sink in $sinks ? $sink : [continue]}}]]
-                if {$net eq $clock_net && $shared} {
+                set common [lmap sink $others {expr {$sink in $sinks ? $sink : [continue]}}]
+                if {!$shared} {
+                    lappend dropped {*}$common
+                    lset group 2 [lmap sink $others {expr {$sink in $dropped ? [continue] : $sink}}]
+                    lset merged 2 [lmap sink [lindex $merged 2] {expr {$sink in $dropped ? [continue] : $sink}}]
+                    lappend kept $group
+                } elseif {$net eq $clock_net && [llength $common]} {
                     lassign $merged - merged_pins merged_sinks
                     set merged [list $clock_net [concat $merged_pins $pins] [lsort -unique [concat $merged_sinks $others]]]
                 } else {
@@ -66,7 +74,7 @@ proc sram_branches {masters buffer_master} {
         }
     }
 
-    # One buffer for each group, beside the first SRAM's clock pin on the side of its pins
+    # One buffer for each group, off the first SRAM's pin edge, midway along its SRAMs' clock pins
     set buffer_cell [[ord::get_db] findMaster $buffer_master]
     set index 0
     foreach group $groups {
@@ -80,7 +88,8 @@ proc sram_branches {masters buffer_master} {
         set pin_box [$first getBBox]
         set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 20000 : [$box yMax] + 20000}]
-        $buffer setLocation [$pin_box xMin] $y
+        set x [expr {round([tcl::mathop::+ {*}[lmap pin $macro_pins {[$pin getBBox] xMin}]] / double([llength $macro_pins]))}]
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $clock_net
         [$buffer findITerm X] connect $branch_net

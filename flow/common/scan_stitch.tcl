@@ -38,6 +38,43 @@ proc output_net {inst} {
     return $net
 }
 
+# Removes a net that reaches no input and no port, with each cell that then drives nothing, back through their
+# inputs (the scan outputs' buffers and tie cells)
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set used 0
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set used 1
+            } elseif {[$iterm isInputSignal]} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {$used} {
+            continue
+        }
+        puts "scan stitch: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
+        odb::dbInst_destroy $inst
+        foreach input [lsort -unique $inputs] {
+            remove_unloaded $input
+        }
+    }
+}
+
 proc is_sync_first_stage {inst} {
     foreach pattern $::sync_first_stages {
         if {[string match $pattern [$inst getName]]} {
@@ -86,21 +123,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [output_net $inst]
     }
 
-    # The scan output port leaves its tie cell for the chain's last flop
+    # The scan output port leaves its constant for the chain's last flop, and the cells that drove it go
     set out_term [$db_block findBTerm $scan_out]
     set old_net [$out_term getNet]
     $out_term disconnect
     if {$old_net ne "NULL"} {
-        set loads [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] == 0 && [llength [$old_net getBTerms]] == 0} {
-            foreach iterm [$old_net getITerms] {
-                set driver [$iterm getInst]
-                if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            odb::dbNet_destroy $old_net
-        }
+        remove_unloaded $old_net
     }
     $out_term connect $previous
     puts $chain_file "$scan_in $scan_out [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"

@@ -56,6 +56,11 @@ place_macro -macro_name [$const_b getName] -location [list $const_b_left $north_
 
 lassign [macro_size $mean] width height
 set track_left [on_grid [expr {$core_right - $width}] 0.48 0.0 down]
+set const_b_right [expr {$const_b_left + [lindex [macro_size $const_b] 0]}]
+if {$track_left - $const_b_right < 2 * $macro_halo} {
+    error [format "floorplan: the far-edge row leaves %.2f um between u_const_b and u_mean, under two halos" \
+        [expr {$track_left - $const_b_right}]]
+}
 set north_row($mean) [on_grid [expr {$core_top - $height}] 3.78 $core_bottom down]
 place_macro -macro_name [$mean getName] -location [list $track_left $north_row($mean)] -orientation R0 -exact
 

@@ -1,6 +1,7 @@
 # Lane partition settings
-set die_box {0 0 2220 700}
-set core_box {9.6 7.56 2210.4 691.74}
+# The narrowest lane whose far edge holds its macro row, at the height that its area goal allows
+set die_box {0 0 1996.8 778.2}
+set core_box {9.6 7.56 1987.2 767.34}
 set macro_halo 15.0
 set target_utilization 0.52
 set place_density 0.60
