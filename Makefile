@@ -128,7 +128,7 @@ endef
 
 # Once the tree is built, stages time with propagated clocks
 AFTER_TREE := FLOW_TREE=1
-$(eval $(call layout_stage,2_floorplan,floorplan,1_synth.v,flow/%/floorplan.tcl))
+$(eval $(call layout_stage,2_floorplan,floorplan,1_synth.v,flow/%/floorplan.tcl $$$$(wildcard flow/%/outline.tcl)))
 $(eval $(call layout_stage,3_scan,scan_swap,2_floorplan.odb))
 $(eval $(call layout_stage,4_grid,grid,3_scan.odb,flow/%/grid.tcl))
 $(eval $(call layout_stage,5_gplace,global_place,4_grid.odb))
@@ -204,7 +204,7 @@ top-views: $(TOP_HANDOFF)
 # Floorplan and scan targets
 FLOORPLAN_CHECK = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_DEF=$(2) FLOW_MACROS="$(MACROS_$(1))" FLOW_REPORT=$(3) \
 	$(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
-$(BUILD)/%/reports/floorplan.txt: $(BUILD)/%/8_place.odb scripts/check_floorplan.tcl flow/%/setup.tcl flow/%/targets.tcl
+$(BUILD)/%/reports/floorplan.txt: $(BUILD)/%/8_place.odb scripts/check_floorplan.tcl flow/%/setup.tcl flow/%/targets.tcl $$(wildcard flow/$$*/outline.tcl)
 	FLOW_LEGAL=1 $(call FLOORPLAN_CHECK,$*,$(BUILD)/$*/8_place.def,$@)
 
 check-floorplan: $(LANE)/reports/floorplan.txt $(TOP)/reports/floorplan.txt
@@ -234,7 +234,7 @@ ci-flow: $(LANE)/6_stitch.odb
 	$(call FLOORPLAN_CHECK,pce_lane,$(LANE)/6_stitch.def,$(LANE)/reports/floorplan_ci.txt)
 
 # Floorplan targets on the routed layouts
-$(BUILD)/%/reports/floorplan_final.txt: $(BUILD)/%/12_final.odb scripts/check_floorplan.tcl flow/%/setup.tcl flow/%/targets.tcl
+$(BUILD)/%/reports/floorplan_final.txt: $(BUILD)/%/12_final.odb scripts/check_floorplan.tcl flow/%/setup.tcl flow/%/targets.tcl $$(wildcard flow/$$*/outline.tcl)
 	FLOW_LEGAL=1 $(call FLOORPLAN_CHECK,$*,$(BUILD)/$*/12_final.def,$@)
 
 check-floorplan-final: $(LANE)/reports/floorplan_final.txt $(TOP)/reports/floorplan_final.txt

@@ -6,6 +6,11 @@ synth = "build/pce_top/1_synth.v"
 def = "build/pce_top/12_final.def"
 gds = "build/pce_top/12_final.gds"
 
+# Release 1.1 outline: 4,093.6 x 2,046.8 um, derived in the plan, section Floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 8378781
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pce_top.sdc"]

@@ -10,6 +10,11 @@ gds = "build/pce_top_eco/12_final.gds"
 # synthesized netlist, and only the lanes change, by their views and GDS. The frozen check refuses a start that
 # is the final layout itself, so it has no table here: the same DEF file is the comparison.
 
+# Release 1.1 outline: 4,093.6 x 2,046.8 um, derived in the plan, section Floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 8378781
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pce_top.sdc"]

@@ -19,14 +19,22 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-global_route -congestion_report_file $report_dir/congestion_repair.rpt -verbose
 
-# The router writes a congestion report only where edges overflow
-foreach report [list $report_dir/congestion.rpt $report_dir/congestion_repair.rpt] {
-    if {[file exists $report]} {
-        set edges [regexp -all {violation type} [read [open $report]]]
-        error "global route: $edges gcell edges overflow, see $report"
-    }
+# The router writes a congestion report only where edges overflow, but it copies the markers of an earlier route
+# into a later route's report, so the first route's markers go before the second. The first route only feeds
+# the repair; the second is the stage's result and must not overflow.
+set first_report $report_dir/congestion.rpt
+if {[file exists $first_report]} {
+    puts "global route: the first route, before repair, left [regexp -all {violation type} [read [open $first_report]]] gcell edges over, see $first_report"
+}
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+global_route -congestion_report_file $report_dir/congestion_repair.rpt -verbose
+if {[file exists $report_dir/congestion_repair.rpt]} {
+    set edges [regexp -all {violation type} [read [open $report_dir/congestion_repair.rpt]]]
+    error "global route: $edges gcell edges overflow, see $report_dir/congestion_repair.rpt"
 }
 
 repair_antennas -ratio_margin 30 -iterations 5

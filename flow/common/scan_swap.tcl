@@ -33,10 +33,19 @@ foreach inst [$db_block getInsts] {
             lappend connections [[$iterm getMTerm] getName] $net
         }
     }
+    # A flop that the floorplan placed keeps its place
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
+    set orientation [$inst getOrient]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $db_block $twin $name]
     foreach {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
+    }
+    if {$status ni {NONE UNPLACED}} {
+        $scan_flop setOrient $orientation
+        $scan_flop setLocation {*}$location
+        $scan_flop setPlacementStatus $status
     }
     [$scan_flop findITerm SCE] connect $scan_enable
     incr swapped

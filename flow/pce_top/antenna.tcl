@@ -4,6 +4,7 @@
 set db_block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+set die_middle [expr {([[$db_block getDieArea] yMin] + [[$db_block getDieArea] yMax]) / 2}]
 proc add_diode {net x y} {
     set diode [odb::dbInst_create $::db_block $::diode_master lane_antenna_$::diodes]
     $diode setLocation $x $y
@@ -23,9 +24,9 @@ foreach inst [$db_block getInsts] {
             continue
         }
         if {[$iterm isInputSignal]} {
-            # The pin edge faces the spine: the south edge of a north lane, the north edge of a mirrored one
+            # The pin edge faces the spine: the south edge of a north lane, the north edge of a south one
             set pin_box [$iterm getBBox]
-            set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - 20000 : [$box yMax] + 20000}]
+            set y [expr {[$box yMin] > $die_middle ? [$box yMin] - 20000 : [$box yMax] + 20000}]
             add_diode $net [$pin_box xMin] $y
         } else {
             foreach load [$net getITerms] {

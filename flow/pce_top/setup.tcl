@@ -8,17 +8,25 @@ set lane_margin 25.0
 set lane_channel 50.0
 set core_inset {4.8 3.78}
 
-# FIFO SRAMs at the spine's east end
+# FIFO row: two pairs around the packer's slot, bands for registers and wires on both sides
 set fifo_halo 15.0
-set fifo_channel 110.0
-set fifo_gap 40.0
-set fifo_offset 700.0
+# The gap between the SRAMs of a pair is kept free of cells for wires that cross the row
+set fifo_gap 80.0
+set fifo_slot 600.0
+set band_min 80.0
+# The south band carries the west pair's data to the output stage besides its lanes' wires, so it is the wider
+set fifo_south_band 140.0
+# The global router's cell, 15 Metal2 tracks
+set gcell_size 7.2
+set west_end_min 250.0
+# At least the output stage of release 1.0, 133.55 x 820 um, at this spine's height
+set output_stage_min 250.0
 
 # Pins: inputs and scan on the west edge, the output stream on the east edge
 set pin_layers {Metal3 Metal5}
 set signal_layers Metal2-Metal5
 # Global routing keeps Metal2 clear for pin access and leads long wires on the upper layers
-set routing_adjustments {Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set routing_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set grid_layers {Metal1 TopMetal1 TopMetal2}
 set supply_pin_layer TopMetal2
 

@@ -7,11 +7,11 @@ set utilization_max 60.0
 
 set edge_reach 30.0
 set middle [expr {$die_width / 2}]
-set fifo_window [list window $fifo_west_x $spine_bottom $die_width $spine_top]
+set fifo_window [list window [expr {$fifo_x(0) - $fifo_halo}] $spine_bottom [expr {$fifo_x(3) + $sram_width + $fifo_halo}] $spine_top]
 set macro_places [list \
-    *u_lane0* [list R0 [list window 0 $spine_top $middle $die_height]] \
+    *u_lane0* [list MY [list window 0 $spine_top $middle $die_height]] \
     *u_lane1* [list R0 [list window $middle $spine_top $die_width $die_height]] \
-    *u_lane2* [list MX [list window 0 0 $middle $spine_bottom]] \
+    *u_lane2* [list R180 [list window 0 0 $middle $spine_bottom]] \
     *u_lane3* [list MX [list window $middle 0 $die_width $spine_bottom]] \
     *fifo*0* [list R0 $fifo_window] \
     *fifo*1* [list R0 $fifo_window] \
