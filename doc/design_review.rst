@@ -239,9 +239,12 @@ had passed sign-off at the frozen RTL. E1 to E6 were found on the way to the rel
        the scan outputs, which the RTL ties low, and the scan stitch takes the outputs to
        the chains' last flops without removing them; in the lane a repair buffer feeds them.
      - low
-     - None in this release: removing them changes the signed-off layouts. The scan stitch
-       should delete a cell whose output it disconnects.
-     - listed in the README's known weaknesses
+     - None in release 1.0, whose signed-off layouts they stay in. In release 1.1 the scan
+       stitch removes each net that it leaves without a load, with the cells that then
+       drive nothing, back through their inputs: four ``sg13g2_buf_1`` and one repair
+       buffer in each level.
+     - the scan stitch's log in the layouts of release 1.1 (runs/21); the scan shift
+       simulation and sign-off's equivalence and LVS on them
    * - E5
      - A gain code 2 pixel at lane slot 482 or 483 loses its spare flag: the top takes
        the first bit of the error readout from ``err_out`` one cycle before the shift is
@@ -313,8 +316,9 @@ through it.
      - The plan states the row's place, the ways across it (ends, slot and gaps), each
        band's contents and the output stage's area. Each SRAM has its own 32-bit read
        and write register slices at its pins, placed there by the floorplan script.
-     - placed and routed timing of the FIFO read and write paths and of the
-       lane-to-packer runs at slow; the top's global route and congestion map
+     - routed timing of the FIFO read and write paths and of the lane-to-packer runs
+       (runs/22: read 0.968 ns, lane results 6.477 ns of setup slack at slow in the
+       flow); the top's global route and congestion reports
    * - O3
      - The narrowest lane of an earlier example (1,974 um) is narrower than its
        far-edge macro row, 1,996.37 um with the released spacing.
@@ -328,9 +332,10 @@ through it.
        read multiplexer (about 41,800 um²) and the pointers (about 2,000 um²) would
        fill 99% of it, where every lane result and write bit crosses.
      - high
-     - The slot is 600.43 um wide (246,000 um² of rows). The west end keeps 315.7 um
-       and the output stage 335.15 um (147,600 um², against 109,500 um² in release 1.0).
-     - the top's placement density and global route
+     - The slot is about 600 um wide (605.23 um as built, 246,000 um² of rows). The
+       west end keeps 266 um and the output stage 290.51 um (127,900 um², against
+       109,500 um² in release 1.0).
+     - the top's placement and global route without overflow (runs/22)
    * - O5
      - One clock gate drives the read register's four slices 3.1 mm apart, and one the
        write register's, so a slice can't share its SRAM's clock branch; at the
@@ -345,16 +350,19 @@ through it.
      - Release 1.0's worst flat setup path, from ``out_ready`` to the skid count
        (0.585 ns), had no place in the spine; in the slot it would gain 1.9 mm.
      - medium
-     - The output register and the skid buffer's pointers and count stand in the
-       output stage, within 0.5 mm of the pin; the run is in the plan's table.
-     - setup at the ``out_ready`` input, sign-off and flat
+     - The run is in the plan's table. The placer put the skid count in the south band
+       under ``u_fifo3``, 0.9 mm from the pin, not within the planned 0.5 mm; the path
+       kept 1.0 ns of setup slack in the flow, where release 1.0's flow had less.
+     - setup at the ``out_ready`` input in the flow (runs/22), sign-off and flat
    * - O7
      - The south band's worst cut is at the slot's west edge with about 326 signals
        (bypass data included), not 210 at x = 1,190 um; the north band's has about 186.
      - low
-     - The counts are corrected (80% of the tracks after the reserve), and the
-       configuration buses stay in the slot.
-     - the top's congestion map at global route
+     - The counts are corrected. Global routing of the first layouts overflowed in the
+       pairs' gaps and at the slot's corners, so the gaps became 85 um and free of
+       cells, the south band 137 um wide, the SRAM edges stand on routing cells' edges,
+       and the top reserves less of Metal2 and Metal3 than the lane.
+     - the top's congestion reports at global route, runs/22
    * - O8
      - The four lane clock pins are not equidistant from the clock port (1.89 and
        2.65 mm along the wires).

@@ -1,7 +1,7 @@
 Ajloun-PCE integration notes
 ============================
 
-``pce_top`` is a hard block of 4,540 x 2,270 um in IHP SG13G2 with one clock, one
+``pce_top`` is a hard block of 4,093.6 x 2,046.8 um in IHP SG13G2 with one clock, one
 reset and the ports of the interface specification. It holds four copies of the lane
 partition ``pce_lane``, the spine logic and four FIFO SRAMs. The released design is
 the one after the ECO for gain code 2. The design before the ECO stays buildable and
@@ -84,25 +84,29 @@ top's own wires only.
 Placement and pins
 ------------------
 
-The block is a 2:1 rectangle. The lanes stand in its four corners, 25 um from the die
-edges, and the spine runs west to east between them. Its rows end 4.8 um inside the west
-and east edges and 3.78 um inside the north and south edges. Data run west to east, so
+The block is a 2:1 rectangle. The lanes stand in its four corners, about 25 um from the
+die edges, and the spine runs west to east between them, 440.4 um tall, with the four
+FIFO SRAMs in one row along its middle. The lanes are mirrored so that each lane's pins
+face the spine near the block's centre line: ``u_lane0`` (north-west) in MY,
+``u_lane1`` (north-east) in R0, ``u_lane2`` (south-west) in R180 and ``u_lane3``
+(south-east) in MX. No lane is rotated. The block's rows end 4.8 um inside the west and
+east edges and 3.78 um inside the north and south edges. Data run west to east, so
 the block is meant to be placed with its west edge toward the link receivers and its
 east edge toward the uplink serializers.
 
 All signal pins are on the west and east edges, along the spine's stretch, on Metal3
 and Metal5, 0.2 um wide and 0.72 um deep. The north and south edges have no pins. The
-table is read from ``build/pce_top/views/pce_top.lef``, and
+table is read from ``build/pce_top/views/pce_top.lef`` of the release run, and
 ``flow/pce_top/floorplan.tcl`` places the pins.
 
 ================================================ ====== ===================== ==============
 Ports                                            Edge   y, um                 Layers
 ================================================ ====== ===================== ==============
-``clk``                                          west   1,135.26              Metal3
-``pix_valid``, ``pix_sof``, ``pix_data``,        west   735.74 to 1,534.78    Metal3, Metal5
+``clk``                                          west   1,023.54              Metal3
+``pix_valid``, ``pix_sof``, ``pix_data``,        west   813.96 to 1,233.12    Metal3, Metal5
 ``pix_cfg``, ``rst_n``, ``scan_en``,
 ``test_mode``, ``scan_in``, ``scan_out``
-``out_valid``, ``out_ready``, ``out_data``,      east   1,031.42 to 1,215.58  Metal3, Metal5
+``out_valid``, ``out_ready``, ``out_data``,      east   838.32 to 1,217.16    Metal3, Metal5
 ``out_last``
 ================================================ ====== ===================== ==============
 
@@ -272,7 +276,7 @@ Power
 -----
 
 The block's supply pins are horizontal TopMetal2 stripes, 4 um wide, from x = 4.8 to
-4,535.04 um: 29 VDD stripes with their lower edge at y = 21.78 + 80k um and 28 VSS
+4,088.64 um: 26 VDD stripes with their lower edge at y = 21.78 + 80k um and 25 VSS
 stripes at y = 61.78 + 80k um, 40 um apart (``build/pce_top/views/pce_top.lef``). Below
 them the top's grid has TopMetal1 stripes on a 75.6 um pitch and Metal1 rails. The
 TopMetal2 stripes also cross the lanes' TopMetal1 supply pins, and TopMetal1 reaches the

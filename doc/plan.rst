@@ -530,44 +530,53 @@ Spine
 The spine is 4,093.60 x 440.40 um. The lanes' halos take 15 um at each of its long
 edges. Its middle holds the FIFO row, with a slot for the packer at the centre line,
 and two bands run along the row, one under the north lanes and one over the south
-lanes:
+lanes. The table gives the parts as built (runs/22) and what the placer put in them:
 
 ============================== ======================= ========================================
 Part                           x, um                   Holds
 ============================== ======================= ========================================
-west end                       4.8 to 320.5            pin registers and alignment, the
-                                                       configuration decoder, scan and reset
-                                                       entry, the clock entry
-``u_fifo0``, ``u_fifo1``       335.52 to 1,746.77      SRAMs in R0, pins facing the south band
-centre slot                    1,746.77 to 2,347.20    result capture and packer, CRC, the
-                                                       configuration loader, FIFO pointers,
-                                                       shared address and enable registers,
-                                                       the 512 last-beat marks
-``u_fifo2``, ``u_fifo3``       2,347.20 to 3,758.45    SRAMs in MX, pins facing the north band
-east end (output stage)        3,773.5 to 4,088.8      read pipeline end, skid buffer with its
-                                                       pointers and count, output register,
-                                                       ``out_*`` pins
-north band                     full length             lanes 0 and 1: inputs from the west end,
+west end                       4.8 to 271.1            pin registers and alignment, the reset
+                                                       synchronizer, scan entry, the clock
+                                                       entry
+``u_fifo0``, ``u_fifo1``       286.08 to 1,741.97      SRAMs in R0, pins facing the south band,
+                                                       84.91 um apart
+centre slot                    1,741.97 to 2,347.20    packer and CRC, the 512 last-beat marks,
+                                                       FIFO pointers, shared address and
+                                                       enable registers
+``u_fifo2``, ``u_fifo3``       2,347.20 to 3,803.09    SRAMs in MX, pins facing the north band,
+                                                       84.91 um apart
+east end                       3,818.1 to 4,088.8      the ``out_*`` port buffers and part of
+                                                       the output register
+south band                     full length, 136.98 um  lanes 2 and 3: inputs from the west end,
                                                        results and readback to the slot;
-                                                       ``u_fifo2`` and ``u_fifo3`` read and write
-                                                       registers and their wires
-south band                     full length             lanes 2 and 3 alike; ``u_fifo0`` and
-                                                       ``u_fifo1`` read and write registers, and
-                                                       their read and bypass data to the east end
+                                                       ``u_fifo0`` and ``u_fifo1`` read and
+                                                       write slices, their read and bypass data
+                                                       to the output stage; the configuration
+                                                       decoder and loader beside the lanes'
+                                                       pins; the skid buffer and most of the
+                                                       output register under ``u_fifo3``
+north band                     full length, 83.65 um   lanes 0 and 1 alike; ``u_fifo2`` and
+                                                       ``u_fifo3`` read and write slices
 ============================== ======================= ========================================
 
-The row stands at y = 913.50 um, which leaves a band of 110.10 um to the south lanes
-and 110.53 um to the north lanes, of which 95 um are rows outside the halos. The two
-SRAMs of a pair are 40.27 um apart, and the slot is 600.43 um wide, with 246,000 um²
-of rows for about 122,500 um² of logic: packer 36,200, loader 42,500, the last-beat
-marks with their read multiplexer about 41,800 and the pointers about 2,000 um² (the
-figures of release 1.0).
+The row stands at y = 940.38 um, 136.98 um from the south lanes and 83.65 um from the
+north lanes. The south band is the wider because it carries the west pair's data to
+the output stage as well as its lanes' wires (see the worst cut below). The row's
+north edge stands 0.8 um above a global routing cell's edge, and the SRAM edges that
+face the slot and the gaps stand on such edges, so that the routing cells beside them
+keep all their tracks; at 0.8 to 6 um off, the cells at the slot's corners overflowed
+(runs/22). The slot is 605.23 um wide, with 246,000 um² of rows for about
+122,500 um² of logic: packer 36,200, loader 42,500, the last-beat marks with their
+read multiplexer about 41,800 and the pointers about 2,000 um² (the figures of
+release 1.0). The loader came to stand west of the slot, in the south band beside
+the west lanes' pins.
 
 The FIFO is 512 x 128 bits, 32 bits in each SRAM, so the write register (the packer's
 ``w_data``) and the read register (``held_data``) are each four slices of 32 flops, one
-for each SRAM. Each slice stands at its own SRAM's pin edge, in the band on that
-side, because only about 1.0 ns is left after the SRAM's read of 7.21 ns (slow, with
-the 5% derate). The address, enable and control registers are shared by the four
+for each SRAM. Each slice stands at its own SRAM's pin edge, in the two rows off it,
+because only about 1.0 ns is left after the SRAM's read of 7.21 ns (slow, with the 5%
+derate). The floorplan script places each flop at its pin and holds it there through
+global placement. The address, enable and control registers are shared by the four
 SRAMs and stand in the slot. The east pair faces north and the west pair south, so
 that each band carries the data of two SRAMs only. The write slices also feed the
 FIFO bypass, so their data run on to the output stage too.
@@ -580,25 +589,28 @@ gates on the tree, the read path takes the skew that the tree leaves between an
 SRAM's branch and its slice, and the read and write paths' slack at the slow corner
 and hold at the fast corner are read at every stage and at sign-off.
 
-Wires cross the row at its ends, through the slot and through the two 40 um gaps of
-the pairs. Over an SRAM, Metal1 to Metal4 are blocked and Metal5 is cut by the
-grid's vias on the supply columns, so no signal crosses an SRAM. Along the row the
-bands carry the horizontal wires on Metal3 and Metal5 (0.42 um pitch), 262 tracks a
-layer in a 110 um band, about 400 after the router's reserve (30% on Metal3, 15% on
-Metal5). The worst cut is in the south band between ``u_fifo0`` and ``u_fifo1``
-(x = 1,745 um), at the slot's west edge, with about 326 signals: lane 3's inputs (42),
-lane 2's inputs and results (69), the two SRAMs' write data and the shared control
-(87), their read data to the east end (64) and their write data to the bypass (64).
-That is 80% of the tracks after the reserve. The configuration buses leave the
-loader in the slot and stay out of the bands. The north band's worst cut, at the
-slot's east edge, has about 186. The slot has about 1,600 vertical tracks on Metal2
-and Metal4 after the reserve.
+Wires cross the row at its ends, through the slot and through the two gaps of the
+pairs, which a placement blockage keeps free of cells: with cells and clock gates in
+a 40 um gap, and then with a gap of only the two halos, the wires crossing there
+overflowed global routing (runs/22). Over an SRAM, Metal1 to Metal4 are blocked and
+Metal5 is cut by the grid's vias on the supply columns, so no signal crosses an SRAM.
+Along the row the bands carry the horizontal wires on Metal3 and Metal5 (0.42 um
+pitch), 326 tracks a layer in the south band, about 520 after the router's reserve
+(25% on Metal3, 15% on Metal5). The worst cut is in the south band at the slot's west
+edge (x = 1,742 um), with about 326 signals: lane 3's inputs (42), lane 2's inputs and
+results (69), the west pair's write data and the shared control (87), their read data
+to the output stage (64) and their write data to the bypass (64). The north band's
+worst cut, at the slot's east edge, has about 186 against about 320 tracks after the
+reserve. The top reserves less of Metal2 (40%) and Metal3 (25%) than the lane,
+because a third of the spine's rows is filled and few cell pins compete for them.
+The slot has about 1,800 vertical tracks on Metal2 and Metal4 after the reserve.
 
-The output stage at the east end has 335.15 um from ``u_fifo3``'s east edge to the
-die edge, 147,600 um², against 133.55 x 820 um (109,500 um²) in release 1.0. The
-registers that ``out_ready`` reaches with no register between (the output register,
-the skid buffer's pointers and count) stand there, within 0.5 mm of the pin. A
-stage of 84 um there overflowed in release 1.0's global route.
+The output stage has 290.51 um from ``u_fifo3``'s east edge to the die edge,
+127,900 um², against 133.55 x 820 um (109,500 um²) in release 1.0. The placer put most
+of the output register, the skid buffer and its count in the south band under
+``u_fifo3``, 0.5 to 0.9 mm from the east pins, where ``out_ready`` to the skid count
+keeps 1.0 ns of setup slack in the flow (runs/22). A stage of 84 um there overflowed
+in release 1.0's global route.
 
 The top's inputs and scan ports lie on the spine's stretch of the west edge, 10 um
 inside its ends (y = 813.4 to 1,233.8 um), ``clk`` at the spine's centre line
@@ -621,7 +633,7 @@ shared control to the farthest SRAM pins    1.5 mm     0.5 + 1.5 + 0.2 = 2.2 ns
 SRAM read to its own read slice             0.1 mm     7.21 + 0.1 + 0.2 = 7.5 ns
 ``u_fifo0`` read slice to the output stage  3.6 mm     0.5 + 3.6 + 0.7 = 4.8 ns
 ``out_ready`` to the output register loads  0.5 mm     4.3 + 0.5 + 0.7 = 5.5 ns
-``out_ready`` to the skid count             0.5 mm     4.3 + 0.5 + 1.0 = 5.8 ns
+``out_ready`` to the skid count             0.9 mm     4.3 + 0.9 + 1.0 = 6.2 ns
 skid count to the read enable in the slot   1.9 mm     0.5 + 1.9 + 1.0 + 0.2 = 3.6 ns
 =========================================== ========== ===============================
 
@@ -658,7 +670,8 @@ Power grid
 The lane's TopMetal1 stripes keep their pattern from the core's west edge: 2.2 um
 wide, a VDD and a VSS stripe 37.8 um apart, every 75.6 um, the first VDD stripe
 13.6 um inside the core. The 1,977.6 um core holds 26 pairs, the last VSS stripe
-ending 34 um inside the core's east edge. The Metal5 straps over the lane's SRAMs keep
+ending 34 um inside the core's east edge; with a short VDD piece in the gap between
+``u_const_a`` and ``u_const_b`` the lane's abstract has 27 VDD and 26 VSS pin shapes. The Metal5 straps over the lane's SRAMs keep
 their 20 um pitch. Mirrored lanes carry the same stripes mirrored, which the top's
 TopMetal2 stripes cross anywhere.
 

@@ -50,6 +50,17 @@ Run                                Date       Level Stage reached          WNS, 
 20, release, pce_lane_eco          2026-12-24 lane  SIGNOFF PASS (release) 0.749    0        0.103    0        0        263,810
 20, release, pce_top_eco           2026-12-24 top   SIGNOFF PASS (release) 0.745    0        0.100    0        0        323,566
 20, release, flat                  2026-12-24 both  flat timing, IR sum    0.585    0        0.078    –        –        –
+21, lane at 1,996.80 x 778.20 um   2026-12-25 lane  GDS and views          0.555    0.000    0.100    0        0        not kept
+21, lane, clock branch midway      2026-12-25 lane  GDS and views          0.824    0.000    0.100    0        0        264,928
+21, lane whole sign-off, record    2026-12-25 lane  SIGNOFF PASS           0.834    0        0.098    0        0        260,360
+22, top, first row of four         2026-12-25 top   global route (failed)  –        –        –        201      –        –
+22, top, gap at two halos          2026-12-25 top   global route (failed)  –        –        –        169      –        –
+22, top, 80 um gap, row moved      2026-12-25 top   global route (failed)  –        –        –        2        –        –
+22, top, last routing-cell steps   2026-12-25 top   global route (failed)  –        –        –        1 to 9   –        –
+22, top at 4,093.6 x 2,046.8 um    2026-12-25 top   GDS and views          0.734    0.000    0.100    0        0        320,191
+22, top whole sign-off, release    2026-12-25 top   SIGNOFF PASS (release) 0.562    0        0.120    0        0        320,190
+22, ECO lane whole, release        2026-12-25 lane  SIGNOFF PASS (release) 0.834    0        0.098    0        0        260,390
+22, flat on sign-off parasitics    2026-12-25 both  flat timing, IR sum    0.377    0        0.068    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -90,6 +101,12 @@ Sources of the figures:
   ``20``); the top after the ECO gave the same figures except power.
 - The release 1.0 run: the clone's four ``build/signoff/*/report.json`` and the flat reports
   in ``build/flat`` (record ``20``), with the kit's extra DRC rules in runs of their own.
+- Runs 21 and 22 (release 1.1 outline): the flow's reports ``reports/12_final_timing_func.txt``,
+  ``floorplan_final.txt``, ``route_drc.rpt`` and ``congestion*.rpt`` and the global route logs of
+  the working tree's ``build/pce_lane`` and ``build/pce_top``, and the sign-off reports
+  ``build/signoff/pce_lane``, ``pce_top``, ``pce_lane_eco`` and the record runs
+  ``build/signoff/*_record`` of the same tree; the flat row from ``build/flat``. The lane's
+  first layout's cell area was not kept.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

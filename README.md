@@ -9,7 +9,7 @@ and sends the results as 128-bit frames with a CRC-32 through an SRAM FIFO on a
 valid/ready stream. A lane is a hardened partition, `pce_lane`, placed four times in
 the top, `pce_top`, with 20 SRAMs in all.
 
-![Placed and routed top, 4,540 x 2,270 um: four lanes, the spine and the FIFO SRAMs](doc/images/pce_top.png)
+![Placed and routed top, 4,093.6 x 2,046.8 um: four lanes turned toward the centre line, the spine with its row of four FIFO SRAMs](doc/images/pce_top.png)
 
 The released design is the one after the gain code 2 ECO: `rtl/`, the bench in `tb/` and
 the interface specification hold it. The design before the ECO stays buildable and
@@ -17,6 +17,19 @@ signed off from the same checkout: make takes the ECO's patches back into
 `build/pre_eco/src` and builds the levels `pce_lane` and `pce_top` from it; the ECO lane
 is made from the routed lane by a script, and the top after the ECO is the same top
 layout with the ECO lane's views and GDS (`eco/README.rst`).
+
+## Release 1.1 candidate
+
+Release 1.1 builds the released design of 1.0 in a smaller outline: a lane of
+1,996.80 x 778.20 um and a top of 4,093.6 x 2,046.8 um (8,378,780 um², 18.7% under
+1.0), with the FIFO SRAMs in one row of four (plan, section Floorplan; design review,
+O1 to O10). The function, the RTL, the ECO and every target stay as they were, and the
+scan stitch no longer leaves unloaded buffers (review E4). In the working tree, before
+the release run (runs/21 and runs/22): the lane's whole sign-off run passed and wrote its
+record, the top's and the ECO lane's whole runs passed with `--release`, and flat timing,
+flat clock insertion, the IR drop of both levels, the scan shift simulation and the
+four-state reset check passed. The release run from a clean checkout has not run yet;
+until it has, release 1.0 below is the signed-off design.
 
 ## Release 1.0
 
