@@ -345,7 +345,8 @@ through it.
        hold. The slices hang below their gates, and the tree's skew on these paths is
        read rather than assumed.
      - setup at slow and hold at fast of the FIFO read and write paths at every stage
-       and at sign-off
+       and at sign-off: 0.968 ns of read setup slack in the flow (runs/22), 0.948 ns
+       flat on the sign-off outputs (runs/23)
    * - O6
      - Release 1.0's worst flat setup path, from ``out_ready`` to the skid count
        (0.585 ns), had no place in the spine; in the slot it would gain 1.9 mm.
@@ -353,7 +354,8 @@ through it.
      - The run is in the plan's table. The placer put the skid count in the south band
        under ``u_fifo3``, 0.9 mm from the pin, not within the planned 0.5 mm; the path
        kept 1.0 ns of setup slack in the flow, where release 1.0's flow had less.
-     - setup at the ``out_ready`` input in the flow (runs/22), sign-off and flat
+     - setup at the ``out_ready`` input in the flow (runs/22, 1.004 ns), sign-off and
+       flat (runs/23: every port path keeps at least 0.967 ns at slow)
    * - O7
      - The south band's worst cut is at the slot's west edge with about 326 signals
        (bypass data included), not 210 at x = 1,190 um; the north band's has about 186.

@@ -12,21 +12,19 @@ specification, and the plan gives the floorplan, clocking and budgets.
 Every figure below names the report it comes from. Figures on the flow's own
 extraction, and the timing views that rest on it, are estimates. Figures from the
 sign-off runs use the sign-off command's own extraction at each corner. Unless a figure
-says otherwise, it comes from the release run (runs/20, commit ``a4e68ce``), in which
-``make signoff`` rebuilt both levels before and after the ECO from a clean checkout, with
-the route repair's hold margin of 0.1 ns. Its reports lie under that checkout's
-``build/`` at the paths named below; ``build/integration`` holds the figures that
-``make integration-figures`` (``scripts/integration/``) took from that checkout's build
-after the run. ``build/integ2`` and ``build/flat/flow_extraction`` are of earlier layouts
-with the hold margin of 0.05 ns (runs/13 and runs/17), in the working tree, and the
-figures from them are marked so.
+says otherwise, it comes from the release 1.1 run (runs/23, commit ``86176fd``), in
+which ``make signoff`` rebuilt both levels before and after the ECO from a clean
+checkout. Its reports lie under that checkout's ``build/`` at the paths named below;
+``build/integration`` holds the figures that ``make integration-figures``
+(``scripts/integration/``) took from that checkout's build after the run. Release 1.0's
+block (4,540 x 2,270 um, runs/20) is described in these notes at its commit, ``a4e68ce``.
 
 Hand-off
 --------
 
 ``make handoff`` collects both levels, before and after the ECO, into
 ``build/handoff/``, one folder for each level and state. The release run's
-``make signoff`` wrote it (44 files, manifest at commit ``a4e68ce``, tree clean), and its
+``make signoff`` wrote it (44 files, manifest at commit ``86176fd``, tree clean), and its
 plain SDC passed ``make sdc-check`` in all 16 sessions:
 
 ===================== ================= ===================================================
@@ -134,56 +132,38 @@ FIFO SRAMs, and in each lane 2,436 registers and the 6 clock pins of its SRAMs.
 ========================================================= ================ ================ ================
 Sinks, figure and source (ns)                             slow             typical          fast
 ========================================================= ================ ================ ================
-top's own registers, mean, sign-off run (1)               2.027            1.299            0.891
-top's registers and FIFO SRAMs, earliest to latest (2)    2.080 to 2.432   1.332 to 1.570   0.906 to 1.077
-lanes' ``clk`` pins, at their drivers in the top (2)      1.012 to 1.074   0.664 to 0.713   0.459 to 0.500
-lanes' registers and SRAMs, earliest to latest (2)        2.090 to 2.329   1.357 to 1.516   0.930 to 1.048
-all sinks, latest with 5% OCV (2)                         2.554            1.648            1.131
-all sinks, project's flat check (3)                       1.991 to 2.334   not run          0.889 to 1.078
-``clk`` clock tree path in the timing view, min / max (4) 1.716 / 2.147    1.152 / 1.476    0.822 / 1.088
+top's own registers, mean, sign-off run (1)               2.190            1.374            0.907
+all sinks, earliest to latest, flat check (2)             2.080 to 2.449   not run          0.909 to 1.089
+lanes' ``clk`` pins, at their drivers in the top (2)      0.982 to 0.996   not run          0.416 to 0.427
+lane's driver to its latest sink (2)                      1.248 to 1.260   not run          0.566 to 0.575
+``clk`` clock tree path in the timing view, min / max (3) 1.830 / 2.218    1.230 / 1.533    0.880 / 1.124
 ========================================================= ================ ================ ================
 
-(1) ``clock_arrival_clk_func_<corner>_ns`` in ``build/signoff/pce_top/report.json``
-(equal in ``build/signoff/pce_top_eco/report.json``), the mean clock arrival at the
-top's own registers, the reference of that run's port budgets. That run times the
-lanes by their timing views, so its figure leaves out the lanes' registers and the
-SRAMs.
+(1) ``clock_arrival_clk_func_<corner>_ns`` in ``build/signoff/pce_top/report.json`` of
+the release run (equal in ``build/signoff/pce_top_eco/report.json``), the mean clock
+arrival at the top's own registers, the reference of that run's port budgets. That run
+times the lanes by their timing views, so its figure leaves out the lanes' registers
+and the SRAMs.
 
-(2) Timer sessions on the sign-off runs' final netlists and per-corner SPEF of both
-levels (``build/signoff/pce_top`` with ``build/signoff/pce_lane``, and again with
-``build/signoff/pce_lane_eco``, which gave the same figures), ``clk`` driven with a
-0.1 ns edge and no driving cell, nominal delays unless OCV is named. Logs in
-``build/integ2/insertion_pre_<corner>.log`` and ``insertion_eco_<corner>.log``. These
-rows are of the earlier layouts (runs/13 and runs/17), since the release run does not
-repeat these sessions. The release run's top has 699 clock tree buffers and inverters
-where the earlier one had 648, so its figures differ. Row (3) and its note give the
-release run's figures, with OCV.
-
-(3) ``make clock-insertion`` in the release run, reports
+(2) ``make clock-insertion`` in the release run, reports
 ``build/flat/clock_insertion_func_slow.txt`` and ``_fast.txt``, on that run's sign-off
-outputs, with the constraints' ``sg13g2_buf_4`` driver on ``clk`` and 5% OCV, earliest
-to latest late arrival. It measured the specification's limits of 5.1 ns, 2.7 ns inside
-a lane and 0.8 ns of skew and met them, with a skew of 0.343 ns at slow and 0.189 ns at
-fast. The sink lists in the ``.rpt`` files beside the reports give the top's registers
-and FIFO SRAMs 1.991 to 2.334 ns at slow and 0.889 to 1.078 ns at fast, and the lanes'
-registers and SRAMs 2.005 to 2.215 ns and 0.930 to 1.039 ns
-(``build/integration/insertion.txt``). The drivers of the lanes' ``clk`` pins see the
-edge at 0.873 to 0.911 ns at slow and 0.435 to 0.463 ns at fast, and from there to the
-latest lane sink takes 1.299 to 1.315 ns at slow and 0.573 to 0.576 ns at fast. The same check on the flow's own extraction of the earlier layouts
-(``build/flat/flow_extraction``, an estimate) gave 2.108 to 2.457 ns at slow and 0.959
-to 1.157 ns at fast.
+outputs of both levels, with the constraints' ``sg13g2_buf_4`` driver on ``clk`` and 5%
+OCV. It measured the specification's limits of 5.1 ns, 2.7 ns inside a lane and 0.8 ns
+of skew and met them, with a skew of 0.369 ns at slow and 0.180 ns at fast. The earliest
+sinks are the lanes' ``u_mean`` clock pins and the latest the FIFO SRAMs' clock pins,
+whose branches stand at the far ends of the FIFO row. The same check after the ECO
+(``build/flat_eco/clock_insertion_*``) gave the same figures.
 
-(4) ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
+(3) ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
 ``pce_top_<corner>.lib``, rise, at an input edge of 0.1 ns (estimate, flow's
-extraction; ``build/integration/view_arcs.txt`` for slow and fast). The chip's tree
-builder can balance with these tables.
+extraction; ``build/integration/view_arcs.txt`` for slow and fast, the same script on
+``pce_top_typ.lib`` for typical). The chip's tree builder can balance with these tables.
 
-With OCV the sinks span 0.343 ns at the slow corner and 0.189 ns at the fast corner
-(row (3)). Balancing the chip's tree to the middle of that span (about 2.16 ns at slow
-and 0.98 ns at fast) puts every sink of the block within 0.18 ns of that target at the
-slow corner. The check does not time the typical corner. The ECO kept the lanes'
-clock trees, so these figures hold before and after it, and the same check after the
-ECO (``build/flat_eco/clock_insertion_*``) gave the same figures.
+With OCV the sinks span 0.369 ns at the slow corner and 0.180 ns at the fast corner.
+Balancing the chip's tree to the middle of that span (about 2.26 ns at slow and 1.00 ns
+at fast) puts every sink of the block within 0.19 ns of that target at the slow corner.
+The check does not time the typical corner. The ECO kept the lanes' clock trees, so
+these figures hold before and after it.
 
 Reset
 -----
@@ -231,20 +211,19 @@ The timing views give the same ports against the ``clk`` pin, so they include th
 block's clock insertion. The worst values of each group (the largest setup and hold
 constraint, and the range of clock-to-output delays, early to late), at a 0.1 ns edge on
 clock and data and a 10 fF load, from ``build/pce_top/views/pce_top_<corner>.lib`` of the
-release run (estimate; ``build/integration/view_arcs.txt``, equal for the views after
-the ECO):
+release run (estimate; ``build/integration/view_arcs.txt``):
 
 ====================== ===================== =====================
 Arc (ns)               slow                  fast
 ====================== ===================== =====================
-``pix_*`` setup        −0.09                 −0.12
-``pix_*`` hold         1.55                  0.77
-``out_ready`` setup    1.40                  0.45
-``out_ready`` hold     1.07                  0.61
-``clk`` to ``out_*``   2.53 to 3.43          1.18 to 1.58
+``pix_*`` setup        −0.47                 −0.30
+``pix_*`` hold         1.51                  0.76
+``out_ready`` setup    0.75                  0.25
+``out_ready`` hold     1.35                  0.65
+``clk`` to ``out_*``   2.84 to 3.67          1.26 to 1.61
 ====================== ===================== =====================
 
-An input must therefore be held about 1.55 ns after the edge at the ``clk`` pin at the
+An input must therefore be held about 1.51 ns after the edge at the ``clk`` pin at the
 slow corner. With the chip's tree balanced as above, the neighbours' launching registers
 see their edge about as late as the block's port registers, and the specification's
 minimum input delay of 0 ns, counted from the mean arrival at those registers, covers
@@ -262,15 +241,15 @@ slacks:
 =================== ============== ============== ============== ==============
 Slack (ns)          ``func`` slow  ``func`` fast  ``shift`` slow ``shift`` fast
 =================== ============== ============== ============== ==============
-setup               0.585          2.729          17.017         19.766
-hold                0.202          0.078          0.202          0.078
+setup               0.377          2.895          16.819         19.676
+hold                0.241          0.068          0.241          0.068
 =================== ============== ============== ============== ==============
 
-The worst setup at slow is at the ``out_ready`` input and the worst hold at fast at
-``pix_sof``, both against the constraints' port budgets; inside the lanes the worst are
-0.718 ns setup at slow and 0.086 ns hold at fast. With the ECO lane (the top after the
-ECO and its lane, ``build/flat_eco/``) the figures are the same to within 13 ps (setup
-0.573 ns at slow and hold 0.073 ns at fast in ``func``).
+The worst setup at slow runs inside the spine, from the configuration loader's read
+pointer to the enable of lane 3's port clock gate, and the worst hold at fast is at
+``pix_data[62]``, against the constraints' port budget. Inside the lanes the worst are
+0.799 ns setup at slow and 0.085 ns hold at fast. With the ECO lane (the top after the
+ECO and its lane, ``build/flat_eco/``) every worst slack of the table is the same.
 
 Power
 -----
@@ -296,20 +275,21 @@ the lanes' supply pins (``make ir-levels`` in the release run, report
 ======= ============= =================== ================= =============== ============
 Rail    Inside a lane Top at lane's pins  Lane and top      Top, worst      Block, worst
 ======= ============= =================== ================= =============== ============
-VDD     0.537 mV      0.225 mV            0.762 mV          0.699 mV        0.064%
-VSS     0.551 mV      0.210 mV            0.761 mV          1.040 mV        0.087%
+VDD     0.465 mV      0.223 mV            0.688 mV          0.836 mV        0.070%
+VSS     0.469 mV      0.251 mV            0.720 mV          0.835 mV        0.070%
 ======= ============= =================== ================= =============== ============
 
 After the ECO, on ``build/signoff/pce_lane_eco`` and ``build/signoff/pce_top_eco``
-(``build/flat_eco/ir_levels.txt``), every figure is the same. Percentages are of 1.2 V.
+(``build/flat_eco/ir_levels.txt``), every figure is the same. Percentages are of 1.2 V;
+the top's worst drops are those of its sign-off run (``build/signoff/pce_top/ir/``).
 
-The block uses at most 0.087% of the 3%, with the stripes held ideal along their
+The block uses at most 0.070% of the 3%, with the stripes held ideal along their
 length. The rest is the chip's, and it includes the drop along the stripes themselves.
-A stripe is 16.4 Ω from end to end (0.0145 Ω a square in the kit's technology LEF). The
-block draws 63.4 mA at 1.2 V in the bench workload (76.1 mW, the top's sign-off run
-before and after the ECO), about 2.2 mA a VDD stripe if spread evenly. Fed at both ends
-only, the middle of a stripe then sits about 4.5 mV (0.4%) below its ends. This is an
-estimate by hand, not a run. The stripes over the lanes draw more than the average.
+A stripe is 14.8 Ω from end to end (0.0145 Ω a square in the kit's technology LEF). The
+block draws 62.8 mA at 1.2 V in the bench workload (75.32 mW, the top's sign-off run),
+about 2.4 mA a VDD stripe if spread evenly. Fed at both ends only, the middle of a
+stripe then sits about 4.4 mV (0.37%) below its ends. This is an estimate by hand, not
+a run. The stripes over the lanes draw more than the average.
 
 Fill and density
 ----------------
@@ -335,20 +315,20 @@ outline (``build/integration/density_top_eco.txt``):
 =========== ========== =====================
 Layer       Block      Kit's global range
 =========== ========== =====================
-Activ       30.1%      35% to 55%
-GatPoly     25.0%      at least 15%
-Metal1      21.7%      35% to 60%
-Metal2      12.9%      35% to 60%
-Metal3      15.8%      35% to 60%
-Metal4      13.6%      35% to 60%
-Metal5      7.7%       35% to 60%
-TopMetal1   7.7%       25% to 70%
-TopMetal2   10.0%      25% to 70%
+Activ       30.3%      35% to 55%
+GatPoly     22.5%      at least 15%
+Metal1      23.8%      35% to 60%
+Metal2      15.7%      35% to 60%
+Metal3      19.2%      35% to 60%
+Metal4      16.6%      35% to 60%
+Metal5      9.7%       35% to 60%
+TopMetal1   8.1%       25% to 70%
+TopMetal2   9.9%       25% to 70%
 =========== ========== =====================
 
-The 800 um window checks of the kit's density deck were started on the earlier
-layouts' GDS and stopped unfinished after 22 minutes, so the block's window densities
-are not known.
+The 800 um window checks of the kit's density deck were started on release 1.0's GDS
+and stopped unfinished after 22 minutes, and were not run on release 1.1's, so the
+block's window densities are not known.
 The fill must be drawn on the merged GDS, not on the abstract, which obstructs every
 layer over the block. The plan does not discuss fill, and the sign-off runs note that
 density was not checked.
@@ -383,7 +363,7 @@ Gain code 2 after the ECO
 
 The ECO changed nothing that the chip team sees at the pins. Ports, pin shapes,
 outline, abstract and clock trees are those of the block before the ECO, and the flat
-timing of the top with the ECO lane gave the same worst slacks to within 13 ps.
+timing of the top with the ECO lane gave the same worst slacks.
 
 What changed is the meaning of gain code 2 (the interface specification, section Lane
 processing). A pixel with code 2 is now masked like a pixel whose mask bit is set. Its
@@ -418,24 +398,25 @@ the instance names that the flow gives its cells (``build/integration/cells.txt`
 ======================================================= ========== ========== ==========
 Cells                                                   lane       ECO lane   top's own
 ======================================================= ========== ========== ==========
-logic and buffers from synthesis                        7,554      7,557      5,914
+logic and buffers from synthesis                        7,555      7,558      5,900
 registers (``sg13g2_sdfrbpq_1`` and ``_2``)             2,436      2,436      3,198
 clock gates (``sg13g2_slgcp_1``)                        6          6          38
-clock tree buffers and inverters (``clkbuf_*``)         607        607        699
-repair buffers (timing, slew, fanout, port buffers)     2,044      2,044      3,604
-hold buffers and delay cells (``hold*``)                529        529        861
-tie cells                                               672        672        1,034
-antenna diodes (``sg13g2_antennanp``)                   5          5          472
-**counted in the README**                               **13,853** **13,856** **15,820**
-fill cells, not counted                                 51,219     51,220     180,963
+clock tree buffers and inverters (``clkbuf_*``)         439        439        734
+repair buffers (timing, slew, fanout, port buffers)     1,841      1,841      3,326
+hold buffers and delay cells (``hold*``)                509        509        985
+tie cells                                               671        671        1,033
+antenna diodes (``sg13g2_antennanp``)                   2          2          484
+**counted in the README**                               **13,459** **13,462** **15,698**
+fill cells, not counted                                 51,077     51,075     48,444
 SRAMs, not counted                                      4          4          4
 lanes, not counted                                      –          –          4
-components in the DEF                                   65,076     65,080     196,791
+components in the DEF                                   64,540     64,541     64,150
 ======================================================= ========== ========== ==========
 
-The block before the ECO counts 4 x 13,853 + 15,820 = 71,232 cells, and after it
-71,244. Of the top's antenna diodes, 456 sit beside the lanes' input pins and beside
-the gates that the lanes drive (``flow/pce_top/antenna.tcl``).
+The block before the ECO counts 4 x 13,459 + 15,698 = 69,534 cells, and after it
+69,546, against 71,232 and 71,244 in release 1.0. Of the top's antenna diodes, 456 sit
+beside the lanes' input pins and beside the gates that the lanes drive
+(``flow/pce_top/antenna.tcl``).
 
 Known weaknesses
 ----------------
@@ -449,11 +430,9 @@ Known weaknesses
   the reason for each.
 * The FIFO keeps each entry's ``out_last`` bit in a 512-bit register array beside the
   SRAMs, which costs area.
-* The top's DRC reads each lane as a black box. In the release run the top's extra-rule
-  run left no marker in any of its reports (``build/signoff/extra/pce_top-drc/drc``);
-  the earlier layout of runs/19 had one Metal3 piece under the least area (``M3.d``)
-  marked inside the north-east lane, not counted. The lane's own DRC, extra rules
-  included, passed on the whole lane.
+* The top's DRC reads each lane as a black box. The lane's own DRC, extra rules
+  included, passed on the whole lane; the top's extra-rule run is in the release
+  record (runs/23).
 * The block carries no metal or Activ fill, and its 800 um window densities were not
   measured (see Fill and density).
 * No test mode other than scan shift is timed, and no test patterns are delivered.

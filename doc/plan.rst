@@ -62,19 +62,21 @@ tree drives each lane's ``clk`` pin.
 =================================== ============ ========= ===========================
 Budget                              Limit        Plan      Measured, slow corner
 =================================== ============ ========= ===========================
-block pin to any sink               5.1 ns       3.8 ns    2.383 ns
-inside a lane (lane pin to sinks)   2.7 ns       2.0 ns    1.18 to 1.20 ns
-top trunk to a lane's ``clk`` pin   (5.1 − 2.7)  1.8 ns    about 1.2 ns
-skew between any two sinks          0.8 ns       0.5 ns    0.480 ns
+block pin to any sink               5.1 ns       3.8 ns    2.449 ns
+inside a lane (lane pin to sinks)   2.7 ns       2.0 ns    1.248 to 1.260 ns
+top trunk to a lane's ``clk`` pin   (5.1 − 2.7)  1.8 ns    0.982 to 0.996 ns
+skew between any two sinks          0.8 ns       0.5 ns    0.369 ns
 =================================== ============ ========= ===========================
 
-The measured column comes from the flat clock insertion script on the final layouts
-of commit 82ec8a9, with the flow's own extraction, so it is an estimate until the
-sign-off command's extraction confirms it.
+The measured column comes from the flat clock insertion check of release 1.1's
+``make signoff`` (runs/23) on the sign-off runs' netlists and extraction of both levels,
+with 5% OCV. Release 1.0's figures are in runs/20.
 
 The top's tree balances its own registers and the FIFO SRAMs to the lanes' mean
 internal latency, which it takes from the lanes' timing views. Skew is never spent
-on the SRAM read paths or on hold across the boundary (see Timing).
+on the SRAM read paths or on hold across the boundary (see Timing), with one
+exception: the FIFO's read slices hang below a clock gate that all four FIFO SRAMs
+share, so their read paths take the tree's skew (section Floorplan, Spine).
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``pce_clock_gate``. ``scan_en``
 drives every gate's ``SCE``, so all gates are open in ``shift``.
@@ -682,6 +684,48 @@ VDD and one VSS stripe stand in the 49.92 um channel, 37.8 um apart. TopMetal2 k
 lane. Each FIFO SRAM gets a TopMetal1 stripe on each of its Metal4 supply columns, as
 before, whatever its orientation.
 
+Release 1.0 against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure names the run that made it: runs/20 is release 1.0's ``make signoff`` and
+runs/23 release 1.1's, both from a clean checkout. Sign-off figures are the sign-off
+command's on its own extraction; flat figures are the project's flat checks on the
+sign-off runs' netlists and parasitics. Setup is at the slow corner and hold at the
+fast corner unless the row says otherwise. The figures are those before the ECO; the
+ECO table (section ECO) gives both states.
+
+=================================== =========================== ===========================
+Figure                              Release 1.0 (runs/20)       Release 1.1 (runs/23)
+=================================== =========================== ===========================
+die                                 4,540 x 2,270 um            4,093.6 x 2,046.8 um
+die area                            10,305,800 um²              8,378,780 um² (−18.7%)
+lane                                2,220 x 700 um              1,996.80 x 778.20 um
+spine                               820 um                      440.40 um
+spine utilization (1)               11.4%                       34.0%
+lane utilization (2)                52.8%                       52.7%
+wire length, lane / top             0.660 / 1.673 m             0.623 / 1.721 m
+lane setup / hold / hold at slow    0.749 / 0.103 / 0.300 ns    0.834 / 0.098 / 0.274 ns
+top setup / hold / hold at slow     0.745 / 0.100 / 0.247 ns    0.562 / 0.120 / 0.369 ns
+flat setup / hold                   0.585 / 0.078 ns            0.377 / 0.068 ns
+flat hold at slow                   –                           0.241 ns
+insertion, block / lanes, slow      2.334 / 1.299 to 1.315 ns   2.449 / 1.248 to 1.260 ns
+skew, all sinks, slow / fast        0.343 / 0.189 ns            0.369 / 0.180 ns
+power, lane / block, typical        16.13 / 76.11 mW            15.79 / 75.32 mW
+IR of both levels, VDD / VSS        0.762 / 0.761 mV            0.688 / 0.720 mV
+cells placed, lane / top / block    13,853 / 15,820 / 71,232    13,459 / 15,698 / 69,534
+DRC markers, both levels            0                           0
+``make signoff``                    154 min                     109 min
+=================================== =========================== ===========================
+
+(1) The sign-off run's cell area of the top over the rows that the floorplan check
+counts in the spine (2,831,495 um² in 1.0, 941,688 um² in 1.1). (2) Cells and SRAMs
+over the core, from the sign-off run's cell area.
+
+The flat setup is lower in 1.1: its worst path runs from the configuration loader's
+read pointer to the enable of lane 3's port clock gate across the slot (0.377 ns),
+where release 1.0's was at the ``out_ready`` input. The lanes' insertion is shorter
+and the block's longer, because the FIFO SRAMs stand farther from the clock port.
+
 Release 1.0 outline
 ~~~~~~~~~~~~~~~~~~~
 
@@ -764,7 +808,8 @@ Outlines from the first full pass
 At 52% utilization the lane is 2,220 x 700 um: the sign-off command measures the
 routed lane at 52.8% (cells and macros over the core, runs/11), and the floorplan
 check 51.9% after placement. The top that follows from it is 4,540 x 2,270 um, a 2:1
-rectangle with an 820 um spine.
+rectangle with an 820 um spine. Release 1.1 replaced both outlines (section
+Floorplan).
 
 ECO
 ---
@@ -784,26 +829,25 @@ specification hold it, and make rebuilds the design before the ECO from them by 
 patches in reverse (the ECO's notes in ``eco/``). The top's own layout does not change:
 the ECO lane keeps the lane's outline, pins and abstract.
 
-Figures before and after the ECO, from the release run (runs/20, commit ``a4e68ce``), in
-which all four configurations passed their whole runs with ``--release``. Sign-off figures
-are the sign-off command's; flat figures come from the flat scripts on the sign-off runs'
-netlists and parasitics. The top's layout of this run carries the fix of the lost spare
-flag (design review, E5), so its figures differ from those of runs/19.
+Figures before and after the ECO, from release 1.1's run (runs/23, commit ``86176fd``),
+in which all four configurations passed their whole runs with ``--release``. Sign-off
+figures are the sign-off command's; flat figures come from the flat scripts on the
+sign-off runs' netlists and parasitics. Release 1.0's are in runs/20.
 
 =============================== ====================== ====================== ===============
 Figure                          Before the ECO         After the ECO          Runs
 =============================== ====================== ====================== ===============
-Cells added / moved in the lane –                      3 / 0                  runs/20
-Lane setup / hold (fast), ns    0.749 / 0.103          0.749 / 0.103          runs/20
-Top setup / hold (fast), ns     0.745 / 0.100          0.745 / 0.100          runs/20
-Flat setup / hold (fast), ns    0.585 / 0.078          0.573 / 0.073          runs/20
-Flat insertion / skew, slow, ns 2.334 / 0.343          2.334 / 0.343          runs/20
-Power, lane / block, mW         16.13 / 76.11          16.12 / 76.10          runs/20
-IR, lane / top, % of 1.2 V      0.046 / 0.087          0.046 / 0.087          runs/20
-IR of both levels, VDD / VSS    0.762 / 0.761 mV       0.762 / 0.761 mV       runs/20
+Cells added / moved in the lane –                      3 / 0                  runs/23
+Lane setup / hold (fast), ns    0.834 / 0.098          0.834 / 0.098          runs/23
+Top setup / hold (fast), ns     0.562 / 0.120          0.562 / 0.120          runs/23
+Flat setup / hold (fast), ns    0.377 / 0.068          0.377 / 0.068          runs/23
+Flat insertion / skew, slow, ns 2.449 / 0.369          2.449 / 0.369          runs/23
+Power, lane / block, mW         15.79 / 75.32          15.79 / 75.30          runs/23
+IR, lane / top, % of 1.2 V      0.039 / 0.070          0.039 / 0.070          runs/23
+IR of both levels, VDD / VSS    0.688 / 0.720 mV       0.688 / 0.720 mV       runs/23
 =============================== ====================== ====================== ===============
 
-The flat setup at slow is at the ``out_ready`` input (to the FIFO's skid count), whose
-budget the constraints set; inside the lanes it is 0.718 ns. The flat hold at fast is at
-an input port of the top (``pix_sof`` to its first register); inside the lanes it is
-0.086 ns in both states.
+The flat setup at slow is at the enable of lane 3's port clock gate in the configuration
+loader; inside the lanes it is 0.799 ns. The flat hold at fast is at an input port of
+the top (``pix_data[62]`` to its first register); inside the lanes it is 0.085 ns in both
+states.

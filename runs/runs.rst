@@ -61,6 +61,11 @@ Run                                Date       Level Stage reached          WNS, 
 22, top whole sign-off, release    2026-12-25 top   SIGNOFF PASS (release) 0.562    0        0.120    0        0        320,190
 22, ECO lane whole, release        2026-12-25 lane  SIGNOFF PASS (release) 0.834    0        0.098    0        0        260,390
 22, flat on sign-off parasitics    2026-12-25 both  flat timing, IR sum    0.377    0        0.068    –        –        –
+23, release 1.1, pce_lane          2026-12-25 lane  SIGNOFF PASS (release) 0.834    0        0.098    0        0        260,356
+23, release 1.1, pce_top           2026-12-25 top   SIGNOFF PASS (release) 0.562    0        0.120    0        0        320,191
+23, release 1.1, pce_lane_eco      2026-12-25 lane  SIGNOFF PASS (release) 0.834    0        0.098    0        0        260,386
+23, release 1.1, pce_top_eco       2026-12-25 top   SIGNOFF PASS (release) 0.562    0        0.120    0        0        320,191
+23, release 1.1, flat              2026-12-25 both  flat timing, IR sum    0.377    0        0.068    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -107,6 +112,8 @@ Sources of the figures:
   ``build/signoff/pce_lane``, ``pce_top``, ``pce_lane_eco`` and the record runs
   ``build/signoff/*_record`` of the same tree; the flat row from ``build/flat``. The lane's
   first layout's cell area was not kept.
+- The release 1.1 run: the clone's four ``build/signoff/*/report.json`` and the flat reports
+  in ``build/flat`` (record ``23``), with the kit's extra DRC rules in runs of their own.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 
