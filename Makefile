@@ -132,7 +132,7 @@ $(eval $(call layout_stage,2_floorplan,floorplan,1_synth.v,flow/%/floorplan.tcl 
 $(eval $(call layout_stage,3_scan,scan_swap,2_floorplan.odb))
 $(eval $(call layout_stage,4_grid,grid,3_scan.odb,flow/%/grid.tcl))
 $(eval $(call layout_stage,5_gplace,global_place,4_grid.odb))
-$(eval $(call layout_stage,6_stitch,scan_stitch,5_gplace.odb))
+$(eval $(call layout_stage,6_stitch,scan_stitch,5_gplace.odb,flow/common/spares.tcl flow/common/spare_cells.tcl flow/%/spares.tcl))
 $(eval $(call layout_stage,7_repair,repair,6_stitch.odb))
 $(eval $(call layout_stage,8_place,detail_place,7_repair.odb))
 $(eval $(call layout_stage,9_clock,clock,8_place.odb,flow/%/clock.tcl flow/common/clock_branches.tcl))
@@ -202,10 +202,13 @@ TOP_HANDOFF := $(foreach v,.lef _slow.lib _typ.lib _fast.lib .gds .v .spef,$(TOP
 top-views: $(TOP_HANDOFF)
 
 # Floorplan and scan targets
+# FLOORPLAN_CHECK LEVEL DEF REPORT SPARE_RECORD
 FLOORPLAN_CHECK = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_DEF=$(2) FLOW_MACROS="$(MACROS_$(1))" FLOW_REPORT=$(3) \
-	$(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
-$(BUILD)/%/reports/floorplan.txt: $(BUILD)/%/8_place.odb scripts/check_floorplan.tcl flow/%/setup.tcl flow/%/targets.tcl $$(wildcard flow/$$*/outline.tcl)
-	FLOW_LEGAL=1 $(call FLOORPLAN_CHECK,$*,$(BUILD)/$*/8_place.def,$@)
+	FLOW_SPARES=$(4) $(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
+FLOORPLAN_INPUTS = scripts/check_floorplan.tcl flow/%/setup.tcl flow/%/targets.tcl $$(wildcard flow/$$*/outline.tcl) \
+	flow/common/spare_cells.tcl flow/%/spares.tcl
+$(BUILD)/%/reports/floorplan.txt: $(BUILD)/%/8_place.odb $(FLOORPLAN_INPUTS)
+	FLOW_LEGAL=1 $(call FLOORPLAN_CHECK,$*,$(BUILD)/$*/8_place.def,$@,$(BUILD)/$*/reports/spares.txt)
 
 check-floorplan: $(LANE)/reports/floorplan.txt $(TOP)/reports/floorplan.txt
 
@@ -225,17 +228,17 @@ CHECKS := $(BUILD)/checks
 FLOORPLAN_CASE := tests/cases/check_floorplan
 
 check-floorplan-bad:
-	$(call expect_failure,check_floorplan,$(call FLOORPLAN_CHECK,pce_lane,$(FLOORPLAN_CASE)/lane_bad.def,$(CHECKS)/floorplan_bad.txt),$(CHECKS)/floorplan_bad.log,$(FLOORPLAN_CASE)/lane_bad.expected)
+	$(call expect_failure,check_floorplan,$(call FLOORPLAN_CHECK,pce_lane,$(FLOORPLAN_CASE)/lane_bad.def,$(CHECKS)/floorplan_bad.txt,$(FLOORPLAN_CASE)/lane_bad_spares.txt),$(CHECKS)/floorplan_bad.log,$(FLOORPLAN_CASE)/lane_bad.expected)
 
 # CI: the lane from synthesis through global placement and scan stitch, with its checks
 ci-flow: $(LANE)/6_stitch.odb
 	$(call run_layout,ci_check,$(LANE)/6_stitch.odb,$(LANE),SIGNOFF_MODE=func)
 	$(call run_layout,ci_check,$(LANE)/6_stitch.odb,$(LANE),SIGNOFF_MODE=shift)
-	$(call FLOORPLAN_CHECK,pce_lane,$(LANE)/6_stitch.def,$(LANE)/reports/floorplan_ci.txt)
+	$(call FLOORPLAN_CHECK,pce_lane,$(LANE)/6_stitch.def,$(LANE)/reports/floorplan_ci.txt,$(LANE)/reports/spares.txt)
 
 # Floorplan targets on the routed layouts
-$(BUILD)/%/reports/floorplan_final.txt: $(BUILD)/%/12_final.odb scripts/check_floorplan.tcl flow/%/setup.tcl flow/%/targets.tcl $$(wildcard flow/$$*/outline.tcl)
-	FLOW_LEGAL=1 $(call FLOORPLAN_CHECK,$*,$(BUILD)/$*/12_final.def,$@)
+$(BUILD)/%/reports/floorplan_final.txt: $(BUILD)/%/12_final.odb $(FLOORPLAN_INPUTS)
+	FLOW_LEGAL=1 $(call FLOORPLAN_CHECK,$*,$(BUILD)/$*/12_final.def,$@,$(BUILD)/$*/reports/spares.txt)
 
 check-floorplan-final: $(LANE)/reports/floorplan_final.txt $(TOP)/reports/floorplan_final.txt
 

@@ -40,6 +40,23 @@ proc check {name passed text} {
     }
 }
 
+# Whether a net is tied low or high by a tie cell: low, high or empty
+proc tie_kind {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal] && $master eq $::spare_tie_low} {
+            return low
+        }
+        if {[$iterm isOutputSignal] && $master eq $::spare_tie_high} {
+            return high
+        }
+    }
+    return ""
+}
+
 # True where the box lies in a region of the layout's die: north, south or a window {x0 y0 x1 y1}
 proc in_region {left bottom right top region} {
     lassign $::layout_box die_left die_bottom die_right die_top
@@ -295,6 +312,290 @@ if {[catch {
     set missing [lmap layer $grid_layers {expr {$layer ni $grid_used ? $layer : [continue]}}]
     check "grid layers" [expr {![llength $stray] && ![llength $missing]}] \
         "stripes on $grid_used, planned $grid_layers[expr {[llength $stray] ? ", not planned: $stray" : ""}][expr {[llength $missing] ? ", missing: $missing" : ""}]"
+
+    # Spare cells: the stitch stage's record, the group definition and the level's groups
+    if {![info exists ::env(FLOW_SPARES)]} {
+        error "FLOW_SPARES is not set, so there is no spare record"
+    }
+    set spare_record $::env(FLOW_SPARES)
+    if {![file readable $spare_record]} {
+        error "no spare record $spare_record"
+    }
+    source flow/common/spare_cells.tcl
+    source flow/$block/spares.tcl
+    set recorded {}
+    set stream [open $spare_record]
+    set line_number 0
+    while {[gets $stream line] >= 0} {
+        incr line_number
+        if {[regexp {^\s*(#.*)?$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(R0|R90|R180|R270|MX|MY|MXR90|MYR90)\s*$} \
+                $line - group name master x y orientation]
+            || ![string is double -strict $x] || ![string is double -strict $y]
+            || ![regexp {^[0-9]+$} [string range $name [string length "spare_${group}_"] end]]
+            || ![string match "spare_${group}_*" $name] || [dict exists $recorded $name]} {
+            close $stream
+            error "spare record $spare_record line $line_number not understood: $line"
+        }
+        dict set recorded $name [list $group $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orientation]
+    }
+    close $stream
+    if {![dict size $recorded]} {
+        error "spare record $spare_record lists no cells"
+    }
+    set groups [lsort -unique [lmap {name place} $recorded {lindex $place 0}]]
+
+    # What a group holds: its cells and the tie cells for their tied inputs
+    set group_cells {}
+    foreach {master count} $spare_cells {
+        dict incr group_cells $master $count
+    }
+    set low_loads 0
+    set high_loads 0
+    dict for {master count} $group_cells {
+        set view [[ord::get_db] findMaster $master]
+        if {$view eq "NULL"} {
+            error "no view of spare master $master"
+        }
+        foreach mterm [$view getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            if {$master ne $spare_flop || [$mterm getName] eq "D"} {
+                incr low_loads $count
+            } elseif {[$mterm getName] eq "RESET_B"} {
+                incr high_loads $count
+            }
+        }
+    }
+    dict incr group_cells $spare_tie_low [expr {($low_loads + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+    dict incr group_cells $spare_tie_high [expr {($high_loads + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+    set group_size [tcl::mathop::+ {*}[dict values $group_cells]]
+
+    # Spare cells in the layout, by group and master
+    set spares {}
+    set layout_count {}
+    set record_count {}
+    set kinds {gates 0 flops 0 tie-low 0 tie-high 0}
+    set kind_of [list $spare_flop flops $spare_tie_low tie-low $spare_tie_high tie-high]
+    foreach inst $cells {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        lappend spares $inst
+        set master [[$inst getMaster] getName]
+        if {![regexp {^spare_(.+)_[0-9]+$} $name - group]} {
+            set group "?"
+        }
+        dict incr layout_count [list $group $master]
+        dict incr layout_count [list * $master]
+        dict incr kinds [expr {[dict exists $kind_of $master] ? [dict get $kind_of $master] : "gates"}]
+    }
+    dict for {name place} $recorded {
+        lassign $place group master
+        dict incr record_count [list $group $master]
+        dict incr record_count [list * $master]
+    }
+
+    # Spare count by group, and over all groups against the record
+    set wrong {}
+    foreach group [concat $groups *] {
+        set masters [dict keys $group_cells]
+        foreach key [concat [dict keys $layout_count] [dict keys $record_count]] {
+            if {[lindex $key 0] eq $group} {
+                lappend masters [lindex $key 1]
+            }
+        }
+        foreach master [lsort -unique $masters] {
+            set key [list $group $master]
+            set placed [expr {[dict exists $layout_count $key] ? [dict get $layout_count $key] : 0}]
+            set listed [expr {[dict exists $record_count $key] ? [dict get $record_count $key] : 0}]
+            set defined [expr {[dict exists $group_cells $master] ? [dict get $group_cells $master] : 0}]
+            if {$group eq "*"} {
+                set defined $listed
+            }
+            if {$placed != $defined || $placed != $listed} {
+                lappend wrong "[expr {$group eq {*} ? {all groups} : $group}]: $placed $master, defined $defined, recorded $listed"
+            }
+        }
+    }
+    set planned [lsort [lmap group $spare_groups {lindex $group 0}]]
+    if {$planned ne [lsort $groups]} {
+        lappend wrong "groups recorded [llength $groups], planned [llength $planned]"
+    }
+    check "spare count" [expr {![llength $wrong]}] \
+        "[llength $spares] cells in [llength $groups] group[expr {[llength $groups] == 1 ? {} : {s}}] ([join [lmap {kind count} $kinds {list $count $kind}] {, }]), $group_size a group[expr {[llength $wrong] ? "; [join [lrange $wrong 0 4] {; }]" : {}}]"
+
+    # Spare places: as recorded and fixed
+    set missing {}
+    set moved {}
+    set loose {}
+    dict for {name place} $recorded {
+        lassign $place group master x y orientation
+        set inst [$db_block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend missing "$name missing"
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        if {[[$inst getMaster] getName] ne $master || $inst_x != $x || $inst_y != $y || [$inst getOrient] ne $orientation} {
+            lappend moved [format "%s %s at (%.3f %.3f) %s, recorded %s at (%.3f %.3f) %s" $name [[$inst getMaster] getName] \
+                [expr {double($inst_x) / $dbu}] [expr {double($inst_y) / $dbu}] [$inst getOrient] \
+                $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orientation]
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend loose "$name [$inst getPlacementStatus]"
+        }
+    }
+    set unrecorded [lmap inst $spares {expr {[dict exists $recorded [$inst getName]] ? [continue] : "[$inst getName] not recorded"}}]
+    set faults [concat $missing $moved $loose $unrecorded]
+    check "spare places" [expr {![llength $faults]}] \
+        "[dict size $recorded] recorded, [llength $missing] missing, [llength $moved] moved, [llength $loose] not fixed, [llength $unrecorded] not recorded[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : {}}]"
+
+    # Spare ties
+    set faults {}
+    set tied_low 0
+    set tied_high 0
+    set most_loads 0
+    set busiest ""
+    set open_outputs 0
+    foreach inst $spares {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set kind [tie_kind $net]
+            if {$master in [list $spare_tie_low $spare_tie_high]} {
+                if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                    if {$loads > $most_loads} {
+                        set most_loads $loads
+                        set busiest $name
+                    }
+                    if {$loads > $spare_tie_fanout} {
+                        lappend faults "$name drives $loads"
+                    }
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                if {$master eq $spare_flop} {
+                    continue
+                }
+                if {$net eq "NULL"} {
+                    incr open_outputs
+                } else {
+                    lappend faults "$name $pin on [$net getName]"
+                }
+            } elseif {$master ne $spare_flop || $pin eq "D"} {
+                if {$kind eq "low"} {
+                    incr tied_low
+                } else {
+                    lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {not tied low}}]"
+                }
+            } elseif {$pin eq "RESET_B"} {
+                if {$kind eq "high"} {
+                    incr tied_high
+                } else {
+                    lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {not tied high}}]"
+                }
+            } elseif {$pin eq "CLK" && ($net eq "NULL" || $kind ne "")} {
+                lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {tied}}]"
+            } elseif {$pin eq "SCE" && $net eq "NULL"} {
+                lappend faults "$name $pin open"
+            }
+        }
+    }
+    check "spare ties" [expr {![llength $faults]}] \
+        "$tied_low inputs tied low, $tied_high tied high, at most $most_loads loads a tie cell[expr {$busiest ne {} ? " ($busiest)" : {}}], limit $spare_tie_fanout, $open_outputs gate outputs open[expr {[llength $faults] ? "; [join [lrange $faults 0 4] {, }]" : {}}]"
+
+    # Spare keep-outs: placement blockages, macro halos and the level's spare keep-outs
+    set obstacles {}
+    foreach blockage [$db_block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lappend obstacles [list "halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    foreach keepout $spare_keepouts {
+        lappend obstacles [concat keep-out [lmap edge $keepout {expr {round($edge * $dbu)}}]]
+    }
+    set intruders {}
+    foreach inst $spares {
+        set box [$inst getBBox]
+        foreach obstacle $obstacles {
+            lassign $obstacle what left bottom right top
+            if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+                lappend intruders [format "%s in %s (%.2f %.2f) to (%.2f %.2f)" [$inst getName] $what \
+                    {*}[lmap edge [list $left $bottom $right $top] {expr {double($edge) / $dbu}}]]
+            }
+        }
+    }
+    check "spare keep-outs" [expr {![llength $intruders]}] \
+        "[llength $intruders] overlaps with blockages ([llength [$db_block getBlockages]]), macro halos of $macro_halo um ([llength $macros]) and spare keep-outs ([llength $spare_keepouts])[expr {[llength $intruders] ? ": [join [lrange $intruders 0 4] {, }]" : {}}]"
+
+    # Spare reach: every register to the nearest group's centre
+    set bounds {}
+    foreach inst $spares {
+        if {![regexp {^spare_(.+)_[0-9]+$} [$inst getName] - group] || $group ni $groups} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[dict exists $bounds $group]} {
+            lassign [dict get $bounds $group] left bottom right top
+            dict set bounds $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+                [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+        } else {
+            dict set bounds $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set centres [lmap {group box} $bounds {
+        lassign $box left bottom right top
+        list $group [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]
+    }]
+    set registers 0
+    set farthest -1.0
+    set far_register ""
+    set far_group ""
+    foreach inst $cells {
+        if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        incr registers
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest Inf
+        set nearest_group ""
+        foreach centre $centres {
+            lassign $centre group centre_x centre_y
+            set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_group $group
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set far_register [$inst getName]
+            set far_group $nearest_group
+        }
+    }
+    set reach [expr {$farthest / $dbu}]
+    check "spare reach" [expr {$registers > 0 && [llength $centres] > 0 && $reach <= $spare_reach_limit}] \
+        [format "%s is %.1f um from the centre of group %s, its nearest, the farthest of %d registers (%d %s), limit %.1f um" \
+            [expr {$far_register ne {} ? $far_register : {no register}}] $reach \
+            [expr {$far_group ne {} ? $far_group : {(none)}}] $registers [llength $centres] \
+            [expr {[llength $centres] == 1 ? {group} : {groups}}] $spare_reach_limit]
 } message]} {
     puts "FAIL check_floorplan could not run: $message"
     exit 1
