@@ -260,7 +260,7 @@ rtl-freeze-bad:
 	rm $(CHECKS)/rtl_freeze/top_crc32.sv && touch $(CHECKS)/rtl_freeze/lane_extra.sv
 	$(call expect_failure,check_freeze,scripts/check_freeze.sh $(CHECKS)/rtl_freeze rtl/freeze.sha256,$(CHECKS)/rtl_freeze.log,$(FREEZE_CASE)/rtl_freeze.expected)
 
-include mk/eco.mk mk/flat.mk mk/handoff.mk mk/integration.mk
+include mk/eco.mk mk/flat.mk mk/handoff.mk mk/integration.mk mk/metal_only.mk
 
 # The project's test command, which CI runs: function checks of both levels, the lane through global
 # placement with its checks, equivalence, early sign-off and the floorplan check's bad case

@@ -383,3 +383,79 @@ through it.
      - low
      - Corrected in the plan.
      - the plan, section Floorplan
+
+Review of the release 1.2 spare cells
+-------------------------------------
+
+Release 1.2 adds spare cells at both levels (plan, section Spare cells). K1 to K7 come
+from a review of that section before the first layout, by a reviewer who had only the
+requirements, the plan and the released project, and who worked the flow, the checks
+and the budgets through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The groups come after global placement and before the scan stitch, which takes
+       every scan flop and never touches its scan enable. A spare with its scan enable
+       tied low loads its tied data input in shift and cuts its chain. Skipped by the
+       stitch instead, the spares leave the floorplan check's chain count short and the
+       scan shift script's total below the netlists' flops.
+     - high
+     - Spare flops have ``SCE`` on ``scan_en``, data tied low and reset tied high, and
+       the stitch takes them like every other flop. Chains grow to 623 flops in the lane
+       and 813 in the top.
+     - the floorplan check in CI and on the final layouts (every scan flop in a chain),
+       and the scan shift simulation on the release 1.2 layouts (runs/26)
+   * - K2
+     - ``top_err_ctrl`` drives flag 3 as a constant 0, folded out of trailer bit 99, so
+       the lane result check needs a new sticky flop, its set and clear and a way into
+       bit 99 besides eight XOR2 and a seven-gate OR tree: about 20 gates and 4 flops,
+       more than a group of 14 gates, 2 XOR2 and 2 flops.
+     - high
+     - A group holds 3 XOR2, a NAND4, a NOR4 and 3 flops among 18 cells, and the top
+       has groups at each lane's pin stretch and two in the packer's slot, so the
+       change draws on neighbouring groups.
+     - the metal-only trial on the routed top, which drew on two groups and a spare flop
+       (runs/25); the change itself is the next release's
+   * - K3
+     - 5 x 3 groups over the west block leave the tracking logic between ``u_mean`` and
+       ``u_var`` (about 22% of the lane's cell area) about 790 um from the nearest group.
+     - high
+     - Three more groups along the tracking block, 18 a lane.
+     - the floorplan check's reach figure, with its bad case: 177.8 um against 200 um in
+       the lane (runs/24)
+   * - K4
+     - About 2,000 cells that drive nothing could be read as logic added for another end.
+     - medium
+     - The plan states that spares serve the function's later changes, and every count
+       gives them apart and never toward the planned size.
+     - the README's cells row and the integration notes' spare table
+   * - K5
+     - About 32 tied inputs a group on two tie cells put 16 loads on one, against the
+       slow Liberty's ``default_max_fanout`` of 8, which the sign-off electrical check
+       applies.
+     - medium
+     - Five tie-low cells and one tie-high cell a group, none over 8 loads.
+     - the floorplan check's tie item, with its bad case; the electrical check of the
+       whole runs (runs/26)
+   * - K6
+     - The typical Liberty gives about 0.011 pJ a clock edge a flop, about 2.5 uW at
+       115 MHz, so some 260 spare flops take about 0.7 mW before wire and tree, not a
+       few microwatts.
+     - low
+     - The plan states about 0.7 mW, and the release table gives the power before and
+       after.
+     - the power check of the whole runs (runs/26)
+   * - K7
+     - The alignment, the pin registers and the reset synchronizer (x = 4.8 to 271 um)
+       were more than 1 mm from the nearest planned group.
+     - low
+     - A group at the west end.
+     - the floorplan check's reach figure at the top: 293.2 um against 400 um (runs/24)

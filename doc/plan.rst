@@ -737,6 +737,152 @@ from the lane as 4,540 x 2,270 um, and the 2:1 rule left an 820 um spine, where 
 the packer, between x = 2,995.2 and 4,406.45 um, with a 110 um register channel,
 and all lane pins stood at the lanes' west ends.
 
+Spare cells
+-----------
+
+Release 1.1 had no spare cells, so any change after tape-out, however small, would need
+new base layers. Release 1.2 adds groups of spare gates and flops at both levels, so
+that a later change can be made in metal and vias alone. Nothing else changes: the
+function, the RTL, the bench, the gain code 2 ECO, the outline and pins of 1.1 and
+every target stay. The spares serve later changes of the function. Every count in the
+documents gives them apart from the function's cells, and none counts toward the
+planned size.
+
+What a group holds
+~~~~~~~~~~~~~~~~~~
+
+The group is sized from the changes that we can foresee. The gain code 2 ECO took
+three gates in the lane. The likeliest next change is a check at the top that the
+lanes' ``res_valid`` and ``res_sof`` agree with the packer's schedule, with a sticky
+flag in the top's spare error position. That position has no register today
+(``top_err_ctrl`` drives flag 3 as a constant 0, and synthesis folded it out of the
+trailer's bit 99), so the change needs eight XOR2, an OR tree of seven two-input gates
+or its four-input form, two or three pipeline flops, a new sticky flop on the
+synchronized reset, about two gates to set and hold it and about two to put it into
+bit 99. That is about 20 gates and 4 flops, more than one group holds, so the top has
+groups at each lane's pin stretch and two in the packer's slot, and the change draws
+on neighbouring groups.
+
+==================== ===== =================================================================
+Cell                 Count Foreseen use
+==================== ===== =================================================================
+``sg13g2_sdfrbpq_1`` 3     pipeline flops and a new sticky flag, the design's scan flop
+``sg13g2_mux2_1``    1     a select, or the flag's way into a trailer bit
+``sg13g2_xor2_1``    3     compares, such as ``res_valid`` against the packer's schedule
+``sg13g2_buf_4``     1     a longer or heavier net after a change
+``sg13g2_nand4_1``   1     four-input OR tree of inverted compares
+``sg13g2_nor4_1``    1     four-input OR tree, or a decode
+``sg13g2_a21oi_1``   1     sticky set and hold
+``sg13g2_o21ai_1``   1     sticky clear, enables
+``sg13g2_nand2_1``   2     small logic, as the gain code 2 ECO needed
+``sg13g2_nor2_1``    2     small logic
+``sg13g2_inv_1``     2     polarity, or a buffer replaced by two in series
+``sg13g2_tielo``     5     37 tied inputs (34 gate inputs, 3 flop data inputs)
+``sg13g2_tiehi``     1     3 flop resets
+==================== ===== =================================================================
+
+A group is 24 cells, 18 of them usable, with 103.68 um of cell width (392 um²). No
+tie cell drives more than 8 inputs, the slow Liberty's ``default_max_fanout``, which
+the sign-off electrical check applies. A group stands in a block 72 sites wide
+(34.56 um) and four rows high (15.12 um).
+
+Connections and names
+~~~~~~~~~~~~~~~~~~~~~
+
+Cells are named ``spare_<group>_<index>``, with the index from 00 to 23 in the order of
+the table, and the tie nets ``spare_<group>_lo0`` to ``lo4`` and ``spare_<group>_hi0``.
+Every gate input is tied low and every gate output is left open. The flops have their
+data input tied low, their reset tied high (inactive), ``SCE`` on ``scan_en``, ``CLK``
+on the clock net and ``SCD`` in a scan chain. The flops are stitched like every other
+flop, so the chain checks and the scan shift simulation stand unchanged, and a flop
+taken into use later is already tested by scan. They are sinks of the clock tree, so a
+later change that uses one needs no new clock wiring.
+
+Gates, tie cells and tie nets are ``dont_touch``. The flops are not, because the tree
+builder stops on a sink that is. Every spare cell is placed FIXED, which keeps it in
+place through repair, legalization, the tree, hold repair, routing, filler and the
+gain code 2 ECO, whose script locks only placed cells.
+
+Groups by level
+~~~~~~~~~~~~~~~
+
+The stitch stage makes the groups after global placement and before it stitches the
+chains. Each group stands in the free block of rows nearest its anchor, clear of
+placement blockages (the macro halos and the top's cell-free gaps), fixed cells, other
+groups and the level's keep-outs. The stage writes each cell's place to
+``reports/spares.txt``.
+
+================ ====== ================================================================= ============
+Level            Groups Anchors                                                           Spare cells
+================ ====== ================================================================= ============
+``pce_lane``     18     5 x 3 over the west block (core's west edge to 15 um short of      432
+                        ``u_mean`` and ``u_var``, core's south edge to 15 um under the
+                        constant SRAMs), 3 along the tracking block between ``u_mean``
+                        and ``u_var``
+``pce_top``      17     west end, each FIFO SRAM's pins, the configuration decoder, the   408
+                        loader, each lane's pin stretch, two in the packer's slot, the
+                        skid buffer and two at the output stage
+================ ====== ================================================================= ============
+
+The whole block holds 4 x 432 + 408 = 2,136 spare cells (1,554 usable: 1,326 gates and
+228 flops). In the top the groups are named after what they serve:
+
+=========== ====================================================== ======
+Group       Anchor                                                 Band
+=========== ====================================================== ======
+``west``    middle of the west end (alignment, reset synchronizer) centre
+``fifo0``   ``u_fifo0``'s centre line                              south
+``config``  midway between ``u_fifo0`` and ``u_fifo1``             south
+``fifo1``   ``u_fifo1``'s centre line                              south
+``align``   ``u_fifo0``'s centre line                              north
+``loader``  100 um east of ``u_fifo1``'s west edge                 north
+``lane0``   lane 0's pin stretch, 120 um west of its middle        north
+``lane2``   lane 2's pin stretch, 120 um west of its middle        south
+``lane1``   lane 1's pin stretch, 120 um east of its middle        north
+``lane3``   lane 3's pin stretch, 120 um east of its middle        south
+``slot_n``  centre line, 60 um above the spine's middle            slot
+``slot_s``  centre line, 60 um below the spine's middle            slot
+``fifo2``   200 um east of ``u_fifo2``'s centre line               north
+``fifo3``   ``u_fifo3``'s centre line                              north
+``skid``    180 um east of ``u_fifo3``'s west edge                 south
+``out_s``   ``u_fifo3``'s east edge                                south
+``out_n``   midway between ``u_fifo3`` and the core's east edge    north
+=========== ====================================================== ======
+
+The FIFO SRAMs' pins face the bands that hold their groups (``u_fifo0`` and ``u_fifo1``
+south, ``u_fifo2`` and ``u_fifo3`` north). The lane groups stand 120 um outward of their
+pin stretches' middles, because the slot's south-west corner is the spine's tightest
+place for global routing. With the ``lane2`` group at the stretch's middle, one routing
+cell edge there overflowed by one track (runs/24). The slot's four corners are
+keep-outs of 100 um squares for the groups.
+
+The floorplan check holds the groups, in CI on the stitched lane and on the placed and
+routed layouts of both levels. It compares the count by kind and group with the
+definition and the stage's record, every cell's master, place and orientation with the
+record, the ties and their fanout, the keep-outs, and a reach figure: the largest
+distance from a register to the centre of its nearest group. The reach limit is 200 um
+in the lane and 400 um in the top. The top's registers spread over 3.6 mm in two bands
+about 300 um apart, so 17 groups leave about 300 um (293.2 um in runs/24).
+
+Equivalence and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's structure and equivalence checks need no entry for the spares.
+With ``scan_en`` at 0 a spare flop's output reaches only the next flop's scan input,
+which is not selected, so no output depends on it. The project's own equivalence run
+in CI on the stitched lane takes the registers as free, not paired one to one, and
+passes with the spares. The chains grow from 609 to 623 flops in the lane and from 800
+to 813 in the top.
+
+Cost
+~~~~
+
+The cost estimated before layout was about 0.5 points of the lane's utilization (52.7 to
+53.2% against the check's 48 to 56%), 54 more clock sinks a lane and 51 in the top, and
+about 0.7 mW of clock power at the typical corner for the block's 267 spare flops
+(about 0.011 pJ a clock edge a flop in the typical Liberty, plus wire and tree). The
+release table below gives the measured figures.
+
 Power
 -----
 

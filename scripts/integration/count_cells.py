@@ -1,13 +1,16 @@
 # Cells of a final DEF by kind, for the cell count of the README and the integration notes.
 # usage: count_cells.py DEF...   (make integration-figures)
 # Kinds by master and by the instance names that the flow gives: registers, clock gates, clock
-# tree, repair and hold buffers, tie cells, antenna diodes, decap, fill, SRAMs and lanes; the rest
-# is logic. "counted" leaves out fill, SRAMs and lanes. A DEF without a COMPONENTS section fails.
+# tree, repair and hold buffers, tie cells, antenna diodes, spare cells, decap, fill, SRAMs and lanes; the
+# rest is logic. "counted" is the function's cells: it leaves out spares, fill, SRAMs and lanes. A DEF without a
+# COMPONENTS section fails.
 import re, sys, collections
 
 REPAIR = ('rebuffer', 'fanout', 'input', 'output', 'max_cap', 'max_length', 'load_slew', 'port_buffer', 'split', 'wire')
 
 def classify(name, master):
+    if name.startswith('spare_'):
+        return 'spare'
     if master.startswith('sg13g2_fill_'):
         return 'fill'
     if master.startswith('RM_IHPSG13_'):
@@ -49,9 +52,11 @@ for path in sys.argv[1:]:
         cls = classify(name, master)
         counts[cls] += 1
         masters[cls][master] += 1
-    counted = sum(v for k, v in counts.items() if k not in ('fill', 'sram', 'lane'))
+    counted = sum(v for k, v in counts.items() if k not in ('spare', 'fill', 'sram', 'lane'))
     print(path, 'header', header, 'entries', len(entries), dict(status))
     for key in ('logic', 'registers', 'clock gates', 'clock tree', 'repair', 'hold', 'tie', 'antenna', 'decap', 'fill', 'sram', 'lane'):
         print('  %-12s %7d' % (key, counts[key]))
     print('  counted      %7d' % counted)
+    print('  spare        %7d' % counts['spare'])
     print('  registers by master', dict(masters['registers']))
+    print('  spares by master', dict(masters['spare']))
