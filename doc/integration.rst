@@ -358,6 +358,91 @@ and lengths. The ECO kept every scan connection. Only the shift mode is timed fo
 test. A capture cycle with ``test_mode`` high and ``scan_en`` low has no timing mode of
 its own, and no test patterns are delivered.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for changes after tape-out that need only new
+metal and vias. They serve later changes of the function and are counted apart from
+its cells. Every group holds the same 24 cells, named ``spare_<group>_<index>``:
+
+======== ===================== ======================================================
+Index    Cell                  Connections as released
+======== ===================== ======================================================
+00 to 02 ``sg13g2_sdfrbpq_1``  ``D`` on a tie-low net, ``RESET_B`` on
+                               ``spare_<group>_hi0``, ``SCE`` on the ``scan_en`` tree,
+                               ``CLK`` on the clock tree, ``SCD`` and ``Q`` in a scan
+                               chain
+03       ``sg13g2_mux2_1``     inputs tied low, output open
+04 to 06 ``sg13g2_xor2_1``     inputs tied low, output open
+07       ``sg13g2_buf_4``      input tied low, output open
+08       ``sg13g2_nand4_1``    inputs tied low, output open
+09       ``sg13g2_nor4_1``     inputs tied low, output open
+10       ``sg13g2_a21oi_1``    inputs tied low, output open
+11       ``sg13g2_o21ai_1``    inputs tied low, output open
+12, 13   ``sg13g2_nand2_1``    inputs tied low, output open
+14, 15   ``sg13g2_nor2_1``     inputs tied low, output open
+16, 17   ``sg13g2_inv_1``      inputs tied low, output open
+18 to 22 ``sg13g2_tielo``      drive ``spare_<group>_lo0`` to ``lo4``, 8 inputs or fewer each
+23       ``sg13g2_tiehi``      drives ``spare_<group>_hi0``, the three flop resets
+======== ===================== ======================================================
+
+The lane has 18 groups (432 cells, 54 flops) and the top 17 (408 cells, 51 flops), so the
+block holds 2,136 spare cells, 267 of them flops. Each group stands in a block of four
+rows, 34.56 x 15.12 um. The corners below are those of each group's lowest-left cell, in the
+level's own coordinates (a lane's are turned with the lane, as in Placement and pins).
+They come from each level's ``reports/spares.txt``, which the stitch stage writes, and
+the floorplan check holds every later layout of the level to it.
+
+============ ====================== ============ ======================
+Lane group   Corner, um             Top group    Corner, um
+============ ====================== ============ ======================
+``w00``      117.60, 90.72          ``west``     118.56, 1,016.82
+``w01``      372.96, 90.72          ``fifo0``    609.60, 858.06
+``w02``      628.32, 90.72          ``config``   994.56, 858.06
+``w03``      883.68, 90.72          ``fifo1``    1,380.00, 858.06
+``w04``      1,139.04, 90.72        ``align``    609.60, 1,202.04
+``w10``      117.60, 275.94         ``loader``   1,137.12, 1,202.04
+``w11``      372.96, 275.94         ``lane0``    1,532.16, 1,202.04
+``w12``      628.32, 275.94         ``lane2``    1,532.16, 858.06
+``w13``      883.68, 275.94         ``lane1``    2,522.40, 1,202.04
+``w14``      1,139.04, 275.94       ``lane3``    2,522.40, 858.06
+``w20``      117.60, 461.16         ``slot_n``   2,027.52, 1,077.30
+``w21``      372.96, 461.16         ``slot_s``   2,027.52, 956.34
+``w22``      628.32, 461.16         ``fifo2``    2,870.40, 1,202.04
+``w23``      883.68, 461.16         ``fifo3``    3,441.12, 1,202.04
+``w24``      1,139.04, 461.16       ``skid``     3,278.40, 858.06
+``t0``       1,396.32, 378.00       ``out_s``    3,783.84, 858.06
+``t1``       1,624.80, 378.00       ``out_n``    3,926.40, 1,202.04
+``t2``       1,853.28, 378.00
+============ ====================== ============ ======================
+
+Every register lies within 177.8 um of a group's centre in the lane and 293.2 um in the
+top. The spare flops are scan flops like the others: they lengthen the chains (see
+Test), and a scan test captures 0 in them. In ``func`` their outputs reach only the next
+flop's scan input.
+
+Metal-only changes
+------------------
+
+``make metal-only METAL_LEVEL=LEVEL METAL_CHANGE=FILE`` applies a change file to a
+level's routed database (``build/LEVEL/12_final.odb``) and writes the changed level
+under ``build/metal_only/NAME/`` (``NAME`` from the file, or ``METAL_NAME``): database,
+DEF, netlists, SPEF, GDS merged as the final stage's, the abstract and the timing views
+one corner a session. A change file holds one edit a line::
+
+    net NAME                    a new net
+    connect INSTANCE PIN NET    move a pin to a net (a spare's pin leaves its tie)
+    disconnect INSTANCE PIN     leave a pin open
+    tie INSTANCE PIN GROUP low  put a pin on a group's tie net with room for it
+
+The stage lifts ``dont_touch`` for the edit and sets it again, refuses a net with two
+drivers or more than 8 loads, removes only the touched nets' wires and routes them
+again incrementally, and stops on any router violation or antenna fault. It stops too if
+any cell, filler included, is added, removed, moved or resized, so the base layers stay
+as taped out. The sign-off command then proves it with a ``[frozen]`` table whose start
+is the released layout and whose ``keep`` holds ``base_layers``. ``tests/cases/metal_only``
+holds a trial change on the top, which runs/25 records; it is not part of the release.
+
 Gain code 2 after the ECO
 -------------------------
 

@@ -66,6 +66,11 @@ Run                                Date       Level Stage reached          WNS, 
 23, release 1.1, pce_lane_eco      2026-12-25 lane  SIGNOFF PASS (release) 0.834    0        0.098    0        0        260,386
 23, release 1.1, pce_top_eco       2026-12-25 top   SIGNOFF PASS (release) 0.562    0        0.120    0        0        320,191
 23, release 1.1, flat              2026-12-25 both  flat timing, IR sum    0.377    0        0.068    –        –        –
+24, lane with spares, CLK open     2026-12-25 lane  structure (failed)     0.722    0.000    0.101    0        0        not kept
+24, top, lane groups mid-stretch   2026-12-25 top   global route (failed)  –        –        –        1        –        –
+24, lane with spares               2026-12-25 lane  SIGNOFF PASS, record   0.745    0        0.096    0        0        271,739
+24, top with spares                2026-12-25 top   SIGNOFF PASS, record   0.330    0        0.123    0        0        331,455
+24, flat on sign-off parasitics    2026-12-25 both  flat timing, IR sum    0.147    0        0.050    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -114,6 +119,10 @@ Sources of the figures:
   first layout's cell area was not kept.
 - The release 1.1 run: the clone's four ``build/signoff/*/report.json`` and the flat reports
   in ``build/flat`` (record ``23``), with the kit's extra DRC rules in runs of their own.
+- Run 24 (spare cells): the flow's reports ``reports/12_final_timing_func.txt`` and
+  ``logs/10_groute.log`` of each level, the whole runs' ``build/signoff/pce_lane`` and
+  ``build/signoff/pce_top`` (``report.json``) in the working tree, and ``build/flat``.
+  The first lane's flow figures (0.722 and 0.101 ns) are its ``12_final`` timing report.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

@@ -50,7 +50,7 @@ pce_top_eco,excepted_endpoints,0
 pce_top_eco,exceptions,4
 pce_top_eco,hold_slack_ns,0.123257
 pce_top_eco,period_ns,8.695
-pce_top_eco,power_mw,12.6511
+pce_top_eco,power_mw,79.1194
 pce_top_eco,setup_slack_ns,0.330301
 pce_top_eco,synth_cells,9740
 pce_top_eco,timed_endpoints,14992
