@@ -430,18 +430,22 @@ under ``build/metal_only/NAME/`` (``NAME`` from the file, or ``METAL_NAME``): da
 DEF, netlists, SPEF, GDS merged as the final stage's, the abstract and the timing views
 one corner a session. A change file holds one edit a line::
 
+    expect INSTANCE PIN NET     stop unless the pin is on NET (open: on no net)
     net NAME                    a new net
     connect INSTANCE PIN NET    move a pin to a net (a spare's pin leaves its tie)
     disconnect INSTANCE PIN     leave a pin open
     tie INSTANCE PIN GROUP low  put a pin on a group's tie net with room for it
 
-The stage lifts ``dont_touch`` for the edit and sets it again, refuses a net with two
-drivers or more than 8 loads, removes only the touched nets' wires and routes them
-again incrementally, and stops on any router violation or antenna fault. It stops too if
-any cell, filler included, is added, removed, moved or resized, so the base layers stay
-as taped out. The sign-off command then proves it with a ``[frozen]`` table whose start
-is the released layout and whose ``keep`` holds ``base_layers``. ``tests/cases/metal_only``
-holds a trial change on the top, which runs/25 records; it is not part of the release.
+Gate and net names change with every build of a level, so a change file begins with
+``expect`` lines for the connections that it was written for, and the stage checks them
+all before the first edit. The stage lifts ``dont_touch`` for the edit and sets it
+again, refuses a net with two drivers or more than 8 loads, removes only the touched
+nets' wires and routes them again incrementally, and stops on any router violation or
+antenna fault. It stops too if any cell, filler included, is added, removed, moved or
+resized, so the base layers stay as taped out. The sign-off command then proves it with
+a ``[frozen]`` table whose start is the released layout and whose ``keep`` holds
+``base_layers``. ``tests/cases/metal_only`` holds a trial change on the top, which
+runs/25 records; it is not part of the release.
 
 Gain code 2 after the ECO
 -------------------------

@@ -883,6 +883,46 @@ about 0.7 mW of clock power at the typical corner for the block's 267 spare flop
 (about 0.011 pJ a clock edge a flop in the typical Liberty, plus wire and tree). The
 release table below gives the measured figures.
 
+Release 1.1 against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure names its run: runs/23 is release 1.1's ``make signoff`` and runs/26 release
+1.2's, both from a clean checkout. Sign-off figures are the sign-off command's on its own
+extraction, flat figures the project's flat checks on the sign-off runs' outputs, and
+setup is at the slow corner and hold at the fast corner unless the row says otherwise.
+The figures are those before the ECO. Function cells leave out the spare cells, fill and
+macros.
+
+=================================== =========================== ===========================
+Figure                              Release 1.1 (runs/23)       Release 1.2 (runs/26)
+=================================== =========================== ===========================
+lane utilization                    52.7%                       53.4%
+spine utilization                   34.0%                       35.2%
+function cells, lane / top / block  13,459 / 15,698 / 69,534    13,819 / 16,124 / 71,400
+spare cells, lane / top / block     none                        432 / 408 / 2,136
+lane clock tree cells               439                         708
+scan chains, lane / top             609 / 798 to 800            621 to 623 / 810 to 813
+lane setup / hold / hold at slow    0.834 / 0.098 / 0.274 ns    0.745 / 0.096 / 0.247 ns
+top setup / hold / hold at slow     0.562 / 0.120 / 0.369 ns    0.330 / 0.123 / 0.311 ns
+flat setup / hold / hold at slow    0.377 / 0.068 / 0.241 ns    0.147 / 0.050 / 0.213 ns
+insertion, block / lanes, slow      2.449 / 1.248 to 1.260 ns   2.451 / 1.252 to 1.260 ns
+skew, all sinks, slow / fast        0.369 / 0.180 ns            0.336 / 0.165 ns
+power, lane / block, typical        15.79 / 75.32 mW            16.62 / 79.13 mW
+IR of both levels, VDD / VSS        0.688 / 0.720 mV            0.692 / 0.760 mV
+wire length, lane / top             0.623 / 1.721 m             0.643 / 1.730 m
+DRC markers, both levels            0                           0
+``make signoff``                    109 min                     RELEASE_MINUTES min
+=================================== =========================== ===========================
+
+The spare flops cost more than the estimate. Their 54 sinks a lane stand in 18 places,
+among them the west column of groups 200 um from any other register, so the lane's tree
+grew by 269 cells and the lane takes 0.83 mW more (3.8 mW for the block with the top's
+spares). The top's setup slack fell from 0.562 to 0.330 ns on the path that was already
+worst in flat timing in 1.1, from the configuration loader's read pointer in the south
+band round ``u_fifo1`` to lane 0's port clock gate, because the groups in the bands moved
+the loader's cells. The lane's sign-off setup fell from 0.834 to 0.745 ns on the same
+``u_const_a`` read path as in 1.1, with the tree's new shape.
+
 Power
 -----
 

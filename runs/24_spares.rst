@@ -23,6 +23,21 @@ The stage connected every input pin of a spare whose use is ``SIGNAL``, and a fl
 and every spare flop's ``CLK`` is on the clock port's net before the tree is built. The
 floorplan check's tie item fails a flop whose ``CLK`` is open or tied.
 
+Spare supplies left open at the stitch
+--------------------------------------
+
+The lane's flow through the stitch in CI then failed its own check of the stitched
+layout, 864 times, on the spares' supply pins::
+
+    FAIL spare_t2_23/VDD is on no supply net
+    Error: ci_check.tcl, 108 ci check: 864 failures in func
+
+The grid stage connects the supply pins of the cells that exist then, and the router's
+stage connected the spares' only at the end. The stitch stage now connects them as soon
+as it has made the groups, with the grid stage's rules that the database keeps. Both
+levels' final DEF and GDS and the ECO lane's stayed the same byte for byte, and the CI
+flow passed.
+
 Overflow beside the slot
 ------------------------
 
@@ -95,9 +110,10 @@ flat setup / hold                   0.377 / 0.068   0.147 / 0.050
 block power, typical                75.32 mW        79.13 mW
 =================================== =============== ===============
 
-The lane's worst path is now the mean SRAM's read into ``u_track.mean_word``: its
-shared branch with ``u_var`` got a subtree of four ``sg13g2_buf_1`` and the SRAM's clock
-arrives 0.25 ns after its capture register's. The lane's tree has 269 more buffers for
+At sign-off the lane's worst path is still ``u_const_a``'s read into
+``lane_const_fetch``. In the flow's final timing it is the mean SRAM's read into
+``u_track.mean_word``: the branch that ``u_mean`` shares with ``u_var`` got a subtree of
+four ``sg13g2_buf_1``, and the SRAM's clock arrives 0.25 ns after its capture register's. The lane's tree has 269 more buffers for
 54 more sinks, since the west column of groups stands 200 um west of any other register
 and the tree is balanced over the larger box. That, with the flops, costs 0.83 mW a lane
 at the typical corner, more than the plan's 0.7 mW for the whole block.

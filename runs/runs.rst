@@ -71,6 +71,10 @@ Run                                Date       Level Stage reached          WNS, 
 24, lane with spares               2026-12-25 lane  SIGNOFF PASS, record   0.745    0        0.096    0        0        271,739
 24, top with spares                2026-12-25 top   SIGNOFF PASS, record   0.330    0        0.123    0        0        331,455
 24, flat on sign-off parasitics    2026-12-25 both  flat timing, IR sum    0.147    0        0.050    –        –        –
+25, trial on an earlier top        2026-12-25 top   sign-off, eight checks 1.010    0        0.091    –        0        –
+25, the same with a buffer added   2026-12-25 top   FAIL on frozen only    –        –        –        –        –        –
+25, trial on the released top      2026-12-25 top   sign-off, eight checks 0.330    0        0.123    –        0        –
+25, released top, buffer added     2026-12-25 top   FAIL on frozen only    –        –        –        –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -123,6 +127,9 @@ Sources of the figures:
   ``logs/10_groute.log`` of each level, the whole runs' ``build/signoff/pce_lane`` and
   ``build/signoff/pce_top`` (``report.json``) in the working tree, and ``build/flat``.
   The first lane's flow figures (0.722 and 0.101 ns) are its ``12_final`` timing report.
+- Run 25 (metal-only trial): the scratch sign-off reports of each trial and of its case
+  with a buffer added, outside the checkout. The first trial's top is an earlier build
+  with spare cells (DEF ``3d9a2d89``), the second's the released top (DEF ``8699bc3f``).
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

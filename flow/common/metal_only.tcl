@@ -193,8 +193,19 @@ proc metal::tie {instance pin group {level low}} {
     move_pin [find_pin $instance $pin] $best
 }
 
-# One edit a line: net NAME, connect INSTANCE PIN NET, disconnect INSTANCE PIN or tie INSTANCE PIN GROUP [low|high].
-# Blank lines and comments are skipped.
+# Names of gates and nets change with every build of a level, so a change file should begin with the connections
+# that it was written for. A pin on another net stops the change before any edit.
+proc metal::expect {instance pin net} {
+    set current [[find_pin $instance $pin] getNet]
+    set name [expr {$current eq "NULL" ? "open" : [$current getName]}]
+    set expected [expr {$net eq "open" ? "open" : [[find_net $net] getName]}]
+    if {$name ne $expected} {
+        error "metal only: $instance/$pin is on $name, not $net: the change was written for another layout"
+    }
+}
+
+# One edit a line: expect INSTANCE PIN NET|open, net NAME, connect INSTANCE PIN NET, disconnect INSTANCE PIN or
+# tie INSTANCE PIN GROUP [low|high]. Blank lines and comments are skipped.
 set edits {}
 foreach line [split [read [open $change_file]] "\n"] {
     set line [string trim $line]
@@ -211,9 +222,14 @@ set_routing_alpha 0.3
 global_route -start_incremental
 
 foreach edit $edits {
-    if {[lindex $edit 0] ni {net connect disconnect tie}} {
+    if {[lindex $edit 0] ni {expect net connect disconnect tie}} {
         error "metal only: unknown edit '$edit' in $change_file"
     }
+}
+foreach edit [lsearch -all -inline -index 0 $edits expect] {
+    metal::expect {*}[lrange $edit 1 end]
+}
+foreach edit [lsearch -all -inline -not -index 0 $edits expect] {
     metal::[lindex $edit 0] {*}[lrange $edit 1 end]
 }
 foreach object $metal::held {

@@ -295,6 +295,8 @@ proc spares::make_all {} {
         incr count [llength [spares::make_group $name $x $y $rows $record]]
     }
     close $record
+    # Supply pins by the grid stage's rules, which the database keeps
+    global_connect
     puts "spares: [llength $::spare_groups] groups, $count cells"
 }
 
