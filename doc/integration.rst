@@ -12,7 +12,7 @@ specification, and the plan gives the floorplan, clocking and budgets.
 Every figure below names the report it comes from. Figures on the flow's own
 extraction, and the timing views that rest on it, are estimates. Figures from the
 sign-off runs use the sign-off command's own extraction at each corner. Unless a figure
-says otherwise, it comes from the release 1.1 run (runs/23, commit ``86176fd``), in
+says otherwise, it comes from the release 1.2 run (runs/26, commit ``17947b6``), in
 which ``make signoff`` rebuilt both levels before and after the ECO from a clean
 checkout. Its reports lie under that checkout's ``build/`` at the paths named below;
 ``build/integration`` holds the figures that ``make integration-figures``
@@ -24,7 +24,7 @@ Hand-off
 
 ``make handoff`` collects both levels, before and after the ECO, into
 ``build/handoff/``, one folder for each level and state. The release run's
-``make signoff`` wrote it (44 files, manifest at commit ``86176fd``, tree clean), and its
+``make signoff`` wrote it (44 files, manifest at commit ``17947b6``, tree clean), and its
 plain SDC passed ``make sdc-check`` in all 16 sessions:
 
 ===================== ================= ===================================================
@@ -126,17 +126,18 @@ earlier than to the neighbours' sinks by the block's insertion delay.
 
 The table gives that insertion delay at each corner, from the ``clk`` pin to the clock
 pins of the registers and SRAMs. Clock gates are not sinks, since they pass the clock
-on. The block has 12,974 sinks: the top's 3,198 registers and the 8 clock pins of its
-FIFO SRAMs, and in each lane 2,436 registers and the 6 clock pins of its SRAMs.
+on. The block has 13,241 sinks: the top's 3,198 registers, 51 spare flops and the 8
+clock pins of its FIFO SRAMs, and in each lane 2,436 registers, 54 spare flops and the
+6 clock pins of its SRAMs.
 
 ========================================================= ================ ================ ================
 Sinks, figure and source (ns)                             slow             typical          fast
 ========================================================= ================ ================ ================
-top's own registers, mean, sign-off run (1)               2.190            1.374            0.907
-all sinks, earliest to latest, flat check (2)             2.080 to 2.449   not run          0.909 to 1.089
-lanes' ``clk`` pins, at their drivers in the top (2)      0.982 to 0.996   not run          0.416 to 0.427
-lane's driver to its latest sink (2)                      1.248 to 1.260   not run          0.566 to 0.575
-``clk`` clock tree path in the timing view, min / max (3) 1.830 / 2.218    1.230 / 1.533    0.880 / 1.124
+top's own registers, mean, sign-off run (1)               2.157            1.351            0.900
+all sinks, earliest to latest, flat check (2)             2.115 to 2.451   not run          0.893 to 1.057
+lanes' ``clk`` pins, at their drivers in the top (2)      1.058 to 1.096   not run          0.452 to 0.473
+lane's driver to its latest sink (2)                      1.252 to 1.260   not run          0.547 to 0.558
+``clk`` clock tree path in the timing view, min / max (3) 1.828 / 2.246    1.221 / 1.499    0.862 / 1.093
 ========================================================= ================ ================ ================
 
 (1) ``clock_arrival_clk_func_<corner>_ns`` in ``build/signoff/pce_top/report.json`` of
@@ -149,9 +150,9 @@ and the SRAMs.
 ``build/flat/clock_insertion_func_slow.txt`` and ``_fast.txt``, on that run's sign-off
 outputs of both levels, with the constraints' ``sg13g2_buf_4`` driver on ``clk`` and 5%
 OCV. It measured the specification's limits of 5.1 ns, 2.7 ns inside a lane and 0.8 ns
-of skew and met them, with a skew of 0.369 ns at slow and 0.180 ns at fast. The earliest
-sinks are the lanes' ``u_mean`` clock pins and the latest the FIFO SRAMs' clock pins,
-whose branches stand at the far ends of the FIFO row. The same check after the ECO
+of skew and met them, with a skew of 0.336 ns at slow and 0.165 ns at fast. The earliest
+sinks are registers of the lanes' ``u_const_fetch`` and the latest the top's loader and
+packer registers (``u_cfg_loader`` at slow, ``u_packer.w_data`` at fast). The same check after the ECO
 (``build/flat_eco/clock_insertion_*``) gave the same figures.
 
 (3) ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
@@ -159,9 +160,9 @@ whose branches stand at the far ends of the FIFO row. The same check after the E
 extraction; ``build/integration/view_arcs.txt`` for slow and fast, the same script on
 ``pce_top_typ.lib`` for typical). The chip's tree builder can balance with these tables.
 
-With OCV the sinks span 0.369 ns at the slow corner and 0.180 ns at the fast corner.
-Balancing the chip's tree to the middle of that span (about 2.26 ns at slow and 1.00 ns
-at fast) puts every sink of the block within 0.19 ns of that target at the slow corner.
+With OCV the sinks span 0.336 ns at the slow corner and 0.164 ns at the fast corner.
+Balancing the chip's tree to the middle of that span (about 2.28 ns at slow and 0.98 ns
+at fast) puts every sink of the block within 0.17 ns of that target at the slow corner.
 The check does not time the typical corner. The ECO kept the lanes' clock trees, so
 these figures hold before and after it.
 
@@ -216,14 +217,14 @@ release run (estimate; ``build/integration/view_arcs.txt``):
 ====================== ===================== =====================
 Arc (ns)               slow                  fast
 ====================== ===================== =====================
-``pix_*`` setup        −0.47                 −0.30
-``pix_*`` hold         1.51                  0.76
-``out_ready`` setup    0.75                  0.25
-``out_ready`` hold     1.35                  0.65
-``clk`` to ``out_*``   2.84 to 3.67          1.26 to 1.61
+``pix_*`` setup        −0.52                 −0.31
+``pix_*`` hold         1.65                  0.78
+``out_ready`` setup    0.69                  0.20
+``out_ready`` hold     1.42                  0.71
+``clk`` to ``out_*``   2.77 to 3.67          1.26 to 1.66
 ====================== ===================== =====================
 
-An input must therefore be held about 1.51 ns after the edge at the ``clk`` pin at the
+An input must therefore be held about 1.65 ns after the edge at the ``clk`` pin at the
 slow corner. With the chip's tree balanced as above, the neighbours' launching registers
 see their edge about as late as the block's port registers, and the specification's
 minimum input delay of 0 ns, counted from the mean arrival at those registers, covers
@@ -241,14 +242,14 @@ slacks:
 =================== ============== ============== ============== ==============
 Slack (ns)          ``func`` slow  ``func`` fast  ``shift`` slow ``shift`` fast
 =================== ============== ============== ============== ==============
-setup               0.377          2.895          16.819         19.676
-hold                0.241          0.068          0.241          0.068
+setup               0.147          2.946          16.784         19.673
+hold                0.213          0.050          0.213          0.050
 =================== ============== ============== ============== ==============
 
 The worst setup at slow runs inside the spine, from the configuration loader's read
-pointer to the enable of lane 3's port clock gate, and the worst hold at fast is at
-``pix_data[62]``, against the constraints' port budget. Inside the lanes the worst are
-0.799 ns setup at slow and 0.085 ns hold at fast. With the ECO lane (the top after the
+pointer to the enable of lane 0's port clock gate, and the worst hold at fast is at
+``pix_data[58]``, against the constraints' port budget. Inside the lanes the worst are
+0.715 ns setup at slow and 0.084 ns hold at fast. With the ECO lane (the top after the
 ECO and its lane, ``build/flat_eco/``) every worst slack of the table is the same.
 
 Power
@@ -275,20 +276,20 @@ the lanes' supply pins (``make ir-levels`` in the release run, report
 ======= ============= =================== ================= =============== ============
 Rail    Inside a lane Top at lane's pins  Lane and top      Top, worst      Block, worst
 ======= ============= =================== ================= =============== ============
-VDD     0.465 mV      0.223 mV            0.688 mV          0.836 mV        0.070%
-VSS     0.469 mV      0.251 mV            0.720 mV          0.835 mV        0.070%
+VDD     0.457 mV      0.235 mV            0.692 mV          1.250 mV        0.104%
+VSS     0.496 mV      0.264 mV            0.760 mV          0.759 mV        0.063%
 ======= ============= =================== ================= =============== ============
 
 After the ECO, on ``build/signoff/pce_lane_eco`` and ``build/signoff/pce_top_eco``
 (``build/flat_eco/ir_levels.txt``), every figure is the same. Percentages are of 1.2 V;
 the top's worst drops are those of its sign-off run (``build/signoff/pce_top/ir/``).
 
-The block uses at most 0.070% of the 3%, with the stripes held ideal along their
+The block uses at most 0.104% of the 3%, with the stripes held ideal along their
 length. The rest is the chip's, and it includes the drop along the stripes themselves.
 A stripe is 14.8 Ω from end to end (0.0145 Ω a square in the kit's technology LEF). The
-block draws 62.8 mA at 1.2 V in the bench workload (75.32 mW, the top's sign-off run),
-about 2.4 mA a VDD stripe if spread evenly. Fed at both ends only, the middle of a
-stripe then sits about 4.4 mV (0.37%) below its ends. This is an estimate by hand, not
+block draws 65.9 mA at 1.2 V in the bench workload (79.13 mW, the top's sign-off run),
+about 2.5 mA a VDD stripe if spread evenly. Fed at both ends only, the middle of a
+stripe then sits about 4.6 mV (0.39%) below its ends. This is an estimate by hand, not
 a run. The stripes over the lanes draw more than the average.
 
 Fill and density
@@ -315,19 +316,19 @@ outline (``build/integration/density_top_eco.txt``):
 =========== ========== =====================
 Layer       Block      Kit's global range
 =========== ========== =====================
-Activ       30.3%      35% to 55%
-GatPoly     22.5%      at least 15%
-Metal1      23.8%      35% to 60%
-Metal2      15.7%      35% to 60%
-Metal3      19.2%      35% to 60%
-Metal4      16.6%      35% to 60%
+Activ       30.4%      35% to 55%
+GatPoly     22.3%      at least 15%
+Metal1      24.0%      35% to 60%
+Metal2      15.8%      35% to 60%
+Metal3      19.3%      35% to 60%
+Metal4      16.7%      35% to 60%
 Metal5      9.7%       35% to 60%
 TopMetal1   8.1%       25% to 70%
 TopMetal2   9.9%       25% to 70%
 =========== ========== =====================
 
 The 800 um window checks of the kit's density deck were started on release 1.0's GDS
-and stopped unfinished after 22 minutes, and were not run on release 1.1's, so the
+and stopped unfinished after 22 minutes, and were not run on releases 1.1 and 1.2, so the
 block's window densities are not known.
 The fill must be drawn on the merged GDS, not on the abstract, which obstructs every
 layer over the block. The plan does not discuss fill, and the sign-off runs note that
@@ -345,14 +346,14 @@ before the first shift and change it only with the clock stopped. In ``func`` bo
 ============= ====================== ===============
 Bits          Chains                 Registers each
 ============= ====================== ===============
-0 to 15       lane l, chain c on     609
-              bit 4l + c
-16, 17, 18    top chains 0 to 2      800
-19            top chain 3            798
+0 to 15       lane l, chain c on     623 (chains 0 to 2),
+              bit 4l + c             621 (chain 3)
+16, 17, 18    top chains 0 to 2      813
+19            top chain 3            810
 ============= ====================== ===============
 
-The lengths, 12,942 registers in all, come from the scan shift simulation that
-``make signoff`` runs on the final netlists. In the release run the same simulation
+The lengths, 13,209 registers in all with the 267 spare flops, come from the scan shift
+simulation that ``make signoff`` runs on the final netlists. In the release run the same simulation
 passed before and after the ECO, through the ECO lane's netlist with the same 20 chains
 and lengths. The ECO kept every scan connection. Only the shift mode is timed for
 test. A capture cycle with ``test_mode`` high and ``scan_en`` low has no timing mode of
@@ -478,8 +479,8 @@ and packet counters.
 Cell counts
 -----------
 
-The README's cell count is every placed instance of the final DEF except fill cells,
-SRAMs and (in the top) the lanes. The block has no decap cells. Counted from the
+The README's cell count is every placed instance of the final DEF except spare cells,
+fill cells, SRAMs and (in the top) the lanes. The block has no decap cells. Counted from the
 components of the release run's ``build/pce_lane/12_final.def``,
 ``build/pce_lane_eco/12_final.def`` and ``build/pce_top/12_final.def`` by master and by
 the instance names that the flow gives its cells (``build/integration/cells.txt``):
@@ -487,25 +488,27 @@ the instance names that the flow gives its cells (``build/integration/cells.txt`
 ======================================================= ========== ========== ==========
 Cells                                                   lane       ECO lane   top's own
 ======================================================= ========== ========== ==========
-logic and buffers from synthesis                        7,555      7,558      5,900
+logic and buffers from synthesis                        7,554      7,557      5,898
 registers (``sg13g2_sdfrbpq_1`` and ``_2``)             2,436      2,436      3,198
 clock gates (``sg13g2_slgcp_1``)                        6          6          38
-clock tree buffers and inverters (``clkbuf_*``)         439        439        734
-repair buffers (timing, slew, fanout, port buffers)     1,841      1,841      3,326
-hold buffers and delay cells (``hold*``)                509        509        985
+clock tree buffers and inverters (``clkbuf_*``)         708        708        750
+repair buffers (timing, slew, fanout, port buffers)     1,917      1,917      3,468
+hold buffers and delay cells (``hold*``)                524        524        1,251
 tie cells                                               671        671        1,033
-antenna diodes (``sg13g2_antennanp``)                   2          2          484
-**counted in the README**                               **13,459** **13,462** **15,698**
-fill cells, not counted                                 51,077     51,075     48,444
+antenna diodes (``sg13g2_antennanp``)                   3          3          488
+**counted in the README**                               **13,819** **13,822** **16,124**
+spare cells (``spare_*``), not counted                  432        432        408
+fill cells, not counted                                 50,324     50,324     47,928
 SRAMs, not counted                                      4          4          4
 lanes, not counted                                      –          –          4
-components in the DEF                                   64,540     64,541     64,150
+components in the DEF                                   64,579     64,582     64,468
 ======================================================= ========== ========== ==========
 
-The block before the ECO counts 4 x 13,459 + 15,698 = 69,534 cells, and after it
-69,546, against 71,232 and 71,244 in release 1.0. Of the top's antenna diodes, 456 sit
-beside the lanes' input pins and beside the gates that the lanes drive
-(``flow/pce_top/antenna.tcl``).
+The block before the ECO counts 4 x 13,819 + 16,124 = 71,400 cells, and after it 71,412,
+against 69,534 and 69,546 in release 1.1, with 2,136 spare cells apart. The spares' flops
+and their place far from other registers grew the lane's clock tree from 439 to 708 cells.
+Of the top's antenna diodes, most sit beside the lanes' input pins and beside the gates
+that the lanes drive (``flow/pce_top/antenna.tcl``).
 
 Known weaknesses
 ----------------
@@ -521,7 +524,14 @@ Known weaknesses
   SRAMs, which costs area.
 * The top's DRC reads each lane as a black box. The lane's own DRC, extra rules
   included, passed on the whole lane; the top's extra-rule run is in the release
-  record (runs/23).
+  record (runs/26).
+* The block's worst setup path, from the configuration loader's read pointer to lane 0's
+  port clock gate, keeps 0.147 ns flat at the slow corner (0.377 ns in release 1.1),
+  since the spare groups moved the loader's cells.
+* The spare flops are clock sinks in 35 places, some far from other registers, which
+  costs about 0.83 mW a lane and 0.5 mW in the top at the typical corner.
+* The metal-only stage was tried once on the top, with a change that leaves the function
+  as it is (runs/25), and not on a lane.
 * The block carries no metal or Activ fill, and its 800 um window densities were not
   measured (see Fill and density).
 * No test mode other than scan shift is timed, and no test patterns are delivered.

@@ -911,7 +911,7 @@ power, lane / block, typical        15.79 / 75.32 mW            16.62 / 79.13 mW
 IR of both levels, VDD / VSS        0.688 / 0.720 mV            0.692 / 0.760 mV
 wire length, lane / top             0.623 / 1.721 m             0.643 / 1.730 m
 DRC markers, both levels            0                           0
-``make signoff``                    109 min                     RELEASE_MINUTES min
+``make signoff``                    109 min                     104 min
 =================================== =========================== ===========================
 
 The spare flops cost more than the estimate. Their 54 sinks a lane stand in 18 places,

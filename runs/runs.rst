@@ -75,6 +75,11 @@ Run                                Date       Level Stage reached          WNS, 
 25, the same with a buffer added   2026-12-25 top   FAIL on frozen only    –        –        –        –        –        –
 25, trial on the released top      2026-12-25 top   sign-off, eight checks 0.330    0        0.123    –        0        –
 25, released top, buffer added     2026-12-25 top   FAIL on frozen only    –        –        –        –        –        –
+26, release 1.2, pce_lane          2026-12-25 lane  SIGNOFF PASS (release) 0.745    0        0.096    0        0        271,739
+26, release 1.2, pce_top           2026-12-25 top   SIGNOFF PASS (release) 0.330    0        0.123    0        0        331,455
+26, release 1.2, pce_lane_eco      2026-12-25 lane  SIGNOFF PASS (release) 0.745    0        0.096    0        0        271,770
+26, release 1.2, pce_top_eco       2026-12-25 top   SIGNOFF PASS (release) 0.330    0        0.123    0        0        331,455
+26, release 1.2, flat              2026-12-25 both  flat timing, IR sum    0.147    0        0.050    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -130,6 +135,8 @@ Sources of the figures:
 - Run 25 (metal-only trial): the scratch sign-off reports of each trial and of its case
   with a buffer added, outside the checkout. The first trial's top is an earlier build
   with spare cells (DEF ``3d9a2d89``), the second's the released top (DEF ``8699bc3f``).
+- The release 1.2 run: the clone's four ``build/signoff/*/report.json`` and the flat reports
+  in ``build/flat`` (record ``26``), with the kit's extra DRC rules in runs of their own.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

@@ -18,20 +18,24 @@ signed off from the same checkout: make takes the ECO's patches back into
 is made from the routed lane by a script, and the top after the ECO is the same top
 layout with the ECO lane's views and GDS (`eco/README.rst`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `86176fd`. It is the released design of 1.0, the one after the ECO,
-in a smaller outline: a lane of 1,996.80 x 778.20 um and a top of 4,093.6 x 2,046.8 um
-(8,378,780 um², 18.7% under 1.0's 10,305,800 um²). The lanes are mirrored so that their
-pins face the spine near the centre line, and the FIFO SRAMs stand in one row of four
-around a slot for the packer (plan, section Floorplan, with its table of 1.0 against
-1.1; design review, O1 to O10). The function, the RTL, the ECO and every target are
-those of 1.0, and the scan stitch no longer leaves unloaded buffers (review E4).
+Release 1.2 is commit `17947b6`. It is release 1.1 with groups of spare cells at
+both levels, so that a change after tape-out can be made in metal and vias alone (plan,
+section Spare cells; design review, K1 to K7). Each group holds 18 usable cells (two
+inverters, two NAND2, two NOR2, three XOR2, a NAND4, a NOR4, a MUX2, an AOI21, an OAI21, a
+`sg13g2_buf_4` and three scan flops) and six tie cells. The lane has 18 groups and the top
+17, named `spare_<group>_<index>`; the spare flops are in the scan chains and on the clock
+tree. The spare cells serve later changes of the function and are counted apart from its
+cells. The function, the RTL, the bench, the ECO, the outline and pins of 1.1 and every
+target are unchanged. `make metal-only` applies a change file to a routed level's spare
+cells and routes only the touched nets (integration notes, section Metal-only changes);
+it was tried once on the top, outside the release (runs/25).
 
 From a clean clone of that commit, with an empty `build/`, one `make signoff` built both
 levels before the ECO, the ECO lane and the top after the ECO, ran the sign-off command's
 whole runs with `--release`, one at a time, and then every own check, the hand-off and its
-SDC check, and ended with status 0 after 109 minutes (runs/23):
+SDC check, and ended with status 0 after 104 minutes (runs/26):
 
     SIGNOFF PASS pce_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pce_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -41,11 +45,12 @@ SDC check, and ended with status 0 after 109 minutes (runs/23):
 Beside them, in runs of their own without `--release`: the kit's extra DRC rules passed on
 all four configurations, and the white-box benches with their mutants passed on both
 released configurations. Flat timing, flat clock insertion, the IR drop of both levels,
-the floorplan check, the scan shift simulation and the four-state reset check passed in
-both states. `make handoff` wrote its 44 files with their manifest, and `make sdc-check`
-passed all 16 sessions. The top carries two outline goals: the specification's locked
-one (10,305,800 um²) and the project's own of 8,378,781 um². Commits after `86176fd`
-change only documents and run records.
+the floorplan check (spare cells included), the scan shift simulation and the four-state
+reset check passed in both states. `make handoff` wrote its 44 files with their manifest,
+and `make sdc-check` passed all 16 sessions. Commits after `17947b6` change only
+documents, run records and the metal-only stage, which `make signoff` does not run: the
+stage gained `expect` lines, which stop a change file written for another build of the
+level before any edit (runs/25).
 
 The figures below are of that run unless a row says otherwise. Sign-off and flat figures
 use the sign-off command's extraction; power is at the typical corner on the bench
@@ -53,40 +58,62 @@ workload.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func`, setup | 8.695 ns | slack lane +0.834, top +0.562 ns (sign-off, both states); flat +0.377 ns, from the configuration loader to a lane port's clock gate | runs/23 |
-| Hold, fast | 0 ns | lane +0.098, top +0.120 ns (sign-off, both states); flat +0.068 ns | runs/23 |
-| Clock, `shift` | 40 ns | setup slack +18.62 ns lane, +16.80 ns top | runs/23 |
-| Insertion delay, block | 5.1 ns | 2.449 ns (slow, flat) | runs/23 |
-| Insertion delay, lane | 2.7 ns | 1.248 to 1.260 ns (slow, flat) | runs/23 |
-| Skew, all sinks | 0.8 ns | 0.369 ns (slow, flat) | runs/23 |
-| Outline goals | 1,554,000 / 10,305,800 um²; own goal 8,378,781 um² | lane 1,553,910 um², top 8,378,780 um² (goals check, all four runs) | runs/23 |
-| Lane utilization | 52% | 52.7% | runs/23 |
-| Channels | 50 um at most | 49.92 um | floorplan check, runs/23 |
-| Latency | 40 cycles | 37 | bench `workload`, runs/23 |
-| Frame period at full rate | 520 cycles | 520 | bench `workload`, runs/23 |
-| Static IR drop, both levels | 3% | 0.0573% VDD, 0.0600% VSS in both states (lane worst plus top at the lane's pins) | runs/23 |
-| Power | no limit set | 15.79 mW a lane, 75.32 mW the block; after the ECO 15.79 and 75.30 mW | runs/23 |
-| Scan chains | under 1,000 flops | 609 a lane chain, 798 to 800 in the top (12,942 flops) | scan shift simulation, runs/23 |
-| DRC, LVS | clean | 0 markers and LVS clean at both levels in both states; the kit's extra rules clean on all four in their own runs | runs/23 |
-| Coverage | 90% lines and branches | 100% lines, 99.7% (top) and 99.3% (lane) branches | runs/23 |
-| Mutants | 26 of 30, 14 of 20 control | bench alone: top 29/30, 17/20; lane 27/30, 16/20. With the white-box bench: top 30/30, 17/20; lane 30/30, 20/20 | runs/23 |
-| Cells | 85,000 planned, 71,000 corrected | 13,459 a lane and 15,698 top placed, 69,534 in all; after the ECO 13,462 a lane, 69,546 (logic, registers, clock tree, repair and hold buffers, tie cells; no fill or decap) | final DEFs (`make integration-figures`), runs/23 |
+| Clock, `func`, setup | 8.695 ns | slack lane +0.745, top +0.330 ns (sign-off, both states); flat +0.147 ns, from the configuration loader to a lane port's clock gate | runs/26 |
+| Hold, fast | 0 ns | lane +0.096, top +0.123 ns (sign-off, both states); flat +0.050 ns | runs/26 |
+| Clock, `shift` | 40 ns | setup slack +18.71 ns lane, +16.82 ns top | runs/26 |
+| Insertion delay, block | 5.1 ns | 2.451 ns (slow, flat) | runs/26 |
+| Insertion delay, lane | 2.7 ns | 1.252 to 1.260 ns (slow, flat) | runs/26 |
+| Skew, all sinks | 0.8 ns | 0.336 ns (slow, flat) | runs/26 |
+| Outline goals | 1,554,000 / 10,305,800 um²; own goal 8,378,781 um² | lane 1,553,910 um², top 8,378,780 um² (goals check, all four runs) | runs/26 |
+| Lane utilization | 52% (floorplan check 48 to 56%) | 53.4%, spare cells included | runs/26 |
+| Channels | 50 um at most | 49.92 um | floorplan check, runs/26 |
+| Latency | 40 cycles | 37 | bench `workload`, runs/26 |
+| Frame period at full rate | 520 cycles | 520 | bench `workload`, runs/26 |
+| Static IR drop, both levels | 3% | 0.0577% VDD, 0.0633% VSS in both states (lane worst plus top at the lane's pins) | runs/26 |
+| Power | no limit set | 16.62 mW a lane, 79.13 mW the block; after the ECO 16.62 and 79.12 mW | runs/26 |
+| Scan chains | under 1,000 flops | 621 to 623 a lane chain, 810 to 813 in the top (13,209 flops, 267 of them spares) | scan shift simulation, runs/26 |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels in both states; the kit's extra rules clean on all four in their own runs | runs/26 |
+| Coverage | 90% lines and branches | 100% lines, 99.7% (top) and 99.3% (lane) branches | runs/26 |
+| Mutants | 26 of 30, 14 of 20 control | bench alone: top 29/30, 17/20; lane 27/30, 16/20. With the white-box bench: top 30/30, 17/20; lane 30/30, 20/20 | runs/26 |
+| Cells | 85,000 planned, 71,000 corrected | function: 13,819 a lane and 16,124 top placed, 71,400 in all; after the ECO 13,822 a lane, 71,412 (logic, registers, clock tree, repair and hold buffers, tie cells; no fill or decap). Spare cells apart: 432 a lane and 408 top, 2,136 in all | final DEFs (`make integration-figures`), runs/26 |
+
+Against 1.1 the spare cells cost 0.7 points of the lane's utilization, 269 more clock tree
+cells and 0.83 mW a lane, and 0.23 ns of the top's setup slack at sign-off (the loader's
+worst path, which now reads 0.147 ns flat). The plan's table of 1.1 against 1.2 gives
+every figure with its run.
+
+## Release 1.1
+
+Release 1.1 is commit `86176fd`, 4,093.6 x 2,046.8 um without spare cells. One `make
+signoff` from a clean clone passed end to end in 109 minutes, with SIGNOFF PASS with
+`--release` at all four configurations (runs/23). Its figures are in the plan's table of
+1.1 against 1.2 and in runs/23.
 
 ## Release 1.0
 
-Release 1.0 is commit `a4e68ce`, 4,540 x 2,270 um, and stays buildable from that commit.
-One `make signoff` from a clean clone passed end to end in 154 minutes, with SIGNOFF PASS
-with `--release` at all four configurations (runs/20). Its figures are in the plan's table
-of 1.0 against 1.1 and in runs/20.
+Release 1.0 is commit `a4e68ce`, 4,540 x 2,270 um. One `make signoff` from a clean clone
+passed end to end in 154 minutes, with SIGNOFF PASS with `--release` at all four
+configurations (runs/20). Its figures are in the plan's table of 1.0 against 1.1 and in
+runs/20.
+
+Releases 1.0 and 1.1 stay buildable from their commits: clone the repository, check out
+`a4e68ce` or `86176fd`, leave `build/` empty (or link it to an empty folder) and run
+`make signoff`, or `make final` for the layouts alone. Each commit's README names the tools
+that it needs.
 
 ## Closed and open
 
 Closed: the interface specification, the plan and the review table (doc/), the RTL of
 both levels, frozen with one ECO and one fix, the reference model and the self-checking
 bench, constraints by mode, the flow from synthesis to GDS and views at both levels and
-for the ECO lane and the top after it, releases 1.0 and 1.1 each from one `make signoff`
-(the four release sign-off runs, the runs beside them, the own checks, the hand-off
-folder and its SDC check), the release 1.1 outline with its review (O1 to O10), the
+for the ECO lane and the top after it, releases 1.0, 1.1 and 1.2 each from one `make
+signoff` (the four release sign-off runs, the runs beside them, the own checks, the
+hand-off folder and its SDC check), the release 1.1 outline with its review (O1 to O10),
+the spare cells of release 1.2 at both levels with their review (K1 to K7) and the
+floorplan check's spare items (count by kind and group, places against the stitch
+stage's record, ties, keep-outs, reach), the metal-only stage and its trial on the top
+(runs/25: the sign-off command's frozen check kept the base layers, and failed once a
+cell was added), the
 hand-off folder (`make handoff`: both levels, both states, GDS, LEF, Liberty at three
 corners, sign-off netlist, SPEF for each corner, plain SDC for each mode, manifest), flat
 timing, flat clock insertion and the IR drop of both levels on the sign-off command's
@@ -111,6 +138,17 @@ Open:
   1 ns of setup slack, read at every stage, rather than by construction.
 - The output stage stands 0.5 to 0.9 mm from the east pins, not within the planned
   0.5 mm (review O6); `out_ready` keeps its slack.
+- The top's worst setup path, from the configuration loader's read pointer in the south
+  band round `u_fifo1` to lane 0's port clock gate, keeps 0.330 ns at sign-off and
+  0.147 ns flat (0.562 and 0.377 ns in 1.1). The flow reads it 0.21 ns better than
+  sign-off, so its repair did not take it up; a 0.8 ns repair margin overflowed global
+  routing at the slot's corner (runs/24).
+- The spare flops cost more clock power than planned: the lane's tree grew by 269 cells
+  for 54 spare flops, since the west column of groups stands far from other registers,
+  and a lane takes 0.83 mW more (the plan estimated 0.7 mW for the block).
+- The metal-only stage was tried on the top only, with one change that leaves the
+  function as it is. The next release's change, the lane result check (review K2), has
+  not been drawn from the groups.
 
 The top's DRC reads each lane as a black box; each lane's own run covers its inside.
 A release of over 10,000 cells leaves out the kit's extra DRC rules, so `make signoff`
@@ -121,8 +159,9 @@ Known weaknesses: the top does not read the lanes' `res_valid`, `res_sof` and
 times with its own copy of the cell Liberty, an older revision than the kit's, which the
 flow and the hand-off read (release 1.0's lane: setup 0.749 ns there, 0.718 ns with the
 kit's, runs/16). The IR figures feed each net over all its pin shapes as ideal sources,
-not at the chip's feed points. The top's and the top after the ECO's sign-off records
-come from runs of seven checks, since a record can't be written in a release run.
+not at the chip's feed points. The sign-off record of the top after the ECO comes from a
+run of seven checks, since a record can't be written in a release run; the other three
+come from whole runs without `--release`.
 
 ## Use
 
@@ -133,8 +172,9 @@ levels to GDS and views, `make eco-lane eco-views eco-top` the ECO lane and the 
 after the ECO, `make handoff` the hand-off folder, and `make signoff` rebuilds everything
 and runs the sign-off command on the four configurations with `--release`, the kit's
 extra DRC rules and the white-box benches in runs of their own, and the project's own
-checks; it took 109 minutes in the release 1.1 run (runs/23) at 7 cores for the whole
-runs and 3 for each run beside them. `make integration-figures` then writes the integration
+checks; it took 104 minutes in the release 1.2 run (runs/26) at 7 cores for the
+whole runs and 3 for each run beside them. `make metal-only METAL_CHANGE=FILE` makes a
+metal-only change on a routed level (integration notes, section Metal-only changes). `make integration-figures` then writes the integration
 notes' remaining figures from that build.
 `make rtl-freeze` holds the released RTL and the RTL before the ECO to their frozen lists.
 Only `SIGNOFF PASS` from that command counts as signed off.
@@ -149,6 +189,6 @@ Only `SIGNOFF PASS` from that command counts as signed off.
 | `scripts/` | test command and the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `eco/` | the ECO's patches and notes, the frozen list of the RTL before the ECO |
-| `mk/` | make targets of the ECO, the flat checks and the hand-off |
+| `mk/` | make targets of the ECO, the flat checks, the hand-off and the metal-only change |
 | `doc/` | specification, plan, review table, verification and integration notes |
 | `runs/` | run table and records |
