@@ -48,9 +48,7 @@ released configurations. Flat timing, flat clock insertion, the IR drop of both 
 the floorplan check (spare cells included), the scan shift simulation and the four-state
 reset check passed in both states. `make handoff` wrote its 44 files with their manifest,
 and `make sdc-check` passed all 16 sessions. Commits after `17947b6` change only
-documents, run records and the metal-only stage, which `make signoff` does not run: the
-stage gained `expect` lines, which stop a change file written for another build of the
-level before any edit (runs/25).
+documents and run records.
 
 The figures below are of that run unless a row says otherwise. Sign-off and flat figures
 use the sign-off command's extraction; power is at the typical corner on the bench
