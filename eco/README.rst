@@ -134,3 +134,105 @@ Target             Action
 ``eco-signoff``    the ECO lane's and then the top's whole sign-off run, flat timing of the
                    assembly with the ECO lane, and the scan chains flushed through it
 ================== ======================================================================
+
+ECO 2: lane result check
+========================
+
+After release 1.2 the top gets a check that every lane delivers its results on the
+packer's schedule: each lane's ``res_sof`` against ``header_due``, and the ``res_valid``
+of lanes 1 to 3 against lane 0's. A difference sets top flag 3, ``lane_result``, which
+goes out in trailer bit 99 (interface specification, section Result check). The change
+is made in metal alone, from the spare cells of the released top, so every cell of the
+top keeps its master, place and orientation.
+
+As for the first ECO, ``rtl/``, ``tb/`` and ``doc/interface.rst`` hold the design after
+this ECO, and three patches hold its change. The state before it, release 1.2, is
+those files with these patches taken back (``make pre-eco2-sources`` writes it to
+``build/pre_eco2/src``). The state before the first ECO is made by taking back this
+ECO's patches and then the first ECO's (``build/pre_eco/src``). ``eco/pre_eco2.sha256``
+holds the RTL of release 1.2.
+
+=============================== ===========================================================
+Patch                           Change
+=============================== ===========================================================
+``lane_result_rtl.patch``       ``pce_top`` connects the lanes' ``res_valid`` and
+                                ``res_sof`` to ``top_err_ctrl``, which decodes
+                                ``header_due``, compares, and keeps the sticky flag as top
+                                flag 3.
+``lane_result_tb.patch``        The reference model sets flag 3 by the rule, the run
+                                ``lane_result`` forces each lane off the schedule, and the
+                                four-state bench sends one frame and requires trailer bit
+                                99 to be known.
+``lane_result_interface.patch`` Flag 3 in the error flag table and the section Result
+                                check.
+=============================== ===========================================================
+
+================== ================== ==================================================
+State              Sources            Sign-off configurations
+================== ================== ==================================================
+Before ECO 1       ``build/pre_eco``  ``signoff/pce_lane.toml``, ``signoff/pce_top.toml``
+After ECO 1        ``build/pre_eco2`` ``signoff/pce_lane_eco.toml``,
+(release 1.2)                         ``signoff/pce_top_eco.toml``
+After ECO 2        ``rtl/``, ``tb/``  ``signoff/pce_top_eco2.toml`` (with the ECO lane)
+(released)
+================== ================== ==================================================
+
+Every configuration of an earlier state reads a design file on the copy of its own
+sources (``designs/pce_lane_eco.json`` and ``designs/pce_top_eco.json`` on
+``build/pre_eco2``), so that its ``rtl`` check never compares a layout of release 1.2
+with the RTL after this ECO. The layouts of ``pce_lane`` and ``pce_top`` and the ECO lane
+are built from those copies as before, and come out equal to release 1.2's.
+
+Change file
+-----------
+
+``eco/lane_result.tcl`` is a change file for the metal-only stage (``flow/common/metal_only.tcl``).
+``make eco2-top`` runs it on ``build/pce_top/12_final.odb`` with the ECO lane's views and
+writes ``build/pce_top_eco2``: database, DEF, netlists, SPEF, GDS with the ECO lane's, the
+views and the timing reports. The file starts with ``expect`` lines for every connection
+that it was written for, so it stops before any edit on another build of the top.
+
+=================== ============== ===================================== ==========================
+Group               Spare cell     Use                                   Nets
+=================== ============== ===================================== ==========================
+``slot_s``          ``_07`` BUF_4  ``header_due`` (low) to the lane      ``_00645_`` in,
+                                   groups                                ``lane_result_due_n`` out
+``lane0``           ``_07`` BUF_4  lane 0's ``res_valid`` to the other   ``lane_result_valid0``
+                                   lane groups
+``lane0``           ``_04`` XOR2   lane 0's ``res_sof`` on time          ``lane_result_match0``
+``lane1`` to        ``_04`` XOR2   the lane's ``res_sof`` on time        ``lane_result_sofN``
+``lane3``
+``lane1`` to        ``_05`` XOR2   the lane's ``res_valid`` differs      ``lane_result_valid_diffN``
+``lane3``                          from lane 0's
+``lane1`` to        ``_03`` MUX2   sof match while the valids agree,     ``lane_result_matchN``
+``lane3``                          else its tied-low input
+``slot_s``          ``_08`` NAND4  event: any lane off the schedule      ``lane_result_event``
+``slot_s``          ``_10`` AOI21  flag held unless a trailer is         ``lane_result_next_n``
+                                   formed, or the event
+``slot_s``          ``_17`` INV    flag's next state                     ``lane_result_next``
+``slot_s``          ``_00`` flop   the flag; its reset moves from the    ``spare_slot_s_00_scan_q``
+                                   group's tie-high net to the
+                                   synchronized reset (``net7390``)
+``slot_s``          ``_03`` MUX2   trailer bit 99: the flag while a      ``lane_result_bit99``
+                                   trailer is formed                     to ``u_packer.p1_data[99]``
+=================== ============== ===================================== ==========================
+
+The change reuses three nets of the released top. ``_00645_`` is the packer's decode of
+``frame_seen`` and a frame age of 32, inverted (``header_due`` low), ``_01426_`` is the
+trailer-forming decode (``trailer_written``) and ``net2281`` its inverse from an
+existing inverter. The released ``p1_data[99]`` input is 0 in every cycle that forms a
+trailer, so the mux gives the RTL's bit there and the released bit otherwise.
+
+=================== ======================================================================
+Target              Action
+=================== ======================================================================
+``eco2-synth``      synthesizes the released top again, the netlist that sign-off proves
+                    the changed top equal to
+``eco2-top``        runs the change file by the metal-only stage into ``build/pce_top_eco2``
+``eco2-signoff``    the whole run of ``pce_top_eco2``, flat timing, clock insertion and IR
+                    drop with the ECO lane, the floorplan check with the used spare cells
+                    and its bad case, and the chains flushed through the changed top
+``pre-eco2-bench``  the bench of release 1.2 on its RTL
+``eco2-bench-bad``  the released bench on the RTL of release 1.2, which must fail exactly
+                    the run ``lane_result``
+=================== ======================================================================

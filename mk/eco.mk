@@ -1,6 +1,5 @@
-# The ECO (gain code 2), included by the Makefile. The released design is the one after the ECO (rtl/, tb/,
-# doc/interface.rst); the layouts of pce_lane and pce_top are those of the design before it (PRE_ECO), and the
-# ECO lane and the top after the ECO are made from them (eco/README.rst).
+# The first ECO (gain code 2), included by the Makefile. The layouts of pce_lane and pce_top are those of the
+# design before it (PRE_ECO), and the ECO lane and the top after the ECO are made from them (eco/README.rst).
 ECO := $(BUILD)/eco
 ECO_LANE := $(BUILD)/pce_lane_eco
 ECO_TOP := $(BUILD)/pce_top_eco
@@ -14,15 +13,15 @@ pre-eco-bench: pre-eco-sources
 	cd $(PRE_ECO) && BENCH_BUILD=$(abspath $(ECO)/bench_pre_eco) tb/run.sh rtl/*.sv
 
 # The released bench on the RTL before the ECO must run and fail exactly the runs that send gain code 2, the
-# run spare_tail among them
-ECO_FROZEN_FAILS := errors gain gaps random,seed=1 random,seed=2 settings spare_tail workload
+# run spare_tail among them, and the run of the second ECO's lane result check
+ECO_FROZEN_FAILS := errors gain gaps lane_result random,seed=1 random,seed=2 settings spare_tail workload
 ECO_BAD_LOG := $(abspath $(ECO)/bench_frozen.log)
 
 eco-bench-bad: pre-eco-sources
 	@mkdir -p $(ECO)
 	@if BENCH_BUILD=$(abspath $(ECO)/bench_frozen) tb/run.sh $(PRE_ECO)/rtl/*.sv > $(ECO_BAD_LOG) 2>&1; then \
 	  echo "the released bench passed the RTL before the ECO"; exit 1; fi
-	@if ! grep -qE '^13 runs, [0-9]+ failed' $(ECO_BAD_LOG); then \
+	@if ! grep -qE '^[0-9]+ runs, [0-9]+ failed' $(ECO_BAD_LOG); then \
 	  tail -5 $(ECO_BAD_LOG); echo "the released bench could not run on the RTL before the ECO"; exit 1; fi
 	@sed -nE 's/^FAIL +test=([^ ]+).*/\1/p' $(ECO_BAD_LOG) | sort > $(ECO_BAD_LOG).failed
 	@if ! echo $(ECO_FROZEN_FAILS) | tr ' ' '\n' | sort | diff - $(ECO_BAD_LOG).failed; then \

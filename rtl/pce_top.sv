@@ -133,20 +133,23 @@ module pce_top (
     );
 
     // Lanes
+    logic [3:0]   res_valid;
+    logic [3:0]   res_sof;
     logic [127:0] res_data;
     logic [3:0]   err_shift;
     logic [3:0]   err_out;
 
-    // res_valid and res_sof are left open because the packer runs on the lanes' fixed
-    // latency from the accepted start. err_flag is left open because the chains carry the same flags.
+    // The packer runs on the lanes' fixed latency from the accepted start, so res_valid and
+    // res_sof feed only the result check. err_flag is left open because the chains carry the
+    // same flags.
     pce_lane u_lane0 (
         .clk       (clk),
         .rst_n     (sync_rst_n),
         .in_valid  (lane_in_valid[0]),
         .in_sof    (lane_in_sof[0]),
         .in_data   (lane_in_data[15:0]),
-        .res_valid (),
-        .res_sof   (),
+        .res_valid (res_valid[0]),
+        .res_sof   (res_sof[0]),
         .res_data  (res_data[31:0]),
         .cfg_valid (cfg_valid[0]),
         .cfg_write (cfg_write[0]),
@@ -170,8 +173,8 @@ module pce_top (
         .in_valid  (lane_in_valid[1]),
         .in_sof    (lane_in_sof[1]),
         .in_data   (lane_in_data[31:16]),
-        .res_valid (),
-        .res_sof   (),
+        .res_valid (res_valid[1]),
+        .res_sof   (res_sof[1]),
         .res_data  (res_data[63:32]),
         .cfg_valid (cfg_valid[1]),
         .cfg_write (cfg_write[1]),
@@ -195,8 +198,8 @@ module pce_top (
         .in_valid  (lane_in_valid[2]),
         .in_sof    (lane_in_sof[2]),
         .in_data   (lane_in_data[47:32]),
-        .res_valid (),
-        .res_sof   (),
+        .res_valid (res_valid[2]),
+        .res_sof   (res_sof[2]),
         .res_data  (res_data[95:64]),
         .cfg_valid (cfg_valid[2]),
         .cfg_write (cfg_write[2]),
@@ -220,8 +223,8 @@ module pce_top (
         .in_valid  (lane_in_valid[3]),
         .in_sof    (lane_in_sof[3]),
         .in_data   (lane_in_data[63:48]),
-        .res_valid (),
-        .res_sof   (),
+        .res_valid (res_valid[3]),
+        .res_sof   (res_sof[3]),
         .res_data  (res_data[127:96]),
         .cfg_valid (cfg_valid[3]),
         .cfg_write (cfg_write[3]),
@@ -256,6 +259,8 @@ module pce_top (
         .frame_seen      (frame_seen),
         .err_shift       (err_shift),
         .err_out         (err_out),
+        .res_valid       (res_valid),
+        .res_sof         (res_sof),
         .trailer_written (trailer_written),
         .overflow_event  (overflow_event),
         .align_event     (align_event),

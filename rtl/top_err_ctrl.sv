@@ -4,7 +4,9 @@
 // presented in cycle n moves a lane's chain at the end of cycle n + 1, and the bit that it
 // moves out is on err_out in cycle n + 1 (interface specification, Lane port timing), so
 // each lane's chain output is sampled in that cycle. The bits are collected, and a written
-// trailer carries and clears them with the top flags.
+// trailer carries and clears them with the top flags. The result check compares each lane's
+// res_sof with the cycle in which the packer captures slot 0, and the res_valid of lanes 1 to 3
+// with lane 0's.
 module top_err_ctrl (
     input  logic        clk,
     input  logic        rst_n,
@@ -12,6 +14,8 @@ module top_err_ctrl (
     input  logic        frame_seen,
     output logic [3:0]  err_shift,
     input  logic [3:0]  err_out,
+    input  logic [3:0]  res_valid,
+    input  logic [3:0]  res_sof,
     input  logic        trailer_written,
     input  logic        overflow_event,
     input  logic        align_event,
@@ -23,6 +27,7 @@ module top_err_ctrl (
     localparam int SHIFT_AGE = 512;
     localparam int SHIFT_SPACING = 8;
     localparam int SHIFT_END = 3 * SHIFT_SPACING;
+    localparam int HEADER_AGE = 32;
 
     // Shift schedule
     logic       shift_start;
@@ -79,10 +84,20 @@ module top_err_ctrl (
         end
     end
 
+    // Result check
+    // A result missing in all four lanes at once passes, since the packer's schedule is
+    // the only expectation.
+    logic header_due;
+    logic result_event;
+
+    assign header_due = frame_seen && frame_age == 10'(HEADER_AGE);
+    assign result_event = res_sof != {4{header_due}} || res_valid[3:1] != {3{res_valid[0]}};
+
     // Collected flags
     logic overflow_flag;
     logic align_flag;
     logic packet_flag;
+    logic result_flag;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -90,14 +105,16 @@ module top_err_ctrl (
             overflow_flag <= 1'b0;
             align_flag <= 1'b0;
             packet_flag <= 1'b0;
+            result_flag <= 1'b0;
         end else begin
             lane_flags <= (trailer_written ? 16'd0 : lane_flags) | sampled;
             overflow_flag <= (trailer_written ? 1'b0 : overflow_flag) | overflow_event;
             align_flag <= (trailer_written ? 1'b0 : align_flag) | align_event;
             packet_flag <= (trailer_written ? 1'b0 : packet_flag) | packet_event;
+            result_flag <= (trailer_written ? 1'b0 : result_flag) | result_event;
         end
     end
 
-    assign top_flags = {1'b0, packet_flag, align_flag, overflow_flag};
+    assign top_flags = {result_flag, packet_flag, align_flag, overflow_flag};
 
 endmodule

@@ -55,3 +55,17 @@ pce_top_eco,setup_slack_ns,0.330301
 pce_top_eco,synth_cells,9740
 pce_top_eco,timed_endpoints,14992
 pce_top_eco,wire_length_um,1.7304e+06
+pce_top_eco2,bench_frame_cycles,520
+pce_top_eco2,bench_latency_cycles,37
+pce_top_eco2,cell_area_um2,331455
+pce_top_eco2,core_area_um2,1.66719e+06
+pce_top_eco2,die_area_um2,8.37878e+06
+pce_top_eco2,excepted_endpoints,0
+pce_top_eco2,exceptions,4
+pce_top_eco2,hold_slack_ns,0.123474
+pce_top_eco2,period_ns,8.695
+pce_top_eco2,power_mw,79.1239
+pce_top_eco2,setup_slack_ns,0.328681
+pce_top_eco2,synth_cells,9783
+pce_top_eco2,timed_endpoints,14996
+pce_top_eco2,wire_length_um,1.7399e+06

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The project's test command: function checks of both levels of the released design, the released bench with
-# its white-box runs and listed misses, the bench of the design before the ECO, the lane through global placement
+# its white-box runs and listed misses, the benches of the designs before each ECO, the lane through global placement
 # with its checks, equivalence of that netlist, early sign-off of both levels, the RTL freeze check, and the
 # project's checks on their bad inputs, among them the released bench on the RTL before the ECO.
 set -uo pipefail
@@ -30,14 +30,17 @@ step() {
 
 function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
-# The released design, after the ECO
-step top_function signoff run signoff/pce_top_eco.toml --only "$function_checks" --out "$out/signoff_top"
+# The earlier states' sources, which the configurations of the ECO lane and the earlier tops read
+step pre_eco_sources make pre-eco-sources pre-eco2-sources
+
+# The released design, after both ECOs, and its lane, whose sources the second ECO leaves as they are
+step top_function signoff run signoff/pce_top_eco2.toml --only "$function_checks" --out "$out/signoff_top"
 step lane_function signoff run signoff/pce_lane_eco.toml --only "$function_checks" --out "$out/signoff_lane"
 step eco_bench make eco-bench BUILD="$out/build"
 
-# The design before the ECO, whose layouts the ECO starts from
-step pre_eco_sources make pre-eco-sources
+# The earlier states: before the first ECO, whose layouts both ECOs start from, and after it
 step pre_eco_function signoff run signoff/pce_top.toml --only design,bench --out "$out/signoff_pre_eco"
+step pre_eco2_function signoff run signoff/pce_top_eco.toml --only design,bench --out "$out/signoff_pre_eco2"
 step lane_flow make ci-flow BUILD="$out/build"
 step lane_equiv tools/equiv.sh pce_lane "$out/build/pce_lane/6_stitch.def" "$out/equiv" \
     build/pre_eco/src/rtl/pce_lane.sv build/pre_eco/src/rtl/lane_*.sv build/pre_eco/src/rtl/pce_sram_sp.sv \
@@ -53,6 +56,7 @@ step sdc_bad make sdc-check-bad BUILD="$out/build"
 step rtl_freeze make rtl-freeze
 step rtl_freeze_bad make rtl-freeze-bad BUILD="$out/build"
 step eco_bench_bad make eco-bench-bad BUILD="$out/build"
+step eco2_bench_bad make eco2-bench-bad BUILD="$out/build"
 
 echo
 if [ $failed -gt 0 ]; then

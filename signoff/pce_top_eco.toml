@@ -1,13 +1,14 @@
 include = "signoff/pce_top.limits.toml"
-design = "design.json"
+design = "designs/pce_top_eco.json"
 
 [files]
 synth = "build/pce_top/1_synth.v"
 def = "build/pce_top/12_final.def"
 gds = "build/pce_top_eco/12_final.gds"
 
-# The top after the ECO: its own layout is the top's as signed off before the ECO, read from the same DEF and
-# synthesized netlist, and only the lanes change, by their views and GDS. The frozen check refuses a start that
+# The top after the gain code 2 ECO, as released in 1.2: its own layout is the top's as signed off before the
+# ECO, read from the same DEF and synthesized netlist, and only the lanes change, by their views and GDS. Its
+# RTL and bench are the copy of that state's sources in build/pre_eco2. The frozen check refuses a start that
 # is the final layout itself, so it has no table here: the same DEF file is the comparison.
 
 # Release 1.1 outline: 4,093.6 x 2,046.8 um, derived in the plan, section Floorplan
@@ -52,6 +53,6 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 # and so run as a second bench
 [[extra_bench]]
 top = "pce_tb"
-files = ["tb/pce_model.sv", "tb/pce_stimulus.sv", "tb/pce_scoreboard.sv", "tb/pce_tb.sv", "tb/pce_whitebox.sv", "tb/pce_whitebox_cells.sv"]
-inc = ["tb"]
+files = ["build/pre_eco2/src/tb/pce_model.sv", "build/pre_eco2/src/tb/pce_stimulus.sv", "build/pre_eco2/src/tb/pce_scoreboard.sv", "build/pre_eco2/src/tb/pce_tb.sv", "build/pre_eco2/src/tb/pce_whitebox.sv", "build/pre_eco2/src/tb/pce_whitebox_cells.sv"]
+inc = ["build/pre_eco2/src/tb"]
 plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=spare_tail"]

@@ -43,6 +43,9 @@ package pce_model_pkg;
     localparam int TRACK_WRITE_LIMIT = 12;
     localparam int LANE_LATENCY = 29;
 
+    // Lane results of slot 0 are presented in cycle S + 34, the cycle in which header_due is high
+    localparam int RESULT_START = LANE_START + LANE_LATENCY;
+
     // packet types
     localparam bit [7:0] TYPE_FRAME = 8'h01;
     localparam bit [7:0] TYPE_TRAILER = 8'h02;
@@ -65,6 +68,7 @@ package pce_model_pkg;
     localparam int FLAG_OVERFLOW = 0;
     localparam int FLAG_ALIGN = 1;
     localparam int FLAG_PACKET = 2;
+    localparam int FLAG_LANE_RESULT = 3;
 
     // lane flags
     localparam int LANE_PARITY = 0;
@@ -127,6 +131,14 @@ package pce_model_pkg;
         bit [13:0] address;
         bit [15:0] data;
     } lane_request_t;
+
+    // A value that the bench forces on a lane's res_valid or res_sof for one cycle
+    typedef struct {
+        longint cycle;
+        int lane;
+        bit sof;
+        bit value;
+    } result_force_t;
 
     // arithmetic
 
@@ -349,6 +361,7 @@ package pce_model_pkg;
         top_event_t top_events[$];
         longint rejected[$];
         applied_access_t applied[$];
+        result_force_t result_forces[$];
         int pushes;
     endclass
 
@@ -822,6 +835,63 @@ package pce_model_pkg;
             end
         endfunction
 
+        // Values forced on the lanes' res_valid and res_sof. A cycle with a forced value that
+        // breaks the result check is an event of top flag 3; every other cycle follows the schedule.
+        result_force_t result_forces[$];
+        int result_forces_made;
+
+        function void lane_result_force(longint cycle, int lane, bit sof, bit value, bit counted);
+            result_force_t item;
+            item.cycle = cycle;
+            item.lane = lane;
+            item.sof = sof;
+            item.value = value;
+            result_forces.push_back(item);
+            if (counted) result_forces_made++;
+        endfunction
+
+        function bit result_forced(longint cycle, int lane);
+            foreach (result_forces[i]) if (result_forces[i].cycle == cycle && result_forces[i].lane == lane) return 1;
+            return 0;
+        endfunction
+
+        function bit scheduled_result(longint cycle, bit sof);
+            foreach (starts[k]) begin
+                if (sof && cycle == starts[k] + RESULT_START) return 1;
+                if (!sof && cycle >= starts[k] + RESULT_START && cycle < starts[k] + RESULT_START + SLOTS) return 1;
+            end
+            return 0;
+        endfunction
+
+        function void result_events(longint end_cycle);
+            bit valid[LANES];
+            bit sof[LANES];
+            bit header_due;
+            bit broken;
+            longint cycle;
+            foreach (result_forces[i]) begin
+                cycle = result_forces[i].cycle;
+                if (cycle < epoch_first || cycle > end_cycle) continue;
+                current.result_forces.push_back(result_forces[i]);
+                header_due = scheduled_result(cycle, 1);
+                for (int l = 0; l < LANES; l++) begin
+                    valid[l] = scheduled_result(cycle, 0);
+                    sof[l] = header_due;
+                end
+                foreach (result_forces[j]) begin
+                    if (result_forces[j].cycle != cycle) continue;
+                    if (result_forces[j].sof) sof[result_forces[j].lane] = result_forces[j].value;
+                    else valid[result_forces[j].lane] = result_forces[j].value;
+                end
+                broken = 0;
+                for (int l = 0; l < LANES; l++) begin
+                    if (sof[l] != header_due) broken = 1;
+                    if (valid[l] != valid[0]) broken = 1;
+                end
+                if (broken) top_event(cycle, FLAG_LANE_RESULT);
+            end
+        endfunction
+
         function bit may_issue(access_t item, longint cycle);
             if (!item.memory) return 1;
             if (in_frame_window(cycle)) return 0;
@@ -1020,6 +1090,7 @@ package pce_model_pkg;
             packet_state = 0;
 
             find_frames();
+            result_events(end_cycle);
 
             // time-stepped control
             for (int i = 0; i < slots.size(); i++) begin

@@ -119,6 +119,8 @@ package pce_scoreboard_pkg;
             observed_packet packet;
             longint write_cycle;
             int event_state[];
+            longint formed;
+            bit result_expected;
             bit definite;
             bit maybe;
             bit seen_flag;
@@ -236,7 +238,23 @@ package pce_scoreboard_pkg;
                     mismatch($sformatf("frame %0d trailer overflow flag %b, expected %b",
                                        number, trailer[TRAILER_TOP_FLAGS + FLAG_OVERFLOW], early || overflow_pending));
                 overflow_pending = 0;
-                if (trailer[TRAILER_TOP_FLAGS + 3] !== 1'b0) mismatch($sformatf("frame %0d top spare flag set", number));
+
+                // A beat is formed two cycles before it appears with out_ready high, the header in
+                // cycle S + 34 and each later beat one cycle after the one before, so a trailer
+                // after n data beats is formed in cycle S + 35 + n. The lane result flag is exact:
+                // an event before that cycle is in this trailer, one in it or later in the next.
+                formed = frame.start + HEADER_DELAY - 1 + data_beats;
+                result_expected = 0;
+                foreach (expected.top_events[e]) begin
+                    if (expected.top_events[e].flag != FLAG_LANE_RESULT || event_state[e] == 2) continue;
+                    if (expected.top_events[e].cycle < formed) begin
+                        result_expected = 1;
+                        event_state[e] = 2;
+                    end
+                end
+                if (trailer[TRAILER_TOP_FLAGS + FLAG_LANE_RESULT] !== result_expected)
+                    mismatch($sformatf("frame %0d trailer lane_result flag %b, expected %b (formed in cycle %0d)",
+                                       number, trailer[TRAILER_TOP_FLAGS + FLAG_LANE_RESULT], result_expected, formed));
                 write_cycle = early ? frame.start + HEADER_DELAY + 1 + data_beats : frame.start + TRAILER_DELAY;
                 for (int j = FLAG_ALIGN; j <= FLAG_PACKET; j++) begin
                     definite = 0;

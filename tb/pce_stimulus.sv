@@ -16,6 +16,17 @@ package pce_stimulus_pkg;
         bit [15:0] data;
     } lane_force_t;
 
+    // A value forced on a lane's res_valid or res_sof in the cycle that is offset cycles from a
+    // frame's pin slot, and the value forced in the cycle after, which is the scheduled one
+    typedef struct {
+        int frame_slot;
+        int offset;
+        int lane;
+        bit sof;
+        bit value;
+        bit hold;
+    } result_force_plan_t;
+
     class pce_stimulus;
 
         int seed;
@@ -23,6 +34,7 @@ package pce_stimulus_pkg;
         bit loss_allowed;
         string problems[$];
         lane_force_t lane_forces[$];
+        result_force_plan_t result_forces[$];
 
         // own seeded generator, since gate-level runs reseed $urandom
         function bit [31:0] random_word();
@@ -235,6 +247,34 @@ package pce_stimulus_pkg;
             access.address = 14'(address);
             access.data = data;
             lane_forces.push_back(access);
+        endfunction
+
+        // Results are scheduled from offset 34 to 545 of a frame, with res_sof at 34. The force
+        // holds the scheduled value through the cycle after, since a released variable keeps
+        // the forced value until its next assignment, and that value must last a further cycle.
+        function bit scheduled_offset(int offset, bit sof);
+            if (sof) return offset == RESULT_START;
+            return offset >= RESULT_START && offset < RESULT_START + SLOTS;
+        endfunction
+
+        function void put_result_force(int frame_slot, int offset, int lane, bit sof, bit value);
+            result_force_plan_t item;
+            if (scheduled_offset(offset + 1, sof) != scheduled_offset(offset + 2, sof))
+                problems.push_back($sformatf("result force at offset %0d is released on a change of the schedule", offset));
+            foreach (result_forces[i]) begin
+                if (result_forces[i].lane == lane && result_forces[i].sof == sof &&
+                    result_forces[i].frame_slot + result_forces[i].offset > frame_slot + offset - 3 &&
+                    result_forces[i].frame_slot + result_forces[i].offset < frame_slot + offset + 3)
+                    problems.push_back($sformatf("result forces on lane %0d at offsets %0d and %0d overlap",
+                                                 lane, result_forces[i].offset, offset));
+            end
+            item.frame_slot = frame_slot;
+            item.offset = offset;
+            item.lane = lane;
+            item.sof = sof;
+            item.value = value;
+            item.hold = scheduled_offset(offset + 1, sof);
+            result_forces.push_back(item);
         endfunction
 
         // mode bit 0 stops the clock while rst_n is low, bit 1 drives random pins, bit 2 raises
@@ -1026,6 +1066,81 @@ package pce_stimulus_pkg;
             for (int l = 0; l < LANES; l++) put_word(starts[2] + slots[LANES - 1 - l], l, {2'd2, 14'd900}, 0);
         endfunction
 
+        // Each lane's res_valid and res_sof forced off the schedule for one cycle: in a data slot,
+        // at slot 0, between frames, in a readout shift cycle, and in the cycle in which a trailer
+        // is formed, whose event belongs to the next trailer. Then a force in the cycle before a
+        // trailer is formed, and forces to the scheduled value, which are no events. Each case
+        // has a trailer of its own, so every event is seen alone.
+        function void test_lane_result();
+            localparam int DATA = 0;
+            localparam int FIRST = 1;
+            localparam int BETWEEN = 2;
+            localparam int READOUT = 3;
+            localparam int FORMED = 4;
+            localparam int BEFORE_FORMED = 5;
+            localparam int SAME = 6;
+
+            // The RTL presents the readout's four shifts in cycles S + 515 + 8i. The specification
+            // leaves that point free, so these forces leave the readout if the RTL moves it.
+            localparam int READOUT_FIRST = 515;
+
+            int starts[$];
+            int kind[$];
+            int lanes[$];
+            bit sofs[$];
+            int trailer;
+            int frame;
+            int offset;
+            bit value;
+            generate_codes = 0;
+            cursor = 4;
+            cursor = put_load_all(cursor, 0, 1);
+            cursor = put_register_all(cursor, REG_RECIP, 16'd6554);
+            cursor += 20;
+
+            for (int l = 0; l < LANES; l++) begin
+                for (int s = 0; s < 2; s++) begin
+                    for (int k = DATA; k <= FORMED; k++) begin
+                        kind.push_back(k);
+                        lanes.push_back(l);
+                        sofs.push_back(s == 1);
+                    end
+                end
+            end
+            kind.push_back(BEFORE_FORMED);
+            lanes.push_back(0);
+            sofs.push_back(0);
+            kind.push_back(BEFORE_FORMED);
+            lanes.push_back(3);
+            sofs.push_back(1);
+            for (int l = 0; l < LANES; l++) begin
+                kind.push_back(SAME);
+                lanes.push_back(l);
+                sofs.push_back(l % 2 == 1);
+            end
+
+            put_frames(kind.size() + 1, 8, starts);
+
+            // the event of a force at offset 547 belongs to the next frame's trailer
+            trailer = 0;
+            foreach (kind[i]) begin
+                frame = kind[i] == FORMED ? trailer - 1 : trailer;
+                case (kind[i])
+                    DATA: offset = RESULT_START + 100 + 50 * lanes[i];
+                    FIRST: offset = RESULT_START;
+                    BETWEEN: offset = RESULT_START - 4;
+                    READOUT: offset = READOUT_FIRST + 8 * lanes[i];
+                    FORMED: offset = TRAILER_DELAY - 2;
+                    BEFORE_FORMED: offset = TRAILER_DELAY - 3;
+                    default: offset = lanes[i] < 2 ? RESULT_START + 300 : RESULT_START;
+                endcase
+                value = !scheduled_offset(offset, sofs[i]);
+                if (kind[i] == SAME) value = !value;
+                put_result_force(starts[frame], offset, lanes[i], sofs[i], value);
+                trailer++;
+            end
+        endfunction
+
         function void build(string name);
             case (name)
                 "workload": test_workload();
@@ -1041,6 +1156,7 @@ package pce_stimulus_pkg;
                 "random": test_random();
                 "frame_access": test_frame_access();
                 "spare_tail": test_spare_tail();
+                "lane_result": test_lane_result();
                 default: problems.push_back($sformatf("unknown test %s", name));
             endcase
         endfunction

@@ -254,6 +254,9 @@ module pce_tb;
         if (model.lane_requests_made != stimulus.lane_forces.size())
             board.mismatch($sformatf("the run asks for %0d accesses at the lanes' ports, and %0d were presented",
                                      stimulus.lane_forces.size(), model.lane_requests_made));
+        if (model.result_forces_made != stimulus.result_forces.size())
+            board.mismatch($sformatf("the run asks for %0d forces on the lanes' results, and %0d were applied",
+                                     stimulus.result_forces.size(), model.result_forces_made));
 
         if (board.mismatches > 0) $display("BENCH FAIL %s: %0d mismatches", test_name, board.mismatches);
         else $display("BENCH PASS");

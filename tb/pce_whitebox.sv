@@ -843,6 +843,7 @@ package pce_whitebox_pkg;
             foreach (watcher.results[i]) begin
                 if (epoch_of(watcher.results[i].cycle) != e) continue;
                 cycle = watcher.results[i].cycle;
+                if (model.result_forced(cycle, lane)) continue;
                 if (!watcher.results[i].valid) begin
                     fault($sformatf("lane %0d results", lane), $sformatf("lane %0d: res_sof without res_valid at edge %0d", lane, cycle));
                     continue;
@@ -859,7 +860,7 @@ package pce_whitebox_pkg;
                                                                 due[cycle][31:0], due[cycle][32]));
             end
             foreach (due[n]) begin
-                if (!taken.exists(n))
+                if (!taken.exists(n) && !model.result_forced(n, lane))
                     fault($sformatf("lane %0d results", lane), $sformatf("lane %0d: no result at edge %0d (epoch %0d)", lane, n, e));
             end
 

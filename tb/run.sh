@@ -23,6 +23,7 @@ runs=(
     "+test=random +seed=1"
     "+test=random +seed=2"
     "+test=spare_tail"
+    "+test=lane_result"
 )
 
 # Runs of the white-box checks alone. They force accesses onto the lane ports, which the
@@ -62,7 +63,7 @@ CELL
 cd "$root"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
     --top-module pce_tb --Mdir "$build/obj" -o pce_tb \
-    "${models[@]}" "$build/sg13g2_slgcp_1.v" "$@" tb/pce_model.sv tb/pce_stimulus.sv tb/pce_scoreboard.sv tb/pce_tb.sv \
+    "${models[@]}" "$build/sg13g2_slgcp_1.v" "$@" tb/pce_model.sv tb/pce_stimulus.sv tb/pce_scoreboard.sv tb/pce_tb.sv tb/pce_lane_result.sv \
     tb/pce_whitebox.sv tb/pce_whitebox_cells.sv tb/pce_whitebox_lanes.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
     tail -30 "$build/build.log"
