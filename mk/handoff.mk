@@ -1,13 +1,16 @@
-# Hand-off of both levels before and after the ECO, and the check of its plain SDC, included by the Makefile
+# Hand-off of both levels before and after the ECO and of the top after the second ECO, and the check of its plain
+# SDC, included by the Makefile
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS ?= pce_lane pce_top pce_lane_eco pce_top_eco
+HANDOFF_STATES := pce_lane pce_top pce_lane_eco pce_top_eco pce_top_eco2
+HANDOFF_LEVELS ?= $(HANDOFF_STATES)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 .PHONY: handoff sdc-check sdc-check-bad
 
-# Level names: the cell of a level, and the lane's hand-off of the same state, whose views the top reads
-handoff_cell = $(patsubst %_eco,%,$(1))
-handoff_lane = $(HANDOFF)/$(if $(filter %_eco,$(1)),pce_lane_eco,pce_lane)
+# Level names: the cell of a level, and the lane's hand-off whose views the top of that state reads. The second ECO
+# changes the top alone, so its top reads the ECO lane.
+handoff_cell = $(if $(filter pce_lane%,$(1)),pce_lane,pce_top)
+handoff_lane = $(HANDOFF)/$(if $(filter pce_lane pce_top,$(1)),pce_lane,pce_lane_eco)
 HANDOFF_SDC := $(foreach name,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(name)/$(call handoff_cell,$(name))_$(mode).sdc))
 
 # Views, netlist and SPEF are checked against their layouts and the sign-off runs, and copied, before make looks
@@ -33,7 +36,7 @@ $(HANDOFF)/$(1)/$(call handoff_cell,$(1))_%.sdc: $(HANDOFF)/$(1)/$(call handoff_
 	  $(STA_RUN) scripts/handoff_sdc.tcl > $(CHECKS)/handoff/$(1)_$$*.log 2>&1 \
 	  || { tail -5 $(CHECKS)/handoff/$(1)_$$*.log; exit 1; }
 endef
-$(foreach name,pce_lane pce_top pce_lane_eco pce_top_eco,$(eval $(call handoff_sdc,$(name))))
+$(foreach name,$(HANDOFF_STATES),$(eval $(call handoff_sdc,$(name))))
 
 # SDC check
 # Each level and mode is timed twice on the hand-off netlist and SPEF, first with the project's constraints and
@@ -48,9 +51,8 @@ sdc_check_session = HANDOFF_FOLDER=$(1) HANDOFF_LEVEL=$(2) HANDOFF_LANE_FOLDER=$
 sdc-check:
 	@mkdir -p $(SDC_CHECK)
 	@status=0; \
-	for name in $(HANDOFF_LEVELS); do \
-	  cell=$${name%_eco}; \
-	  lane=$(HANDOFF)/pce_lane$${name#$$cell}; \
+	for level in $(foreach name,$(HANDOFF_LEVELS),$(name):$(call handoff_cell,$(name)):$(call handoff_lane,$(name))); do \
+	  IFS=: read -r name cell lane <<< "$$level"; \
 	  for mode in $(HANDOFF_MODES); do \
 	    log=$(SDC_CHECK)/$${name}_$$mode; \
 	    rm -f $$log.slacks; \

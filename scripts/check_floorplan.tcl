@@ -455,16 +455,66 @@ if {[catch {
     check "spare places" [expr {![llength $faults]}] \
         "[dict size $recorded] recorded, [llength $missing] missing, [llength $moved] moved, [llength $loose] not fixed, [llength $unrecorded] not recorded[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : {}}]"
 
-    # Spare ties
-    set faults {}
+    # Spare change: the spare cells that a metal-only change file edits
+    set change_file ""
+    if {[info exists ::env(FLOW_SPARE_CHANGE)] && $::env(FLOW_SPARE_CHANGE) ne ""} {
+        set change_file $::env(FLOW_SPARE_CHANGE)
+    }
+    set listed {}
+    set tie_groups {}
+    if {$change_file ne ""} {
+        if {![file readable $change_file]} {
+            error "no change file $change_file"
+        }
+        set edit_words {expect 4 net 2 connect 4 disconnect 3 tie {4 5}}
+        set edits 0
+        set stream [open $change_file]
+        set line_number 0
+        while {[gets $stream line] >= 0} {
+            incr line_number
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            if {![string is list $line] || ![dict exists $edit_words [lindex $line 0]]
+                || [llength $line] ni [dict get $edit_words [lindex $line 0]]
+                || ([llength $line] == 5 && [lindex $line 4] ni {low high})} {
+                close $stream
+                error "change file $change_file line $line_number not understood: $line"
+            }
+            lassign $line edit instance - group
+            if {$edit ni {connect disconnect tie}} {
+                continue
+            }
+            incr edits
+            if {[string match spare_* $instance] && ![dict exists $listed $instance]} {
+                dict set listed $instance $line_number
+            }
+            if {$edit eq "tie"} {
+                lappend tie_groups $line_number $group
+            }
+        }
+        close $stream
+        if {!$edits} {
+            error "change file $change_file holds no connect, disconnect or tie edit"
+        }
+    }
+
+    # Spare ties: the free spares, those that the change file leaves alone
+    # A fault on any spare marks it as used, so the listed cells' faults are kept for spare use.
+    set cell_faults {}
     set tied_low 0
     set tied_high 0
     set most_loads 0
     set busiest ""
     set open_outputs 0
+    set left_out 0
     foreach inst $spares {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
+        set free [expr {![dict exists $listed $name]}]
+        incr left_out [expr {!$free}]
+        set faults {}
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
                 continue
@@ -475,7 +525,7 @@ if {[catch {
             if {$master in [list $spare_tie_low $spare_tie_high]} {
                 if {[$iterm isOutputSignal] && $net ne "NULL"} {
                     set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-                    if {$loads > $most_loads} {
+                    if {$free && $loads > $most_loads} {
                         set most_loads $loads
                         set busiest $name
                     }
@@ -488,19 +538,19 @@ if {[catch {
                     continue
                 }
                 if {$net eq "NULL"} {
-                    incr open_outputs
+                    incr open_outputs $free
                 } else {
                     lappend faults "$name $pin on [$net getName]"
                 }
             } elseif {$master ne $spare_flop || $pin eq "D"} {
                 if {$kind eq "low"} {
-                    incr tied_low
+                    incr tied_low $free
                 } else {
                     lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {not tied low}}]"
                 }
             } elseif {$pin eq "RESET_B"} {
                 if {$kind eq "high"} {
-                    incr tied_high
+                    incr tied_high $free
                 } else {
                     lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {not tied high}}]"
                 }
@@ -510,9 +560,97 @@ if {[catch {
                 lappend faults "$name $pin open"
             }
         }
+        if {[llength $faults]} {
+            dict set cell_faults $name $faults
+        }
+    }
+    set faults {}
+    dict for {name cell} $cell_faults {
+        if {![dict exists $listed $name]} {
+            lappend faults {*}$cell
+        }
     }
     check "spare ties" [expr {![llength $faults]}] \
-        "$tied_low inputs tied low, $tied_high tied high, at most $most_loads loads a tie cell[expr {$busiest ne {} ? " ($busiest)" : {}}], limit $spare_tie_fanout, $open_outputs gate outputs open[expr {[llength $faults] ? "; [join [lrange $faults 0 4] {, }]" : {}}]"
+        "$tied_low inputs tied low, $tied_high tied high, at most $most_loads loads a tie cell[expr {$busiest ne {} ? " ($busiest)" : {}}], limit $spare_tie_fanout, $open_outputs gate outputs open[expr {$change_file ne {} ? ", $left_out cells of the change file left out" : {}}][expr {[llength $faults] ? "; [join [lrange $faults 0 4] {, }]" : {}}]"
+
+    # Spare use: the cells that the change file edits are exactly those changed in the layout, and each is wired
+    if {$change_file eq ""} {
+        check "spare use" 1 "the layout has no change file, so all [llength $spares] spare cells count as free"
+    } else {
+        set faults {}
+        set spare_insts {}
+        foreach inst $spares {
+            dict set spare_insts [$inst getName] $inst
+        }
+        dict for {name line_number} $listed {
+            if {![dict exists $spare_insts $name]} {
+                lappend faults "$name (line $line_number) is no spare cell"
+                continue
+            }
+            if {![dict exists $cell_faults $name]} {
+                lappend faults "$name as released"
+            }
+            set inst [dict get $spare_insts $name]
+            set master [[$inst getMaster] getName]
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && $net eq "NULL"} {
+                    lappend faults "$name $pin open"
+                } elseif {[$iterm isOutputSignal] && $master ne $spare_flop} {
+                    set loads 0
+                    if {$net ne "NULL"} {
+                        foreach load [$net getITerms] {
+                            incr loads [$load isInputSignal]
+                        }
+                        foreach bterm [$net getBTerms] {
+                            incr loads [expr {[$bterm getIoType] ne "INPUT"}]
+                        }
+                    }
+                    if {!$loads} {
+                        lappend faults "$name $pin drives nothing"
+                    }
+                }
+            }
+        }
+        dict for {name cell} $cell_faults {
+            if {![dict exists $listed $name]} {
+                lappend faults "$name changed, not in the change file"
+            }
+        }
+        foreach {line_number group} $tie_groups {
+            if {$group ni $groups} {
+                lappend faults "line $line_number ties to no group $group"
+            }
+        }
+        set used {}
+        set free {}
+        foreach group $groups {
+            dict set free $group 0
+        }
+        foreach inst $spares {
+            if {![regexp {^spare_(.+)_[0-9]+$} [$inst getName] - group]} {
+                set group "?"
+            }
+            if {[dict exists $cell_faults [$inst getName]]} {
+                dict incr used $group
+            } else {
+                dict incr free $group
+            }
+        }
+        set used_count [tcl::mathop::+ 0 {*}[dict values $used]]
+        set fewest ""
+        dict for {group count} $free {
+            if {$fewest eq "" || $count < [dict get $free $fewest]} {
+                set fewest $group
+            }
+        }
+        check "spare use" [expr {![llength $faults]}] \
+            "$used_count used in [dict size $used] group[expr {[dict size $used] == 1 ? {} : {s}}][expr {[dict size $used] ? " ([join [lmap group [lsort [dict keys $used]] {list $group [dict get $used $group]}] {, }])" : {}}], [expr {[llength $spares] - $used_count}] free[expr {$fewest ne {} ? ", fewest [dict get $free $fewest] in $fewest" : {}}], [dict size $listed] cells in $change_file[expr {[llength $faults] ? "; [join [lrange $faults 0 4] {, }]" : {}}]"
+    }
 
     # Spare keep-outs: placement blockages, macro halos and the level's spare keep-outs
     set obstacles {}

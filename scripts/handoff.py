@@ -14,8 +14,10 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32
 MODES = ("func", "shift")
 
 # Each level and state: the cell, its views and the make target that writes them, the routed database they are
-# written from, and the whole sign-off run with the target that starts it. The top after the ECO keeps the top's
-# own layout and abstract, and its GDS and timing views are written again with the ECO lane's views.
+# written from, and the whole sign-off run with the target that starts it. A top names the lane's level whose views
+# it is timed with. The top after the ECO keeps the top's own layout and abstract, and its GDS and timing views are
+# written again with the ECO lane's views. The top after the second ECO has a layout of its own, changed in metal,
+# and reads the same ECO lane.
 ECO_LANE_VIEWS = [f"build/pce_lane_eco/views/pce_lane{view}" for view in (".gds", ".lef", ".v", ".spef")] \
     + [f"build/pce_lane_eco/views/pce_lane_{corner}.lib" for corner in CORNERS]
 LEVELS = {
@@ -25,7 +27,7 @@ LEVELS = {
     },
     "pce_top": {
         "cell": "pce_top", "views": "build/pce_top/views", "views_target": "top-views",
-        "database": "build/pce_top/12_final.odb", "run_target": "signoff",
+        "database": "build/pce_top/12_final.odb", "run_target": "signoff", "lane": "pce_lane",
     },
     "pce_lane_eco": {
         "cell": "pce_lane", "views": "build/pce_lane_eco/views", "views_target": "eco-views",
@@ -33,7 +35,13 @@ LEVELS = {
     },
     "pce_top_eco": {
         "cell": "pce_top", "views": "build/pce_top_eco/views", "views_target": "eco-top",
-        "database": "build/pce_top/12_final.odb", "run_target": "eco-signoff", "lane_views": ECO_LANE_VIEWS,
+        "database": "build/pce_top/12_final.odb", "run_target": "eco-signoff", "lane": "pce_lane_eco",
+        "lane_views": ECO_LANE_VIEWS,
+    },
+    "pce_top_eco2": {
+        "cell": "pce_top", "views": "build/pce_top_eco2/views", "views_target": "eco2-top",
+        "database": "build/pce_top_eco2/12_final.odb", "run_target": "eco2-signoff", "lane": "pce_lane_eco",
+        "lane_views": ECO_LANE_VIEWS,
     },
 }
 
@@ -81,8 +89,8 @@ def problems_of(name):
     if problems:
         return problems
 
-    # Views are written from the routed database, as make sees it. After the ECO, the top's GDS is also written
-    # from the ECO lane's GDS and abstract, and its timing views from all the ECO lane's views.
+    # Views are written from the routed database, as make sees it. After either ECO, the top's GDS is also written
+    # from the ECO lane's GDS and abstract, and its timing views must be newer than all the ECO lane's views.
     for source, target in files.values():
         if target != level["views_target"]:
             continue
@@ -125,9 +133,10 @@ def problems_of(name):
 
 def collect(folder, names):
     problems = []
-    for top, lane in (("pce_top", "pce_lane"), ("pce_top_eco", "pce_lane_eco")):
-        if top in names and lane not in names:
-            problems.append(f"{top}: its plain SDC is written with the views of {lane}, which is not handed off")
+    for name in names:
+        lane = LEVELS[name].get("lane")
+        if lane and lane not in names:
+            problems.append(f"{name}: its plain SDC is written with the views of {lane}, which is not handed off")
     for name in names:
         problems += [f"{name}: {problem}" for problem in problems_of(name)]
     if problems:
