@@ -78,7 +78,9 @@ check-floorplan-eco2-bad: $(ECO2_TOP)/12_final.odb
 
 # Sign-off of the second ECO (SIGNOFF_FLAGS=--release and ECO_EXTRA=1 from make signoff, which also starts its
 # extra DRC rules beside it): the whole run of the top after it, its own checks, the floorplan check's bad case
-# on it, and the chains flushed through it with the ECO lane. Every step runs; any failure fails.
+# on it, the chains flushed through it with the ECO lane, and the bench runs lane_result and workload on its
+# netlist with the ECO lane's, with lane_result's bad case on the top before it. Every step runs; any failure
+# fails.
 eco2-signoff:
 	$(MAKE) eco2-synth eco2-top
 	@status=0; extra=; \
@@ -90,5 +92,9 @@ eco2-signoff:
 	$(MAKE) check-floorplan-eco2 || status=1; \
 	$(MAKE) check-floorplan-eco2-bad || status=1; \
 	SCAN_SHIFT_BUILD=$(BUILD)/eco2_scan scripts/scan_shift.sh $(ECO2_TOP)/12_final.v $(ECO_LANE)/12_final.v || status=1; \
+	NETLIST_BENCH_BUILD=$(BUILD)/eco2_netlist_bench scripts/netlist_bench.sh $(ECO2_TOP)/12_final.v $(ECO_LANE)/12_final.v \
+	  || status=1; \
+	NETLIST_BENCH_BUILD=$(BUILD)/eco2_netlist_bench scripts/netlist_bench.sh --bad $(TOP)/12_final.v $(ECO_LANE)/12_final.v \
+	  || status=1; \
 	if [ -n "$$extra" ]; then wait $$extra || status=1; fi; \
 	exit $$status

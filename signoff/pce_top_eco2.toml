@@ -51,10 +51,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# White-box checks of the bench (the verification notes, section White-box checks) and the run lane_result, which
-# forces the lanes' result outputs; both reach inside the design and so run as a second bench
+# White-box checks of the bench (the verification notes, section White-box checks), which reach inside the design
+# and so run as a second bench. The run lane_result forces the lanes' result ports, which the mutant check's
+# flattened design does not have, so it runs in tb/run.sh and on the netlists (scripts/netlist_bench.sh) instead.
 [[extra_bench]]
 top = "pce_tb"
-files = ["tb/pce_model.sv", "tb/pce_stimulus.sv", "tb/pce_scoreboard.sv", "tb/pce_tb.sv", "tb/pce_whitebox.sv", "tb/pce_whitebox_cells.sv", "tb/pce_lane_result.sv"]
+files = ["tb/pce_model.sv", "tb/pce_stimulus.sv", "tb/pce_scoreboard.sv", "tb/pce_tb.sv", "tb/pce_whitebox.sv", "tb/pce_whitebox_cells.sv"]
 inc = ["tb"]
-plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=spare_tail", "+test=lane_result"]
+plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=spare_tail"]
