@@ -459,3 +459,60 @@ and the budgets through it.
      - low
      - A group at the west end.
      - the floorplan check's reach figure at the top: 293.2 um against 400 um (runs/24)
+
+Review of the release 1.3 metal-only change
+-------------------------------------------
+
+Release 1.3 makes the lane result check in metal from the top's spare cells (plan,
+section ECO 2: lane result check). M1 to M3 come from a review of that section by a
+reviewer who had only the requirements and the plan, with the released sources for
+facts, and who worked cases through the check, its states and its checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Frames 520 cycles apart, as in the ``workload`` run. Slot p of a frame is at the
+       pins at frame age 32 + p, so slots 488 to 511 arrive while ``frame_age`` already
+       counts the next frame from 0 to 23. A result window decoded from ``frame_seen``
+       and ``frame_age`` is low there while all four ``res_valid`` are high, so flag 3
+       is set in every trailer. A window taken from the packer's frame state ends on a
+       drop or an early close, so the ``overflow`` run would flag frames whose lanes
+       delivered. A window register built from spares needs about 9 flops, and a spare
+       flop left on its tie-high reset starts set.
+     - high
+     - Each lane's ``res_sof`` is compared with ``header_due`` and the ``res_valid`` of
+       lanes 1 to 3 with lane 0's. The interface specification states that a result
+       missing in all four lanes at once is not seen. The flag's spare flop takes the
+       synchronized reset. The change is 16 gates and 1 flop.
+     - every existing bench run passing with flag 3 expected 0, the ``workload`` and
+       ``overflow`` runs above all, on the RTL (runs/27) and on the netlist of
+       ``pce_top_eco2`` (runs/28); the new bench run ``lane_result``
+   * - M2
+     - ``pce_top_eco`` read the common design file, whose sources are ``rtl/``. Once
+       ``rtl/`` holds the flag register and the new term of trailer bit 99, its ``rtl``
+       check compares the top netlist of release 1.2 with that RTL. The lanes are
+       macros there, so ``res_valid`` is free, a counterexample exists, and ``make
+       signoff`` fails at ``pce_top_eco``.
+     - medium
+     - Every configuration of an earlier state reads a design file on the copy of its
+       own sources, as ``pce_top`` does for the state before ECO 1.
+     - the whole runs of ``pce_top_eco`` and ``pce_lane_eco`` in the release run
+       (runs/28), reading ``designs/pce_top_eco.json`` and ``designs/pce_lane_eco.json``
+       on the copy ``build/pre_eco2``
+   * - M3
+     - The four-state bench held ``pix_valid`` low for 400 cycles after reset and
+       checked only ``out_valid`` and ``out_last``. Flag 3 leaves the block only as bit
+       99 of a trailer, and no trailer is formed without a frame, so a flag register
+       without reset still passed the check.
+     - low
+     - The four-state check sends one frame after reset and requires trailer bit 99 to
+       be known.
+     - the four-state check, with its bad case in ``tests/cases/four_state``
+       (``result_flag`` without a reset value), which must fail

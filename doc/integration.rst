@@ -4,10 +4,11 @@ Ajloun-PCE integration notes
 ``pce_top`` is a hard block of 4,093.6 x 2,046.8 um in IHP SG13G2 with one clock, one
 reset and the ports of the interface specification. It holds four copies of the lane
 partition ``pce_lane``, the spine logic and four FIFO SRAMs. The released design is
-the one after the ECO for gain code 2. The design before the ECO stays buildable and
-is handed off beside it, so that both can be compared. This page is for the chip team
-that places the block. The ports, packet formats and cycle rules are in the interface
-specification, and the plan gives the floorplan, clocking and budgets.
+the one after two changes made after tape-out: the ECO for gain code 2 in the lanes
+(ECO 1) and the lane result check in the top's metal (ECO 2). The earlier states stay
+buildable and are handed off beside it, so that they can be compared. This page is for
+the chip team that places the block. The ports, packet formats and cycle rules are in
+the interface specification, and the plan gives the floorplan, clocking and budgets.
 
 Every figure below names the report it comes from. Figures on the flow's own
 extraction, and the timing views that rest on it, are estimates. Figures from the
@@ -18,23 +19,30 @@ checkout. Its reports lie under that checkout's ``build/`` at the paths named be
 ``build/integration`` holds the figures that ``make integration-figures``
 (``scripts/integration/``) took from that checkout's build after the run. Release 1.0's
 block (4,540 x 2,270 um, runs/20) is described in these notes at its commit, ``a4e68ce``.
+Figures of the state after ECO 2 that only its release run can give are marked
+"(release run)".
 
 Hand-off
 --------
 
-``make handoff`` collects both levels, before and after the ECO, into
-``build/handoff/``, one folder for each level and state. The release run's
-``make signoff`` wrote it (44 files, manifest at commit ``17947b6``, tree clean), and its
-plain SDC passed ``make sdc-check`` in all 16 sessions:
+``make handoff`` collects five states of the two levels into ``build/handoff/``, one
+folder for each. Each folder holds the 11 files below, 55 in all, and ``make sdc-check``
+times each state in two modes, twice each, in 20 sessions. The release 1.2 run's
+``make signoff`` wrote the four folders of that release (44 files, manifest at commit
+``17947b6``, tree clean), and their plain SDC passed all 16 sessions of that release.
+Manifest, commit and result of the 20 sessions after ECO 2: (release run).
 
-===================== ================= ===================================================
+===================== ================= =====================================================
 Folder                Cell              Use
-===================== ================= ===================================================
-``pce_top_eco``       ``pce_top``       the released block, to be placed on the chip
-``pce_lane_eco``      ``pce_lane``      the released lane, for flat analysis inside the top
-``pce_top``           ``pce_top``       the block before the ECO
-``pce_lane``          ``pce_lane``      the lane before the ECO
-===================== ================= ===================================================
+===================== ================= =====================================================
+``pce_top_eco2``      ``pce_top``       the released block, after ECO 2, to be placed on the
+                                        chip
+``pce_lane_eco``      ``pce_lane``      the released lane, after ECO 1, for flat analysis
+                                        inside ``pce_top_eco2`` and ``pce_top_eco``
+``pce_top_eco``       ``pce_top``       the block of release 1.2, after ECO 1
+``pce_top``           ``pce_top``       the block before ECO 1
+``pce_lane``          ``pce_lane``      the lane before ECO 1
+===================== ================= =====================================================
 
 Each folder holds the same set of files, named after the cell:
 
@@ -66,7 +74,10 @@ sign-off run read.
 The top after the ECO keeps the top's own layout as signed off before the ECO. Its
 LEF, netlist and SPEF are the top's, its GDS is the top's layout merged with the ECO
 lane's, and its timing views are written again with the ECO lane's views. The ECO
-lane's LEF is the lane's, byte for byte.
+lane's LEF is the lane's, byte for byte. The top after ECO 2 has a layout of its own,
+the released top's changed in metal (``build/pce_top_eco2``, see Metal-only changes).
+Its files come from that layout and its own sign-off run as in the table above, with
+the GDS merged with the ECO lane's and the timing views written with the ECO lane's.
 
 The plain SDC sources no script and reads no environment variable. The port delays
 count from a register clock pin inside the block, named in the file's header, which is
@@ -355,7 +366,9 @@ Bits          Chains                 Registers each
 The lengths, 13,209 registers in all with the 267 spare flops, come from the scan shift
 simulation that ``make signoff`` runs on the final netlists. In the release run the same simulation
 passed before and after the ECO, through the ECO lane's netlist with the same 20 chains
-and lengths. The ECO kept every scan connection. Only the shift mode is timed for
+and lengths. The ECO kept every scan connection. ECO 2 keeps them too: the spare flop
+that holds flag 3 keeps its scan pins and its place in its chain. The same simulation
+through the top after ECO 2: (release run). Only the shift mode is timed for
 test. A capture cycle with ``test_mode`` high and ``scan_en`` low has no timing mode of
 its own, and no test patterns are delivered.
 
@@ -420,7 +433,31 @@ Lane group   Corner, um             Top group    Corner, um
 Every register lies within 177.8 um of a group's centre in the lane and 293.2 um in the
 top. The spare flops are scan flops like the others: they lengthen the chains (see
 Test), and a scan test captures 0 in them. In ``func`` their outputs reach only the next
-flop's scan input.
+flop's scan input. The one exception after ECO 2 is ``spare_slot_s_00``, which holds
+flag 3.
+
+ECO 2 took 17 of the top's spare cells, 16 gates and 1 flop in five groups, and left the
+lanes' spares as they were. The top after ECO 2 has these in use and free:
+
+=============================== ======= ======= ===================================================
+Top group                       Used    Free    Cells used
+=============================== ======= ======= ===================================================
+``lane0``                       2       22      ``07`` (``sg13g2_buf_4``), ``04`` (XOR2)
+``lane1``, ``lane2``, ``lane3`` 3 each  21 each ``03`` (MUX2), ``04`` and ``05`` (XOR2)
+``slot_s``                      6       18      ``00`` (flop), ``03`` (MUX2), ``07``
+                                                (``sg13g2_buf_4``), ``08`` (NAND4), ``10`` (AOI21),
+                                                ``17`` (INV)
+the other 12 groups             0       24 each
+all 17 groups                   17      391
+=============================== ======= ======= ===================================================
+
+The 391 free cells include the 102 tie cells, so 289 gates and flops remain for a
+later change. The groups are those of ``build/pce_top/reports/spares.txt``, the cells used
+those that the change file ``eco/lane_result.tcl`` edits, and the floorplan check's
+item ``spare use`` on the top after ECO 2 (``make check-floorplan-eco2``) counted the
+same: 17 used in 5 groups and 391 free. ``slot_s`` has no NAND4, MUX2, ``sg13g2_buf_4``
+or AOI21 left, and one INV and one flop fewer than before. A later change in the slot
+between the lanes must therefore draw on ``slot_n``, whose 24 cells are all free.
 
 Metal-only changes
 ------------------
@@ -448,6 +485,15 @@ a ``[frozen]`` table whose start is the released layout and whose ``keep`` holds
 ``base_layers``. ``tests/cases/metal_only`` holds a trial change on the top, which
 runs/25 records; it is not part of the release.
 
+ECO 2 is made this way. ``make eco2-top`` runs the change file ``eco/lane_result.tcl``
+on the released top's ``build/pce_top/12_final.odb`` with the ECO lane's views and writes
+``build/pce_top_eco2``. The stage made 94 edits and routed 43 nets again, with an empty
+router violation report (``build/pce_top_eco2/reports/metal_only.txt`` and
+``metal_only_route_drc.rpt``, runs/27). The sign-off configuration ``pce_top_eco2`` starts
+its ``[frozen]`` table from ``build/pce_top/12_final.def``, and a run of its ``frozen``
+check alone found no cell added, removed, resized or moved and 54 nets rerouted
+(runs/27). The whole run: (release run).
+
 Gain code 2 after the ECO
 -------------------------
 
@@ -465,6 +511,38 @@ frame trailer at bit 80 + 4l + 3 for lane l. Before the ECO that trailer bit was
 A pixel at any slot sets it: the top reads each bit of the error readout in the cycle
 after the shift is presented (design review, E5, fixed in this release). The chain
 length and the trailer format did not change.
+
+Lane result flag after ECO 2
+----------------------------
+
+ECO 2 changes nothing at the pins either. Ports, pin shapes, outline, abstract, clock
+trees and scan chains are those of release 1.2. What changes is trailer bit 99, top
+flag 3, ``lane_result`` (interface specification, section Result check), which release
+1.2 always sent as 0.
+
+The top compares two outputs of every lane with the packer's schedule in every cycle.
+Each lane's ``res_sof`` must be high exactly in the cycle in which the packer takes slot
+0 of an accepted frame, and the ``res_valid`` of lanes 1 to 3 must equal lane 0's. A
+cycle in which any lane breaks either rule sets the flag. Like the other top flags it is
+sticky, goes out in the next trailer formed after the event and is then cleared. An
+event in the cycle that forms a trailer goes into the next one, and an event after a
+frame closed early or in a frame dropped whole goes into the next trailer written. A
+reset clears the flag, so an event before a reset is lost.
+
+In normal operation every lane keeps to the schedule by design, and bit 99 stays 0.
+Configuration, readback and status packets, missing words, alignment errors and FIFO
+overflow do not set it. A set bit means that since the previous trailer some lane's
+frame control, output registers or wires to the top did not behave as designed, for
+example through a defect or an upset. It names neither the lane nor the cycle. The
+packer never reads ``res_valid`` or ``res_sof``, so the flag itself changes no data of
+the frame, but the fault behind it may have.
+
+The check cannot see a change of ``res_valid`` that all four lanes make in the same
+cycle, since lane 0 is the reference, so a result missing in all four lanes at once
+with ``res_sof`` on time sets no flag. It does not look at ``res_data``, so a wrong
+result delivered on time is not flagged either. The new paths from the lanes' pins are
+the first logic between a lane pin and a top register (the plan, section ECO 2: lane
+result check). Their flat timing with the ECO lane: (release run).
 
 Bring-up
 --------
@@ -513,9 +591,11 @@ that the lanes drive (``flow/pce_top/antenna.tcl``).
 Known weaknesses
 ----------------
 
-* The top does not read the lanes' ``res_valid``, ``res_sof`` and ``err_flag``, which
-  the packer's fixed schedule makes redundant, so that logic in each lane serves
-  nothing at the block's ports.
+* The top does not read the lanes' ``err_flag``, which the chain readout makes
+  redundant, so that logic in each lane serves nothing at the block's ports. Since ECO 2
+  the top reads ``res_valid`` and ``res_sof``, for flag 3 alone.
+* Flag 3 does not see a change of ``res_valid`` in all four lanes at once, nor a wrong
+  ``res_data`` delivered on time (see Lane result flag after ECO 2).
 * Eleven mutants of the release run's sign-off runs survive without a test, the same
   ones before and after the ECO, because none can change the block's outputs within
   the interface specification. The verification notes, section Surviving mutants, give
@@ -530,8 +610,8 @@ Known weaknesses
   since the spare groups moved the loader's cells.
 * The spare flops are clock sinks in 35 places, some far from other registers, which
   costs about 0.83 mW a lane and 0.5 mW in the top at the typical corner.
-* The metal-only stage was tried once on the top, with a change that leaves the function
-  as it is (runs/25), and not on a lane.
+* The metal-only stage has run on the top twice, the trial change that leaves the
+  function as it is (runs/25) and ECO 2 (runs/27), and never on a lane.
 * The block carries no metal or Activ fill, and its 800 um window densities were not
   measured (see Fill and density).
 * No test mode other than scan shift is timed, and no test patterns are delivered.

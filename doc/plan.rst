@@ -205,7 +205,10 @@ Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
 Every lane data port is registered on both sides of the boundary, with no logic
-between the lane pin and its register. The top's side carries the long spine wires,
+between the lane pin and its register. The exception since ECO 2 is ``res_valid`` and
+``res_sof``, which feed the gates of the result check in the top (section ECO 2: lane
+result check). Every other lane output that the top reads still goes straight to a
+register of the top. The top's side carries the long spine wires,
 so it gets most of the cycle, and the lane keeps what its pin register or output
 register needs. All delays count from the mean clock arrival at the lane's
 registers, as the top's budgets do.
@@ -960,16 +963,20 @@ every RTL file, and ``make rtl-freeze``, part of ``make test``, fails when a fil
 changed, added or removed. After freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit together with a new list.
 
-Two changes have been made since. The first is the ECO for gain code 2 (section ECO).
+Three changes have been made since. The first is the ECO for gain code 2 (section ECO).
 Its failing test is ``make eco-bench-bad``: the bench with the code 2 rule fails the
 frozen RTL in the eight runs that send code 2. The ECO changes ``lane_discretize.sv``
 only. The second is the fix of the lost spare flag (design review, findings table, E5),
 whose failing test is the bench run ``spare_tail`` (2 mismatches on the RTL before the
 fix). It changes ``top_err_ctrl.sv`` only, in both states, so the top's layout is built
-again from it; the lane and the ECO lane do not change. The released RTL in ``rtl/`` is
-held to ``rtl/freeze.sha256``, and the RTL before the ECO, which make rebuilds from it by
-the ECO's patches in reverse, to ``eco/pre_eco.sha256``: the list of the first freeze with
-the new hash of ``top_err_ctrl.sv``.
+again from it; the lane and the ECO lane do not change. The third is ECO 2, the lane
+result check (section ECO 2: lane result check), whose failing test is ``make
+eco2-bench-bad``: the released bench fails the RTL of release 1.2 in the run
+``lane_result`` alone. It changes ``pce_top.sv`` and ``top_err_ctrl.sv`` and is made in
+the top's metal. The released RTL in ``rtl/`` is held to ``rtl/freeze.sha256``, the RTL of
+release 1.2 to ``eco/pre_eco2.sha256``, and the RTL before the ECO, which make rebuilds
+from it by both ECOs' patches in reverse, to ``eco/pre_eco.sha256``: the list of the first
+freeze with the new hash of ``top_err_ctrl.sv``.
 
 What the first full pass was read for before the freeze, and what it asked of the RTL:
 
@@ -983,8 +990,9 @@ What the first full pass was read for before the freeze, and what it asked of th
   ``delay_next``. No change.
 - Verilator's lint with ``-Wall`` finds nothing in ``rtl/`` but the lanes' outputs
   ``res_valid``, ``res_sof`` and ``err_flag``, left open in the top. The packer's
-  fixed schedule makes them redundant; this stays a known weakness of the design,
-  listed in the README.
+  fixed schedule makes them redundant, a known weakness of the design listed in the
+  README. Since ECO 2 the result check reads ``res_valid`` and ``res_sof``, and only
+  ``err_flag`` stays open.
 - Coverage over all twelve bench runs is 100% of lines and 99.7% (top) and 99.3%
   (lane) of branches, with no exclusion, against 90%.
 
@@ -1010,9 +1018,10 @@ position-3 logic. The top, the chain length and the trailer format do not change
 database that keeps outline and pins. Its RTL and bench changes are a patch in
 ``eco/``.
 
-The released design is the one after the ECO: ``rtl/``, the bench and the interface
-specification hold it, and make rebuilds the design before the ECO from them by the ECO's
-patches in reverse (the ECO's notes in ``eco/``). The top's own layout does not change:
+The released design is the one after both ECOs, this one and ECO 2 (section ECO 2: lane
+result check): ``rtl/``, the bench and the interface specification hold it, and make
+rebuilds the design before the ECO from them by both ECOs' patches in reverse (the ECOs'
+notes in ``eco/``). The top's own layout does not change:
 the ECO lane keeps the lane's outline, pins and abstract.
 
 Figures before and after the ECO, from release 1.1's run (runs/23, commit ``86176fd``),
@@ -1037,3 +1046,185 @@ The flat setup at slow is at the enable of lane 3's port clock gate in the confi
 loader; inside the lanes it is 0.799 ns. The flat hold at fast is at an input port of
 the top (``pix_data[62]`` to its first register); inside the lanes it is 0.085 ns in both
 states.
+
+ECO 2: lane result check
+------------------------
+
+Release 1.3 makes a second change after tape-out, in metal and vias alone, from the
+spare cells that release 1.2 placed in the top. The top checks that every lane delivers
+its results on the packer's schedule and reports a difference as top flag 3,
+``lane_result``, in trailer bit 99 (interface specification, section Result check). We
+call the gain code 2 change ECO 1 and this one ECO 2. The lanes, the top's base layers
+(every cell with its master, place and orientation), the outline, the pins and every
+target stay as released in 1.2.
+
+What the check compares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The packer takes each lane's ``res_data`` at a fixed latency from the accepted frame
+start and never reads ``res_valid`` or ``res_sof``. A frame's results reach the top from
+frame age 32, the cycle of ``header_due`` in which the packer captures slot 0, to age 543
+(slot 511). At the fastest frame rate, with frames 520 cycles apart as in the
+``workload`` run, slots 488 to 511 therefore arrive while the next frame's age counts 0
+to 23. No net of the top marks the whole result window. An expected ``res_valid``
+decoded from ``frame_seen`` and ``frame_age`` would be low in those 24 cycles while all
+four lanes deliver, and every frame would be flagged. The packer's frame state is no
+better, because it ends when a frame is closed early or dropped on overflow, while the
+lanes still deliver every result.
+
+The check therefore compares signals that the netlist already has and that must agree
+in every cycle:
+
+- each lane's ``res_sof`` with ``header_due``, which is high at age 32 of every accepted
+  frame, also of one that the packer drops or closes early
+- the ``res_valid`` of lanes 1 to 3 with lane 0's
+
+A difference in any lane and any cycle sets the flag. It is sticky and cleared like the
+other top flags, so it goes out in the next trailer formed after the event. Lane 0's
+``res_valid`` is the only reference for the others, so a result missing in all four
+lanes at once, with ``res_sof`` on time, is not seen. The interface specification says
+so. In ordinary operation every lane keeps to the schedule and the flag stays 0, which
+every existing bench run now checks.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The change file ``eco/lane_result.tcl`` is run by the metal-only stage on the routed top
+of release 1.2 with the ECO lane's views. It first checks every released connection that
+it relies on, then connects 17 spare cells by 16 new nets. ``_00645_`` is the packer's
+decode of ``header_due``, inverted, so each sof XOR2 gives 1 while its lane agrees with
+``header_due``. In lanes 1 to 3 a MUX2 passes that match while the lane's ``res_valid``
+equals lane 0's, and its tied-low input otherwise. The NAND4 of the four matches is the
+event. The flag is the first spare flop of the ``slot_s`` group. Its next state is the
+flag held unless a trailer is formed (``_01426_``, inverted as ``net2281``), or the event,
+from an AOI21 and an INV. Its reset moves from the group's tie-high net to the
+synchronized reset (``net7390``), so it starts at 0. It keeps its clock, scan pins and
+place, so the chains and the clock tree do not change. A MUX2 in front of
+``u_packer.p1_data[99]`` gives the flag in the cycle that forms a trailer and the
+released input (``_03658_``) otherwise. That input is 0 in every cycle that forms a
+trailer, so the bit follows the RTL in every cycle.
+
+Distances below are Manhattan, in um, between cell origins as placed and the lane pins
+(lanes 0 and 2 at x = 1,371 um, lanes 1 and 3 at x = 2,722 um).
+
+============================ ==================== =========================== ========== ==========================================
+Cell                         Master               Output net                  Group      Distance, um
+============================ ==================== =========================== ========== ==========================================
+``spare_slot_s_07``          ``sg13g2_buf_4``     ``lane_result_due_n``       ``slot_s`` 319 from the driver of ``_00645_``, 576 to
+                                                                                         758 to the four sof compares
+``spare_lane0_07``           ``sg13g2_buf_4``     ``lane_result_valid0``      ``lane0``  196 from lane 0's pin, 373 (lane 2), 1,019
+                                                                                         (lane 1) and 1,363 (lane 3) to the valid
+                                                                                         compares
+``spare_lane0_04``           ``sg13g2_xor2_1``    ``lane_result_match0``      ``lane0``  221 from lane 0's pin, 720 to the NAND4
+``spare_laneN_04``, N = 1..3 ``sg13g2_xor2_1``    ``lane_result_sofN``        ``laneN``  216, 242 and 237 from the lane's pin
+``spare_laneN_05``, N = 1..3 ``sg13g2_xor2_1``    ``lane_result_valid_diffN`` ``laneN``  212, 245 and 233 from the lane's pin
+``spare_laneN_03``, N = 1..3 ``sg13g2_mux2_1``    ``lane_result_matchN``      ``laneN``  750, 584 and 610 to the NAND4
+``spare_slot_s_08``          ``sg13g2_nand4_1``   ``lane_result_event``       ``slot_s`` 6 to the AOI21
+``spare_slot_s_10``          ``sg13g2_a21oi_1``   ``lane_result_next_n``      ``slot_s`` 117 from the driver of ``net2281``
+``spare_slot_s_17``          ``sg13g2_inv_1``     ``lane_result_next``        ``slot_s`` 30 to the flop
+``spare_slot_s_00``          ``sg13g2_sdfrbpq_1`` ``spare_slot_s_00_scan_q``  ``slot_s`` 76 from the driver of ``net7390``
+                                                  (the flag)
+``spare_slot_s_03``          ``sg13g2_mux2_1``    ``lane_result_bit99``       ``slot_s`` 92 to ``u_packer.p1_data[99]``, 60 and 64
+                                                                                         from the drivers of ``_01426_`` and
+                                                                                         ``_03658_``
+============================ ==================== =========================== ========== ==========================================
+
+The two long nets are ``header_due``, which fans out to four groups about 1 mm apart, and
+lane 0's ``res_valid``, which reaches lane 3's group 1.4 mm away. The metal-only stage
+can't add buffers, so each takes its group's ``sg13g2_buf_4``.
+
+States
+~~~~~~
+
+As for ECO 1, the released sources hold the design after the change: ``rtl/``, the bench
+and the interface specification hold ECO 2, and ``eco/`` holds its three patches. The
+earlier states are rebuilt from copies with the patches taken back, release 1.2 in
+``build/pre_eco2`` and the state before ECO 1 in ``build/pre_eco``. Every configuration
+of an earlier state reads a design file on the copy of its own sources, so its ``rtl``
+check never meets the RTL after ECO 2.
+
+=========================== ================ ================================== =================================
+State                       Lanes            Top layout                         Sign-off configurations
+=========================== ================ ================================== =================================
+before ECO 1                ``pce_lane``     ``pce_top``                        ``pce_lane``, ``pce_top``
+after ECO 1 (release 1.2)   ``pce_lane_eco`` ``pce_top``                        ``pce_lane_eco``, ``pce_top_eco``
+after ECO 2 (release 1.3)   ``pce_lane_eco`` ``pce_top`` with the change file   ``pce_top_eco2``, with the ECO
+                                             (``pce_top_eco2``)                 lane
+=========================== ================ ================================== =================================
+
+The layouts of ``pce_lane`` and ``pce_top`` rebuilt from the copies came out equal to
+release 1.2's byte for byte, DEF and GDS (runs/27). The ECO lane's comparison is the
+release run's (runs/28).
+
+``pce_top_eco2`` includes the locked ``pce_top`` limits and has its own goals. Its
+``[frozen]`` table starts from the released top's final layout and keeps
+``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``. Its bench and
+``rtl`` check run on the RTL after ECO 2, and ``equiv`` on that RTL synthesized again.
+A sign-off run of ``frozen``, ``equiv``, ``rtl`` and ``structure`` alone passed, with no
+cell added, removed, resized or moved and 54 nets rerouted (runs/27). The whole run is
+the release run's. Beside it the project's own checks run on the changed top as on the
+other tops: flat timing, clock insertion and IR drop with the ECO lane, the floorplan
+check with the used spare cells, the chains flushed, and the four-state check, which
+sends one frame after reset and requires trailer bit 99 to be known. The bench run
+``lane_result`` forces each lane off the schedule in turn and must fail on the RTL of
+release 1.2.
+
+Timing
+~~~~~~
+
+The lanes' outputs are budgeted 6.0 ns of external delay (section Lane port budgets), so
+the top has about 6 ns at the slow corner from a lane pin to the flag's data input. The
+new paths are the first to put logic between a lane pin and a top register, up to six
+gates and about 2.2 mm of wire (Manhattan, from lane 0's pin by lane 3's group to the
+flag). The worst from a lane pin runs from lane 0's ``res_valid`` through its buffer,
+lane 1's valid compare and MUX2, the NAND4, the AOI21 and the INV to the flag. It arrives
+2.66 ns after lane 0's pin, well inside the 6 ns. The flag's path into bit 99 has a whole
+cycle.
+
+The figures are the router's on its own extraction, from the metal-only stage's timing
+report (runs/27). Sign-off's are the release run's (runs/28).
+
+========================================================== ============= ===========
+Path                                                       Setup, slow   Hold, fast
+========================================================== ============= ===========
+into the flag, ``spare_slot_s_00/D``                       2.888 ns      0.280 ns
+into ``u_packer.p1_data[99]/D``                            3.188 ns      0.171 ns
+through lane 1's valid compare                             4.482 ns      0.738 ns
+through lane 3's sof compare                               4.173 ns      0.662 ns
+through the ``header_due`` buffer                          3.832 ns      1.063 ns
+========================================================== ============= ===========
+
+========================================== ====================== ======================
+Figure of the top, ``func`` unless named   Release 1.2            After ECO 2
+========================================== ====================== ======================
+setup, slow                                0.541 ns               0.540 ns
+hold, fast                                 0.100 ns               0.100 ns
+setup from lane 0's outputs, slow          6.254 ns               4.482 ns
+setup in ``shift``, slow                   16.741 ns              16.741 ns
+========================================== ====================== ======================
+
+Cost
+~~~~
+
+The change takes 16 spare gates and 1 spare flop, 17 of the top's 306 usable spare
+cells, from five groups: ``lane0`` to ``lane3`` and ``slot_s``. No cell is added,
+removed, moved or resized. The metal-only stage made 94 edits and routed 43 nets again,
+without a router violation or an antenna fault, and the layout's 64,468 cells kept their
+masters and places (runs/27).
+
+================================ ======================= =======================
+Figure                           Release 1.2             After ECO 2
+================================ ======================= =======================
+spare cells used in the top      none                    16 gates, 1 flop
+power, block, typical            79.12 mW (runs/26)      79.12 mW (runs/27)
+wire length, top                 1.730 m (runs/26)       1.740 m (runs/27)
+================================ ======================= =======================
+
+The groups at hand sufficed, so the plan's group mix stands for a later tape-out. The
+change used up the ``slot_s`` group's NAND4, MUX2, AOI21 and ``sg13g2_buf_4``, the MUX2
+of ``lane1`` to ``lane3`` and the ``sg13g2_buf_4`` of ``lane0``. It also took one INV and
+one flop in ``slot_s``, two XOR2 in each of ``lane1`` to ``lane3`` and one in ``lane0``.
+The sizing's estimate of about 20 gates and 4 flops was high. ``res_sof`` reaches the
+pins in the cycle of ``header_due`` and the new paths fit in one cycle, so no pipeline
+flop is needed, and the NAND4 with the MUX2 in each lane group takes the place of the
+OR tree. A later change in the slot draws on ``slot_n``, whose cells are all free.

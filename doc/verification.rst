@@ -12,12 +12,17 @@ so a fault in the lane counts only when it changes the top's outputs. White-box 
 lanes' own ports.
 
 ``tb/run.sh rtl/*.sv`` builds the bench with the white-box checks in the simulator,
-which takes about 75 seconds, then runs the thirteen runs in about 12 seconds and the
+which takes about 80 seconds, then runs the fourteen runs in about 14 seconds and the
 white-box run ``frame_access`` in under a second. Without the white-box checks the
-twelve runs of the sign-off bench take about 3 seconds. The sign-off configurations of
-both levels run those twelve runs (the sign-off bench may have no more) on the bench
-without the white-box files; ``spare_tail``, the thirteenth, runs in ``tb/run.sh`` and
-in the white-box bench of both ECO configurations.
+twelve runs of the sign-off bench take about 3 seconds. Every sign-off configuration
+runs those twelve runs (the sign-off bench may have no more) on the bench without the
+white-box files, and the bench names nothing inside the design. ``spare_tail``, the
+thirteenth, runs in ``tb/run.sh`` and in the extra bench of the ECO lane and of both
+tops after an ECO. ``lane_result``, the fourteenth, forces the lanes' outputs inside the
+top, so it runs only where the bench may reach inside the design and the lanes keep
+their ports: in ``tb/run.sh`` (``make eco-bench`` and CI) and in the netlist script (see
+Netlist runs). The sign-off mutant check flattens the design into one module with no
+lane port left, so the run can't be part of an extra bench there.
 
 Bench runs
 ----------
@@ -63,6 +68,11 @@ Run                         What it drives
                             slots 481 to 484, in the reverse order two frames later:
                             every spare flag of the readout's edge reaches a trailer
                             (design review, E5).
+``lane_result``             46 forces of one cycle each on the lanes' ``res_valid`` and
+                            ``res_sof`` over 47 frames at the minimum gap, each with a
+                            trailer of its own: flag 3 is set exactly by the rule of the
+                            interface specification, section Result check (see Lane
+                            result run).
 ``frame_access``            White-box run. Memory accesses presented at the lane ports
                             inside frames and next to them, which the top never sends
                             (see White-box checks).
@@ -92,7 +102,9 @@ edges at which each gate passes the clock, and the lane ports. After the run, ea
 check compares the record with the reference model's frames and accesses, and every
 fault is a mismatch of the run. A watcher that is missing or whose instance name is
 not one the checks know also fails the run, as does a run whose forced accesses did
-not all reach the lane ports.
+not all reach the lane ports. In the run ``lane_result`` the lane port check skips a
+lane's results in each cycle whose ``res_valid`` or ``res_sof`` the bench forces and in
+the cycle after, which holds the scheduled value by force (see Lane result run).
 
 The lane port timing that the checks use, in cycles. S is the pin slot of a frame's
 sof and u the cycle in which an access is presented at a lane port.
@@ -176,8 +188,113 @@ all fifteen cases.
 
 The four-state reset check runs a second copy of the top in test mode, with its clock
 stopped from the start to the end of the reset, since with ``test_mode`` high the
-internal reset follows ``rst_n`` at once. Its kept cases are in
-``tests/cases/four_state``.
+internal reset follows ``rst_n`` at once. After reset and 400 idle cycles both copies
+get one frame on every lane, and the check requires one trailer from each with bit 99
+known. Top flag 3 leaves the block only in a trailer, so without the frame a flag
+register without reset passed (design review, M3). ``scripts/four_state.sh`` passes on
+``rtl/`` and fails each of its three kept cases in ``tests/cases/four_state``, among them
+``result_flag_no_reset``.
+
+Lane result run
+---------------
+
+No other run can set top flag 3, since every lane keeps to the packer's schedule by
+design. ``tb/pce_lane_result.sv``, bound to the bench as the white-box files are, forces
+one lane's ``res_valid`` or ``res_sof`` at the lane's output in the top for one cycle,
+forces the scheduled value in the cycle after and then releases the port. The
+reference model takes every forced value and judges each cycle by the rule of the
+interface specification, section Result check, and the scoreboard checks trailer bit 99
+of every frame exactly, in this run as in all others. The file also records what every
+lane presents in every cycle of the run and reports a mismatch wherever that differs from
+the schedule with the forces applied, so a force that did not take effect fails the run,
+as does a count of forces that differs from the run's plan.
+
+The run loads the constants, sets the reciprocal and sends 47 frames 520 cycles apart
+with gain code 0. Cycles count from each frame's pin slot S, as in the interface
+specification, and l is the lane. Each force lands in a frame whose trailer reports
+nothing else, so every event is seen alone.
+
+========================= ================================ ================ =================
+Case                      Cycle                            Forces           Flag 3
+========================= ================================ ================ =================
+data slot                 S + 134 + 50l                    each port of     set, own trailer
+                                                           each lane, 8
+slot 0                    S + 34                           8                set, own trailer
+between frames            S + 30, in the 8 cycles between  8                set, own trailer
+                          the last frame's slot 511 and
+                          this frame's slot 0
+readout shift             S + 515 + 8l, the lane's own     8                set, own trailer
+                          shift of the chain readout
+trailer formed            S + 547                          8                set, next trailer
+cycle before              S + 546                          2 (lane 0        set, own trailer
+                                                           ``res_valid``,
+                                                           lane 3
+                                                           ``res_sof``)
+scheduled value           S + 334 (lanes 0 and 1), S + 34  4, one a lane    0
+                          (lanes 2 and 3)
+========================= ================================ ================ =================
+
+The run takes about 2 seconds. On the RTL of release 1.2, which has no flag 3, it fails
+with 42 mismatches, one for each force that breaks the rule. The bench prints the first
+40, and every one is ``trailer lane_result flag 0, expected 1`` (see Earlier states and
+ECO configurations).
+
+Earlier states and ECO configurations
+-------------------------------------
+
+Make writes the sources of each earlier state by taking the ECO patches back:
+``build/pre_eco2/src`` holds release 1.2, after ECO 1, and ``build/pre_eco/src`` the
+state before ECO 1. ``make pre-eco2-bench`` and ``make pre-eco-bench`` run each copy's own
+``tb/run.sh`` on its own RTL, where both pass their 13 runs and ``frame_access``. The
+released bench must also run on each earlier RTL and fail there in exactly the runs
+that the change concerns. CI (``make test``) runs both targets below, and the sign-off
+bench of each earlier top.
+
+===================== ======================== ======================================= ==========================
+Target                Released bench on        Must fail exactly                       Last result
+===================== ======================== ======================================= ==========================
+``eco2-bench-bad``    RTL of release 1.2       ``lane_result``                         as required, 42 mismatches
+``eco-bench-bad``     RTL before ECO 1         the eight runs that send gain code 2    as required
+                                               (``workload``, ``gain``, ``errors``,
+                                               ``settings``, ``gaps``, ``random``
+                                               with seeds 1 and 2, ``spare_tail``) and
+                                               ``lane_result``
+===================== ======================== ======================================= ==========================
+
+The sign-off configuration of the released top, ``pce_top_eco2``, keeps the twelve-run
+bench of the common design file on ``rtl/`` and ``tb/``. Its ``[[extra_bench]]`` adds the
+white-box checks of the memories and clock gates (``pce_whitebox.sv`` and
+``pce_whitebox_cells.sv``), and runs the twelve runs with ``spare_tail``, as in release
+1.2. The extra bench counts for coverage and mutants, and not at a release. A first
+mutant run with ``tb/pce_lane_result.sv`` and ``lane_result`` in the extra bench could
+not build its bench, because the forces name ``pce_tb.dut.u_lane0`` (runs/27). Four
+faults of the result check stand in for its mutants instead, as kept cases of
+``scripts/whitebox_cases.sh`` (``tests/cases/whitebox/lane_result_*``), and the bench
+fails each of them. The configurations of the earlier states read design files on their
+own copies (``designs/pce_top_eco.json`` and ``designs/pce_lane_eco.json`` on
+``build/pre_eco2``), so their bench and ``rtl`` checks never meet the RTL after ECO 2
+(design review, M2). The extra bench of ``pce_top_eco`` reads that copy's bench too and so
+has no ``lane_result``.
+
+Netlist runs
+------------
+
+The sign-off command runs its bench on the netlists too, but ``lane_result`` names ports
+inside the design and so cannot be one of its runs. ``scripts/netlist_bench.sh``, the
+project's own script, runs bench runs on the routed netlists in Verilator, by default
+``lane_result`` and ``workload`` on ``build/pce_top_eco2/12_final.v`` with the ECO lane's
+``build/pce_lane_eco/12_final.v``. The netlists keep the four lanes as instances, so the
+forces reach the same ports as in the RTL. Cells are modelled from the kit's typical
+Liberty and the SRAMs by the kit's behavioural models, without delays, and the
+white-box files are left out. A missing tool or netlist, a top without its four lane
+instances, and a build or run past its time limit fail the script.
+
+Its bad case, ``scripts/netlist_bench.sh --bad``, runs ``lane_result`` on the top of
+release 1.2 (``build/pce_top/12_final.v``) with the ECO lane, and passes only when the run
+fails and every mismatch that it prints is ``trailer lane_result flag 0, expected 1``. In
+the working tree (runs/27) the build took 224 s, both runs passed on the changed top (9 s
+and 6 s), and the bad case failed as required with 42 mismatches. The release run repeats
+both (runs/28).
 
 Surviving mutants
 -----------------
@@ -202,6 +319,10 @@ The runs were ``signoff run signoff/pce_top_eco.toml --only mutants`` and the sa
 the lane, and the same commands on copies of both configurations with the extra
 bench. The bars are 26 of 30 and 14 of 20. At a release only the sign-off bench counts,
 which gives the first and third rows.
+
+These are the runs of release 1.2. On ``pce_top_eco2`` with its extra bench the mutant
+check caught 29 of 30 and 17 of 20 by the sign-off bench alone and kept the same three
+survivors, 92, 100 and 111 (runs/27). Its draw held no mutant of the result check.
 
 ========= ===== =================================================== ================================
 Level     No.   Fault                                               Killed by
@@ -281,5 +402,26 @@ of the cycle after; a spare event in the two cycles between (flag set at
 S\ :sub:`l` + p + 27) was shifted out unrecorded. It was found by reading the RTL for the
 lane schedule and shown by this run on commit ``e90bd25`` (design review, E5). The fix
 samples ``err_out`` in the cycle after each shift is presented; the run then passes and
-is one of the bench's runs (``runs`` in ``tb/run.sh``, 13 runs), and of the white-box
-sign-off bench of both ECO configurations.
+is one of the bench's runs (``runs`` in ``tb/run.sh``, 14 runs), and of the extra bench
+of the ECO configurations.
+
+The run ``lane_result`` does not reach these cases of the result check, and no other
+run sets flag 3:
+
+* An event near a trailer that a FIFO overflow closes early, during a frame that is
+  dropped whole, or across a reset. The interface specification gives the outcome of
+  each, but no run forces a lane there, so the reference model's handling of them is
+  not tried either.
+* All four ``res_valid`` changing in the same cycle. The check compares lanes 1 to 3
+  with lane 0, so by design it does not see this, and no run tries it.
+* Forces on two lanes in the same cycle. Every force is alone in its cycle and frame.
+* Between frames the forces fall only in the 8-cycle gap at the minimum spacing, never
+  before the first frame, in a longer gap or beside a configuration packet.
+* No back-pressure. ``out_ready`` stays high through the run, so no force meets a full
+  FIFO.
+* The readout shift cycles S + 515 + 8i are taken from the RTL, since the interface
+  specification leaves the point of the readout free. Should the RTL move the readout,
+  those eight forces would fall beside it and the run would still pass.
+* The white-box lane port check skips each forced cycle and the cycle after it, so
+  ``res_data`` of the forced lane is not checked at its port in those cycles. It is
+  still checked where it leaves the block on ``out_data``.

@@ -80,6 +80,9 @@ Run                                Date       Level Stage reached          WNS, 
 26, release 1.2, pce_lane_eco      2026-12-25 lane  SIGNOFF PASS (release) 0.745    0        0.096    0        0        271,770
 26, release 1.2, pce_top_eco       2026-12-25 top   SIGNOFF PASS (release) 0.330    0        0.123    0        0        331,455
 26, release 1.2, flat              2026-12-25 both  flat timing, IR sum    0.147    0        0.050    –        –        –
+27, first try, top from synthesis  2026-12-25 top   global route (failed)  –        –        –        1        –        –
+27, lane result change, flow       2026-12-25 top   metal-only, GDS        0.540    0.000    0.100    –        0        –
+27, lane result change, sign-off   2026-12-25 top   sign-off, in parts     0.329    0        0.123    0        –        331,455
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -137,6 +140,10 @@ Sources of the figures:
   with spare cells (DEF ``3d9a2d89``), the second's the released top (DEF ``8699bc3f``).
 - The release 1.2 run: the clone's four ``build/signoff/*/report.json`` and the flat reports
   in ``build/flat`` (record ``26``), with the kit's extra DRC rules in runs of their own.
+- Run 27 (lane result check): the metal-only stage's log and ``reports/12_final_timing_func.txt``
+  of ``build/pce_top_eco2`` in the working tree, and the sign-off runs of
+  ``signoff/pce_top_eco2.toml`` in parts (record runs among them) outside the checkout. The
+  first try's overflow is its global route log, before the build was put back.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 
