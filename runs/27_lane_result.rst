@@ -83,6 +83,16 @@ Then the figures that ``runs/signoff.csv`` records, with ``--record`` (``size``,
     PASS  sdc          20 of 20 items passed, 456 s
     PASS  ir           2 of 2 items passed, 965 s
     PASS  lvs          11 of 11 items passed, 1378 s
+    PASS  drc          3 of 3 items passed, 3197 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail pce_lane: build/signoff/pce_lane_eco/report.json says PASS, but changed since: rtl/pce_top.sv, rtl/top_err_ctrl.sv
+
+``drc`` ran the kit's extra rules too, since the run was not a release. ``levels`` read the
+ECO lane's report of release 1.2, whose extra bench had read the top's RTL from ``rtl/``.
+Release 1.2's configuration of the ECO lane thus met the RTL after the change, as review
+M2 foresaw for its design file: the extra bench of ``signoff/pce_lane_eco.toml`` now reads
+the copy in ``build/pre_eco2`` too, and the release run makes the ECO lane's report again.
+``goals`` could not run, since the checks whose figures it judges were left out.
 
 ``gatesim`` ran the twelve runs of the sign-off bench on the synthesized and the final
 netlist, so flag 3 stayed 0 in every trailer of the ``workload`` and ``overflow`` runs
@@ -169,8 +179,7 @@ through the ``header_due`` buffer                3.832 ns       1.063 ns
 Not checked here
 ----------------
 
-The whole run of ``pce_top_eco2`` with ``--release``, the kit's extra DRC rules on the
-changed top, flat timing and clock insertion with the ECO lane, the IR drop of both
+The whole run of ``pce_top_eco2`` with ``--release``, flat timing and clock insertion with the ECO lane, the IR drop of both
 levels, the scan shift through the changed top and the hand-off are the release run's
 (runs/28). The ``lane_result`` run reaches the sign-off command's mutant check only
 through the four kept faults above, and gate-level simulation only through the project's

@@ -72,6 +72,6 @@ load_ff = 10
 # and so run as a second bench
 [[extra_bench]]
 top = "pce_tb"
-files = ["rtl/pce_reset_sync.sv", "rtl/pce_top.sv", "rtl/top_align.sv", "rtl/top_cfg_decode.sv", "rtl/top_cfg_loader.sv", "rtl/top_crc32.sv", "rtl/top_err_ctrl.sv", "rtl/top_out_fifo.sv", "rtl/top_packer.sv", "tb/pce_model.sv", "tb/pce_stimulus.sv", "tb/pce_scoreboard.sv", "tb/pce_tb.sv", "tb/pce_whitebox.sv", "tb/pce_whitebox_cells.sv", "tb/pce_whitebox_lanes.sv"]
-inc = ["tb"]
+files = ["build/pre_eco2/src/rtl/pce_reset_sync.sv", "build/pre_eco2/src/rtl/pce_top.sv", "build/pre_eco2/src/rtl/top_align.sv", "build/pre_eco2/src/rtl/top_cfg_decode.sv", "build/pre_eco2/src/rtl/top_cfg_loader.sv", "build/pre_eco2/src/rtl/top_crc32.sv", "build/pre_eco2/src/rtl/top_err_ctrl.sv", "build/pre_eco2/src/rtl/top_out_fifo.sv", "build/pre_eco2/src/rtl/top_packer.sv", "build/pre_eco2/src/tb/pce_model.sv", "build/pre_eco2/src/tb/pce_stimulus.sv", "build/pre_eco2/src/tb/pce_scoreboard.sv", "build/pre_eco2/src/tb/pce_tb.sv", "build/pre_eco2/src/tb/pce_whitebox.sv", "build/pre_eco2/src/tb/pce_whitebox_cells.sv", "build/pre_eco2/src/tb/pce_whitebox_lanes.sv"]
+inc = ["build/pre_eco2/src/tb"]
 plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=spare_tail", "+test=frame_access"]
