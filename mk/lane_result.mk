@@ -52,8 +52,9 @@ eco2-top: $(ECO_LANE_VIEWS)
 
 # Own checks of the top after the second ECO: flat timing, clock insertion and IR drop with the ECO lane, and the
 # floorplan check with the spare cells that the change file uses
+# SIGNOFF_OUT is set after this file is included, so the run's folder is expanded when used
 ECO2_FLAT := $(BUILD)/flat_eco2
-ECO2_FLAT_TOP_RUN := $(SIGNOFF_OUT)/pce_top_eco2
+ECO2_FLAT_TOP_RUN = $(SIGNOFF_OUT)/pce_top_eco2
 
 flat-timing-eco2:
 	@status=0; \
