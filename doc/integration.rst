@@ -19,8 +19,9 @@ checkout. Its reports lie under that checkout's ``build/`` at the paths named be
 ``build/integration`` holds the figures that ``make integration-figures``
 (``scripts/integration/``) took from that checkout's build after the run. Release 1.0's
 block (4,540 x 2,270 um, runs/20) is described in these notes at its commit, ``a4e68ce``.
-Figures of the state after ECO 2 that only its release run can give are marked
-"(release run)".
+Figures of the state after ECO 2 come from the release 1.3 candidate run (runs/28,
+commit ``af7085e``), in which all five whole runs passed with ``--release`` and two own
+checks of the top after ECO 2 were run again by hand after a fault of the make file.
 
 Hand-off
 --------
@@ -30,7 +31,9 @@ folder for each. Each folder holds the 11 files below, 55 in all, and ``make sdc
 times each state in two modes, twice each, in 20 sessions. The release 1.2 run's
 ``make signoff`` wrote the four folders of that release (44 files, manifest at commit
 ``17947b6``, tree clean), and their plain SDC passed all 16 sessions of that release.
-Manifest, commit and result of the 20 sessions after ECO 2: (release run).
+The release 1.3 candidate run wrote the five folders (55 files, manifest at commit
+``af7085e``, tree clean, all five runs PASS), and their plain SDC passed all 20
+sessions.
 
 ===================== ================= =====================================================
 Folder                Cell              Use
@@ -368,7 +371,8 @@ simulation that ``make signoff`` runs on the final netlists. In the release run 
 passed before and after the ECO, through the ECO lane's netlist with the same 20 chains
 and lengths. The ECO kept every scan connection. ECO 2 keeps them too: the spare flop
 that holds flag 3 keeps its scan pins and its place in its chain. The same simulation
-through the top after ECO 2: (release run). Only the shift mode is timed for
+through the top after ECO 2 passed in the candidate run (runs/28), with the same 20
+chains and 13,209 flops. Only the shift mode is timed for
 test. A capture cycle with ``test_mode`` high and ``scan_en`` low has no timing mode of
 its own, and no test patterns are delivered.
 
@@ -492,7 +496,7 @@ router violation report (``build/pce_top_eco2/reports/metal_only.txt`` and
 ``metal_only_route_drc.rpt``, runs/27). The sign-off configuration ``pce_top_eco2`` starts
 its ``[frozen]`` table from ``build/pce_top/12_final.def``, and a run of its ``frozen``
 check alone found no cell added, removed, resized or moved and 54 nets rerouted
-(runs/27). The whole run: (release run).
+(runs/27). Its whole run with ``--release`` gave SIGNOFF PASS with 32 checks (runs/28).
 
 Gain code 2 after the ECO
 -------------------------
@@ -542,7 +546,9 @@ cycle, since lane 0 is the reference, so a result missing in all four lanes at o
 with ``res_sof`` on time sets no flag. It does not look at ``res_data``, so a wrong
 result delivered on time is not flagged either. The new paths from the lanes' pins are
 the first logic between a lane pin and a top register (the plan, section ECO 2: lane
-result check). Their flat timing with the ECO lane: (release run).
+result check). Flat, with the ECO lane on the sign-off runs' parasitics, the paths from the four lanes'
+``res_valid`` to the flag keep 4.283, 5.232, 5.083 and 5.331 ns of setup slack at slow
+and 6.777 to 7.274 ns at fast (runs/28).
 
 Bring-up
 --------

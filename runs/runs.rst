@@ -83,6 +83,12 @@ Run                                Date       Level Stage reached          WNS, 
 27, first try, top from synthesis  2026-12-25 top   global route (failed)  –        –        –        1        –        –
 27, lane result change, flow       2026-12-25 top   metal-only, GDS        0.540    0.000    0.100    –        0        –
 27, lane result change, sign-off   2026-12-25 top   sign-off, in parts     0.329    0        0.123    0        –        331,455
+28, 1.3 candidate, pce_lane        2026-12-25 lane  SIGNOFF PASS (release) 0.745    0        0.096    0        0        271,739
+28, 1.3 candidate, pce_top         2026-12-25 top   SIGNOFF PASS (release) 0.330    0        0.123    0        0        331,455
+28, 1.3 candidate, pce_lane_eco    2026-12-25 lane  SIGNOFF PASS (release) 0.745    0        0.096    0        0        271,770
+28, 1.3 candidate, pce_top_eco     2026-12-25 top   SIGNOFF PASS (release) 0.330    0        0.123    0        0        331,455
+28, 1.3 candidate, pce_top_eco2    2026-12-25 top   SIGNOFF PASS (release) 0.329    0        0.123    0        0        331,455
+28, 1.3 candidate, flat, ECO 2     2026-12-25 both  flat timing, IR sum    0.146    0        0.061    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -144,6 +150,10 @@ Sources of the figures:
   of ``build/pce_top_eco2`` in the working tree, and the sign-off runs of
   ``signoff/pce_top_eco2.toml`` in parts (record runs among them) outside the checkout. The
   first try's overflow is its global route log, before the build was put back.
+- The release 1.3 candidate run: the clone's five ``build/signoff/*/report.json`` and the
+  flat reports in ``build/flat``, ``build/flat_eco`` and ``build/flat_eco2`` (record ``28``),
+  with the kit's extra DRC rules in runs of their own; make exited with status 2 on two
+  targets of the top after ECO 2, which passed when run by hand.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

@@ -11,16 +11,54 @@ the top, `pce_top`, with 20 SRAMs in all.
 
 ![Placed and routed top, 4,093.6 x 2,046.8 um: four lanes turned toward the centre line, the spine with its row of four FIFO SRAMs](doc/images/pce_top.png)
 
-The released design is the one after the gain code 2 ECO: `rtl/`, the bench in `tb/` and
-the interface specification hold it. The design before the ECO stays buildable and
-signed off from the same checkout: make takes the ECO's patches back into
-`build/pre_eco/src` and builds the levels `pce_lane` and `pce_top` from it; the ECO lane
-is made from the routed lane by a script, and the top after the ECO is the same top
-layout with the ECO lane's views and GDS (`eco/README.rst`).
+The sources hold the design after two ECOs: the gain code 2 rule in the lanes (ECO 1)
+and the lane result check in the top (ECO 2, top flag 3 in trailer bit 99), which is made
+in metal alone from the top's spare cells. `rtl/`, the bench in `tb/` and the interface
+specification hold it. The earlier states stay buildable and signed off from the same
+checkout: make takes the ECOs' patches back into `build/pre_eco2/src` (release 1.2) and
+`build/pre_eco/src` (before ECO 1), builds the levels `pce_lane` and `pce_top` from the
+latter, makes the ECO lane from the routed lane by a script, and makes the top after
+ECO 2 from the routed top by the change file `eco/lane_result.tcl` (`eco/README.rst`). The
+picture shows the top's cells, which ECO 2 leaves in place.
+
+The latest release is 1.2 (commit `17947b6`). Release 1.3, the design after ECO 2, is
+not released yet: its candidate run passed every sign-off run but ended with status 2 on
+a fault of the make file, which is fixed (below).
+
+## Release 1.3 candidate
+
+ECO 2 (plan, section ECO 2: lane result check; design review, M1 to M3) takes 16 spare
+gates and one spare flop from the groups `lane0` to `lane3` and `slot_s` of the released
+top, with no cell added, removed, moved or resized (runs/27). From a clean clone of
+commit `af7085e`, with an empty `build/`, one `make signoff` built every state, the top
+after ECO 2 included, and ran the five whole runs with `--release` (runs/28):
+
+    SIGNOFF PASS pce_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pce_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS pce_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pce_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS pce_top_eco2: 32 passed; not applicable: rebuilt, faults
+
+`frozen` on `pce_top_eco2` kept the base layers, pins, pin order, outline and clock tree
+(0 cells added, removed or moved, 54 nets rerouted). The runs beside them (the kit's extra
+DRC rules on all five, the white-box benches with mutants on the three configurations
+after an ECO), the own checks, the netlist run of `lane_result` and its bad case, the
+hand-off (55 files) and the SDC check (20 sessions) passed. The layouts of `pce_lane`,
+`pce_top` and the ECO lane equal release 1.2's byte for byte. Two own checks of the top
+after ECO 2, flat timing and the IR drop of both levels, failed in that run because the
+make file looked for the sign-off run in `/pce_top_eco2`; they passed when run by hand in
+the same clone, and commit `6d1d14f` fixes the make file. make ended with status 2, so
+release 1.3 needs one more `make signoff` from a clean clone, about 170 minutes.
+
+The figures of the top after ECO 2 in that run: setup slack +0.329 ns and hold +0.123 ns
+at sign-off (0.330 and 0.123 before), flat setup +0.146 ns and hold +0.061 ns, the new
+paths from the lanes' `res_valid` to the flag 4.283 to 5.331 ns of setup slack flat at
+slow, power 79.12 mW, wire 1.740 m (1.730 m before), IR of both levels 0.691 / 0.760 mV.
+All other figures below stand for it unchanged.
 
 ## Release 1.2
 
-Release 1.2 is commit `17947b6`. It is release 1.1 with groups of spare cells at
+Release 1.2 is commit `17947b6`, the latest release. It is release 1.1 with groups of spare cells at
 both levels, so that a change after tape-out can be made in metal and vias alone (plan,
 section Spare cells; design review, K1 to K7). Each group holds 18 usable cells (two
 inverters, two NAND2, two NOR2, three XOR2, a NAND4, a NOR4, a MUX2, an AOI21, an OAI21, a
@@ -102,17 +140,19 @@ that it needs.
 ## Closed and open
 
 Closed: the interface specification, the plan and the review table (doc/), the RTL of
-both levels, frozen with one ECO and one fix, the reference model and the self-checking
+both levels, frozen with two ECOs and one fix, the reference model and the self-checking
 bench, constraints by mode, the flow from synthesis to GDS and views at both levels and
-for the ECO lane and the top after it, releases 1.0, 1.1 and 1.2 each from one `make
-signoff` (the four release sign-off runs, the runs beside them, the own checks, the
-hand-off folder and its SDC check), the release 1.1 outline with its review (O1 to O10),
+for the ECO lane and the tops after each ECO, releases 1.0, 1.1 and 1.2 each from one
+`make signoff` (the release sign-off runs, the runs beside them, the own checks, the
+hand-off folder and its SDC check), ECO 2 (the lane result check, top flag 3) made in
+metal from 17 spare cells of the released top with its review (M1 to M3), the bench's
+flag 3 model and run `lane_result` on the RTL and the routed netlists, the floorplan
+check's count of used and free spare cells against the change file, the release 1.1 outline with its review (O1 to O10),
 the spare cells of release 1.2 at both levels with their review (K1 to K7) and the
 floorplan check's spare items (count by kind and group, places against the stitch
-stage's record, ties, keep-outs, reach), the metal-only stage and its trial on the top
-(runs/25: the sign-off command's frozen check kept the base layers, and failed once a
-cell was added), the
-hand-off folder (`make handoff`: both levels, both states, GDS, LEF, Liberty at three
+stage's record, ties, keep-outs, reach), the metal-only stage, its trial on the top (runs/25)
+and ECO 2 (runs/27), the
+hand-off folder (`make handoff`: both levels, five states, GDS, LEF, Liberty at three
 corners, sign-off netlist, SPEF for each corner, plain SDC for each mode, manifest), flat
 timing, flat clock insertion and the IR drop of both levels on the sign-off command's
 outputs, the floorplan check, the scan shift simulation and the four-state reset check,
@@ -126,11 +166,25 @@ the same bytes.
 
 Open:
 
+- Release 1.3: one `make signoff` from a clean clone of a commit with the make file's fix
+  (`6d1d14f` or later) must end with status 0. The candidate run (runs/28) passed all
+  five whole runs and every other step, and failed only the two own-check targets that
+  the fix mends.
 - Three mutants survive the white-box checks and stay listed as misses (verification
   notes, section Surviving mutants). The white-box checks run as an extra bench, which a
   release run does not count (`make signoff` runs them in runs of their own), and were
   not run in gate-level simulation or for coverage, nor in the configurations before the
   ECO.
+- The run `lane_result` can't be part of the sign-off command's mutant check, whose
+  flattened design has no lane ports to force, and that check's draw held no mutant of
+  the result check. Four faults of it kept in `tests/cases/whitebox` stand in, and the
+  bench fails each. The netlist run of `lane_result` is the project's own script, at zero
+  delay. The run does not reach events near a trailer closed early, in a frame dropped
+  whole or across a reset, nor forces on two lanes at once (verification notes, section
+  Known misses).
+- The interface specification gives the trailer's forming cycle as about 29 cycles
+  after the next frame's start; the bench and the RTL form it 27 cycles after
+  (cycle S + 547), and it reaches the pins 2 cycles later.
 - The FIFO's read and write slices share one clock gate each across the row of SRAMs,
   so a slice is not on its SRAM's clock branch (review O5); the read paths keep about
   1 ns of setup slack, read at every stage, rather than by construction.
@@ -144,22 +198,22 @@ Open:
 - The spare flops cost more clock power than planned: the lane's tree grew by 269 cells
   for 54 spare flops, since the west column of groups stands far from other registers,
   and a lane takes 0.83 mW more (the plan estimated 0.7 mW for the block).
-- The metal-only stage was tried on the top only, with one change that leaves the
-  function as it is. The next release's change, the lane result check (review K2), has
-  not been drawn from the groups.
+- The metal-only stage has been run on the top only (a trial and ECO 2), never on a
+  lane.
 
 The top's DRC reads each lane as a black box; each lane's own run covers its inside.
 A release of over 10,000 cells leaves out the kit's extra DRC rules, so `make signoff`
 runs them in runs of their own beside the whole runs.
 
-Known weaknesses: the top does not read the lanes' `res_valid`, `res_sof` and
-`err_flag`, which the packer's fixed schedule makes redundant. The sign-off command
+Known weaknesses: the top does not read the lanes' `err_flag`, which the chains make
+redundant. Flag 3 does not see a result missing in all four lanes at once, since lane 0's
+`res_valid` is its only reference. The sign-off command
 times with its own copy of the cell Liberty, an older revision than the kit's, which the
 flow and the hand-off read (release 1.0's lane: setup 0.749 ns there, 0.718 ns with the
 kit's, runs/16). The IR figures feed each net over all its pin shapes as ideal sources,
-not at the chip's feed points. The sign-off record of the top after the ECO comes from a
-run of seven checks, since a record can't be written in a release run; the other three
-come from whole runs without `--release`.
+not at the chip's feed points. The sign-off records of the tops after each ECO come from
+runs of seven and eight checks, since a record can't be written in a release run; the
+other three come from whole runs without `--release`.
 
 ## Use
 
@@ -167,14 +221,15 @@ The test command, which CI runs, is `make test`. It needs the sign-off command
 `signoff`, which is the project's sign-off, with Verilator, Yosys and OpenROAD, and
 the tools named in [tools/README.rst](tools/README.rst). `make final` builds both
 levels to GDS and views, `make eco-lane eco-views eco-top` the ECO lane and the top
-after the ECO, `make handoff` the hand-off folder, and `make signoff` rebuilds everything
-and runs the sign-off command on the four configurations with `--release`, the kit's
+after ECO 1, `make eco2-top` the top after ECO 2, `make handoff` the hand-off folder, and `make signoff` rebuilds everything
+and runs the sign-off command on the five configurations with `--release`, the kit's
 extra DRC rules and the white-box benches in runs of their own, and the project's own
-checks; it took 104 minutes in the release 1.2 run (runs/26) at 7 cores for the
+checks; it took 168 minutes in the release 1.3 candidate run (runs/28) at 7 cores for the
 whole runs and 3 for each run beside them. `make metal-only METAL_CHANGE=FILE` makes a
 metal-only change on a routed level (integration notes, section Metal-only changes). `make integration-figures` then writes the integration
 notes' remaining figures from that build.
-`make rtl-freeze` holds the released RTL and the RTL before the ECO to their frozen lists.
+`make rtl-freeze` holds the released RTL and the RTL of the earlier states to their
+frozen lists.
 Only `SIGNOFF PASS` from that command counts as signed off.
 
 | Folder | Contents |
@@ -186,7 +241,7 @@ Only `SIGNOFF PASS` from that command counts as signed off.
 | `tools/` | tool commands, synthesis script, equivalence script |
 | `scripts/` | test command and the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `eco/` | the ECO's patches and notes, the frozen list of the RTL before the ECO |
-| `mk/` | make targets of the ECO, the flat checks, the hand-off and the metal-only change |
+| `eco/` | both ECOs' patches and notes, ECO 2's change file, the frozen lists of the earlier states' RTL |
+| `mk/` | make targets of the ECOs, the flat checks, the hand-off and the metal-only change |
 | `doc/` | specification, plan, review table, verification and integration notes |
 | `runs/` | run table and records |
