@@ -446,7 +446,7 @@ and the top flags as they stand when the trailer is formed, which are then clear
 slots 0 to 479 of a frame or from the gap before it is reported in that frame's
 trailer when the trailer is written, and otherwise in the next written trailer. A top
 flag goes into the next trailer formed after its event. The trailer of frame N is
-formed about 29 cycles after frame N+1's start at the minimum gap, so an alignment
+formed 27 cycles after frame N+1's start at the minimum gap, 547 after its own, so an alignment
 error or an access dropped at frame N+1's start is then reported in frame N's
 trailer. ``err_flag`` is
 the OR of a lane's four flags.

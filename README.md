@@ -182,9 +182,6 @@ Open:
   delay. The run does not reach events near a trailer closed early, in a frame dropped
   whole or across a reset, nor forces on two lanes at once (verification notes, section
   Known misses).
-- The interface specification gives the trailer's forming cycle as about 29 cycles
-  after the next frame's start; the bench and the RTL form it 27 cycles after
-  (cycle S + 547), and it reaches the pins 2 cycles later.
 - The FIFO's read and write slices share one clock gate each across the row of SRAMs,
   so a slice is not on its SRAM's clock branch (review O5); the read paths keep about
   1 ns of setup slack, read at every stage, rather than by construction.
