@@ -493,7 +493,7 @@ facts, and who worked cases through the check, its states and its checks.
        synchronized reset. The change is 16 gates and 1 flop.
      - every existing bench run passing with flag 3 expected 0, the ``workload`` and
        ``overflow`` runs above all, on the RTL (runs/27) and on the netlist of
-       ``pce_top_eco2`` (runs/28); the new bench run ``lane_result``
+       ``pce_top_eco2`` (runs/29); the new bench run ``lane_result``
    * - M2
      - ``pce_top_eco`` read the common design file, whose sources are ``rtl/``. Once
        ``rtl/`` holds the flag register and the new term of trailer bit 99, its ``rtl``
@@ -504,7 +504,7 @@ facts, and who worked cases through the check, its states and its checks.
      - Every configuration of an earlier state reads a design file on the copy of its
        own sources, as ``pce_top`` does for the state before ECO 1.
      - the whole runs of ``pce_top_eco`` and ``pce_lane_eco`` in the release run
-       (runs/28), reading ``designs/pce_top_eco.json`` and ``designs/pce_lane_eco.json``
+       (runs/29), reading ``designs/pce_top_eco.json`` and ``designs/pce_lane_eco.json``
        on the copy ``build/pre_eco2``
    * - M3
      - The four-state bench held ``pix_valid`` low for 400 cycles after reset and

@@ -19,9 +19,10 @@ checkout. Its reports lie under that checkout's ``build/`` at the paths named be
 ``build/integration`` holds the figures that ``make integration-figures``
 (``scripts/integration/``) took from that checkout's build after the run. Release 1.0's
 block (4,540 x 2,270 um, runs/20) is described in these notes at its commit, ``a4e68ce``.
-Figures of the state after ECO 2 come from the release 1.3 candidate run (runs/28,
-commit ``af7085e``), in which all five whole runs passed with ``--release`` and two own
-checks of the top after ECO 2 were run again by hand after a fault of the make file.
+Figures of the state after ECO 2 come from the release 1.3 run (runs/29, commit
+``fb0d694``), in which ``make signoff`` rebuilt all five states from a clean checkout
+and passed end to end; the layouts of both levels and the ECO lane in it equal release
+1.2's byte for byte.
 
 Hand-off
 --------
@@ -31,9 +32,8 @@ folder for each. Each folder holds the 11 files below, 55 in all, and ``make sdc
 times each state in two modes, twice each, in 20 sessions. The release 1.2 run's
 ``make signoff`` wrote the four folders of that release (44 files, manifest at commit
 ``17947b6``, tree clean), and their plain SDC passed all 16 sessions of that release.
-The release 1.3 candidate run wrote the five folders (55 files, manifest at commit
-``af7085e``, tree clean, all five runs PASS), and their plain SDC passed all 20
-sessions.
+The release 1.3 run wrote the five folders (55 files, manifest at commit ``fb0d694``,
+tree clean, all five runs PASS), and their plain SDC passed all 20 sessions.
 
 ===================== ================= =====================================================
 Folder                Cell              Use
@@ -249,9 +249,10 @@ The views are written in the flow's own mode, the functional clock with ``scan_e
 runs time ``func`` and ``shift`` with those pins held.
 
 Inside the block, the top with its four lanes timed flat on the sign-off runs' netlists
-and SPEF (``make flat-timing`` and ``make flat-timing-eco`` in the release run, reports
-``build/flat/flat_timing_<mode>_<corner>.txt`` and ``build/flat_eco/``) has these worst
-slacks:
+and SPEF (``make flat-timing``, ``make flat-timing-eco`` and ``make flat-timing-eco2``
+in the release run, reports ``build/flat/flat_timing_<mode>_<corner>.txt``,
+``build/flat_eco/`` and ``build/flat_eco2/``) has these worst slacks before ECO 1 (release
+1.3 run, runs/29):
 
 =================== ============== ============== ============== ==============
 Slack (ns)          ``func`` slow  ``func`` fast  ``shift`` slow ``shift`` fast
@@ -260,11 +261,26 @@ setup               0.147          2.946          16.784         19.673
 hold                0.213          0.050          0.213          0.050
 =================== ============== ============== ============== ==============
 
+and these in the released state, after ECO 2 with the ECO lane:
+
+=================== ============== ============== ============== ==============
+Slack (ns)          ``func`` slow  ``func`` fast  ``shift`` slow ``shift`` fast
+=================== ============== ============== ============== ==============
+setup               0.146          2.956          16.756         19.684
+hold                0.186          0.061          0.186          0.061
+=================== ============== ============== ============== ==============
+
 The worst setup at slow runs inside the spine, from the configuration loader's read
-pointer to the enable of lane 0's port clock gate, and the worst hold at fast is at
-``pix_data[58]``, against the constraints' port budget. Inside the lanes the worst are
-0.715 ns setup at slow and 0.084 ns hold at fast. With the ECO lane (the top after the
-ECO and its lane, ``build/flat_eco/``) every worst slack of the table is the same.
+pointer to the enable of lane 0's port clock gate, and the worst hold at both corners is
+at ``pix_data[58]``, against the constraints' port budget. Inside the lanes the worst are
+0.715 ns setup at slow and 0.084 ns hold at fast. The hold at ``pix_data[58]`` differs
+between the states only through the budget's reference: the constraints give the port
+delays against the register whose clock arrival is nearest the mean over all registers,
+and the ECO lane's tree (ECO 1) and the top after ECO 2 made another register that
+reference. The path's own cells and wires are the same in every state (runs/29, section
+Figures). Earlier versions of these notes said that the worst slacks were the same with
+the ECO lane; release 1.2's own reports gave 0.186 ns hold and 16.756 ns shift setup at
+slow after ECO 1, as release 1.3's do.
 
 Power
 -----
@@ -371,7 +387,7 @@ simulation that ``make signoff`` runs on the final netlists. In the release run 
 passed before and after the ECO, through the ECO lane's netlist with the same 20 chains
 and lengths. The ECO kept every scan connection. ECO 2 keeps them too: the spare flop
 that holds flag 3 keeps its scan pins and its place in its chain. The same simulation
-through the top after ECO 2 passed in the candidate run (runs/28), with the same 20
+through the top after ECO 2 passed in the release 1.3 run (runs/29), with the same 20
 chains and 13,209 flops. Only the shift mode is timed for
 test. A capture cycle with ``test_mode`` high and ``scan_en`` low has no timing mode of
 its own, and no test patterns are delivered.
@@ -496,7 +512,8 @@ router violation report (``build/pce_top_eco2/reports/metal_only.txt`` and
 ``metal_only_route_drc.rpt``, runs/27). The sign-off configuration ``pce_top_eco2`` starts
 its ``[frozen]`` table from ``build/pce_top/12_final.def``, and a run of its ``frozen``
 check alone found no cell added, removed, resized or moved and 54 nets rerouted
-(runs/27). Its whole run with ``--release`` gave SIGNOFF PASS with 32 checks (runs/28).
+(runs/27). Its whole run with ``--release`` gave SIGNOFF PASS with 32 checks (runs/29), the
+``frozen`` check again 0 cells added, removed, resized or moved and 54 nets rerouted.
 
 Gain code 2 after the ECO
 -------------------------
@@ -548,7 +565,7 @@ result delivered on time is not flagged either. The new paths from the lanes' pi
 the first logic between a lane pin and a top register (the plan, section ECO 2: lane
 result check). Flat, with the ECO lane on the sign-off runs' parasitics, the paths from the four lanes'
 ``res_valid`` to the flag keep 4.283, 5.232, 5.083 and 5.331 ns of setup slack at slow
-and 6.777 to 7.274 ns at fast (runs/28).
+and 6.777 to 7.274 ns at fast (runs/29).
 
 Bring-up
 --------

@@ -1154,7 +1154,7 @@ after ECO 2 (release 1.3)   ``pce_lane_eco`` ``pce_top`` with the change file   
 
 The layouts of ``pce_lane`` and ``pce_top`` rebuilt from the copies came out equal to
 release 1.2's byte for byte, DEF and GDS (runs/27). The ECO lane's comparison is the
-release run's (runs/28).
+release run's (runs/29).
 
 ``pce_top_eco2`` includes the locked ``pce_top`` limits and has its own goals. Its
 ``[frozen]`` table starts from the released top's final layout and keeps
@@ -1182,7 +1182,7 @@ lane 1's valid compare and MUX2, the NAND4, the AOI21 and the INV to the flag. I
 cycle.
 
 The figures are the router's on its own extraction, from the metal-only stage's timing
-report (runs/27). Sign-off's are the release run's (runs/28).
+report (runs/27). Sign-off's are the release run's (runs/29).
 
 ========================================================== ============= ===========
 Path                                                       Setup, slow   Hold, fast

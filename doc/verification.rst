@@ -294,7 +294,7 @@ release 1.2 (``build/pce_top/12_final.v``) with the ECO lane, and passes only wh
 fails and every mismatch that it prints is ``trailer lane_result flag 0, expected 1``. In
 the working tree (runs/27) the build took 224 s, both runs passed on the changed top (9 s
 and 6 s), and the bad case failed as required with 42 mismatches. The release run repeats
-both (runs/28).
+both (runs/29: 7 s and 7 s, bad case 42 mismatches).
 
 Surviving mutants
 -----------------

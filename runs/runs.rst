@@ -89,6 +89,12 @@ Run                                Date       Level Stage reached          WNS, 
 28, 1.3 candidate, pce_top_eco     2026-12-25 top   SIGNOFF PASS (release) 0.330    0        0.123    0        0        331,455
 28, 1.3 candidate, pce_top_eco2    2026-12-25 top   SIGNOFF PASS (release) 0.329    0        0.123    0        0        331,455
 28, 1.3 candidate, flat, ECO 2     2026-12-25 both  flat timing, IR sum    0.146    0        0.061    –        –        –
+29, release 1.3, pce_lane          2026-12-25 lane  SIGNOFF PASS (release) 0.745    0        0.096    0        0        271,739
+29, release 1.3, pce_top           2026-12-25 top   SIGNOFF PASS (release) 0.330    0        0.123    0        0        331,455
+29, release 1.3, pce_lane_eco      2026-12-25 lane  SIGNOFF PASS (release) 0.745    0        0.096    0        0        271,770
+29, release 1.3, pce_top_eco       2026-12-25 top   SIGNOFF PASS (release) 0.330    0        0.123    0        0        331,455
+29, release 1.3, pce_top_eco2      2026-12-25 top   SIGNOFF PASS (release) 0.329    0        0.123    0        0        331,455
+29, release 1.3, flat, ECO 2       2026-12-25 both  flat timing, IR sum    0.146    0        0.061    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -154,6 +160,9 @@ Sources of the figures:
   flat reports in ``build/flat``, ``build/flat_eco`` and ``build/flat_eco2`` (record ``28``),
   with the kit's extra DRC rules in runs of their own; make exited with status 2 on two
   targets of the top after ECO 2, which passed when run by hand.
+- The release 1.3 run: the clone's five ``build/signoff/*/report.json`` and the flat
+  reports in ``build/flat``, ``build/flat_eco`` and ``build/flat_eco2`` (record ``29``),
+  with the kit's extra DRC rules in runs of their own; make exited with status 0.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 
