@@ -145,8 +145,8 @@ AFTER_TREE := FLOW_TREE=1
 $(eval $(call layout_stage,2_floorplan,floorplan,1_synth.v,flow/%/floorplan.tcl $$$$(wildcard flow/%/outline.tcl)))
 $(eval $(call layout_stage,3_scan,scan_swap,2_floorplan.odb))
 $(eval $(call layout_stage,4_grid,grid,3_scan.odb,flow/%/grid.tcl))
-$(eval $(call layout_stage,5_gplace,global_place,4_grid.odb))
-$(eval $(call layout_stage,6_stitch,scan_stitch,5_gplace.odb,flow/common/spares.tcl flow/common/spare_cells.tcl flow/%/spares.tcl))
+$(eval $(call layout_stage,5_gplace,global_place,4_grid.odb,flow/common/spares.tcl flow/common/spare_cells.tcl flow/%/spares.tcl))
+$(eval $(call layout_stage,6_stitch,scan_stitch,5_gplace.odb))
 $(eval $(call layout_stage,7_repair,repair,6_stitch.odb))
 $(eval $(call layout_stage,8_place,detail_place,7_repair.odb))
 $(eval $(call layout_stage,9_clock,clock,8_place.odb,flow/%/clock.tcl flow/common/clock_branches.tcl))
@@ -185,7 +185,7 @@ $(BUILD)/%/reports/layout.png: $(BUILD)/%/12_final.odb flow/common/image.tcl flo
 	FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_DEF=$(BUILD)/$*/12_final.def FLOW_MACROS="$(MACROS_$*)" \
 	  FLOW_OUTPUT=$(BUILD)/$*/reports/layout.ppm QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -exit flow/common/image.tcl \
 	  > $(BUILD)/$*/logs/layout_png.log 2>&1 || { tail -20 $(BUILD)/$*/logs/layout_png.log; exit 1; }
-	$(PYTHON_EXE) flow/common/png.py $(BUILD)/$*/reports/layout.ppm $@
+	$(PYTHON_EXE) flow/common/png.py $(BUILD)/$*/reports/layout.ppm $@ $(BUILD)/$*/reports/layout.groups
 
 # make images: the pictures in doc/images (pce_lane.png, pce_top.png) from the final DEFs
 images: doc/images/pce_lane.png doc/images/pce_top.png

@@ -57,6 +57,100 @@ proc tie_kind {net} {
     return ""
 }
 
+# What an input pin of a spare cell is wired to while the cell is free: low, high, reset, enable, clock,
+# scan_enable or scan_in. The group's first flop is reset by the level's reset and drives the clock gate's enable.
+proc spare_pin_role {master pin {first 0}} {
+    if {$master eq $::spare_flop} {
+        set roles [list D low RESET_B [expr {$first ? "reset" : "high"}] CLK clock SCE scan_enable SCD scan_in]
+    } elseif {$master eq $::spare_clock_gate} {
+        set roles {GATE enable CLK clock SCE scan_enable}
+    } else {
+        return low
+    }
+    return [expr {[dict exists $roles $pin] ? [dict get $roles $pin] : ""}]
+}
+
+# The net that drives a net through buffers, the root of a buffered reset
+proc buffer_root {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1 || ![string match sg13g2_buf_* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[[lindex $drivers 0] getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# The input port that drives a net through cells whose master matches the pattern: {port inversions cells fault}
+proc trace_source {net pattern} {
+    set inversions 0
+    set cells 0
+    while {$cells < 64} {
+        if {$net eq "NULL"} {
+            return [list "" $inversions $cells open]
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $inversions $cells ""]
+            }
+        }
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1} {
+            return [list "" $inversions $cells "[llength $drivers] drivers on [$net getName]"]
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set master [[$inst getMaster] getName]
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {![regexp $pattern $master] || [llength $inputs] != 1} {
+            return [list "" $inversions $cells "[$net getName] driven by [$inst getName] ($master)"]
+        }
+        incr inversions [string match sg13g2_inv_* $master]
+        incr cells
+        set net [[lindex $inputs 0] getNet]
+    }
+    return [list "" $inversions $cells "more than $cells cells deep"]
+}
+
+# The pins and output ports that a net reaches through cells whose master matches the pattern:
+# {{sink inversions cells} ...}, a sink being "instance pin" or "port name"
+proc tree_sinks {net pattern} {
+    set sinks {}
+    set nets [list [list $net 0 0]]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets next]
+        lassign $next net inversions cells
+        if {$net eq "NULL" || [dict exists $seen [$net getName]] || $cells > 64} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} {
+                lappend sinks [list "port [$bterm getName]" $inversions $cells]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp $pattern $master]} {
+                lappend sinks [list "[$inst getName] [[$iterm getMTerm] getName]" $inversions $cells]
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend nets [list [$output getNet] [expr {$inversions + [string match sg13g2_inv_* $master]}] \
+                        [expr {$cells + 1}]]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
 # True where the box lies in a region of the layout's die: north, south or a window {x0 y0 x1 y1}
 proc in_region {left bottom right top region} {
     lassign $::layout_box die_left die_bottom die_right die_top
@@ -313,7 +407,7 @@ if {[catch {
     check "grid layers" [expr {![llength $stray] && ![llength $missing]}] \
         "stripes on $grid_used, planned $grid_layers[expr {[llength $stray] ? ", not planned: $stray" : ""}][expr {[llength $missing] ? ", missing: $missing" : ""}]"
 
-    # Spare cells: the stitch stage's record, the group definition and the level's groups
+    # Spare cells: the placement stage's record, the group definition and the level's groups
     if {![info exists ::env(FLOW_SPARES)]} {
         error "FLOW_SPARES is not set, so there is no spare record"
     }
@@ -324,11 +418,22 @@ if {[catch {
     source flow/common/spare_cells.tcl
     source flow/$block/spares.tcl
     set recorded {}
+    set anchors {}
+    set displaced ""
     set stream [open $spare_record]
     set line_number 0
     while {[gets $stream line] >= 0} {
         incr line_number
         if {[regexp {^\s*(#.*)?$} $line]} {
+            continue
+        }
+        if {[regexp {^anchor\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*$} $line - group x y]
+                && [string is double -strict $x] && [string is double -strict $y] && ![dict exists $anchors $group]} {
+            dict set anchors $group [list $x $y]
+            continue
+        }
+        if {[regexp {^displaced\s+([0-9]+)\s*$} $line - count] && $displaced eq ""} {
+            set displaced [scan $count %d]
             continue
         }
         if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(R0|R90|R180|R270|MX|MY|MXR90|MYR90)\s*$} \
@@ -363,10 +468,11 @@ if {[catch {
             if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
                 continue
             }
-            if {$master ne $spare_flop || [$mterm getName] eq "D"} {
-                incr low_loads $count
-            } elseif {[$mterm getName] eq "RESET_B"} {
-                incr high_loads $count
+            for {set index 0} {$index < $count} {incr index} {
+                switch -- [spare_pin_role $master [$mterm getName] [expr {$index == 0}]] {
+                    low { incr low_loads }
+                    high { incr high_loads }
+                }
             }
         }
     }
@@ -378,8 +484,9 @@ if {[catch {
     set spares {}
     set layout_count {}
     set record_count {}
-    set kinds {gates 0 flops 0 tie-low 0 tie-high 0}
-    set kind_of [list $spare_flop flops $spare_tie_low tie-low $spare_tie_high tie-high]
+    set members {}
+    set kinds {gates 0 flops 0 {clock gates} 0 tie-low 0 tie-high 0}
+    set kind_of [list $spare_flop flops $spare_clock_gate {clock gates} $spare_tie_low tie-low $spare_tie_high tie-high]
     foreach inst $cells {
         set name [$inst getName]
         if {![string match spare_* $name]} {
@@ -390,6 +497,7 @@ if {[catch {
         if {![regexp {^spare_(.+)_[0-9]+$} $name - group]} {
             set group "?"
         }
+        dict lappend members $group $inst
         dict incr layout_count [list $group $master]
         dict incr layout_count [list * $master]
         dict incr kinds [expr {[dict exists $kind_of $master] ? [dict get $kind_of $master] : "gates"}]
@@ -422,12 +530,20 @@ if {[catch {
             }
         }
     }
-    set planned [lsort [lmap group $spare_groups {lindex $group 0}]]
-    if {$planned ne [lsort $groups]} {
-        lappend wrong "groups recorded [llength $groups], planned [llength $planned]"
+    set planned [lsort [dict keys $anchors]]
+    if {[llength $planned] != $spare_group_count} {
+        lappend wrong "[llength $planned] groups anchored, planned $spare_group_count"
+    }
+    set unanchored [lmap group $groups {expr {$group in $planned ? [continue] : $group}}]
+    set empty [lmap group $planned {expr {$group in $groups ? [continue] : $group}}]
+    if {[llength $unanchored]} {
+        lappend wrong "no anchor for [join $unanchored {, }]"
+    }
+    if {[llength $empty]} {
+        lappend wrong "no cells recorded for [join $empty {, }]"
     }
     check "spare count" [expr {![llength $wrong]}] \
-        "[llength $spares] cells in [llength $groups] group[expr {[llength $groups] == 1 ? {} : {s}}] ([join [lmap {kind count} $kinds {list $count $kind}] {, }]), $group_size a group[expr {[llength $wrong] ? "; [join [lrange $wrong 0 4] {; }]" : {}}]"
+        "[llength $spares] cells in [llength $groups] group[expr {[llength $groups] == 1 ? {} : {s}}] ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }]), $group_size a group, [llength $planned] anchored, $spare_group_count planned[expr {[llength $wrong] ? "; [join [lrange $wrong 0 4] {; }]" : {}}]"
 
     # Spare places: as recorded and fixed
     set missing {}
@@ -454,6 +570,10 @@ if {[catch {
     set faults [concat $missing $moved $loose $unrecorded]
     check "spare places" [expr {![llength $faults]}] \
         "[dict size $recorded] recorded, [llength $missing] missing, [llength $moved] moved, [llength $loose] not fixed, [llength $unrecorded] not recorded[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : {}}]"
+
+    # Spare displaced: placed cells that the final global placement left over a group
+    check "spare displaced" [expr {$displaced ne "" && $displaced == 0}] \
+        [expr {$displaced eq "" ? "the record holds no count of displaced cells" : "$displaced placed cells over the groups after the final global placement"}]
 
     # Spare change: the spare cells that a metal-only change file edits
     set change_file ""
@@ -500,15 +620,44 @@ if {[catch {
         }
     }
 
+    # First flops, and the level's reset as most function registers see it through buffers
+    set first_flops {}
+    dict for {group group_members} $members {
+        set lowest ""
+        foreach inst $group_members {
+            if {[[$inst getMaster] getName] eq $spare_flop && [regexp {_([0-9]+)$} [$inst getName] - index]
+                    && ($lowest eq "" || [scan $index %d] < $lowest)} {
+                set lowest [scan $index %d]
+                dict set first_flops $group $inst
+            }
+        }
+    }
+    set reset_roots {}
+    foreach inst $cells {
+        set reset [$inst findITerm RESET_B]
+        if {[string match spare_* [$inst getName]] || $reset eq "NULL" || [$reset getNet] eq "NULL"} {
+            continue
+        }
+        dict incr reset_roots [[buffer_root [$reset getNet]] getName]
+    }
+    set level_reset ""
+    dict for {root count} $reset_roots {
+        if {$level_reset eq "" || $count > [dict get $reset_roots $level_reset]} {
+            set level_reset $root
+        }
+    }
+
     # Spare ties: the free spares, those that the change file leaves alone
     # A fault on any spare marks it as used, so the listed cells' faults are kept for spare use.
     set cell_faults {}
+    set on_reset 0
     set tied_low 0
     set tied_high 0
     set most_loads 0
     set busiest ""
     set open_outputs 0
     set left_out 0
+    set scan_buffers {^sg13g2_(buf_|dlygate|inv_)}
     foreach inst $spares {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
@@ -534,7 +683,8 @@ if {[catch {
                     }
                 }
             } elseif {[$iterm isOutputSignal]} {
-                if {$master eq $spare_flop} {
+                # Flop outputs join the chains and the clock gate's output drives the group's flops
+                if {$master in [list $spare_flop $spare_clock_gate]} {
                     continue
                 }
                 if {$net eq "NULL"} {
@@ -542,22 +692,53 @@ if {[catch {
                 } else {
                     lappend faults "$name $pin on [$net getName]"
                 }
-            } elseif {$master ne $spare_flop || $pin eq "D"} {
-                if {$kind eq "low"} {
-                    incr tied_low $free
-                } else {
-                    lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {not tied low}}]"
+            } else {
+                if {![regexp {^spare_(.+)_[0-9]+$} $name - group]} {
+                    set group "?"
                 }
-            } elseif {$pin eq "RESET_B"} {
-                if {$kind eq "high"} {
-                    incr tied_high $free
-                } else {
-                    lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {not tied high}}]"
+                set first [expr {[dict exists $first_flops $group] && [dict get $first_flops $group] eq $inst}]
+                set role [spare_pin_role $master $pin $first]
+                switch -- $role {
+                    low - high {
+                        if {$kind eq $role} {
+                            incr tied_$role $free
+                        } else {
+                            lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : "not tied $role"}]"
+                        }
+                    }
+                    reset {
+                        if {$net eq "NULL" || $kind ne ""} {
+                            lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {tied}}]"
+                        } elseif {[[buffer_root $net] getName] ne $level_reset} {
+                            lappend faults "$name $pin on [$net getName] from [[buffer_root $net] getName], not the level's reset"
+                        } else {
+                            incr on_reset $free
+                        }
+                    }
+                    enable {
+                        set drivers [expr {$net eq "NULL" ? {} : [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]}]
+                        if {[llength $drivers] != 1 || ![dict exists $first_flops $group]
+                                || [[lindex $drivers 0] getInst] ne [dict get $first_flops $group]
+                                || [[[lindex $drivers 0] getMTerm] getName] ne "Q"} {
+                            lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : "on [$net getName], not the first flop's output"}]"
+                        }
+                    }
+                    clock {
+                        if {$net eq "NULL" || $kind ne ""} {
+                            lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {tied}}]"
+                        }
+                    }
+                    scan_enable {
+                        lassign [trace_source $net $scan_buffers] port inversions - fault
+                        if {$port ne "scan_en" || $inversions % 2} {
+                            lappend faults "$name $pin [expr {$fault ne {} ? $fault : $port ne {scan_en} ? "from $port" : {inverted}}]"
+                        }
+                    }
+                    scan_in {}
+                    default {
+                        lappend faults "$name $pin has no planned connection"
+                    }
                 }
-            } elseif {$pin eq "CLK" && ($net eq "NULL" || $kind ne "")} {
-                lappend faults "$name $pin [expr {$net eq {NULL} ? {open} : {tied}}]"
-            } elseif {$pin eq "SCE" && $net eq "NULL"} {
-                lappend faults "$name $pin open"
             }
         }
         if {[llength $faults]} {
@@ -571,7 +752,106 @@ if {[catch {
         }
     }
     check "spare ties" [expr {![llength $faults]}] \
-        "$tied_low inputs tied low, $tied_high tied high, at most $most_loads loads a tie cell[expr {$busiest ne {} ? " ($busiest)" : {}}], limit $spare_tie_fanout, $open_outputs gate outputs open[expr {$change_file ne {} ? ", $left_out cells of the change file left out" : {}}][expr {[llength $faults] ? "; [join [lrange $faults 0 4] {, }]" : {}}]"
+        "$tied_low inputs tied low, $tied_high tied high, $on_reset first flops on the level's reset [expr {$level_reset ne {} ? $level_reset : {(none)}}], at most $most_loads loads a tie cell[expr {$busiest ne {} ? " ($busiest)" : {}}], limit $spare_tie_fanout, $open_outputs gate outputs open[expr {$change_file ne {} ? ", $left_out cells of the change file left out" : {}}][expr {[llength $faults] ? "; [join [lrange $faults 0 4] {, }]" : {}}]"
+
+    # Spare clock gates: one a group, clocked from the tree, enabled for scan and by the first flop, driving the
+    # group's flops
+    # A group is in use once the change file lists one of its flops, and spare use then judges the gate's enable.
+    set clock_buffers {^sg13g2_(buf_|inv_)}
+    set faults {}
+    set gate_count 0
+    set tree_depths {}
+    set gated_flops 0
+    set gated_depths {}
+    set enables_held 0
+    set clock_gates {}
+    set in_use {}
+    foreach group [lsort -unique [concat $planned [dict keys $members]]] {
+        set group_members [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
+        set gates [lmap inst $group_members {expr {[[$inst getMaster] getName] eq $spare_clock_gate ? $inst : [continue]}}]
+        set flops [lmap inst $group_members {expr {[[$inst getMaster] getName] eq $spare_flop ? $inst : [continue]}}]
+        incr gate_count [llength $gates]
+        if {[llength $gates] != 1} {
+            lappend faults "$group holds [llength $gates] clock gates"
+            continue
+        }
+        set gate [lindex $gates 0]
+        set gate_name [$gate getName]
+        dict set clock_gates $group $gate
+        foreach flop $flops {
+            if {[dict exists $listed [$flop getName]]} {
+                dict lappend in_use $group $flop
+            }
+        }
+
+        # Clock from the port through the tree
+        lassign [trace_source [[$gate findITerm CLK] getNet] $clock_buffers] port inversions depth fault
+        if {$fault ne ""} {
+            lappend faults "$gate_name CLK: $fault"
+        } elseif {$port ne $spare_clock_port || $inversions % 2} {
+            lappend faults "$gate_name CLK from $port[expr {$inversions % 2 ? ", inverted" : {}}]"
+        } else {
+            lappend tree_depths $depth
+        }
+
+        # Scan enable
+        lassign [trace_source [[$gate findITerm SCE] getNet] $scan_buffers] port inversions - fault
+        if {$fault ne ""} {
+            lappend faults "$gate_name SCE: $fault"
+        } elseif {$port ne "scan_en" || $inversions % 2} {
+            lappend faults "$gate_name SCE from $port[expr {$inversions % 2 ? ", inverted" : {}}]"
+        }
+
+        # Gated clock to exactly the group's flops
+        set gated_clock [[$gate findITerm GCLK] getNet]
+        if {$gated_clock eq "NULL"} {
+            lappend faults "$gate_name GCLK open"
+        } else {
+            set expected [lmap flop $flops {string cat "[$flop getName] CLK"}]
+            set reached {}
+            foreach sink [tree_sinks $gated_clock $clock_buffers] {
+                lassign $sink pin inversions depth
+                lappend reached $pin
+                if {$pin ni $expected} {
+                    lappend faults "$gate_name GCLK reaches $pin"
+                } elseif {$inversions % 2} {
+                    lappend faults "$gate_name GCLK reaches $pin inverted"
+                } else {
+                    incr gated_flops
+                    lappend gated_depths $depth
+                }
+            }
+            foreach pin $expected {
+                if {$pin ni $reached} {
+                    set net [[[$db_block findInst [lindex $pin 0]] findITerm CLK] getNet]
+                    lappend faults "$pin on [expr {$net eq {NULL} ? {no net} : [$net getName]}], not on $gate_name GCLK"
+                }
+            }
+            if {[llength $flops] != [dict get $group_cells $spare_flop]} {
+                lappend faults "$gate_name clocks [llength $flops] flops of $group, defined [dict get $group_cells $spare_flop]"
+            }
+        }
+
+        # Enable of a free group from its first flop, which holds the gate shut from reset on
+        if {![dict exists $in_use $group]} {
+            set enable [[$gate findITerm GATE] getNet]
+            set source [expr {[dict exists $first_flops $group] ? [dict get $first_flops $group] : "NULL"}]
+            if {$source ne "NULL" && $enable ne "NULL" && [[$source findITerm Q] getNet] eq $enable} {
+                incr enables_held
+            } else {
+                lappend faults "$gate_name GATE on [expr {$enable eq {NULL} ? {no net} : [$enable getName]}], not the output of [expr {$source eq {NULL} ? {a first flop} : [$source getName]}]"
+            }
+        }
+    }
+    set spans {}
+    foreach depths [list $tree_depths $gated_depths] {
+        set fewest [expr {[llength $depths] ? [tcl::mathfunc::min {*}$depths] : 0}]
+        set most [expr {[llength $depths] ? [tcl::mathfunc::max {*}$depths] : 0}]
+        lappend spans [expr {$fewest == $most ? $most : "$fewest to $most"}] [expr {$fewest == 1 && $most == 1 ? {cell} : {cells}}]
+    }
+    lassign $spans span cells_word gated_span gated_word
+    check "spare clock gates" [expr {![llength $faults] && $gate_count > 0}] \
+        "$gate_count gates in [llength $planned] group[expr {[llength $planned] == 1 ? {} : {s}}], CLK from $spare_clock_port through $span tree $cells_word, GCLK to $gated_flops flops through $gated_span $gated_word, $enables_held enables from the first flop, [dict size $in_use] group[expr {[dict size $in_use] == 1 ? {} : {s}}] in use[expr {[llength $faults] ? "; [join [lrange $faults 0 4] {, }]" : {}}]"
 
     # Spare use: the cells that the change file edits are exactly those changed in the layout, and each is wired
     if {$change_file eq ""} {
@@ -626,6 +906,31 @@ if {[catch {
                 lappend faults "line $line_number ties to no group $group"
             }
         }
+
+        # A group whose flop is used enables its clock gate by that flop's reset, so that it clocks in function
+        set enabled 0
+        dict for {group flops} $in_use {
+            set gate [[dict get $clock_gates $group] getName]
+            set flop_names [join [lmap flop $flops {$flop getName}] {, }]
+            if {![dict exists $listed $gate]} {
+                lappend faults "$gate not in the change file, its flop $flop_names used"
+            }
+            set enable [[[dict get $clock_gates $group] findITerm GATE] getNet]
+            set enable_name [expr {$enable eq "NULL" ? "no net" : [$enable getName]}]
+            if {[tie_kind $enable] ne ""} {
+                lappend faults "$gate GATE on tie-[tie_kind $enable] net $enable_name, its flop $flop_names used"
+                continue
+            }
+            set matched 1
+            foreach flop $flops {
+                set reset [[$flop findITerm RESET_B] getNet]
+                if {$enable eq "NULL" || $reset ne $enable} {
+                    lappend faults "$gate GATE on $enable_name, [$flop getName] RESET_B on [expr {$reset eq {NULL} ? {no net} : [$reset getName]}]"
+                    set matched 0
+                }
+            }
+            incr enabled $matched
+        }
         set used {}
         set free {}
         foreach group $groups {
@@ -649,7 +954,7 @@ if {[catch {
             }
         }
         check "spare use" [expr {![llength $faults]}] \
-            "$used_count used in [dict size $used] group[expr {[dict size $used] == 1 ? {} : {s}}][expr {[dict size $used] ? " ([join [lmap group [lsort [dict keys $used]] {list $group [dict get $used $group]}] {, }])" : {}}], [expr {[llength $spares] - $used_count}] free[expr {$fewest ne {} ? ", fewest [dict get $free $fewest] in $fewest" : {}}], [dict size $listed] cells in $change_file[expr {[llength $faults] ? "; [join [lrange $faults 0 4] {, }]" : {}}]"
+            "$used_count used in [dict size $used] group[expr {[dict size $used] == 1 ? {} : {s}}][expr {[dict size $used] ? " ([join [lmap group [lsort [dict keys $used]] {list $group [dict get $used $group]}] {, }])" : {}}], [expr {[llength $spares] - $used_count}] free[expr {$fewest ne {} ? ", fewest [dict get $free $fewest] in $fewest" : {}}], [dict size $listed] cells in $change_file, $enabled of [dict size $in_use] clock gates of used groups enabled by the used flop's reset[expr {[llength $faults] ? "; [join [lrange $faults 0 4] {, }]" : {}}]"
     }
 
     # Spare keep-outs: placement blockages, macro halos and the level's spare keep-outs
@@ -704,6 +1009,7 @@ if {[catch {
     set farthest -1.0
     set far_register ""
     set far_group ""
+    set group_nearest {}
     foreach inst $cells {
         if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
@@ -721,6 +1027,9 @@ if {[catch {
                 set nearest $distance
                 set nearest_group $group
             }
+            if {![dict exists $group_nearest $group] || $distance < [dict get $group_nearest $group]} {
+                dict set group_nearest $group $distance
+            }
         }
         if {$nearest > $farthest} {
             set farthest $nearest
@@ -729,11 +1038,17 @@ if {[catch {
         }
     }
     set reach [expr {$farthest / $dbu}]
+
+    # Each group to its nearest register, largest first
+    set lonely [lsort -real -decreasing -stride 2 -index 1 $group_nearest]
+    set lonely_text [join [lmap {group distance} [lrange $lonely 0 9] {format "%s %.1f" $group [expr {$distance / $dbu}]}] {, }]
     check "spare reach" [expr {$registers > 0 && [llength $centres] > 0 && $reach <= $spare_reach_limit}] \
-        [format "%s is %.1f um from the centre of group %s, its nearest, the farthest of %d registers (%d %s), limit %.1f um" \
+        [format "%s is %.1f um from the centre of group %s, its nearest, the farthest of %d registers (%d %s), limit %.1f um; a group's nearest register at most %s um off (%s)" \
             [expr {$far_register ne {} ? $far_register : {no register}}] $reach \
             [expr {$far_group ne {} ? $far_group : {(none)}}] $registers [llength $centres] \
-            [expr {[llength $centres] == 1 ? {group} : {groups}}] $spare_reach_limit]
+            [expr {[llength $centres] == 1 ? {group} : {groups}}] $spare_reach_limit \
+            [expr {[llength $lonely] ? [format %.1f [expr {[lindex $lonely 1] / $dbu}]] : {(none)}}] \
+            [expr {[llength $lonely] ? $lonely_text : {no register}}]]
 } message]} {
     puts "FAIL check_floorplan could not run: $message"
     exit 1

@@ -24,4 +24,30 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend options -display_option [list Layers/[$layer getName] false]
     }
 }
-save_image -resolution $microns_per_pixel {*}$options $::env(FLOW_OUTPUT)
+# The picture covers the die exactly, so that the spare groups' outlines can be drawn on it in pixels
+set die [[ord::get_db_block] getDieArea]
+set die_um [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $edge}]
+save_image -area $die_um -resolution $microns_per_pixel {*}$options $::env(FLOW_OUTPUT)
+
+set groups {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(.+)_[0-9]+$} [$inst getName] - group]} {
+        set box [$inst getBBox]
+        set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $groups $group]} {
+            lassign [dict get $groups $group] x0 y0 x1 y1
+            set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        dict set groups $group $edges
+    }
+}
+set outlines [open [file rootname $::env(FLOW_OUTPUT)].groups w]
+lassign $die_um die_x0 die_y0 die_x1 die_y1
+dict for {group edges} $groups {
+    lassign [lmap edge $edges {ord::dbu_to_microns $edge}] x0 y0 x1 y1
+    puts $outlines [format "%s %.1f %.1f %.1f %.1f" $group [expr {($x0 - $die_x0) / $microns_per_pixel}] \
+        [expr {($die_y1 - $y1) / $microns_per_pixel}] [expr {($x1 - $die_x0) / $microns_per_pixel}] \
+        [expr {($die_y1 - $y0) / $microns_per_pixel}]]
+}
+close $outlines

@@ -1,4 +1,5 @@
-"""Writes a layout picture from the router's PPM as an indexed-colour PNG, which is far smaller than its RGB one."""
+"""Writes a layout picture from the router's PPM as an indexed-colour PNG, which is far smaller than its RGB one, with the spare
+groups outlined."""
 import struct
 import sys
 import zlib
@@ -51,4 +52,24 @@ def write_png(path, pixels):
         picture.write(chunk(b"IEND", b""))
 
 
-write_png(sys.argv[2], read_ppm(sys.argv[1]))
+def mark_groups(pixels, path):
+    """Outlines each spare group, from the picture's side file of pixel boxes, in magenta."""
+    pixels = pixels.copy()
+    height, width, _ = pixels.shape
+    for line in open(path):
+        name, *edges = line.split()
+        x0, y0, x1, y1 = (int(round(float(edge))) for edge in edges)
+        x0, y0 = max(x0 - 3, 0), max(y0 - 3, 0)
+        x1, y1 = min(x1 + 3, width - 1), min(y1 + 3, height - 1)
+        for thickness in range(2):
+            pixels[y0 + thickness, x0:x1 + 1] = (255, 0, 255)
+            pixels[y1 - thickness, x0:x1 + 1] = (255, 0, 255)
+            pixels[y0:y1 + 1, x0 + thickness] = (255, 0, 255)
+            pixels[y0:y1 + 1, x1 - thickness] = (255, 0, 255)
+    return pixels
+
+
+picture = read_ppm(sys.argv[1])
+if len(sys.argv) > 3:
+    picture = mark_groups(picture, sys.argv[3])
+write_png(sys.argv[2], picture)

@@ -1,9 +1,6 @@
-# Spare cells and the scan stitch by location, after global placement
+# Scan stitch by location, after global placement
 source flow/common/open.tcl
 set db_block [ord::get_db_block]
-
-# Spare groups first, so that their flops join the chains like every other flop
-source flow/common/spares.tcl
 
 set flops {}
 foreach inst [$db_block getInsts] {

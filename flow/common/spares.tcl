@@ -1,20 +1,28 @@
-# Spare cells: groups of gates and scan flops for later metal-only changes, made after global placement and
-# ahead of the scan stitch (plan, section Spare cells). Sourced by the stitch stage with the design open.
+# Spare cells: groups of gates, scan flops and a clock gate for later metal-only changes (plan, section Release
+# 1.4 spare cells placed by the data flow). Sourced by the placement stage between its trial and final global
+# placements, with the design open.
 #
-# A group holds the cells of spare_cells, named spare_<group>_<index>, in a compact block of rows at the free
-# place nearest its anchor, clear of blockages (macro halos, the top's cell-free gaps), fixed cells, other groups
-# and the level's spare keep-outs. Gate inputs and flop data go to tie-low cells, flop resets to a tie-high cell,
-# and no tie cell drives more than spare_tie_fanout inputs. Gate outputs stay open. The flops take scan_en on
-# SCE and the clock port's net on CLK, so that the stitch takes them into the chains and the tree reaches them.
-# Gates, tie cells and tie nets are dont_touch; the flops are not, since the tree builder stops on a fixed sink.
-# Every cell is placed FIRM (FIXED in DEF), so that later steps leave it where it is. The cells are listed with
-# their places in reports/spares.txt, which the floorplan check compares with every later layout of the level.
+# The anchors are the centres of the level's register clusters in the trial placement. A group holds the cells
+# of spare_cells, named spare_<group>_<index>, in a compact block of rows at the free place nearest its anchor,
+# clear of blockages, macro halos, rows along each SRAM's pin edge, fixed cells, other groups, the cells of the
+# worst paths and the level's keep-outs. Placed cells are no obstacle, since the final global placement places
+# every cell again around the groups. Gate inputs and flop data go to tie-low cells, flop resets to a tie-high
+# cell, and no tie cell drives more than spare_tie_fanout inputs. Gate outputs stay open. The flops take scan_en
+# on SCE and the group's gated clock on CLK. The group's clock gate takes the clock port's net, scan_en on its
+# test enable and its enable from the group's first flop, whose reset is the level's reset, so the flops shift in
+# test and get no clock in function from reset on. Gates,
+# tie cells and tie nets are dont_touch. The flops and the clock gate are not, since the tree builder stops on a
+# fixed sink. Every cell is placed FIRM (FIXED in DEF). The cells are listed with their places and the groups'
+# anchors in reports/spares.txt, which the floorplan check compares with every later layout of the level.
 
 source flow/common/spare_cells.tcl
 source flow/$block/spares.tcl
 
 namespace eval spares {
     variable obstacles {}
+    variable registers {}
+    variable groups {}
+    variable reset_pins {}
 }
 
 proc spares::um {value} {
@@ -37,11 +45,20 @@ proc spares::collect_obstacles {} {
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     set halo [um $::macro_halo]
+    set row_height [[lindex [$db_block getRows] 0] getBBox]
+    set row_height [$row_height dy]
     foreach inst [$db_block getInsts] {
         set box [$inst getBBox]
         if {[[$inst getMaster] isBlock]} {
-            lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            set x0 [expr {[$box xMin] - $halo}]
+            set y0 [expr {[$box yMin] - $halo}]
+            set x1 [expr {[$box xMax] + $halo}]
+            set y1 [expr {[$box yMax] + $halo}]
+            lappend obstacles [list $x0 $y0 $x1 $y1]
+            if {[string match RM_* [[$inst getMaster] getName]]} {
+                lappend obstacles [pin_edge_strip $inst [list $x0 $y0 $x1 $y1] \
+                    [expr {$::spare_pin_edge_rows * $row_height}]]
+            }
         } elseif {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
             lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
@@ -49,6 +66,180 @@ proc spares::collect_obstacles {} {
     foreach keepout $::spare_keepouts {
         lappend obstacles [lmap value $keepout {um $value}]
     }
+}
+
+# The strip outside a macro's halo along the edge that holds its signal pins, where the read and write
+# registers stand
+proc spares::pin_edge_strip {inst halo_box depth} {
+    set box [$inst getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        error "spares: macro [$inst getName] has no signal pins"
+    }
+    set pin_x [expr {$sum_x / $count}]
+    set pin_y [expr {$sum_y / $count}]
+    set edges [list \
+        bottom [expr {$pin_y - [$box yMin]}] top [expr {[$box yMax] - $pin_y}] \
+        left [expr {$pin_x - [$box xMin]}] right [expr {[$box xMax] - $pin_x}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+    lassign $halo_box x0 y0 x1 y1
+    switch -- $edge {
+        bottom { return [list $x0 [expr {$y0 - $depth}] $x1 $y0] }
+        top { return [list $x0 $y1 $x1 [expr {$y1 + $depth}]] }
+        left { return [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
+        right { return [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
+    }
+}
+
+# Squares around the cells of the worst setup paths of the trial placement
+proc spares::path_keepouts {} {
+    variable obstacles
+    set margin [um $::spare_path_margin]
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $::spare_path_endpoints \
+        -endpoint_path_count 1 -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL"} {
+                dict set cells [get_full_name $inst] 1
+            }
+        }
+    }
+    set db_block [ord::get_db_block]
+    set count 0
+    foreach name [dict keys $cells] {
+        set inst [$db_block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        incr count
+    }
+    puts "spares: $count cells of the $::spare_path_endpoints worst setup endpoints kept clear by $::spare_path_margin um"
+}
+
+# Anchors: the centres of spare_group_count clusters of the placed registers, by k-means from a farthest-point
+# start. Groups are named by their anchors from west to east.
+proc spares::anchors {} {
+    variable registers {}
+    set clock_net [port_net $::spare_clock_port]
+    set points {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set point [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        lappend registers $point
+        # Only registers on the free-running clock anchor groups: a gate among them joins a leaf that the tree
+        # builds anyway, where one among gated registers needs a branch of the free-running tree of its own
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] eq $clock_net} {
+            lappend points $point
+        }
+    }
+    puts "spares: [llength $points] of [llength $registers] registers on the free-running clock"
+    set count $::spare_group_count
+    if {[llength $points] < $count} {
+        error "spares: [llength $points] registers for $count groups"
+    }
+
+    # Farthest-point start from the register nearest the registers' mean
+    set mean_x 0.0
+    set mean_y 0.0
+    foreach point $points {
+        lassign $point x y
+        set mean_x [expr {$mean_x + $x}]
+        set mean_y [expr {$mean_y + $y}]
+    }
+    set mean_x [expr {$mean_x / [llength $points]}]
+    set mean_y [expr {$mean_y / [llength $points]}]
+    set best {}
+    foreach point $points {
+        lassign $point x y
+        set distance [expr {hypot($x - $mean_x, $y - $mean_y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $point]
+        }
+    }
+    set centres [list [lindex $best 1]]
+    set nearest [lmap point $points {expr {1e30}}]
+    while {[llength $centres] < $count} {
+        lassign [lindex $centres end] cx cy
+        set farthest -1
+        set index 0
+        foreach point $points {
+            lassign $point x y
+            set distance [expr {min([lindex $nearest $index], hypot($x - $cx, $y - $cy))}]
+            lset nearest $index $distance
+            if {$farthest < 0 || $distance > [lindex $nearest $farthest]} {
+                set farthest $index
+            }
+            incr index
+        }
+        lappend centres [lindex $points $farthest]
+    }
+
+    # Lloyd iterations
+    for {set iteration 0} {$iteration < 100} {incr iteration} {
+        set sums [lrepeat $count {0.0 0.0 0}]
+        foreach point $points {
+            lassign $point x y
+            set closest 0
+            set closest_distance 1e30
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+                if {$distance < $closest_distance} {
+                    set closest $index
+                    set closest_distance $distance
+                }
+                incr index
+            }
+            lassign [lindex $sums $closest] sx sy n
+            lset sums $closest [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+        }
+        set moved 0
+        set index 0
+        foreach sum $sums {
+            lassign $sum sx sy n
+            if {$n > 0} {
+                set centre [list [expr {$sx / $n}] [expr {$sy / $n}]]
+                if {$centre ne [lindex $centres $index]} {
+                    set moved 1
+                }
+                lset centres $index $centre
+            }
+            incr index
+        }
+        if {!$moved} {
+            break
+        }
+    }
+
+    set groups {}
+    set index 0
+    foreach centre [lsort -real -index 0 $centres] {
+        lappend groups [list [format "g%02d" $index] {*}$centre]
+        incr index
+    }
+    return $groups
 }
 
 # Rows by their bottom edge: {y height orient {{x0 x1 site_width} ...}}
@@ -86,10 +277,9 @@ proc spares::pack {widths width} {
 }
 
 # The block of rows nearest the anchor that is free; returns {row_index x0} or fails
-proc spares::find_block {group anchor_x anchor_y width row_count rows} {
-    variable obstacles
+proc spares::find_block {group anchor_x anchor_y width row_count rows obstacles reach {step_sites 10} {occupancy {}}} {
     set site [lindex [lindex $rows 0 3 0] 2]
-    set reach [um $::spare_search]
+    set reach [um $reach]
     set candidates {}
     for {set index 0} {$index + $row_count <= [llength $rows]} {incr index} {
         lassign [lindex $rows $index] y0
@@ -99,7 +289,7 @@ proc spares::find_block {group anchor_x anchor_y width row_count rows} {
         if {abs($dy) > $reach} {
             continue
         }
-        for {set step [expr {-$reach / $site}]} {$step * $site <= $reach} {incr step 10} {
+        for {set step [expr {-($reach / $site / $step_sites) * $step_sites}]} {$step * $site <= $reach} {incr step $step_sites} {
             set x0 [expr {$anchor_x - $width / 2 + $step * $site}]
             set dx [expr {$x0 + $width / 2.0 - $anchor_x}]
             lappend candidates [list [expr {$dx * $dx + $dy * $dy}] $index $x0]
@@ -137,6 +327,18 @@ proc spares::find_block {group anchor_x anchor_y width row_count rows} {
             continue
         }
         set box [lreplace $box 0 2 $x_grid $y0 [expr {$x_grid + $width}]]
+        if {$occupancy ne {}} {
+            set clear 1
+            for {set row $index} {$row < $index + $row_count} {incr row} {
+                if {![row_free $occupancy [lindex $rows $row 0] $x_grid [expr {$x_grid + $width}]]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                continue
+            }
+        }
         set clear 1
         foreach obstacle $obstacles {
             if {[overlaps $box $obstacle]} {
@@ -148,7 +350,7 @@ proc spares::find_block {group anchor_x anchor_y width row_count rows} {
             return [list $index $x_grid $box]
         }
     }
-    error "spares: no free block of $row_count rows within $::spare_search um of group $group's anchor"
+    error "spares: no free block of $row_count rows within [ord::dbu_to_microns $reach] um of group $group's anchor"
 }
 
 proc spares::port_net {name} {
@@ -160,8 +362,144 @@ proc spares::port_net {name} {
     return [$bterm getNet]
 }
 
+# Placed cells by row: for each row's bottom edge, their left edges in order and the running maximum of their
+# right edges, so that a span's overlap is found by bisection
+proc spares::occupancy {rows} {
+    set by_row {}
+    foreach row $rows {
+        dict set by_row [lindex $row 0] {}
+    }
+    set row_height [lindex $rows 0 1]
+    set first_y [lindex $rows 0 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set row_y [expr {$first_y + (([$box yMin] - $first_y) / $row_height) * $row_height}]
+        while {$row_y < [$box yMax]} {
+            if {[dict exists $by_row $row_y]} {
+                dict lappend by_row $row_y [list [$box xMin] [$box xMax]]
+            }
+            incr row_y $row_height
+        }
+    }
+    set occupancy {}
+    dict for {row_y spans} $by_row {
+        set starts {}
+        set reach_right {}
+        set most -1
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x0 x1
+            set most [expr {max($most, $x1)}]
+            lappend starts $x0
+            lappend reach_right $most
+        }
+        dict set occupancy $row_y [list $starts $reach_right]
+    }
+    return $occupancy
+}
+
+proc spares::row_free {occupancy row_y x0 x1} {
+    if {![dict exists $occupancy $row_y]} {
+        return 1
+    }
+    lassign [dict get $occupancy $row_y] starts reach_right
+    set last [lsearch -sorted -integer -bisect $starts [expr {$x1 - 1}]]
+    expr {$last < 0 || [lindex $reach_right $last] <= $x0}
+}
+
+# Moves a group's cells into the free block nearest (x, y), in database units; returns the block
+proc spares::place_group {group x y rows obstacles reach {step_sites 10} {occupancy {}}} {
+    variable groups
+    set group_data [dict get $groups $group]
+    lassign [find_block $group $x $y [dict get $group_data width] [dict get $group_data rows] $rows $obstacles $reach \
+        $step_sites $occupancy] \
+        first_row x0 box
+    foreach inst [dict get $group_data insts] place [dict get $group_data places] {
+        lassign $place row offset
+        lassign [lindex $rows [expr {$first_row + $row}]] row_y - orient
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation [expr {$x0 + $offset}] $row_y
+        $inst setPlacementStatus FIRM
+    }
+    dict set groups $group box $box
+    return $box
+}
+
+# What an input pin of a spare cell connects to. The group's first flop holds the clock gate's enable: its
+# reset is the level's reset, its data input is tied low, and its output drives the gate's enable, so the gate
+# stays shut from reset on while the timer still sees a clock at every flop behind it.
+proc spares::pin_role {master pin first} {
+    if {$master eq $::spare_flop} {
+        set roles {D low RESET_B high SCE scan_enable CLK gated_clock SCD scan_in}
+        if {$first} {
+            dict set roles RESET_B reset
+        }
+        return [dict get $roles $pin]
+    }
+    if {$master eq $::spare_clock_gate} {
+        return [dict get {GATE enable SCE scan_enable CLK clock} $pin]
+    }
+    return low
+}
+
+# The level's reset as the function registers see it: the net that most of their reset pins trace back to
+# through buffers, and each register on it with the buffered net at its pin
+proc spares::find_reset {} {
+    variable reset_pins {}
+    set roots {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set root $net
+        for {set depth 0} {$depth < 50} {incr depth} {
+            set driver [lindex [lmap term [$root getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set root [[[$driver getInst] findITerm A] getNet]
+        }
+        set box [$inst getBBox]
+        dict lappend roots [$root getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+    }
+    set most ""
+    dict for {root pins} $roots {
+        if {$most eq "" || [llength $pins] > [llength [dict get $roots $most]]} {
+            set most $root
+        }
+    }
+    if {$most eq ""} {
+        error "spares: no register has a reset"
+    }
+    set reset_pins [dict get $roots $most]
+    puts "spares: reset $most at [llength $reset_pins] registers"
+}
+
+# The reset net at the register nearest (x, y), in database units
+proc spares::nearest_reset {x y} {
+    variable reset_pins
+    set best ""
+    foreach pin $reset_pins {
+        lassign $pin px py net
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    return [lindex $best 1]
+}
+
 # Makes one group at the free place nearest (x, y) in um; returns its cells
-proc spares::make_group {group x y rows record} {
+proc spares::make_group {group x y rows} {
     variable obstacles
     set db [ord::get_db]
     set db_block [ord::get_db_block]
@@ -177,14 +515,18 @@ proc spares::make_group {group x y rows record} {
     }
     set low_pins 0
     set high_pins 0
+    set first_flop [lsearch -exact $masters $::spare_flop]
+    set index 0
     foreach name $masters {
+        set first [expr {$index == $first_flop}]
+        incr index
         foreach mterm [[$db findMaster $name] getMTerms] {
             if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
                 continue
             }
-            switch -- [expr {$name eq $::spare_flop ? [$mterm getName] : "gate"}] {
-                gate - D { incr low_pins }
-                RESET_B { incr high_pins }
+            switch -- [pin_role $name [$mterm getName] $first] {
+                low { incr low_pins }
+                high { incr high_pins }
             }
         }
     }
@@ -207,6 +549,18 @@ proc spares::make_group {group x y rows record} {
         incr index
     }
 
+    # The group's gated clock, from its clock gate to its flops, and the gate's enable from the first flop
+    set gated_clock [odb::dbNet_create $db_block "spare_${group}_clock"]
+    $gated_clock setSigType CLOCK
+    set enable [odb::dbNet_create $db_block "spare_${group}_enable"]
+    foreach inst $insts {
+        if {[[$inst getMaster] getName] eq $::spare_clock_gate} {
+            [$inst findITerm GCLK] connect $gated_clock
+        }
+    }
+    [[lindex $insts $first_flop] findITerm Q] connect $enable
+    set reset [nearest_reset [um $x] [um $y]]
+
     # Ties: each tie net takes at most spare_tie_fanout inputs
     set low_nets {}
     set high_nets {}
@@ -224,8 +578,11 @@ proc spares::make_group {group x y rows record} {
     }
     set low_used 0
     set high_used 0
+    set index 0
     foreach inst $insts {
         set name [[$inst getMaster] getName]
+        set first [expr {$index == $first_flop}]
+        incr index
         if {$name in [list $::spare_tie_low $::spare_tie_high]} {
             continue
         }
@@ -234,23 +591,25 @@ proc spares::make_group {group x y rows record} {
             if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
                 continue
             }
-            set pin [expr {$name eq $::spare_flop ? [$mterm getName] : "gate"}]
-            switch -- $pin {
-                gate - D {
+            switch -- [pin_role $name [$mterm getName] $first] {
+                low {
                     $iterm connect [lindex $low_nets [expr {$low_used / $::spare_tie_fanout}]]
                     incr low_used
                 }
-                RESET_B {
+                high {
                     $iterm connect [lindex $high_nets [expr {$high_used / $::spare_tie_fanout}]]
                     incr high_used
                 }
-                SCE { $iterm connect $scan_enable }
-                CLK { $iterm connect $clock_net }
-                SCD {}
-                default { error "spares: $name pin $pin has no connection" }
+                scan_enable { $iterm connect $scan_enable }
+                clock { $iterm connect $clock_net }
+                gated_clock { $iterm connect $gated_clock }
+                reset { $iterm connect $reset }
+                enable { $iterm connect $enable }
+                scan_in {}
+                default { error "spares: $name pin [$mterm getName] has no connection" }
             }
         }
-        if {$name ne $::spare_flop} {
+        if {$name ni [list $::spare_flop $::spare_clock_gate]} {
             $inst setDoNotTouch 1
         }
     }
@@ -267,37 +626,178 @@ proc spares::make_group {group x y rows record} {
     set width [expr {$::spare_block_sites * [lindex [lindex $rows 0 3 0] 2]}]
     set widths [lmap inst $insts {[$inst getMaster] getWidth}]
     lassign [pack $widths $width] row_count places
-    lassign [find_block $group [um $x] [um $y] $width $row_count $rows] first_row x0 box
-    foreach inst $insts place $places {
-        lassign $place row offset
-        lassign [lindex $rows [expr {$first_row + $row}]] row_y - orient
-        $inst setOrient $orient
-        $inst setLocation [expr {$x0 + $offset}] $row_y
-        $inst setPlacementStatus FIRM
-        set location [$inst getLocation]
-        puts $record [format "%s %s %s %.3f %.3f %s" $group [$inst getName] [[$inst getMaster] getName] \
-            [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]] $orient]
-    }
+    dict set ::spares::groups $group [dict create insts $insts places $places rows $row_count width $width \
+        anchor [list $x $y]]
+    set box [place_group $group [um $x] [um $y] $rows $obstacles $::spare_search]
     lappend obstacles $box
-    puts [format "spares: group %s, %d cells at (%.2f %.2f) to (%.2f %.2f), anchor (%.2f %.2f)" $group [llength $insts] \
-        {*}[lmap value $box {ord::dbu_to_microns $value}] $x $y]
     return $insts
 }
 
-proc spares::make_all {} {
-    spares::collect_obstacles
-    set rows [spares::rows]
-    set record [open $::report_dir/spares.txt w]
-    puts $record "# Spare cells as made by the stitch stage: group, instance, master, x and y in um, orientation"
-    set count 0
-    foreach group $::spare_groups {
-        lassign $group name x y
-        incr count [llength [spares::make_group $name $x $y $rows $record]]
+# k-means leaves outlying registers far from every centre, and a group moves off its anchor out of keep-outs and
+# halos. The anchor whose group would stand nearest the farthest register moves towards it until every register
+# is within three quarters of the reach limit of the place that its nearest group would take.
+proc spares::cover {anchors rows} {
+    variable registers
+    variable obstacles
+    set site [lindex [lindex $rows 0 3 0] 2]
+    set width [expr {$::spare_block_sites * $site}]
+    set widths {}
+    foreach {name count} $::spare_cells {
+        lappend widths {*}[lrepeat $count [[[ord::get_db] findMaster $name] getWidth]]
     }
-    close $record
+    lappend widths {*}[lrepeat 6 [[[ord::get_db] findMaster $::spare_tie_low] getWidth]]
+    set row_count [lindex [pack $widths $width] 0]
+    set places {}
+    foreach anchor $anchors {
+        lassign $anchor name x y
+        lassign [find_block $name [um $x] [um $y] $width $row_count $rows $obstacles $::spare_search] - - box
+        lassign $box x0 y0 x1 y1
+        lappend places [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+    }
+    set target [expr {0.75 * $::spare_reach_limit}]
+    for {set round 0} {$round < 50} {incr round} {
+        set worst {}
+        foreach point $registers {
+            lassign $point x y
+            set nearest {}
+            set index 0
+            foreach place $places {
+                lassign $place px py
+                set distance [expr {hypot($x - $px, $y - $py)}]
+                if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $index]
+                }
+                incr index
+            }
+            if {$worst eq {} || [lindex $nearest 0] > [lindex $worst 0]} {
+                set worst [list {*}$nearest $x $y]
+            }
+        }
+        lassign $worst distance index x y
+        if {$distance <= $target} {
+            break
+        }
+        lassign [lindex $anchors $index] name ax ay
+        set scale [expr {0.5 * $target / hypot($x - $ax, $y - $ay)}]
+        set ax [expr {$x + ($ax - $x) * $scale}]
+        set ay [expr {$y + ($ay - $y) * $scale}]
+        lset anchors $index [list $name $ax $ay]
+        lassign [find_block $name [um $ax] [um $ay] $width $row_count $rows $obstacles $::spare_search] - - box
+        lassign $box x0 y0 x1 y1
+        set place [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+        if {$place eq [lindex $places $index]} {
+            break
+        }
+        lset places $index $place
+        puts [format "spares: group %s's anchor moves to (%.2f %.2f), towards a register %.1f um from every group" \
+            $name $ax $ay $distance]
+    }
+    puts [format "spares: every register within %.1f um of a group's place after %d moves" $distance $round]
+    return $anchors
+}
+
+proc spares::make_all {} {
+    set anchors [spares::anchors]
+    spares::find_reset
+    spares::collect_obstacles
+    spares::path_keepouts
+    set rows [spares::rows]
+    set anchors [spares::cover $anchors $rows]
+    set count 0
+    foreach group $anchors {
+        lassign $group name x y
+        incr count [llength [spares::make_group $name $x $y $rows]]
+        puts [format "spares: group %s reserved at (%.2f %.2f) to (%.2f %.2f), anchor (%.2f %.2f)" $name \
+            {*}[lmap value [dict get $spares::groups $name box] {ord::dbu_to_microns $value}] $x $y]
+    }
     # Supply pins by the grid stage's rules, which the database keeps
     global_connect
-    puts "spares: [llength $::spare_groups] groups, $count cells"
+    puts "spares: [llength $anchors] groups, $count cells"
+}
+
+# Blockages a little wider than the groups, held through the final global placement only, so that the placer
+# leaves room round each group
+proc spares::hold_margins {margin} {
+    variable groups
+    variable margins {}
+    set margin [um $margin]
+    dict for {group group_data} $groups {
+        lassign [dict get $group_data box] x0 y0 x1 y1
+        lappend margins [odb::dbBlockage_create [ord::get_db_block] [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+            [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+}
+
+proc spares::release_margins {} {
+    variable margins
+    foreach blockage $margins {
+        odb::dbBlockage_destroy $blockage
+    }
+    set margins {}
+}
+
+# After the final global placement each group moves, within its margin, to rows that no placed cell overlaps,
+# so that legalization pushes nothing aside. The groups' places and anchors go to the record.
+proc spares::settle {margin} {
+    variable groups
+    variable obstacles
+    set db_block [ord::get_db_block]
+    set rows [rows]
+    set occupancy [occupancy $rows]
+    set boxes [dict map {group group_data} $groups {dict get $group_data box}]
+    dict for {group box} $boxes {
+        lassign $box x0 y0 x1 y1
+        set others [lmap obstacle $obstacles {expr {$obstacle eq $box ? [continue] : $obstacle}}]
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        # Nearby first, site by site, then farther out in coarser steps
+        if {[catch {place_group $group $x $y $rows $others [expr {2 * $margin}] 1 $occupancy} moved]} {
+            set moved [place_group $group $x $y $rows $others $::spare_settle_reach 4 $occupancy]
+        }
+        lset obstacles [lsearch -exact $obstacles $box] $moved
+        dict set boxes $group $moved
+    }
+
+    set placed {}
+    foreach inst [$db_block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Placed cells over a group, which legalization would push aside
+    set displaced 0
+    foreach cell $placed {
+        dict for {group box} $boxes {
+            if {[overlaps $cell $box]} {
+                incr displaced
+                break
+            }
+        }
+    }
+
+    set record [open $::report_dir/spares.txt w]
+    puts $record "# Spare cells as made by the placement stage: group, instance, master, x and y in um, orientation"
+    puts $record "# Each group's anchor, the centre of a register cluster in the trial placement, in um"
+    dict for {group group_data} $groups {
+        puts $record [format "anchor %s %.3f %.3f" $group {*}[dict get $group_data anchor]]
+    }
+    puts $record "# Placed cells over the groups after the final global placement"
+    puts $record "displaced $displaced"
+    dict for {group group_data} $groups {
+        foreach inst [dict get $group_data insts] {
+            lassign [$inst getLocation] x y
+            puts $record [format "%s %s %s %.3f %.3f %s" $group [$inst getName] [[$inst getMaster] getName] \
+                [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient]]
+        }
+        lassign [dict get $group_data anchor] anchor_x anchor_y
+        lassign [dict get $boxes $group] x0 y0 x1 y1
+        puts [format "spares: group %s at (%.2f %.2f) to (%.2f %.2f), anchor (%.2f %.2f)" $group \
+            {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}] $anchor_x $anchor_y]
+    }
+    close $record
+    puts "spares: $displaced placed cells over the groups"
 }
 
 spares::make_all

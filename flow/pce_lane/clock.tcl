@@ -1,3 +1,6 @@
 # Lane clock tree: SRAM branches, then the tree from the clk pin
 sram_branches $macro_masters sg13g2_buf_8
-clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_ARGS)
+
+# A balanced tree. Allowed skew on purpose, the builder split the gated branches' leaves and took 0.4 mW more
+# for no setup slack (runs/31).
+clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_ARGS) -max_skew 0
