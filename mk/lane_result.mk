@@ -6,7 +6,7 @@ ECO2 := $(BUILD)/eco2
 ECO2_TOP := $(BUILD)/pce_top_eco2
 ECO2_CHANGE := eco/lane_result.tcl
 .PHONY: pre-eco2-bench eco2-bench-bad eco2-synth eco2-top eco2-signoff flat-timing-eco2 ir-levels-eco2 \
-    check-floorplan-eco2 check-floorplan-eco2-bad
+    check-floorplan-eco2 check-floorplan-eco2-bad check-floorplan-eco2-gate-bad
 
 # The bench before the second ECO on its RTL
 pre-eco2-bench: pre-eco2-sources
@@ -77,6 +77,14 @@ check-floorplan-eco2-bad: $(ECO2_TOP)/12_final.odb
 	$(call expect_failure,check_floorplan,FLOW_SPARE_CHANGE=$(FLOORPLAN_CASE)/eco2_short.tcl \
 	  $(call FLOORPLAN_CHECK,pce_top,$(ECO2_TOP)/12_final.def,$(CHECKS)/floorplan_eco2_bad.txt,$(TOP)/reports/spares.txt),$(CHECKS)/floorplan_eco2_bad.log,$(FLOORPLAN_CASE)/eco2_short.expected)
 
+# The same check on the top after the change with the opened group's clock gate enable on its tie-high net,
+# a layout that the change must never make (review finding G4)
+check-floorplan-eco2-gate-bad: $(ECO2_TOP)/12_final.odb
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) $(FLOORPLAN_CASE)/eco2_gate_tie.py $(ECO2_CHANGE) $(ECO2_TOP)/12_final.def $(CHECKS)/eco2_gate_tie.def
+	$(call expect_failure,check_floorplan,FLOW_SPARE_CHANGE=$(ECO2_CHANGE) \
+	  $(call FLOORPLAN_CHECK,pce_top,$(CHECKS)/eco2_gate_tie.def,$(CHECKS)/floorplan_eco2_gate.txt,$(TOP)/reports/spares.txt),$(CHECKS)/floorplan_eco2_gate.log,$(FLOORPLAN_CASE)/eco2_gate_tie.expected)
+
 # Sign-off of the second ECO (SIGNOFF_FLAGS=--release and ECO_EXTRA=1 from make signoff, which also starts its
 # extra DRC rules beside it): the whole run of the top after it, its own checks, the floorplan check's bad case
 # on it, the chains flushed through it with the ECO lane, and the bench runs lane_result and workload on its
@@ -92,6 +100,7 @@ eco2-signoff:
 	$(MAKE) ir-levels-eco2 || status=1; \
 	$(MAKE) check-floorplan-eco2 || status=1; \
 	$(MAKE) check-floorplan-eco2-bad || status=1; \
+	$(MAKE) check-floorplan-eco2-gate-bad || status=1; \
 	SCAN_SHIFT_BUILD=$(BUILD)/eco2_scan scripts/scan_shift.sh $(ECO2_TOP)/12_final.v $(ECO_LANE)/12_final.v || status=1; \
 	NETLIST_BENCH_BUILD=$(BUILD)/eco2_netlist_bench scripts/netlist_bench.sh $(ECO2_TOP)/12_final.v $(ECO_LANE)/12_final.v \
 	  || status=1; \

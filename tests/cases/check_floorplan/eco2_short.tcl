@@ -1,4 +1,4 @@
-# The lane result change without its trailer bit 99 section, the edits of spare_slot_s_03
+# The lane result change without its trailer bit 99 section, the edits of spare_g09_04
 
 # Connections as released
 expect u_lane0 res_valid _00342_
@@ -10,99 +10,102 @@ expect u_lane2 res_sof _00450_
 expect u_lane3 res_valid _00501_
 expect u_lane3 res_sof _00503_
 expect _07145_ X _00645_
-expect rebuffer2281 A _01426_
-expect rebuffer2281 Y net2281
+expect rebuffer2276 A _01426_
+expect rebuffer2276 Y net2276
 expect u_packer.p1_data[99]$_DFF_P_ D _03658_
-expect rebuffer7423 X net7390
-expect spare_slot_s_00 Q spare_slot_s_00_scan_q
-expect spare_slot_s_00 D spare_slot_s_lo0
-expect spare_slot_s_00 RESET_B spare_slot_s_hi0
-expect spare_slot_s_07 X open
-expect spare_slot_s_08 Y open
-expect spare_slot_s_10 Y open
-expect spare_slot_s_17 Y open
-expect spare_lane0_04 X open
-expect spare_lane0_07 X open
-expect spare_lane1_03 A1 spare_lane1_lo0
-expect spare_lane2_03 A1 spare_lane2_lo0
-expect spare_lane3_03 A1 spare_lane3_lo0
+expect spare_g09_00 RESET_B net9378
+expect spare_g09_01 Q spare_g09_01_scan_q
+expect spare_g09_01 D spare_g09_lo0
+expect spare_g09_01 RESET_B spare_g09_hi0
+expect spare_g09_03 GATE spare_g09_enable
+expect spare_g09_08 X open
+expect spare_g09_09 Y open
+expect spare_g09_11 Y open
+expect spare_g09_17 Y open
+expect spare_g06_05 X open
+expect spare_g06_08 X open
+expect spare_g13_04 A1 spare_g13_lo0
+expect spare_g04_04 A1 spare_g04_lo0
+expect spare_g12_04 A1 spare_g12_lo0
 
 # Header due, low while due, buffered out to the four lane groups
 # _00645_ is the packer's decode of frame_seen and frame age 32, inverted.
 net lane_result_due_n
-connect spare_slot_s_07 A _00645_
-connect spare_slot_s_07 X lane_result_due_n
+connect spare_g09_08 A _00645_
+connect spare_g09_08 X lane_result_due_n
 
 # Lane 0's valid, buffered out to the other three lane groups
 net lane_result_valid0
-connect spare_lane0_07 A _00342_
-connect spare_lane0_07 X lane_result_valid0
+connect spare_g06_08 A _00342_
+connect spare_g06_08 X lane_result_valid0
 
 # Lane 0: sof on time
 net lane_result_match0
-connect spare_lane0_04 A _00344_
-connect spare_lane0_04 B lane_result_due_n
-connect spare_lane0_04 X lane_result_match0
+connect spare_g06_05 A _00344_
+connect spare_g06_05 B lane_result_due_n
+connect spare_g06_05 X lane_result_match0
 
 # Lanes 1 to 3: sof on time, and valid equal to lane 0's
 # The mux passes the sof match while the valids agree and its tied-low input otherwise.
 net lane_result_sof1
 net lane_result_valid_diff1
 net lane_result_match1
-connect spare_lane1_04 A _00397_
-connect spare_lane1_04 B lane_result_due_n
-connect spare_lane1_04 X lane_result_sof1
-connect spare_lane1_05 A _00395_
-connect spare_lane1_05 B lane_result_valid0
-connect spare_lane1_05 X lane_result_valid_diff1
-connect spare_lane1_03 A0 lane_result_sof1
-connect spare_lane1_03 S lane_result_valid_diff1
-connect spare_lane1_03 X lane_result_match1
+connect spare_g13_05 A _00397_
+connect spare_g13_05 B lane_result_due_n
+connect spare_g13_05 X lane_result_sof1
+connect spare_g13_06 A _00395_
+connect spare_g13_06 B lane_result_valid0
+connect spare_g13_06 X lane_result_valid_diff1
+connect spare_g13_04 A0 lane_result_sof1
+connect spare_g13_04 S lane_result_valid_diff1
+connect spare_g13_04 X lane_result_match1
 
 net lane_result_sof2
 net lane_result_valid_diff2
 net lane_result_match2
-connect spare_lane2_04 A _00450_
-connect spare_lane2_04 B lane_result_due_n
-connect spare_lane2_04 X lane_result_sof2
-connect spare_lane2_05 A _00448_
-connect spare_lane2_05 B lane_result_valid0
-connect spare_lane2_05 X lane_result_valid_diff2
-connect spare_lane2_03 A0 lane_result_sof2
-connect spare_lane2_03 S lane_result_valid_diff2
-connect spare_lane2_03 X lane_result_match2
+connect spare_g04_05 A _00450_
+connect spare_g04_05 B lane_result_due_n
+connect spare_g04_05 X lane_result_sof2
+connect spare_g04_06 A _00448_
+connect spare_g04_06 B lane_result_valid0
+connect spare_g04_06 X lane_result_valid_diff2
+connect spare_g04_04 A0 lane_result_sof2
+connect spare_g04_04 S lane_result_valid_diff2
+connect spare_g04_04 X lane_result_match2
 
 net lane_result_sof3
 net lane_result_valid_diff3
 net lane_result_match3
-connect spare_lane3_04 A _00503_
-connect spare_lane3_04 B lane_result_due_n
-connect spare_lane3_04 X lane_result_sof3
-connect spare_lane3_05 A _00501_
-connect spare_lane3_05 B lane_result_valid0
-connect spare_lane3_05 X lane_result_valid_diff3
-connect spare_lane3_03 A0 lane_result_sof3
-connect spare_lane3_03 S lane_result_valid_diff3
-connect spare_lane3_03 X lane_result_match3
+connect spare_g12_05 A _00503_
+connect spare_g12_05 B lane_result_due_n
+connect spare_g12_05 X lane_result_sof3
+connect spare_g12_06 A _00501_
+connect spare_g12_06 B lane_result_valid0
+connect spare_g12_06 X lane_result_valid_diff3
+connect spare_g12_04 A0 lane_result_sof3
+connect spare_g12_04 S lane_result_valid_diff3
+connect spare_g12_04 X lane_result_match3
 
 # Event
 net lane_result_event
-connect spare_slot_s_08 A lane_result_match0
-connect spare_slot_s_08 B lane_result_match1
-connect spare_slot_s_08 C lane_result_match2
-connect spare_slot_s_08 D lane_result_match3
-connect spare_slot_s_08 Y lane_result_event
+connect spare_g09_09 A lane_result_match0
+connect spare_g09_09 B lane_result_match1
+connect spare_g09_09 C lane_result_match2
+connect spare_g09_09 D lane_result_match3
+connect spare_g09_09 Y lane_result_event
 
-# Sticky flag on the slot group's first spare flop
-# net2281 is the trailer-formed decode _01426_, inverted. The flop keeps its clock, scan pins and place,
-# and its reset moves from the group's tie-high net to the synchronized reset.
+# Sticky flag on the slot group's second spare flop
+# net2276 is the trailer-formed decode _01426_, inverted. The flop keeps its place and scan pins. Its reset
+# moves from the group's tie-high net to the synchronized reset that the group's first flop already takes, and
+# the group's clock gate takes its enable from the same net, so that the flop is clocked from the end of reset on.
 net lane_result_next_n
 net lane_result_next
-connect spare_slot_s_10 A1 spare_slot_s_00_scan_q
-connect spare_slot_s_10 A2 net2281
-connect spare_slot_s_10 B1 lane_result_event
-connect spare_slot_s_10 Y lane_result_next_n
-connect spare_slot_s_17 A lane_result_next_n
-connect spare_slot_s_17 Y lane_result_next
-connect spare_slot_s_00 D lane_result_next
-connect spare_slot_s_00 RESET_B net7390
+connect spare_g09_11 A1 spare_g09_01_scan_q
+connect spare_g09_11 A2 net2276
+connect spare_g09_11 B1 lane_result_event
+connect spare_g09_11 Y lane_result_next_n
+connect spare_g09_17 A lane_result_next_n
+connect spare_g09_17 Y lane_result_next
+connect spare_g09_01 D lane_result_next
+connect spare_g09_01 RESET_B net9378
+connect spare_g09_03 GATE net9378
