@@ -332,6 +332,12 @@ signoff:
 	cat $(EXTRA_OUT)/stream*.txt; \
 	exit $$status
 
+# Power by group of the released state, from the sign-off runs of the ECO lane and the top after ECO 2
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON_EXE) scripts/power_breakdown.py --branches lane=$(SIGNOFF_OUT)/pce_lane_eco
+	$(PYTHON_EXE) scripts/power_breakdown.py --lane $(SIGNOFF_OUT)/pce_lane_eco top=$(SIGNOFF_OUT)/pce_top_eco2
+
 clean-lane:
 	rm -rf $(LANE)
 clean-top:

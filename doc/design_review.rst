@@ -516,3 +516,67 @@ facts, and who worked cases through the check, its states and its checks.
        be known.
      - the four-state check, with its bad case in ``tests/cases/four_state``
        (``result_flag`` without a reset value), which must fail
+
+Review of the release 1.4 spare cells
+-------------------------------------
+
+Release 1.4 places the spare groups from the registers and gates their flops' clock
+(plan, section Release 1.4 spare cells placed by the data flow). G1 to G4 come from a
+review of that section before the first layout, by a reviewer who had only the
+requirements and the plan, with the released sources and the kit's Liberty for facts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The stitch stage treats only blockages, macro halos, fixed cells and keep-outs as
+       obstacles. A lane group anchored at the constant read registers beside
+       ``u_const_a`` would take four rows among 20 to 30 placed cells, and legalization
+       would push those registers off the SRAM's pins, on the lane's worst path. The
+       top lost 0.23 ns that way in release 1.2.
+     - medium
+     - The groups are fixed before the final global placement, which places every cell
+       around them, and then take rows that no placed cell overlaps. Two rows stay clear
+       along every SRAM pin edge, and 10 um round the cells of the 200 worst endpoints.
+     - the floorplan check's ``spare displaced`` item (the stage's count of placed cells
+       over a group must be 0), with its bad case ``lane_bad`` in
+       ``tests/cases/check_floorplan``, which must fail; the lane's setup target at
+       sign-off
+   * - G2
+     - The loader stands in the south band beside the west lanes' pins (x about 1,342
+       to 1,742 um) and is a register cluster, so a cluster anchor would put a group at
+       about x = 1,667 um, where a group overflowed global routing in runs/24, inside the
+       top's worst path.
+     - medium
+     - The slot's corner keep-outs stay, that stretch of the south band is a keep-out
+       for groups, and no group stands among the worst paths' cells. The global route
+       report is read there for each layout.
+     - the floorplan check's ``spare keep-outs`` item with its bad case, the top's global
+       route without overflow, and the top's setup target
+   * - G3
+     - Four lanes at 15.95 mW leave the top 12.2 mW, 0.04 mW over release 1.1's 12.16
+       mW for 17 groups whose gates' clock pins alone take about 2.5 uW each, and 89
+       groups at 8 uW give 76.03 mW, over the block's 76.0 mW.
+     - low
+     - One figure a group (8 uW), the lane at 15.94 mW, the top alone at 12.31 mW with 10
+       uW for the group that ECO 2 opens, the block at 76.1 mW; setup wording and spare
+       counts (450 / 425) corrected.
+     - the power figures of the release run and the run record's breakdown by level and
+       group
+   * - G4
+     - After ECO 2, with ``rst_n`` low for its minimum of two cycles and the clock
+       running, a spare gate whose enable is on the tie-high net passes both edges to its
+       three flops, against the rule that no clock gate passes the clock in reset. The
+       tie nets are ``dont_touch``, so the metal-only stage may refuse the connection.
+     - low
+     - A change that takes a spare flop drives its group's gate enable from the
+       synchronized reset net, which it already routes to the flop's reset.
+     - the floorplan check's ``spare use`` item, which requires every opened group's
+       gate enable on the taken flop's reset net, tested on a bad change file that
+       leaves it elsewhere; the netlist run of ``lane_result`` across a reset

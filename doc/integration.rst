@@ -397,87 +397,98 @@ Spare cells
 
 Both levels carry groups of spare cells for changes after tape-out that need only new
 metal and vias. They serve later changes of the function and are counted apart from
-its cells. Every group holds the same 24 cells, named ``spare_<group>_<index>``:
+its cells. Every group holds the same 25 cells, named ``spare_<group>_<index>``:
 
 ======== ===================== ======================================================
 Index    Cell                  Connections as released
 ======== ===================== ======================================================
-00 to 02 ``sg13g2_sdfrbpq_1``  ``D`` on a tie-low net, ``RESET_B`` on
-                               ``spare_<group>_hi0``, ``SCE`` on the ``scan_en`` tree,
-                               ``CLK`` on the clock tree, ``SCD`` and ``Q`` in a scan
-                               chain
-03       ``sg13g2_mux2_1``     inputs tied low, output open
-04 to 06 ``sg13g2_xor2_1``     inputs tied low, output open
-07       ``sg13g2_buf_4``      input tied low, output open
-08       ``sg13g2_nand4_1``    inputs tied low, output open
-09       ``sg13g2_nor4_1``     inputs tied low, output open
-10       ``sg13g2_a21oi_1``    inputs tied low, output open
-11       ``sg13g2_o21ai_1``    inputs tied low, output open
-12, 13   ``sg13g2_nand2_1``    inputs tied low, output open
-14, 15   ``sg13g2_nor2_1``     inputs tied low, output open
-16, 17   ``sg13g2_inv_1``      inputs tied low, output open
-18 to 22 ``sg13g2_tielo``      drive ``spare_<group>_lo0`` to ``lo4``, 8 inputs or fewer each
-23       ``sg13g2_tiehi``      drives ``spare_<group>_hi0``, the three flop resets
+00       ``sg13g2_sdfrbpq_1``  ``D`` on a tie-low net, ``RESET_B`` on the level's
+                               synchronized reset, ``Q`` on ``spare_<group>_enable``
+                               and in a scan chain, ``SCE`` on the ``scan_en`` tree,
+                               ``CLK`` on ``spare_<group>_clock``
+01, 02   ``sg13g2_sdfrbpq_1``  as 00, but ``RESET_B`` on ``spare_<group>_hi0`` and ``Q``
+                               in a scan chain only
+03       ``sg13g2_slgcp_1``    ``CLK`` on the clock tree, ``GATE`` on
+                               ``spare_<group>_enable``, ``SCE`` on the ``scan_en``
+                               tree, ``GCLK`` driving ``spare_<group>_clock``
+04       ``sg13g2_mux2_1``     inputs tied low, output open
+05 to 07 ``sg13g2_xor2_1``     inputs tied low, output open
+08       ``sg13g2_buf_4``      input tied low, output open
+09       ``sg13g2_nand4_1``    inputs tied low, output open
+10       ``sg13g2_nor4_1``     inputs tied low, output open
+11       ``sg13g2_a21oi_1``    inputs tied low, output open
+12       ``sg13g2_o21ai_1``    inputs tied low, output open
+13, 14   ``sg13g2_nand2_1``    inputs tied low, output open
+15, 16   ``sg13g2_nor2_1``     inputs tied low, output open
+17, 18   ``sg13g2_inv_1``      inputs tied low, output open
+19 to 23 ``sg13g2_tielo``      drive ``spare_<group>_lo0`` to ``lo4``, 8 inputs or fewer each
+24       ``sg13g2_tiehi``      drives ``spare_<group>_hi0``, the resets of flops 01 and 02
 ======== ===================== ======================================================
 
-The lane has 18 groups (432 cells, 54 flops) and the top 17 (408 cells, 51 flops), so the
-block holds 2,136 spare cells, 267 of them flops. Each group stands in a block of four
-rows, 34.56 x 15.12 um. The corners below are those of each group's lowest-left cell, in the
-level's own coordinates (a lane's are turned with the lane, as in Placement and pins).
-They come from each level's ``reports/spares.txt``, which the stitch stage writes, and
-the floorplan check holds every later layout of the level to it.
+The group's flops are clocked through its gate. Flop 00 is 0 from reset on and holds the
+gate shut, so in ``func`` the spare flops take no clock, and in ``shift`` the gate's test
+enable lets them shift like every other scan flop. Flops 01 and 02 hold whatever they
+came up with, or the last bits that a scan test shifted in. Their outputs reach only the
+next flop's scan input and, where one ends a chain, that chain's ``scan_out``, which is a
+test output.
+
+The lane has 18 groups (450 cells, 54 flops) and the top 17 (425 cells, 51 flops), so the
+block holds 2,225 spare cells, 267 of them flops. The groups stand among the registers on
+the free-running clock, at the centres of their clusters in the placement stage's trial
+placement, in rows that no other cell overlaps (plan, section Release 1.4 spare cells
+placed by the data flow). Each stands in a block of four rows, 34.56 x 15.12 um. The
+corners below are those of each group's lowest-left cell, in the level's own coordinates
+(a lane's are turned with the lane, as in Placement and pins). They come from each
+level's ``reports/spares.txt``, which the placement stage writes, and the floorplan check
+holds every later layout of the level to it.
 
 ============ ====================== ============ ======================
 Lane group   Corner, um             Top group    Corner, um
 ============ ====================== ============ ======================
-``w00``      117.60, 90.72          ``west``     118.56, 1,016.82
-``w01``      372.96, 90.72          ``fifo0``    609.60, 858.06
-``w02``      628.32, 90.72          ``config``   994.56, 858.06
-``w03``      883.68, 90.72          ``fifo1``    1,380.00, 858.06
-``w04``      1,139.04, 90.72        ``align``    609.60, 1,202.04
-``w10``      117.60, 275.94         ``loader``   1,137.12, 1,202.04
-``w11``      372.96, 275.94         ``lane0``    1,532.16, 1,202.04
-``w12``      628.32, 275.94         ``lane2``    1,532.16, 858.06
-``w13``      883.68, 275.94         ``lane1``    2,522.40, 1,202.04
-``w14``      1,139.04, 275.94       ``lane3``    2,522.40, 858.06
-``w20``      117.60, 461.16         ``slot_n``   2,027.52, 1,077.30
-``w21``      372.96, 461.16         ``slot_s``   2,027.52, 956.34
-``w22``      628.32, 461.16         ``fifo2``    2,870.40, 1,202.04
-``w23``      883.68, 461.16         ``fifo3``    3,441.12, 1,202.04
-``w24``      1,139.04, 461.16       ``skid``     3,278.40, 858.06
-``t0``       1,396.32, 378.00       ``out_s``    3,783.84, 858.06
-``t1``       1,624.80, 378.00       ``out_n``    3,926.40, 1,202.04
-``t2``       1,853.28, 378.00
+``g00``      363.84, 370.44         ``g00``      201.12, 1,047.06
+``g01``      411.36, 207.90         ``g01``      586.56, 858.06
+``g02``      531.84, 64.26          ``g02``      611.52, 1,194.48
+``g03``      510.24, 498.96         ``g03``      826.56, 854.28
+``g04``      616.80, 86.94          ``g04``      1,284.96, 854.28
+``g05``      602.40, 306.18         ``g05``      1,164.48, 1,209.60
+``g06``      760.32, 90.72          ``g06``      1,582.08, 1,205.82
+``g07``      730.08, 487.62         ``g07``      1,857.12, 907.20
+``g08``      819.36, 332.64         ``g08``      1,860.96, 1,145.34
+``g09``      917.76, 404.46         ``g09``      1,925.28, 926.10
+``g10``      941.76, 529.20         ``g10``      2,087.52, 1,213.38
+``g11``      952.80, 230.58         ``g11``      2,193.60, 922.32
+``g12``      1,066.08, 359.10       ``g12``      2,473.44, 861.84
+``g13``      1,248.00, 260.82       ``g13``      2,479.20, 1,205.82
+``g14``      1,254.24, 480.06       ``g14``      2,970.72, 907.20
+``g15``      1,473.12, 491.40       ``g15``      3,429.12, 907.20
+``g16``      1,632.00, 325.08       ``g16``      3,819.84, 1,149.12
+``g17``      1,470.72, 355.32
 ============ ====================== ============ ======================
 
-Every register lies within 177.8 um of a group's centre in the lane and 293.2 um in the
-top. The spare flops are scan flops like the others: they lengthen the chains (see
-Test), and a scan test captures 0 in them. In ``func`` their outputs reach only the next
-flop's scan input. The one exception after ECO 2 is ``spare_slot_s_00``, which holds
-flag 3.
+Every register lies within 190.8 um of a group's centre in the lane and 372.3 um in the
+top, and every group within 44.4 um (lane) and 55.0 um (top) of its nearest register
+(floorplan check on the routed layouts).
 
-ECO 2 took 17 of the top's spare cells, 16 gates and 1 flop in five groups, and left the
-lanes' spares as they were. The top after ECO 2 has these in use and free:
+ECO 2 took 18 of the top's spare cells, 16 gates, 1 flop and the flop's clock gate in five
+groups, and left the lanes' spares as they were. The top after ECO 2 has these in use:
 
 =============================== ======= ======= ===================================================
 Top group                       Used    Free    Cells used
 =============================== ======= ======= ===================================================
-``lane0``                       2       22      ``07`` (``sg13g2_buf_4``), ``04`` (XOR2)
-``lane1``, ``lane2``, ``lane3`` 3 each  21 each ``03`` (MUX2), ``04`` and ``05`` (XOR2)
-``slot_s``                      6       18      ``00`` (flop), ``03`` (MUX2), ``07``
-                                                (``sg13g2_buf_4``), ``08`` (NAND4), ``10`` (AOI21),
-                                                ``17`` (INV)
-the other 12 groups             0       24 each
-all 17 groups                   17      391
+``g06``                         2       23      ``08`` (``sg13g2_buf_4``), ``05`` (XOR2)
+``g04``, ``g12``, ``g13``       3 each  22 each ``04`` (MUX2), ``05`` and ``06`` (XOR2)
+``g09``                         7       18      ``01`` (flop), ``03`` (clock gate), ``04`` (MUX2),
+                                                ``08`` (``sg13g2_buf_4``), ``09`` (NAND4), ``11``
+                                                (AOI21), ``17`` (INV)
+the other 12 groups             0       25 each
+all 17 groups                   18      407
 =============================== ======= ======= ===================================================
 
-The 391 free cells include the 102 tie cells, so 289 gates and flops remain for a
-later change. The groups are those of ``build/pce_top/reports/spares.txt``, the cells used
-those that the change file ``eco/lane_result.tcl`` edits, and the floorplan check's
-item ``spare use`` on the top after ECO 2 (``make check-floorplan-eco2``) counted the
-same: 17 used in 5 groups and 391 free. ``slot_s`` has no NAND4, MUX2, ``sg13g2_buf_4``
-or AOI21 left, and one INV and one flop fewer than before. A later change in the slot
-between the lanes must therefore draw on ``slot_n``, whose 24 cells are all free.
+The groups are those of ``build/pce_top/reports/spares.txt``, the cells used those that
+the change file ``eco/lane_result.tcl`` edits, and the floorplan check's item ``spare
+use`` on the top after ECO 2 (``make check-floorplan-eco2``) counted the same: 18 used
+in 5 groups and 407 free. ``g09``'s gate now passes the clock from the end of reset on, so
+its flops 00 and 02 are clocked too and load 0.
 
 Metal-only changes
 ------------------
@@ -504,6 +515,16 @@ resized, so the base layers stay as taped out. The sign-off command then proves 
 a ``[frozen]`` table whose start is the released layout and whose ``keep`` holds
 ``base_layers``. ``tests/cases/metal_only`` holds a trial change on the top, which
 runs/25 records; it is not part of the release.
+
+A change that takes a spare flop also opens its group's clock gate. Since release 1.4 the
+three flops of a group are clocked through the group's gate, ``spare_<group>_03``, whose
+enable comes from the group's first flop and is 0 from reset on, so in ``func`` the
+flops get no clock. The change moves the gate's ``GATE`` pin to the synchronized reset
+net, the same net that it routes to the taken flop's ``RESET_B`` (a buffered branch of
+``rst_n`` in a lane, of the reset synchronizer's output in the top). The gate then
+passes the clock from the end of reset on. ``GATE`` must never go to a tie net: a
+tie-high enable would pass the clock during reset, and the tie nets are ``dont_touch``.
+The floorplan check's item ``spare use`` holds every opened group to this rule.
 
 ECO 2 is made this way. ``make eco2-top`` runs the change file ``eco/lane_result.tcl``
 on the released top's ``build/pce_top/12_final.odb`` with the ECO lane's views and writes

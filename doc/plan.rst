@@ -1228,3 +1228,162 @@ The sizing's estimate of about 20 gates and 4 flops was high. ``res_sof`` reache
 pins in the cycle of ``header_due`` and the new paths fit in one cycle, so no pipeline
 flop is needed, and the NAND4 with the MUX2 in each lane group takes the place of the
 OR tree. A later change in the slot draws on ``slot_n``, whose cells are all free.
+
+Release 1.4 spare cells placed by the data flow
+-----------------------------------------------
+
+Release 1.2's spare cells cost far more than planned, and release 1.3 kept them as they
+were. Against release 1.1 (runs/23) the block takes 3.8 mW more at the typical corner on
+the bench workload, where the plan estimated 0.7 mW, and the top's setup slack at
+sign-off fell from 0.562 to 0.329 ns (flat 0.377 to 0.146 ns). Release 1.4 places the
+groups where the registers are and stops their flops' clock in ``func``. The RTL, the
+bench, the function, both ECOs, the outline and pins of 1.1, the group's content, the
+number of groups (18 a lane, 17 in the top), the reach limits and every target of 1.3
+stay.
+
+Causes
+~~~~~~
+
+Run record 30 splits the power of releases 1.1 and 1.3 by group, from the sign-off's own
+per-instance figures. Of the lane's 0.83 mW, 0.273 mW is the 54 spare flops' clock pins
+(5.05 uW each, as much as an ungated register) and 0.54 mW the clock tree's, which grew
+from 441 to 710 cells. The top alone grew by 0.50 mW, 0.253 mW of it its 51 spare flops
+and 0.30 mW its tree. The three causes that we suspected before the split fare as
+follows.
+
+- Spare flops clocked in ``func``: this holds and is the largest single part. With the
+  tree cells' share by sink count (an estimate) the spares take 0.505 mW a lane and
+  0.424 mW in the top, about 2.4 mW of the block's 3.8 mW.
+- The lane's west groups far from any register: this accounts for little. Four of the 18
+  groups stand over 200 um from a register, and the six tree cells that serve only
+  spares take 0.069 mW. Most of the tree's growth came from the tree builder, which in
+  1.3 chose a tree with skew on purpose where 1.1's was balanced, and split the leaves
+  below the design's clock gates (204 of the 269 new cells, none of them reaching a
+  spare).
+- Groups that pushed the loader's cells aside: this shows in the top's timing but not
+  in its power. The loader's cells moved by a median of 16 um, as other blocks' did, and
+  their power did not change.
+
+Clocking
+~~~~~~~~
+
+Each group holds one more cell, a clock gate of the design's kind (``sg13g2_slgcp_1``),
+which drives the group's three flops over the net ``spare_<group>_clock``. Its clock
+input is a sink of the tree and its test enable is on ``scan_en``, so the flops shift as
+before and the chains, their lengths and the scan shift simulation are unchanged. In
+``func`` the flops get no clock.
+
+The gate's enable comes from the group's first flop (``spare_<group>_00``), whose data
+input is tied low and whose reset is the level's synchronized reset (the lane's
+``rst_n``, the top's reset synchronizer output), and the net is
+``spare_<group>_enable``. We first tied the enable low, as this section planned. The
+stitched trial of the lane (runs/31) then showed that the timer propagates the tie cell's
+constant through the gate in ``func``, so the spare flops had no clock there, and the
+sign-off's ``constrained`` check failed on the 30 scan inputs that follow a spare flop in
+the chains::
+
+    FAIL  constrained  17 of 19 items passed
+          fail endpoints/func: 30 endpoints are unconstrained: rb_data[12]$_DFF_P_/SCD, ...
+
+A register's output is no constant to the timer, so with the enable on the first flop
+every spare flop is clocked in both modes, and ``constrained``, ``clocks`` and ``slack``
+pass. In function the flop holds 0 from reset on and the gate stays shut. After a scan
+test the flop may hold a 1 and open the gate for one cycle, in which it loads its tied-low
+data input and shuts the gate again.
+
+A group is 25 cells: the 24 of release 1.2 and the gate. The first flop's reset leaves
+the tie-high net, and the gate's enable takes no tie, so a group still has five tie-low
+cells (37 inputs) and one tie-high cell (two resets). The lane holds 450 spare cells and
+the top 425.
+
+What the spare flops hold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``func`` the second and third flop of a group are never clocked. From power-up they
+hold an unknown value, reset does not clear them (their reset is tied inactive), and a
+scan test leaves in them the last bits that it shifted. The first flop is 0 from reset
+on. A spare flop's output reaches only the next flop's scan input, which is not selected
+while ``scan_en`` is low, and, where a spare flop ends a chain, that chain's
+``scan_out`` port. Neither is a control output. The four-state check runs on the RTL,
+which has no spare cells, the benches read ``scan_out`` only in ``shift``, where the flops
+are clocked and shift known values, and the equivalence checks take the spare flops as
+free registers that reach no function output. Of the layouts of runs/31, only lane
+chain 2 holds a spare flop at an end, as its first flop, whose output goes to the next
+flop's scan input.
+
+A metal change that takes a spare flop moves its group's gate enable from the first flop
+to the synchronized reset net, which the change routes to the taken flop's reset anyway.
+The gate then passes the clock from the end of reset on. An enable on the tie-high net
+would pass it during reset too, against the rule of section Clock gate windows, and the
+tie nets are ``dont_touch``.
+
+Places
+~~~~~~
+
+The global placement stage places the design twice. After the trial placement the stage
+takes the level's registers on the free-running clock, those whose clock pin is on the
+clock port's net and not behind a design clock gate, and finds 18 (lane) or 17 (top)
+clusters of them by k-means from a farthest-point start. Each cluster's centre is a
+group's anchor, and the groups are named ``g00`` and up from west to east. An anchor then
+moves towards any register, gated or not, that would stand more than three quarters of
+the reach limit from every group. The free-running registers serve as anchors because a
+group's clock gate is a sink of the free-running tree. Among them it joins a leaf that
+the tree needs anyway, while among gated registers it needs a branch of the always
+toggling tree of its own (runs/31). Each group stands in
+the free block of rows nearest its anchor, clear of
+
+- the macro halos and placement blockages,
+- two rows along every SRAM's pin edge, where the read and write registers stand,
+- 10 um round every cell of the 200 worst setup endpoints of the trial placement,
+- the level's keep-outs: in the top, 200 um squares on the slot's four corners and the
+  south band beside the west lanes' pin stretch, from 700 um west of the lanes' channel
+  to the slot's south-west corner.
+
+The groups are then fixed, with a blockage 25 um wider on every side, and the final
+global placement places every cell again around them. The blockages go, and each group
+moves to the nearest block of rows that no placed cell overlaps (within 50 um site by
+site, or within 150 um in steps of four sites). The stage records how many placed cells
+overlap a group, and the count must be 0, so no group pushes a placed cell aside.
+
+Lane clock tree
+~~~~~~~~~~~~~~~
+
+With the spare flops off the free-running clock, the lane's tree was still about
+0.6 mW over release 1.1's in every layout, because the tree builder chose skew on purpose
+in most of them and split the gated branches' leaves (runs/31). The lane's tree is
+therefore built balanced (``-max_skew 0``). That took the lane from 16.46 to 16.02 mW at
+the same setup slack, and its mean clock latency from 1.08 to 1.22 ns, which the top's
+tree takes from the lane's timing views. The top keeps the builder's own choice, since
+its registers are balanced to the lanes' pins, 1.3 ns apart.
+
+ECO 2 on the new top
+~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 is the same logic as in release 1.3, made again by the metal-only stage from the
+groups nearest the nets that it taps: ``g09`` beside the packer's bit 99 register for the
+slot's cells and the flag flop (``spare_g09_01``), and ``g06``, ``g13``, ``g04`` and ``g12``
+for lanes 0 to 3. The change moves the flag flop's reset and ``g09``'s gate enable to the
+synchronized reset net that ``spare_g09_00`` already takes. It uses 18 spare cells, the
+17 of release 1.3 and the gate.
+
+Targets
+~~~~~~~
+
+The targets are release 1.1's figures with each group's share of power and a little of
+each level's setup slack. Each group may take 8 uW, so the block's 89 groups take the
+0.7 mW of the first estimate, and the top gets 10 uW more for the group that ECO 2 opens.
+
+=========================================== ============= ============= =================
+Figure (release run)                        1.1 (runs/23) 1.3 (runs/29) Target of 1.4
+=========================================== ============= ============= =================
+power, block, typical, workload             75.32 mW      79.12 mW      at most 76.1 mW
+power, lane, typical, workload              15.79 mW      16.62 mW      at most 15.94 mW
+power, top alone (block less four lanes)    12.16 mW      12.64 mW      at most 12.31 mW
+setup slack, lane, sign-off                 0.834 ns      0.745 ns      at least 0.78 ns
+setup slack, top, sign-off                  0.562 ns      0.329 ns      at least 0.50 ns
+setup slack, flat, slow                     0.377 ns      0.146 ns      at least 0.30 ns
+spare cells, lane / top                     none          432 / 408     450 / 425
+=========================================== ============= ============= =================
+
+Hold, shift timing, insertion, skew, IR, reach, the chain lengths, the outline goals and
+every limit of the specification hold as in 1.3.

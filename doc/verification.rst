@@ -282,19 +282,27 @@ Netlist runs
 The sign-off command runs its bench on the netlists too, but ``lane_result`` names ports
 inside the design and so cannot be one of its runs. ``scripts/netlist_bench.sh``, the
 project's own script, runs bench runs on the routed netlists in Verilator, by default
-``lane_result`` and ``workload`` on ``build/pce_top_eco2/12_final.v`` with the ECO lane's
-``build/pce_lane_eco/12_final.v``. The netlists keep the four lanes as instances, so the
-forces reach the same ports as in the RTL. Cells are modelled from the kit's typical
-Liberty and the SRAMs by the kit's behavioural models, without delays, and the
-white-box files are left out. A missing tool or netlist, a top without its four lane
-instances, and a build or run past its time limit fail the script.
+``lane_result``, ``workload`` and ``reset`` on ``build/pce_top_eco2/12_final.v`` with the
+ECO lane's ``build/pce_lane_eco/12_final.v``. The netlists keep the four lanes as
+instances, so the forces reach the same ports as in the RTL. Cells are modelled from the
+kit's typical Liberty and the SRAMs by the kit's behavioural models, without delays. The
+white-box checks of the memories and the design's clock gates run with them, and the lane
+port checks are left out. The white-box table knows the design's clock gates by name and
+faults any other (89 mismatches in each run on the release 1.4 netlists), so the script
+runs the spare groups' gates as a copy of the same model under a module name of its own.
+A missing tool or netlist, a top without its four lane instances, and a build or run past
+its time limit fail the script.
 
-Its bad case, ``scripts/netlist_bench.sh --bad``, runs ``lane_result`` on the top of
-release 1.2 (``build/pce_top/12_final.v``) with the ECO lane, and passes only when the run
-fails and every mismatch that it prints is ``trailer lane_result flag 0, expected 1``. In
-the working tree (runs/27) the build took 224 s, both runs passed on the changed top (9 s
-and 6 s), and the bad case failed as required with 42 mismatches. The release run repeats
-both (runs/29: 7 s and 7 s, bad case 42 mismatches).
+Its bad case, ``scripts/netlist_bench.sh --bad``, runs ``lane_result`` on the top before
+ECO 2 (``build/pce_top/12_final.v``) with the ECO lane, and passes only when the run
+fails and every mismatch that it prints is ``trailer lane_result flag 0, expected 1``. On
+the release 1.4 layouts (runs/31) the build took 155 s, the three runs passed on the
+changed top (10, 7 and 3 s), and the bad case failed as required with 42 mismatches.
+
+The ``reset`` run crosses resets with the flag's group clocked through its gate, whose
+enable ECO 2 puts on the synchronized reset, and checks that no trailer carries flag 3.
+No run sets the flag shortly before a reset, since ``lane_result`` has no reset and the
+bench is locked for release 1.4.
 
 Surviving mutants
 -----------------
