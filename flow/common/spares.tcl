@@ -1,19 +1,8 @@
-# Spare cells: groups of gates, scan flops and a clock gate for later metal-only changes (plan, section Release
-# 1.4 spare cells placed by the data flow). Sourced by the placement stage between its trial and final global
-# placements, with the design open.
-#
-# The anchors are the centres of the level's register clusters in the trial placement. A group holds the cells
-# of spare_cells, named spare_<group>_<index>, in a compact block of rows at the free place nearest its anchor,
-# clear of blockages, macro halos, rows along each SRAM's pin edge, fixed cells, other groups, the cells of the
-# worst paths and the level's keep-outs. Placed cells are no obstacle, since the final global placement places
-# every cell again around the groups. Gate inputs and flop data go to tie-low cells, flop resets to a tie-high
-# cell, and no tie cell drives more than spare_tie_fanout inputs. Gate outputs stay open. The flops take scan_en
-# on SCE and the group's gated clock on CLK. The group's clock gate takes the clock port's net, scan_en on its
-# test enable and its enable from the group's first flop, whose reset is the level's reset, so the flops shift in
-# test and get no clock in function from reset on. Gates,
-# tie cells and tie nets are dont_touch. The flops and the clock gate are not, since the tree builder stops on a
-# fixed sink. Every cell is placed FIRM (FIXED in DEF). The cells are listed with their places and the groups'
-# anchors in reports/spares.txt, which the floorplan check compares with every later layout of the level.
+# Spare groups for metal-only changes (plan, section Release 1.4 spare cells placed by the data flow), sourced
+# by the placement stage between its trial and final global placements. Placed cells are no obstacle here,
+# since the final placement places every cell again around the fixed groups, and settle then moves each group
+# to rows that no placed cell overlaps. Gates, tie cells and tie nets are dont_touch; the flops and the clock
+# gate are not, since the tree builder stops on a fixed sink.
 
 source flow/common/spare_cells.tcl
 source flow/$block/spares.tcl
