@@ -95,6 +95,13 @@ Run                                Date       Level Stage reached          WNS, 
 29, release 1.3, pce_top_eco       2026-12-25 top   SIGNOFF PASS (release) 0.330    0        0.123    0        0        331,455
 29, release 1.3, pce_top_eco2      2026-12-25 top   SIGNOFF PASS (release) 0.329    0        0.123    0        0        331,455
 29, release 1.3, flat, ECO 2       2026-12-25 both  flat timing, IR sum    0.146    0        0.061    –        –        –
+30, power by group, 1.1 and 1.3    2026-12-25 both  breakdown of sign-off  –        –        –        –        –        –
+31, lane, gate enable tied low     2026-12-25 lane  sign-off, 4 checks     0.784    0        0.104    0        –        –
+31, lane, enable from first flop   2026-12-25 lane  sign-off, 4 checks     0.752    0        0.105    0        –        –
+31, lane, balanced tree (kept)     2026-12-26 lane  SIGNOFF PASS           0.751    0        0.095    0        0        269,694
+31, top, 100 um corner keep-outs   2026-12-25 top   global route (stopped) –        –        –        1        –        –
+31, top on the kept lane           2026-12-26 top   sign-off, 7 checks     0.754    0        0.126    0        –        335,189
+31, top, flat                      2026-12-26 both  flat timing (partial)  0.632    0        0.083    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -163,6 +170,12 @@ Sources of the figures:
 - The release 1.3 run: the clone's five ``build/signoff/*/report.json`` and the flat
   reports in ``build/flat``, ``build/flat_eco`` and ``build/flat_eco2`` (record ``29``),
   with the kit's extra DRC rules in runs of their own; make exited with status 0.
+- Run 30 (power by group): ``scripts/power_breakdown.py`` on the sign-off runs of releases
+  1.1 and 1.3, kept outside the checkout; no layout was built.
+- Run 31 (spare groups by the data flow): the flow's reports of each layout, the sign-off
+  runs with ``--only`` outside the checkout, and the record runs of the kept layouts in
+  ``build/signoff`` (the lanes' whole runs passed); the flat row is the flat timing on the
+  partial runs, whose verdict items fail on partial runs.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 
