@@ -102,6 +102,12 @@ Run                                Date       Level Stage reached          WNS, 
 31, top, 100 um corner keep-outs   2026-12-25 top   global route (stopped) –        –        –        1        –        –
 31, top on the kept lane           2026-12-26 top   sign-off, 7 checks     0.754    0        0.126    0        –        335,189
 31, top, flat                      2026-12-26 both  flat timing (partial)  0.632    0        0.083    –        –        –
+32, release 1.4, pce_lane          2026-12-26 lane  SIGNOFF PASS (release) 0.751    0        0.095    0        0        269,694
+32, release 1.4, pce_top           2026-12-26 top   SIGNOFF PASS (release) 0.754    0        0.126    0        0        335,189
+32, release 1.4, pce_lane_eco      2026-12-26 lane  SIGNOFF PASS (release) 0.751    0        0.095    0        0        269,725
+32, release 1.4, pce_top_eco       2026-12-26 top   SIGNOFF PASS (release) 0.754    0        0.126    0        0        335,189
+32, release 1.4, pce_top_eco2      2026-12-26 top   SIGNOFF PASS (release) 0.754    0        0.126    0        0        335,189
+32, release 1.4, flat, ECO 2       2026-12-26 both  flat timing, IR sum    0.630    0        0.083    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -176,6 +182,9 @@ Sources of the figures:
   runs with ``--only`` outside the checkout, and the record runs of the kept layouts in
   ``build/signoff`` (the lanes' whole runs passed); the flat row is the flat timing on the
   partial runs, whose verdict items fail on partial runs.
+- The release 1.4 run: the clone's five ``build/signoff/*/report.json`` and the flat
+  reports in ``build/flat``, ``build/flat_eco`` and ``build/flat_eco2`` (record ``32``),
+  with the kit's extra DRC rules in runs of their own; make exited with status 0.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

@@ -21,26 +21,32 @@ latter, makes the ECO lane from the routed lane by a script, and makes the top a
 ECO 2 from the routed top by the change file `eco/lane_result.tcl` (`eco/README.rst`). The
 picture shows the top's cells, which ECO 2 leaves in place.
 
-The latest release is 1.3 (commit `fb0d694`), the design after ECO 2.
+The latest release is 1.4 (commit `f3d8447`), the design after ECO 2 with the spare
+groups placed by the data flow and their flops clock-gated. The picture outlines the top's
+spare groups.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `fb0d694`. It is release 1.2 with ECO 2, the lane result check
-(plan, section ECO 2: lane result check; design review, M1 to M3): the top compares each
-lane's `res_sof` with the cycle in which the packer captures slot 0 and the `res_valid`
-of lanes 1 to 3 with lane 0's, and reports a difference as top flag 3, `lane_result`, in
-trailer bit 99 (interface specification, section Result check). The change takes 16
-spare gates and one spare flop from the groups `lane0` to `lane3` and `slot_s` of the
-released top and is made in metal and vias alone by the change file
-`eco/lane_result.tcl`: no cell added, removed, moved or resized, 43 nets routed again
-(runs/27). The lanes, the top's cells, outline and pins, the limits and every target of
-1.2 are unchanged; the bench gained the flag 3 model and the run `lane_result`, which
-passes on the RTL and the routed netlists after ECO 2 and fails on release 1.2's RTL.
+Release 1.4 is commit `f3d8447`. It is release 1.3 with the spare groups placed from the
+data flow and their flops clocked only when used (plan, section Release 1.4 spare cells
+placed by the data flow; design review, G1 to G4). A power breakdown of release 1.3
+(runs/30) showed that its spare flops' clock pins and a clock tree that the builder had
+made with skew on purpose took most of the 3.8 mW over release 1.1. Now each group has a
+clock gate (`sg13g2_slgcp_1`) whose enable comes from the group's first flop on the
+level's reset, so the spare flops take no clock in `func` and shift as before in `shift`.
+The groups are anchored at clusters of the registers on the free-running clock in a
+trial placement and placed before the final placement in rows that no placed cell
+overlaps (0 displaced at both levels), clear of the SRAM pin edges, the worst paths' cells,
+the slot's corners and the south band by the west lanes' pins. The lane's tree is built
+balanced. ECO 2 was made again on the new top in metal alone, from 18 spare cells of five
+groups, with the opened group's gate enable on the synchronized reset net. The RTL, the
+bench, the function, both ECOs, the outline and pins, the groups' number and content and
+every target of 1.3 stay, and the layouts of all five states are new.
 
 From a clean clone of that commit, with an empty `build/`, one `make signoff` built all
 five states, ran the sign-off command's whole runs with `--release`, one at a time, and
-then every own check, the hand-off and its SDC check, and ended with status 0 after 142
-minutes (runs/29):
+then every own check, the hand-off and its SDC check, and ended with status 0 after
+162 minutes (runs/32):
 
     SIGNOFF PASS pce_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pce_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -49,17 +55,33 @@ minutes (runs/29):
     SIGNOFF PASS pce_top_eco2: 32 passed; not applicable: rebuilt, faults
 
 `frozen` on `pce_top_eco2` kept the base layers, pins, pin order, outline and clock tree
-of the released top: 0 cells added, removed, resized or moved, 54 nets rerouted. Beside
-the whole runs, in runs of their own without `--release`: the kit's extra DRC rules
-passed on all five configurations, and the white-box benches with their mutants on the
-three configurations after an ECO. Flat timing, flat clock insertion, the IR drop of both
-levels, the floorplan check (on the top after ECO 2 with the spare cells used and free by
-group: 17 used in 5 groups, 391 free) and its bad case, the scan shift simulation, the
-four-state check and the netlist run of `lane_result` with its bad case passed in every
-state. `make handoff` wrote its 55 files with their manifest at `fb0d694`, and `make
-sdc-check` passed all 20 sessions. The final layouts of `pce_lane`, `pce_top` and the ECO
-lane equal release 1.2's byte for byte. Commits after `fb0d694` change only documents and
-run records.
+of the released top: 0 cells added, removed, resized or moved, 53 nets rerouted. Beside the
+whole runs, in runs of their own without `--release`: the kit's extra DRC rules on all five
+configurations and the white-box benches with their mutants on the three configurations
+after an ECO. Flat timing, flat clock insertion, the IR drop of both levels, the
+floorplan check (0 cells displaced by the groups at both levels; on the top after ECO 2,
+18 spare cells used in 5 groups, 407 free, the opened gate on the taken flop's reset) with
+its bad cases, the scan shift simulation, the four-state check and the netlist runs of
+`lane_result`, `workload` and `reset` on the top after ECO 2 with the bad case all passed.
+`make handoff` wrote its 55 files with their manifest at `f3d8447`, and `make sdc-check`
+passed all 20 sessions. Commits after `f3d8447` change only documents and run records.
+
+| Target of release 1.4 | 1.1 (runs/23) | 1.3 (runs/29) | Target | 1.4 (runs/32) |
+|---|---|---|---|---|
+| power, block, typical, workload | 75.32 mW | 79.12 mW | at most 76.1 mW | 76.53 mW, missed |
+| power, lane | 15.79 mW | 16.62 mW | at most 15.94 mW | 16.02 mW, missed |
+| power, top alone (block less four lanes) | 12.16 mW | 12.64 mW | at most 12.31 mW | 12.46 mW, missed |
+| setup slack, lane, sign-off | 0.834 ns | 0.745 ns | at least 0.78 ns | 0.751 ns, missed |
+| setup slack, top, sign-off | 0.562 ns | 0.329 ns | at least 0.50 ns | 0.754 ns, met |
+| setup slack, flat, slow | 0.377 ns | 0.146 ns | at least 0.30 ns | 0.630 ns, met |
+| spare cells, lane / top | none | 432 / 408 | 450 / 425 | 450 / 425, met |
+
+Four targets are missed after four different attempts each and stay in `signoff/pending`
+with their best figures and causes (runs/31). The lane's free-running clock branch still
+takes 0.26 mW more than in release 1.1, with small cells that balance it against the gated
+branches, and the top's tree builder chose skew on purpose. The lane's worst path reads
+`u_mean`, whose clock arrives 0.15 ns after its capture register's. The spare cells'
+own share fell from 0.505 mW a lane to 0.094 mW, within the plan's 8 uW a group (an estimate by sink count).
 
 The figures below are of that run, for the released state (the ECO lane and the top
 after ECO 2), unless a row says otherwise. Sign-off and flat figures use the sign-off
@@ -67,30 +89,32 @@ command's extraction; power is at the typical corner on the bench workload.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, `func`, setup | 8.695 ns | slack lane +0.745, top +0.329 ns (sign-off); flat +0.146 ns, from the configuration loader to a lane port's clock gate; the new paths from the lanes' `res_valid` to flag 3, +4.283 to +5.331 ns flat | runs/29 |
-| Hold, fast | 0 ns | lane +0.096, top +0.123 ns (sign-off); flat +0.061 ns | runs/29 |
-| Clock, `shift` | 40 ns | setup slack +18.71 ns lane, +16.82 ns top | runs/29 |
-| Insertion delay, block | 5.1 ns | 2.451 ns (slow, flat) | runs/29 |
-| Insertion delay, lane | 2.7 ns | 1.252 to 1.260 ns (slow, flat) | runs/29 |
-| Skew, all sinks | 0.8 ns | 0.336 ns (slow, flat) | runs/29 |
-| Outline goals | 1,554,000 / 10,305,800 um²; own goal 8,378,781 um² | lane 1,553,910 um², top 8,378,780 um² (goals check, all five runs) | runs/29 |
-| Lane utilization | 52% (floorplan check 48 to 56%) | 53.4%, spare cells included | floorplan check, runs/29 |
-| Channels | 50 um at most | 49.92 um | floorplan check, runs/29 |
-| Latency | 40 cycles | 37 | bench `workload`, runs/29 |
-| Frame period at full rate | 520 cycles | 520 | bench `workload`, runs/29 |
-| Static IR drop, both levels | 3% | 0.0576% VDD, 0.0633% VSS (lane worst plus top at the lane's pins) | runs/29 |
-| Power | no limit set | 16.62 mW a lane, 79.12 mW the block | runs/29 |
-| Scan chains | under 1,000 flops | 621 to 623 a lane chain, 810 to 813 in the top (13,209 flops, 267 of them spares, one used by ECO 2) | scan shift simulation, runs/29 |
-| DRC, LVS | clean | 0 markers and LVS clean at both levels in all five configurations; the kit's extra rules clean on all five in their own runs | runs/29 |
-| Coverage | 90% lines and branches | 100% lines, 99.7% (top) and 99.3% (lane) branches | runs/29 |
-| Mutants | 26 of 30, 14 of 20 control | bench alone: top 29/30, 17/20; lane 27/30, 16/20. With the white-box bench: top 30/30, 17/20; lane 30/30, 20/20 | runs/29 |
-| Metal-only change | no cell added, base layers frozen | 0 cells added, removed, resized or moved; 54 nets rerouted; 17 spare cells used | `frozen` check and floorplan check, runs/29 |
-| Cells | 85,000 planned, 71,000 corrected | function: 13,822 a lane and 16,124 top placed, 71,412 in all (logic, registers, clock tree, repair and hold buffers, tie cells; no fill or decap). Spare cells apart: 432 a lane and 408 top, 2,136 in all, 17 of the top's used by ECO 2 | final DEFs (`make integration-figures`), runs/26; runs/29 |
+| Clock, `func`, setup | 8.695 ns | slack lane +0.751, top +0.754 ns (sign-off); flat +0.630 ns, inside the configuration loader | runs/32 |
+| Hold, fast | 0 ns | lane +0.095, top +0.126 ns (sign-off); flat +0.083 ns | runs/32 |
+| Clock, `shift` | 40 ns | flat setup slack +17.06 ns | runs/32 |
+| Insertion delay, block | 5.1 ns | 2.389 ns (slow, flat) | runs/32 |
+| Insertion delay, lane | 2.7 ns | 1.342 to 1.352 ns (slow, flat) | runs/32 |
+| Skew, all sinks | 0.8 ns | 0.281 ns (slow, flat) | runs/32 |
+| Outline goals | 1,554,000 / 10,305,800 um²; own goal 8,378,781 um² | lane 1,553,910 um², top 8,378,780 um² (goals check, all five runs) | runs/32 |
+| Lane utilization | 52% (floorplan check 48 to 56%) | 53.3%, spare cells included | runs/32 |
+| Latency | 40 cycles | 37 | bench `workload`, runs/32 |
+| Frame period at full rate | 520 cycles | 520 | bench `workload`, runs/32 |
+| Static IR drop, both levels | 3% | 0.0711% VDD, 0.0641% VSS (lane worst plus top at the lane's pins; 0.0576% and 0.0633% in 1.3) | runs/32 |
+| Power | no limit set | 16.02 mW a lane, 76.53 mW the block, 12.46 mW the top alone | runs/32 |
+| Spare cells' own power | 8 uW a group (plan) | 0.094 mW a lane (18 groups), 0.212 mW in the top after ECO 2, both estimates by sink count (runs/32) | `make power-breakdown` |
+| Scan chains | under 1,000 flops | 621 to 623 a lane chain, 810 to 813 in the top (13,209 flops, 267 of them spares, one used by ECO 2) | scan shift simulation, runs/32 |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels in all five configurations | runs/32 |
+| Metal-only change | no cell added, base layers frozen | 0 cells added, removed, resized or moved; 53 nets rerouted; 18 spare cells used | `frozen` check and floorplan check, runs/32 |
+| Spare cells | 450 a lane, 425 top | 450 and 425, reach 190.8 um (lane, limit 200) and 372.3 um (top, limit 400) | floorplan check, runs/32 |
 
-Against release 1.2 the top after ECO 2 lost 0.001 ns of setup slack at sign-off
-(0.330 to 0.329 ns) and 0.001 ns flat (0.147 to 0.146 ns), gained 0.011 ns of flat hold
-at fast (through the port budget's reference register, runs/29), and took 9.5 m more
-wire (1.7304 to 1.7399 m); power stayed at 79.12 mW.
+## Release 1.3
+
+Release 1.3 is commit `fb0d694`: release 1.2 with ECO 2, the lane result check (top flag
+3 in trailer bit 99), made in metal from 17 spare cells of the released top. One `make
+signoff` from a clean clone passed end to end in 142 minutes, with SIGNOFF PASS with
+`--release` at all five configurations (runs/29). Its figures are in runs/29 and in the
+plan's table of release 1.4: lane 16.62 mW and 0.745 ns, block 79.12 mW, top 0.329 ns at
+sign-off and 0.146 ns flat.
 
 ## Release 1.2
 
@@ -132,15 +156,18 @@ that it needs.
 Closed: the interface specification, the plan and the review table (doc/), the RTL of
 both levels, frozen with two ECOs and one fix, the reference model and the self-checking
 bench, constraints by mode, the flow from synthesis to GDS and views at both levels and
-for the ECO lane and the tops after each ECO, releases 1.0, 1.1, 1.2 and 1.3 each from
+for the ECO lane and the tops after each ECO, releases 1.0, 1.1, 1.2, 1.3 and 1.4 each from
 one `make signoff` (the release sign-off runs, the runs beside them, the own checks, the
 hand-off folder and its SDC check), ECO 2 (the lane result check, top flag 3) made in
 metal from 17 spare cells of the released top with its review (M1 to M3), the bench's
 flag 3 model and run `lane_result` on the RTL and the routed netlists, the floorplan
 check's count of used and free spare cells against the change file, the release 1.1 outline with its review (O1 to O10),
-the spare cells of release 1.2 at both levels with their review (K1 to K7) and the
-floorplan check's spare items (count by kind and group, places against the stitch
-stage's record, ties, keep-outs, reach), the metal-only stage, its trial on the top (runs/25)
+the spare cells of release 1.2 at both levels with their review (K1 to K7), their
+placement by the data flow and clock gating of release 1.4 with its review (G1 to G4) and
+the power breakdown by group (`make power-breakdown`, runs/30), the floorplan check's
+spare items (count by kind and group, places against the placement stage's record, cells
+displaced by the groups, clock gates and their enables, ties, keep-outs, reach), the
+metal-only stage, its trial on the top (runs/25)
 and ECO 2 (runs/27), the
 hand-off folder (`make handoff`: both levels, five states, GDS, LEF, Liberty at three
 corners, sign-off netlist, SPEF for each corner, plain SDC for each mode, manifest), flat
@@ -173,14 +200,14 @@ Open:
   1 ns of setup slack, read at every stage, rather than by construction.
 - The output stage stands 0.5 to 0.9 mm from the east pins, not within the planned
   0.5 mm (review O6); `out_ready` keeps its slack.
-- The top's worst setup path, from the configuration loader's read pointer in the south
-  band round `u_fifo1` to lane 0's port clock gate, keeps 0.329 ns at sign-off and
-  0.146 ns flat after ECO 2 (0.562 and 0.377 ns in 1.1). The flow reads it 0.21 ns better than
-  sign-off, so its repair did not take it up; a 0.8 ns repair margin overflowed global
-  routing at the slot's corner (runs/24).
-- The spare flops cost more clock power than planned: the lane's tree grew by 269 cells
-  for 54 spare flops, since the west column of groups stands far from other registers,
-  and a lane takes 0.83 mW more (the plan estimated 0.7 mW for the block).
+- Four targets of release 1.4 are missed and listed in `signoff/pending`: lane power
+  (16.02 mW against 15.94), the top alone (12.46 against 12.31), the block (76.53
+  against 76.1) and lane setup at sign-off (0.751 ns against 0.78). The causes are in
+  the clock trees and in the lane's `u_mean` read path (runs/31).
+- The bench, locked for release 1.4, knows only the design's clock gates in its
+  white-box table; the netlist runs give the spare gates a model name of their own
+  (`signoff/pending`, row `tb-whitebox-spare-gates`). No bench run sets flag 3 shortly
+  before a reset.
 - The metal-only stage has been run on the top only (a trial and ECO 2), never on a
   lane.
 
@@ -210,7 +237,7 @@ levels to GDS and views, `make eco-lane eco-views eco-top` the ECO lane and the 
 after ECO 1, `make eco2-top` the top after ECO 2, `make handoff` the hand-off folder, and `make signoff` rebuilds everything
 and runs the sign-off command on the five configurations with `--release`, the kit's
 extra DRC rules and the white-box benches in runs of their own, and the project's own
-checks; it took 142 minutes in the release 1.3 run (runs/29) at 7 cores for the
+checks; it took 162 minutes in the release 1.4 run (runs/32) at 7 cores for the
 whole runs and 3 for each run beside them. `make metal-only METAL_CHANGE=FILE` makes a
 metal-only change on a routed level (integration notes, section Metal-only changes). `make integration-figures` then writes the integration
 notes' remaining figures from that build.
