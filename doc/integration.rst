@@ -24,6 +24,17 @@ Figures of the state after ECO 2 come from the release 1.3 run (runs/29, commit
 and passed end to end; the layouts of both levels and the ECO lane in it equal release
 1.2's byte for byte.
 
+Release 1.4 (runs/32, commit ``f3d8447``) rebuilt all five layouts with the spare groups
+placed by the data flow, and the sections Spare cells and Metal-only changes describe it.
+The other figures in these notes are still those of releases 1.2 and 1.3 and have not
+been taken again from the release 1.4 build. The release 1.4 run measured, at the pins
+and for the block: setup slack 0.754 ns at sign-off and 0.630 ns flat, flat hold 0.083 ns
+at fast, clock insertion 2.389 ns at slow (1.035 ns at fast) with the lanes at 1.342 to
+1.352 ns, skew over all sinks 0.281 ns at slow and 0.118 ns at fast, power 76.53 mW at
+typical on the workload (16.02 mW a lane), and an IR drop of both levels of 0.853 mV on
+VDD and 0.769 mV on VSS. Where those differ from the tables below, the release 1.4 figure
+is the one that holds for the released block.
+
 Hand-off
 --------
 

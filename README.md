@@ -19,7 +19,7 @@ checkout: make takes the ECOs' patches back into `build/pre_eco2/src` (release 1
 `build/pre_eco/src` (before ECO 1), builds the levels `pce_lane` and `pce_top` from the
 latter, makes the ECO lane from the routed lane by a script, and makes the top after
 ECO 2 from the routed top by the change file `eco/lane_result.tcl` (`eco/README.rst`). The
-picture shows the top's cells, which ECO 2 leaves in place.
+picture shows the top's cells, which ECO 2 leaves in place, with its spare groups outlined.
 
 The latest release is 1.4 (commit `f3d8447`), the design after ECO 2 with the spare
 groups placed by the data flow and their flops clock-gated. The picture outlines the top's
@@ -146,8 +146,8 @@ passed end to end in 154 minutes, with SIGNOFF PASS with `--release` at all four
 configurations (runs/20). Its figures are in the plan's table of 1.0 against 1.1 and in
 runs/20.
 
-Releases 1.0, 1.1 and 1.2 stay buildable from their commits: clone the repository, check out
-`a4e68ce`, `86176fd` or `17947b6`, leave `build/` empty (or link it to an empty folder) and run
+Releases 1.0, 1.1, 1.2 and 1.3 stay buildable from their commits: clone the repository, check
+out `a4e68ce`, `86176fd`, `17947b6` or `fb0d694`, leave `build/` empty (or link it to an empty folder) and run
 `make signoff`, or `make final` for the layouts alone. Each commit's README names the tools
 that it needs.
 
