@@ -202,8 +202,9 @@ or stopped. Reset ends at the second rising edge after ``rst_n`` rises, and the 
 pin slot that is taken is the third. The constraints give ``rst_n`` the 3.9 ns input
 budget of the other inputs.
 
-During reset ``out_valid`` is low and no input is taken. A reset drops a frame in
-progress, a configuration packet in progress with the loader's queue, and the FIFO's
+During reset ``out_valid`` is low and no input is taken. ``out_valid`` and
+``out_last`` are cleared asynchronously when ``rst_n`` falls, so assert the receiver's
+reset with the block's. A reset drops a frame in progress, a configuration packet in progress with the loader's queue, and the FIFO's
 contents, and returns settings, counters, flags and frame numbers to their reset
 values. The SRAMs keep their contents.
 

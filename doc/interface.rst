@@ -131,14 +131,16 @@ Example: words 0 to 299 arrive, then a new sof. Slots 300 to 511 of the running
 frame are missing words, the early frame is ignored with its words, and the next
 start at least 520 cycles after the first is accepted.
 
-Alignment. Lane 0 is the reference and is always delayed by 2 cycles. When lane 0's
-sof reaches the end of its delay, the top looks for the other lanes' sof bits in the
-words from 2 cycles before to 2 cycles after lane 0's sof (at the pins) and delays
+Alignment. Lane 0 is the reference and is always delayed by 2 cycles. When the lane 0
+sof of an accepted start reaches the end of its delay, the top looks for the other
+lanes' sof bits in the words from 2 cycles before to 2 cycles after lane 0's sof (at
+the pins) and delays
 each lane by the amount that lines its sof up with lane 0's (0 to 4 cycles). A lane
 whose sof is not in that window keeps its previous delay, and the top flag
 ``align`` is set. If a lane has more than one sof in the window, the one nearest to
 lane 0's wins, and the earlier one on a tie. Every lane then gets one common
-``in_sof``. Sof bits of lanes 1 to 3 that are not at a lane 0 start are ignored.
+``in_sof``. Sof bits of lanes 1 to 3 that are not at a lane 0 start are ignored. A
+rejected start changes no delay and sets no ``align``.
 
 Configuration words. A lane 0 word with ``pix_valid[0]`` and ``pix_cfg`` high is a
 configuration word. It takes lane 0's delay, so it keeps its place between frames,
@@ -319,9 +321,10 @@ before the packet is complete. A packet in error is dropped from the word that s
 the error on; accesses already queued stay. The next configuration word starts a
 new packet.
 
-Timing rules. The loader queues the accesses of all packets in order (8 entries)
-and sends at most one a cycle to a lane. Let S be the pin slot of an accepted
-frame start and c the pin slot of a configuration word.
+Timing rules. The loader queues the accesses of all packets in order (8 entries; a
+read packet takes one entry until its last read is sent) and sends at most one a
+cycle to a lane. Let S be the pin slot of an accepted frame start and c the pin slot
+of a configuration word.
 
 * Register accesses, and accesses to the unused fields 10 to 30, are sent as soon as
   they reach the head of the queue.
@@ -331,20 +334,31 @@ frame start and c the pin slot of a configuration word.
 * A memory access is sent only between frames. A memory access from a word with
   c ≤ S − 3 is applied before the frame; one with c ≥ S − 2 is not. At every
   accepted frame start the memory accesses still queued are dropped, and the top
-  flag ``packet`` is set.
+  flag ``packet`` is set. Memory accesses that wait through a frame are held until
+  pin slot S + 510.
 * A register write from a word with c ≤ S − 3 applies to the frame at S; one with
   c ≥ S − 2 applies from the next accepted frame on.
-* After a dark frame with start S\ :sub:`d`, ``u_mean`` and ``u_var`` accesses are
-  held until pin slot S\ :sub:`d` + 522, so that the last write-back has finished
-  and no read returns a stale value. In a minimum gap they are therefore dropped.
+* After a frame with start S\ :sub:`d` on which a lane's dark setting is on, that
+  lane's ``u_mean`` and ``u_var`` accesses are held until pin slot S\ :sub:`d` + 522,
+  so that the last write-back has finished and no read returns a stale value. In a minimum gap they are therefore dropped.
   A packet with n such accesses needs a gap of at least 12 + n idle cycles.
 * Accesses behind a held one wait for it, in order. A word that finds the queue full
-  is dropped and sets ``packet``.
+  is dropped and sets ``packet``. An access sent at pin slot t, counted as these rules
+  count it (for example S\ :sub:`d` + 522 for a held tracking access), frees its
+  entry for words from pin slot t + 2 on, and a word at t + 1 still finds the queue
+  full and is dropped.
 
 Readback. A read packet sends c + 1 read accesses to its lane. The top collects
 the words in a holder of one packet and sends them as a readback packet. A read
 packet that arrives while the holder is still occupied is dropped and sets
-``packet``. A word whose read access was dropped returns 0 in the readback packet. A status packet is held the same way in a holder of its own.
+``packet``. A word whose read access was dropped returns 0 in the readback packet. A
+status packet is held the same way in a holder of its own. A holder is freed as its
+packet's second beat is formed. When the previous readback packet's header appears
+after edge H with ``out_ready`` high and the FIFO empty, a read packet whose address
+word is at pin slot H − 5 or later is accepted, and one at H − 6 or earlier is
+dropped. The status holder follows the same rule, counted from the next status
+packet's header word. Back-pressure can free a holder earlier against H, so a packet
+before pin slot H − 5 may then be accepted or dropped.
 
 Output stream
 -------------
@@ -382,6 +396,17 @@ Status packet (2 beats): header with [127:120] 0x04; then a beat with
 [15:0] accepted frames, [31:16] frames dropped whole, [47:32] frames closed early,
 [63:48] configuration packets completed, [79:64] configuration packet errors, and
 ``out_last``. The counters start at 0 after reset and wrap at 16 bits.
+"Configuration packets completed" counts every packet whose last word arrives without
+a packet error, this status packet included, also a read or status packet that its
+holder then drops and a write whose accesses a full queue or a start drops.
+"Configuration packet errors" counts the packets that a packet error ends (operation
+3, address bits [15:14] set, a read with c > 7, a lane 0 pixel word or frame start,
+accepted or rejected, before the packet is complete), but not dropped accesses, a
+full queue or an occupied holder. The counters are taken 5 cycles after the status
+header word at pin slot h. They include a start accepted at pin slot h + 3 or
+earlier, a frame dropped whole whose start is at h − 30 or earlier, a frame closed
+early at its data beat of slot p, which is due in cycle S + 35 + p, if that cycle is
+h + 4 or earlier, and a packet whose last word is at pin slot h or earlier.
 
 Beat timing. With ``out_ready`` high and the FIFO empty, the data beat of slot p
 of a frame whose lane 0 sof is at pin slot S appears at ``out_data`` after the
