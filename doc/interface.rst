@@ -39,7 +39,8 @@ While ``out_valid`` is high and ``out_ready`` low, ``out_data`` and ``out_last``
 hold. While ``out_valid`` is low, ``out_data`` and ``out_last`` carry no defined
 value. ``out_valid`` never falls without a transfer. Every data input is registered
 at its pin, and every output comes from a register. ``out_ready`` is the exception:
-it drives the load enables of the output register and its skid entry directly.
+it drives the load enables of the output register and the skid buffer's head pointer,
+count and entry flags directly.
 
 Lane partition ports
 --------------------
@@ -153,6 +154,10 @@ have also gone out with the old delay, ahead of the start. A growth of one or tw
 cycles is caught and the early copies are not passed on. With a growth of three or
 four cycles the early copies beyond the second reach the lane as words outside a
 frame and set its ``frame_length`` flag, while the frame itself is passed on whole.
+When a lane's delay shrinks at a start, the words in the pin slots between the new
+and the old delay, up to four before the lane's new sof, are not passed on. A valid
+word among them sets the lane's ``frame_length`` flag like any word outside a frame,
+and the flag is reported with the frame that the start begins.
 
 Lane processing
 ---------------
@@ -422,9 +427,12 @@ FIFO and back-pressure
 ----------------------
 
 The output FIFO holds 512 beats in ``u_fifo0`` to ``u_fifo3``, then a read register,
-a skid buffer of four entries and the output register. The skid buffer lets the FIFO
-drain at full rate after back-pressure, since the memories' inputs and outputs are
-registered. It is bypassed while empty. One FIFO entry is kept in reserve:
+a skid buffer of five entries and the output register. Every beat takes the next skid
+entry in order, a beat from the memories as its read is issued and a beat from the
+packer as it arrives, and a beat whose entry is at the head goes straight to the
+output register. The FIFO therefore presents a beat in every cycle in which it holds
+one, and drains at full rate after back-pressure, although the memories' inputs and
+outputs are registered. One FIFO entry is kept in reserve:
 
 * When a frame's data beat is due and only the reserve is free, the frame is closed
   at once with a trailer in the reserve entry. The trailer has bit 104 set, top flag
@@ -540,9 +548,10 @@ frame dropped whole                            ``header_due`` is high in S + 34 
 configuration, readback or status packet       ``res_valid``, ``res_sof`` and ``header_due``    0
                                                stay low between frames, and readback comes on
                                                ``rb_valid``
-reset in mid-frame                             ``res_valid`` and ``res_sof`` of every lane fall 0
-                                               together with ``frame_seen``, the frame gets no
-                                               trailer, and a flag already set is lost
+reset in mid-frame                             the top's ``frame_seen`` falls at once and every 0
+                                               lane's ``res_valid`` and ``res_sof`` at the
+                                               lanes' reset, the frame gets no trailer, and a
+                                               flag already set is lost
 start in the first pin slot after reset        accepted by the top and by every lane, results   0
                                                from S + 34
 frames at the minimum spacing                  slots 488 to 511 of a frame leave in S' + 2 to   0
@@ -561,9 +570,10 @@ event after a close or in a dropped frame      reported in the next trailer writ
 Reset
 -----
 
-``rst_n`` low clears every control register at once, without a clock. Its release
-is synchronized by two registers in ``pce_reset_sync``, whose output reaches the
-lanes' ``rst_n`` without a further register, so all lanes leave reset on one edge.
+``rst_n`` low clears every control register of the top at once, without a clock.
+Its release is synchronized by two registers in ``pce_reset_sync``. The lanes take
+their reset through two further registers there, so it asserts and releases at
+rising edges, two edges after the top's, and all lanes leave reset on one edge.
 ``rst_n`` must stay low for at least 2 cycles (17.4 ns in ``func``), with the clock
 running or stopped. Reset ends at the second rising edge after ``rst_n`` rises, and
 the first pin slot that is taken is the third rising edge after ``rst_n`` rises.
@@ -572,8 +582,11 @@ A word in that slot, including a sof, is processed normally.
 During reset ``out_valid`` is low and no input is taken. A reset in mid-frame drops
 the frame and its beats. A reset in mid-packet drops the packet and the queue. A
 reset under back-pressure empties the FIFO, and ``out_valid`` falls even though
-``out_ready`` was low. The memories keep their contents. Settings, counters, flags
-and frame numbers return to their reset values.
+``out_ready`` was low. The lanes run on with idle inputs until their reset acts, at
+the second rising edge after ``rst_n`` falls, or after a stopped clock starts again.
+A lane memory access that has started by then is completed whole at the next edge,
+and none starts after it until the reset ends, so the lane memories keep their
+contents. Settings, counters, flags and frame numbers return to their reset values.
 
 With ``test_mode`` high, ``rst_n`` drives the internal reset directly, so that the
 scan chains shift without being reset.

@@ -5,24 +5,28 @@ The block is verified by one self-checking testbench at the top level. It drives
 pins one pin slot at a time from a plan that each run builds, feeds the same slots to
 the reference model, and checks every packet that leaves ``out_data`` against the
 model: headers, every data beat, trailers with their CRC and flags, readback and
-status packets, and the cycle of each beat while ``out_ready`` stays high. The lane
+status packets, and the cycle of each beat while ``out_ready`` stays high. Under
+back-pressure a frame beat that follows another frame beat must appear at its nominal
+cycle or at the edge after the beat before it was taken, whichever is later, so the
+FIFO never idles while it holds a beat. A readback or status packet between two frames
+ends that comparison. The lane
 has no bench of its own. It is tested where it stands, as ``u_lane0`` inside the top,
 so a fault in the lane counts only when it changes the top's outputs. White-box checks
 (below) add what the ports cannot show: the memories' enables, the clock gates and the
 lanes' own ports.
 
-``tb/run.sh rtl/*.sv`` builds the bench with the white-box checks in the simulator,
-which takes about 80 seconds, then runs the fourteen runs in about 14 seconds and the
-white-box run ``frame_access`` in under a second. Without the white-box checks the
-twelve runs of the sign-off bench take about 3 seconds. Every sign-off configuration
-runs those twelve runs (the sign-off bench may have no more) on the bench without the
-white-box files, and the bench names nothing inside the design. ``spare_tail``, the
-thirteenth, runs in ``tb/run.sh`` and in the extra bench of the ECO lane and of both
-tops after an ECO. ``lane_result``, the fourteenth, forces the lanes' outputs inside the
-top, so it runs only where the bench may reach inside the design and the lanes keep
-their ports: in ``tb/run.sh`` (``make eco-bench`` and CI) and in the netlist script (see
-Netlist runs). The sign-off mutant check flattens the design into one module with no
-lane port left, so the run can't be part of an extra bench there.
+``tb/run.sh rtl/*.sv`` (``make bench``) builds the bench with the white-box checks in the
+simulator, which takes about 80 seconds, then runs the seventeen runs in about 14
+seconds and the white-box run ``frame_access`` in under a second. Without the white-box
+checks the twelve runs of the sign-off bench take about 3 seconds. Every sign-off
+configuration runs those twelve runs (the sign-off bench may have no more) on the bench
+without the white-box files, and the bench names nothing inside the design.
+``spare_tail``, ``fifo_stall``, ``fifo_drain`` and ``align_shrink`` run in ``tb/run.sh``
+and in the extra bench of both configurations. ``lane_result`` forces the lanes'
+outputs inside the top, so it runs only in ``tb/run.sh``, where the bench may reach
+inside the design and the lanes keep their ports. The sign-off mutant check flattens
+the design into one module with no lane port left, so the run can't be part of an
+extra bench there.
 
 Bench runs
 ----------
@@ -62,8 +66,9 @@ Run                         What it drives
 ``reset``                   Reset alone, in mid-frame, in mid-packet and under
                             back-pressure, with the clock stopped, with ``test_mode``
                             high, with random pins, and from a random start state.
-``random`` (seeds 1 and 2)  Random frames, skews, missing words, register writes and
-                            reads. Seed 2 adds random back-pressure.
+``random`` (seeds 1, 2, 18) Random frames, skews, missing words, register writes and
+                            reads. Seed 2 adds random back-pressure, and seed 18
+                            closes three frames early and drops its last frame whole.
 ``spare_tail``              Frames of gain code 0 with one gain code 2 pixel a lane at
                             slots 481 to 484, in the reverse order two frames later:
                             every spare flag of the readout's edge reaches a trailer
@@ -73,6 +78,18 @@ Run                         What it drives
                             trailer of its own: flag 3 is set exactly by the rule of the
                             interface specification, section Result check (see Lane
                             result run).
+``fifo_stall``              13 frames at the minimum spacing, each from an empty FIFO,
+                            with ``out_ready`` low for 3 cycles, or 1 then 2, or 2
+                            then 1 with 1 to 4 ready cycles between, in the data
+                            beats, at the header and at the trailer.
+``fifo_drain``              ``out_ready`` low for 6, 7 and 8 cycles at S + 400 and for
+                            6 at S + 500, so that the backlog meets the next header.
+``align_shrink``            12 frames in which lanes 1 to 3 shrink their delay by 4 to
+                            0, 4 to 1, 3 to 1, 4 to 2, 2 to 0, 3 to 0, 4 to 3, 2 to 1
+                            and 1 to 0, with one valid word in a skipped pin slot (each
+                            slot of a shrink from 4 to 0, and several of the others),
+                            a shrink with no valid word skipped, and a word in the gap
+                            of a lane whose delay stays 0.
 ``frame_access``            White-box run. Memory accesses presented at the lane ports
                             inside frames and next to them, which the top never sends
                             (see White-box checks).
@@ -132,8 +149,10 @@ schedule       u_const_b for every slot, reads of u_mean and u_var for every slo
                dark frame, a write-back of both for every dark slot with a word, and
                one operation for each memory access sent to the lane (fields 0 to 3
                on u_const_a, 4 and 5 on u_const_b, 6 and 7 on u_mean, 8 and 9 on u_var,
-               a write with its field's mask and data). Every one of these happens, and
-               nothing happens in a reset.
+               a write with its field's mask and data). Every one of these happens,
+               including those that the lanes run on with after rst_n falls. After the
+               lanes' reset acts, only the access that the control registers then hold
+               is made, at the next edge, and nothing more until the reset ends.
 FIFO           The four FIFO memories act together. Entries are written and read in
                turn from entry 0 after reset, never read before they are written or
                written while full, and every written beat leaves on out_data in order.
@@ -142,14 +161,22 @@ clock gates    Constant and tracking read registers: exactly on the edge after a
                slot's read. Calibration, common mode and discretization: only while a
                frame is in the lane (S + 6 to S + 545). FIFO read register: exactly on
                the edge after a FIFO read. Last-beat marks: exactly with the FIFO writes
-               to their 32 entries. Skid entries: one at a time, two edges after each
-               FIFO read, once for each beat that leaves. Result capture: only from
+               to their 32 entries. Skid entries: two edges after each FIFO read or with
+               a bypassed beat, at most two at one edge (a read beat and a bypassed
+               beat), once for each beat that leaves. Result capture: only from
                S + 34 to S + 546. Beat register: once for each beat that leaves. Write
-               register: the edge after the beat register. Queue entries: in turn, once
+               register, bits 127:64: the edge after the beat register; bits 63:0 only
+               for a beat that the memories write at the next edge, and the bypass
+               register for every other beat, never both. Queue entries: in turn, once
                for each queued request. Lane port registers: once for each access sent
                to the lane. Readback holder: once for each read packet and each word
-               returned. Status holder: once for each status packet taken. No gate
-               passes the clock in a reset.
+               returned. Status holder: once for each status packet taken. No gate of
+               the top passes the clock in the top's reset, and no lane gate in the
+               lanes' reset.
+lanes' reset   Each lane's rst_n falls two edges after rst_n falls and rises two edges
+               after the top's reset ends, at clock edges (with test_mode high it is
+               rst_n). Lane outputs are judged against it, lane inputs against the
+               top's reset.
 lane ports     res_valid exactly on the 512 result cycles of every accepted frame, with
                res_sof on slot 0 and res_data as the model has it. The accesses at the
                ports are the ones the model sends, in order, and each memory access
@@ -184,7 +211,7 @@ register read in frame 3            2          kept
 The data of a dropped read are not checked, because the interface specification does
 not give them. Every white-box check fails on a bad copy of the RTL, kept in
 ``tests/cases/whitebox`` and run by ``scripts/whitebox_cases.sh``, about 25 minutes for
-all fifteen cases.
+all twenty cases.
 
 The four-state reset check runs a second copy of the top in test mode, with its clock
 stopped from the start to the end of the reset, since with ``test_mode`` high the
@@ -236,73 +263,57 @@ scheduled value           S + 334 (lanes 0 and 1), S + 34  4, one a lane    0
 
 The run takes about 2 seconds. On the RTL of release 1.2, which has no flag 3, it fails
 with 42 mismatches, one for each force that breaks the rule. The bench prints the first
-40, and every one is ``trailer lane_result flag 0, expected 1`` (see Earlier states and
-ECO configurations).
+40, and every one is ``trailer lane_result flag 0, expected 1`` (runs/27).
 
-Earlier states and ECO configurations
--------------------------------------
+Memory control check
+--------------------
 
-Make writes the sources of each earlier state by taking the ECO patches back:
-``build/pre_eco2/src`` holds release 1.2, after ECO 1, and ``build/pre_eco/src`` the
-state before ECO 1. ``make pre-eco2-bench`` and ``make pre-eco-bench`` run each copy's own
-``tb/run.sh`` on its own RTL, where both pass their 13 runs and ``frame_access``. The
-released bench must also run on each earlier RTL and fail there in exactly the runs
-that the change concerns. CI (``make test``) runs both targets below, and the sign-off
-bench of each earlier top.
+``scripts/check_memory_controls.py`` (``make memory-controls``, in CI) reads the RTL with
+Yosys and walks back from the lane SRAMs' pins through the logic to the registers that
+drive them. At ``pce_lane`` a register on an enable or write pin must have no
+asynchronous reset or set, and no reset net may reach such a pin through logic. At
+``pce_top``, with ``test_mode`` tied low, every register that feeds a lane SRAM's control,
+address, data or mask register, and that register itself, may have an asynchronous
+reset only from a net that changes at clock edges alone, that is from a register
+without one (the lanes' reset). The FIFO SRAMs are reported as skipped, since a reset
+empties the FIFO. The check takes a few seconds, and a Yosys error, a missing file or no
+memory found fails it. It passes on ``rtl/`` (18 pins, 160 registers), fails on a copy
+whose lanes take the top's reset (48 registers) and fails on release 1.4's RTL on 94
+items.
 
-===================== ======================== ======================================= ==========================
-Target                Released bench on        Must fail exactly                       Last result
-===================== ======================== ======================================= ==========================
-``eco2-bench-bad``    RTL of release 1.2       ``lane_result``                         as required, 42 mismatches
-``eco-bench-bad``     RTL before ECO 1         the eight runs that send gain code 2    as required
-                                               (``workload``, ``gain``, ``errors``,
-                                               ``settings``, ``gaps``, ``random``
-                                               with seeds 1 and 2, ``spare_tail``) and
-                                               ``lane_result``
-===================== ======================== ======================================= ==========================
+Release 1.4's RTL
+-----------------
 
-The sign-off configuration of the released top, ``pce_top_eco2``, keeps the twelve-run
-bench of the common design file on ``rtl/`` and ``tb/``. Its ``[[extra_bench]]`` adds the
-white-box checks of the memories and clock gates (``pce_whitebox.sv`` and
-``pce_whitebox_cells.sv``), and runs the twelve runs with ``spare_tail``, as in release
-1.2. The extra bench counts for coverage and mutants, and not at a release. A first
-mutant run with ``tb/pce_lane_result.sv`` and ``lane_result`` in the extra bench could
-not build its bench, because the forces name ``pce_tb.dut.u_lane0`` (runs/27). Four
-faults of the result check stand in for its mutants instead, as kept cases of
-``scripts/whitebox_cases.sh`` (``tests/cases/whitebox/lane_result_*``), and the bench
-fails each of them. The configurations of the earlier states read design files on their
-own copies (``designs/pce_top_eco.json`` and ``designs/pce_lane_eco.json`` on
-``build/pre_eco2``), so their bench and ``rtl`` checks never meet the RTL after ECO 2
-(design review, M2). The extra bench of ``pce_top_eco`` reads that copy's bench too and so
-has no ``lane_result``.
+``tests/cases/release14/rtl.patch`` holds the change from release 1.4's RTL (commit
+``f3d8447``) to ``rtl/``, written by ``make release14-patch``. ``make release14-bad``, in
+CI, takes it back on a copy of ``rtl/`` and requires the bench and the memory control
+check to fail there. The white-box checks fail every run on that RTL, since they expect
+the five-entry skid buffer, so the target judges the runs of the three faults by their
+mismatches:
+
+================ =============================================== ===============================
+Run or check     Fault of release 1.4                            Must fail with
+================ =============================================== ===============================
+``fifo_stall``   the FIFO idles for a cycle when a stall of three ``beat 68 first presented``
+                 cycles leaves the output three beats behind
+``fifo_drain``   the next header waits out the memories' read    ``beat 0 first presented``
+                 path behind a drained backlog
+``align_shrink`` a valid word skipped by a shrinking delay sets  ``lane flags 0000, expected
+                 no ``frame_length``                             2220``
+memory controls  the lane SRAMs' enables are cleared by the      the 94 items of
+                 asynchronous reset                              ``memory_controls.expected``
+================ =============================================== ===============================
 
 Netlist runs
 ------------
 
-The sign-off command runs its bench on the netlists too, but ``lane_result`` names ports
-inside the design and so cannot be one of its runs. ``scripts/netlist_bench.sh``, the
-project's own script, runs bench runs on the routed netlists in Verilator, by default
-``lane_result``, ``workload`` and ``reset`` on ``build/pce_top_eco2/12_final.v`` with the
-ECO lane's ``build/pce_lane_eco/12_final.v``. The netlists keep the four lanes as
-instances, so the forces reach the same ports as in the RTL. Cells are modelled from the
-kit's typical Liberty and the SRAMs by the kit's behavioural models, without delays. The
-white-box checks of the memories and the design's clock gates run with them, and the lane
-port checks are left out. The white-box table knows the design's clock gates by name and
-faults any other (89 mismatches in each run on the release 1.4 netlists), so the script
-runs the spare groups' gates as a copy of the same model under a module name of its own.
-A missing tool or netlist, a top without its four lane instances, and a build or run past
-its time limit fail the script.
+``scripts/netlist_bench.sh`` runs ``lane_result``, ``workload`` and ``reset`` on routed
+netlists in Verilator, with the kit's typical Liberty and the SRAMs' behavioural models
+and no delays. It was written for ECO 2's metal-only change and runs at commit
+``f3d8447`` on the top after ECO 2. It is outside the build and CI now that both levels
+are laid out from ``rtl/``.
 
-Its bad case, ``scripts/netlist_bench.sh --bad``, runs ``lane_result`` on the top before
-ECO 2 (``build/pce_top/12_final.v``) with the ECO lane, and passes only when the run
-fails and every mismatch that it prints is ``trailer lane_result flag 0, expected 1``. On
-the release 1.4 layouts (runs/31) the build took 155 s, the three runs passed on the
-changed top (10, 7 and 3 s), and the bad case failed as required with 42 mismatches.
-
-The ``reset`` run crosses resets with the flag's group clocked through its gate, whose
-enable ECO 2 puts on the synchronized reset, and checks that no trailer carries flag 3.
-No run sets the flag shortly before a reset, since ``lane_result`` has no reset and the
-bench is locked for release 1.4.
+No run sets flag 3 shortly before a reset, since ``lane_result`` has no reset.
 
 Surviving mutants
 -----------------
@@ -398,9 +409,18 @@ Bench runs that fail on the released RTL stay in the bench, listed here and in t
 ``known_misses`` list of ``tb/run.sh``, which runs them after the white-box runs and
 reports each as a miss when every mismatch holds the text listed with it. A run that
 fails otherwise, or cannot run, fails the script: an unknown run name in the list
-failed it so. ``make eco-bench`` and ``make test`` run them.
+failed it so. ``make bench`` and ``make test`` run them.
 
-The list is empty. Its one entry, ``spare_tail``, failed with 2 mismatches (trailer lane
+The list is empty. Its last entry, ``random`` with seed 18, failed with one mismatch,
+``status frames dropped 1, expected 0``, on release 1.4's RTL and on ``rtl/`` alike. The
+design was right: the seed's last frame is dropped whole under back-pressure, and the
+status packet counts it as the specification says. The bench found dropped frames only
+from gaps in the frame numbers it saw, and no later frame showed that gap. The
+scoreboard now also counts the settled frames after the last one seen, or leaves the
+count unjudged when the epoch ended in a reset, and the run passes and is one of the
+bench's runs.
+
+The list's first entry, ``spare_tail``, failed with 2 mismatches (trailer lane
 flags ``8000`` for ``8880`` and ``0008`` for ``0888``): frames of gain code 0 with one
 gain code 2 pixel a lane at slots 481 to 484, in the reverse order two frames later,
 where the spare flag of a pixel at slot 482 or 483 reached no trailer. ``top_err_ctrl``

@@ -118,19 +118,26 @@ module lane_regs (
         end
     end
 
+    // Memory controls
+    // These registers have no reset, so a macro's enables change only at clock edges. When rst_n falls,
+    // the access they hold is done whole at the next edge, and their sources, which are reset, clear them
+    // at that edge.
+    always_ff @(posedge clk) begin
+        const_a_enable <= slot_valid || (access && is_const_a);
+        const_a_write <= access && is_const_a && cfg_write;
+        const_b_enable <= slot_valid || (access && is_const_b);
+        const_b_write <= access && is_const_b && cfg_write;
+        mean_read_enable <= track_read || (access && is_mean && !cfg_write);
+        mean_write_enable <= track_write || (access && is_mean && cfg_write);
+        variance_read_enable <= track_read || (access && is_variance && !cfg_write);
+        variance_write_enable <= track_write || (access && is_variance && cfg_write);
+    end
+
     // Constant memories
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            const_a_enable <= 1'b0;
-            const_a_write <= 1'b0;
-            const_b_enable <= 1'b0;
-            const_b_write <= 1'b0;
             const_read_done <= 1'b0;
         end else begin
-            const_a_enable <= slot_valid || (access && is_const_a);
-            const_a_write <= access && is_const_a && cfg_write;
-            const_b_enable <= slot_valid || (access && is_const_b);
-            const_b_write <= access && is_const_b && cfg_write;
             const_read_done <= (const_a_enable && !const_a_write) || (const_b_enable && !const_b_write);
         end
     end
@@ -149,16 +156,8 @@ module lane_regs (
     // Tracking memories
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mean_read_enable <= 1'b0;
-            mean_write_enable <= 1'b0;
-            variance_read_enable <= 1'b0;
-            variance_write_enable <= 1'b0;
             track_read_done <= 1'b0;
         end else begin
-            mean_read_enable <= track_read || (access && is_mean && !cfg_write);
-            mean_write_enable <= track_write || (access && is_mean && cfg_write);
-            variance_read_enable <= track_read || (access && is_variance && !cfg_write);
-            variance_write_enable <= track_write || (access && is_variance && cfg_write);
             track_read_done <= mean_read_enable || variance_read_enable;
         end
     end

@@ -20,12 +20,14 @@ module pce_top (
 
     // Reset
     logic sync_rst_n;
+    logic lane_rst_n;
 
     pce_reset_sync u_reset_sync (
         .clk        (clk),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
-        .sync_rst_n (sync_rst_n)
+        .sync_rst_n (sync_rst_n),
+        .lane_rst_n (lane_rst_n)
     );
 
     // Alignment
@@ -144,7 +146,7 @@ module pce_top (
     // same flags.
     pce_lane u_lane0 (
         .clk       (clk),
-        .rst_n     (sync_rst_n),
+        .rst_n     (lane_rst_n),
         .in_valid  (lane_in_valid[0]),
         .in_sof    (lane_in_sof[0]),
         .in_data   (lane_in_data[15:0]),
@@ -169,7 +171,7 @@ module pce_top (
 
     pce_lane u_lane1 (
         .clk       (clk),
-        .rst_n     (sync_rst_n),
+        .rst_n     (lane_rst_n),
         .in_valid  (lane_in_valid[1]),
         .in_sof    (lane_in_sof[1]),
         .in_data   (lane_in_data[31:16]),
@@ -194,7 +196,7 @@ module pce_top (
 
     pce_lane u_lane2 (
         .clk       (clk),
-        .rst_n     (sync_rst_n),
+        .rst_n     (lane_rst_n),
         .in_valid  (lane_in_valid[2]),
         .in_sof    (lane_in_sof[2]),
         .in_data   (lane_in_data[47:32]),
@@ -219,7 +221,7 @@ module pce_top (
 
     pce_lane u_lane3 (
         .clk       (clk),
-        .rst_n     (sync_rst_n),
+        .rst_n     (lane_rst_n),
         .in_valid  (lane_in_valid[3]),
         .in_sof    (lane_in_sof[3]),
         .in_data   (lane_in_data[63:48]),
@@ -276,6 +278,7 @@ module pce_top (
     logic         w_bypass;
     logic         w_last;
     logic [127:0] w_data;
+    logic [63:0]  bypass_low;
 
     top_packer u_packer (
         .clk               (clk),
@@ -305,23 +308,25 @@ module pce_top (
         .w_write           (w_write),
         .w_bypass          (w_bypass),
         .w_last            (w_last),
-        .w_data            (w_data)
+        .w_data            (w_data),
+        .bypass_low        (bypass_low)
     );
 
     top_out_fifo u_out_fifo (
-        .clk        (clk),
-        .rst_n      (sync_rst_n),
-        .scan_en    (scan_en),
-        .w_write    (w_write),
-        .w_bypass   (w_bypass),
-        .w_last     (w_last),
-        .w_data     (w_data),
-        .sram_count (sram_count),
-        .bypass_ok  (bypass_ok),
-        .out_valid  (out_valid),
-        .out_last   (out_last),
-        .out_data   (out_data),
-        .out_ready  (out_ready)
+        .clk         (clk),
+        .rst_n       (sync_rst_n),
+        .scan_en     (scan_en),
+        .w_write     (w_write),
+        .w_bypass    (w_bypass),
+        .w_last      (w_last),
+        .w_data      (w_data),
+        .bypass_low  (bypass_low),
+        .sram_count  (sram_count),
+        .bypass_ok   (bypass_ok),
+        .out_valid   (out_valid),
+        .out_last    (out_last),
+        .out_data    (out_data),
+        .out_ready   (out_ready)
     );
 
 endmodule

@@ -251,13 +251,31 @@ module top_align (
         end
     end
 
+    // Skipped words
+    // A lane whose delay shrinks at a start never puts out the words between its new and
+    // old taps. They lie before its new sof, so a valid one among them is marked on the
+    // word that goes to the lane just before the sof, where it counts as a word outside a frame.
+    logic [3:0] skipped;
+
+    always_comb begin
+        skipped = 4'd0;
+        for (int lane = 1; lane < 4; lane++) begin
+            for (int tap = 1; tap < 5; tap++) begin
+                if (accept_delayed[2] && 3'(tap) > delay_next[lane] && 3'(tap) <= delay_select[lane]
+                    && tap_valid[lane][tap]) begin
+                    skipped[lane] = 1'b1;
+                end
+            end
+        end
+    end
+
     // Lane port registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_in_valid <= 4'd0;
             lane_in_sof <= 4'd0;
         end else begin
-            lane_in_valid <= aligned_valid & ~repeated;
+            lane_in_valid <= (aligned_valid & ~repeated) | skipped;
             lane_in_sof <= {4{aligned_sof}};
         end
     end

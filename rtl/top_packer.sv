@@ -32,7 +32,8 @@ module top_packer (
     output logic         w_write,
     output logic         w_bypass,
     output logic         w_last,
-    output logic [127:0] w_data
+    output logic [127:0] w_data,
+    output logic [63:0]  bypass_low
 );
 
     localparam int HEADER_AGE = 32;
@@ -306,6 +307,15 @@ module top_packer (
         end
     end
 
+    // Bits 63:0 of a bypassed beat load a register of their own instead of the write register's
+    // lower half, whose slices stand at the west memories' pins. The skid buffer then takes them
+    // from the slot, and the west memories' read and write data do not both run to the output stage.
+    logic         write_low_clk;
+    logic         bypass_clk;
+    logic [127:0] beat_data;
+
+    assign beat_data = p1_trailer ? {p1_data[127:32], crc} : p1_data;
+
     pce_clock_gate u_gate_write (
         .clk       (clk),
         .enable    (p1_valid),
@@ -313,8 +323,30 @@ module top_packer (
         .gated_clk (write_clk)
     );
 
+    pce_clock_gate u_gate_write_low (
+        .clk       (clk),
+        .enable    (p1_valid && !bypass_ok),
+        .scan_en   (scan_en),
+        .gated_clk (write_low_clk)
+    );
+
+    pce_clock_gate u_gate_bypass (
+        .clk       (clk),
+        .enable    (p1_valid && bypass_ok),
+        .scan_en   (scan_en),
+        .gated_clk (bypass_clk)
+    );
+
     always_ff @(posedge write_clk) begin
-        w_data <= p1_trailer ? {p1_data[127:32], crc} : p1_data;
+        w_data[127:64] <= beat_data[127:64];
+    end
+
+    always_ff @(posedge write_low_clk) begin
+        w_data[63:0] <= beat_data[63:0];
+    end
+
+    always_ff @(posedge bypass_clk) begin
+        bypass_low <= beat_data[63:0];
     end
 
 endmodule

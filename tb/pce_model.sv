@@ -370,6 +370,7 @@ package pce_model_pkg;
     class observed_packet;
         bit [127:0] beats[$];
         longint cycles[$];
+        longint taken[$];
         bit complete;
     endclass
 
@@ -517,12 +518,8 @@ package pce_model_pkg;
                     for (int w = 2; w < delay[l] - previous; w++)
                         if (slot_valid(first_index + w, l)) growth[4 * l + LANE_FRAME_LENGTH] = 1'b1;
 
-                    // words that a shrinking delay skips are not specified
-                    if (delay[l] < previous) begin
-                        for (int w = i + 2 - previous; w < first_index; w++)
-                            if (slot_valid(w, l))
-                                problem($sformatf("valid lane %0d word at %0d skipped by a delay shrink", l, slots[i].cycle));
-                    end
+                    // A valid word that a shrinking delay skips lies in no frame, so the pass over
+                    // words outside every frame counts it against the new frame.
                 end
                 frame_delay.push_back(delay);
                 growth_flags.push_back(growth);

@@ -93,6 +93,7 @@ package pce_scoreboard_pkg;
             end
             packet_open.beats.push_back(held_data);
             packet_open.cycles.push_back(held_cycle);
+            packet_open.taken.push_back(now + 1);
             if (held_last) begin
                 packet_open.complete = 1;
                 observing.packets.push_back(packet_open);
@@ -301,6 +302,52 @@ package pce_scoreboard_pkg;
             end
         endfunction
 
+        // a whole frame packet, not closed early, of a frame that the model knows
+        function bit timed_frame(epoch_result expected, observed_packet packet);
+            bit [127:0] trailer;
+            if (packet.beats[0][127:120] != TYPE_FRAME || !packet.complete) return 0;
+            if (packet.beats.size() != FRAME_BEATS) return 0;
+            if (int'(packet.beats[0][111:96]) >= expected.frames.size()) return 0;
+            trailer = packet.beats[FRAME_BEATS - 1];
+            return trailer[127:120] == TYPE_TRAILER && !trailer[TRAILER_EARLY];
+        endfunction
+
+        // FIFO pace. Frame beats are formed at fixed cycles, and the FIFO must present a beat in
+        // every cycle in which it holds one. So a frame beat that follows a frame beat is first
+        // presented at its nominal edge or at the edge that took the beat before, whichever is
+        // later, with any out_ready. A readback or status packet in between ends the comparison.
+        function void check_beat_pace(epoch_result expected, observed_epoch seen);
+            observed_packet packet;
+            observed_packet preceding;
+            int number;
+            longint nominal;
+            longint previous_taken;
+            longint wanted;
+            preceding = null;
+            foreach (seen.packets[k]) begin
+                packet = seen.packets[k];
+                if (!timed_frame(expected, packet)) begin
+                    preceding = null;
+                    continue;
+                end
+                number = int'(packet.beats[0][111:96]);
+
+                // In Verilator 5.046 an && with a handle compare, such as i == 0 && preceding == null,
+                // gives 1 with the handle set, so the first index carries that test.
+                for (int i = preceding == null ? 1 : 0; i < FRAME_BEATS; i++) begin
+                    previous_taken = i > 0 ? packet.taken[i - 1] : preceding.taken[preceding.taken.size() - 1];
+                    nominal = expected.frames[number].start + HEADER_DELAY + i;
+                    wanted = previous_taken > nominal ? previous_taken : nominal;
+                    if (packet.cycles[i] != wanted) begin
+                        mismatch($sformatf("frame %0d beat %0d first presented at edge %0d, expected %0d (nominal %0d, beat before taken at %0d)",
+                                           number, i, packet.cycles[i], wanted, nominal, previous_taken));
+                        break;
+                    end
+                end
+                preceding = packet;
+            end
+        endfunction
+
         function void check_readbacks(epoch_result expected, observed_epoch seen, observed_packet packets[$]);
             expected_readback wanted[$];
             foreach (expected.readbacks[r]) if (!expected.readbacks[r].cancelled) wanted.push_back(expected.readbacks[r]);
@@ -378,6 +425,13 @@ package pce_scoreboard_pkg;
                     last_number = number;
                     if (frames[f].complete && frames[f].beats[frames[f].beats.size() - 1][TRAILER_EARLY]) closed++;
                 end
+                // settled frames after the last one seen never reached the output
+                foreach (expected.frames[f]) begin
+                    if (f > last_number && expected.frames[f].start + TRAILER_DELAY + 20 < status.request) begin
+                        if (seen.ended_by_reset) fate_known = 0;
+                        else dropped++;
+                    end
+                end
                 foreach (expected.frames[f]) begin
                     if (expected.frames[f].start + HEADER_DELAY - 10 <= status.request &&
                         expected.frames[f].start + TRAILER_DELAY + 20 >= status.request && seen.loss_allowed)
@@ -409,6 +463,7 @@ package pce_scoreboard_pkg;
                 else mismatch($sformatf("packet starts with type %h at edge %0d", kind, seen.packets[i].cycles[0]));
             end
             check_frames(expected, seen, frames);
+            check_beat_pace(expected, seen);
             check_readbacks(expected, seen, readbacks);
             check_statuses(expected, seen, statuses, frames);
         endfunction

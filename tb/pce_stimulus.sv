@@ -1141,6 +1141,68 @@ package pce_stimulus_pkg;
             end
         endfunction
 
+        // Short back-pressure in minimum-spaced frames, with the FIFO empty before each frame.
+        // Three cycles among the data beats, at the header and at the trailer, then one and two
+        // cycles and two and one, with one to four ready cycles between them.
+        function void test_fifo_stall();
+            int starts[$];
+            int frames[$] = '{1, 2, 3, 4, 4, 5, 5, 6, 6, 7, 7, 8, 8, 9, 9, 10, 11};
+            int offsets[$] = '{100, 100, 300, 100, 102, 200, 203, 100, 103, 300, 304, 150, 155, 400, 406, 35, 548};
+            int lengths[$] = '{3, 3, 3, 1, 2, 1, 2, 2, 1, 2, 1, 1, 2, 2, 1, 3, 3};
+            generate_codes = 0;
+            cursor = 4;
+            cursor = put_load_all(cursor, 0, 1);
+            cursor = put_register_all(cursor, REG_RECIP, 16'd6554);
+            cursor += 20;
+            put_frames(13, 8, starts);
+            foreach (frames[i]) put_ready(starts[frames[i]] + offsets[i], lengths[i], 0);
+        endfunction
+
+        // Six to eight cycles of back-pressure late in minimum-spaced frames, so that the backlog
+        // meets the next frame's header
+        function void test_fifo_drain();
+            int starts[$];
+            int lengths[4] = '{6, 7, 8, 6};
+            generate_codes = 0;
+            cursor = 4;
+            cursor = put_load_all(cursor, 0, 1);
+            cursor = put_register_all(cursor, REG_RECIP, 16'd6554);
+            cursor += 20;
+            put_frames(9, 8, starts);
+            for (int i = 0; i < 3; i++) put_ready(starts[2 * i + 1] + 400, lengths[i], 0);
+            put_ready(starts[7] + 500, lengths[3], 0);
+        endfunction
+
+        // Lane delays that shrink at minimum-spaced starts. A valid word in a pin slot that a shrink
+        // skips is outside every frame and sets the lane's frame_length flag in the new frame's
+        // trailer. Words sit in each slot that a shrink of 4 skips and in some that shrinks of 3, 2
+        // and 1 skip. Frame 9 skips no valid word, and in frame 10 lane 1 keeps delay 0, so its
+        // gap word passes on.
+        function void test_align_shrink();
+            localparam int NONE = 99;
+            int starts[$];
+            int skews[12][LANES] = '{
+                '{0, -2, -2, -2}, '{0, 2, 2, 2}, '{0, -2, -1, -1}, '{0, 2, 1, 1},
+                '{0, 0, -2, -2}, '{0, 2, 2, 0}, '{0, -1, -2, 1}, '{0, 1, 0, 2},
+                '{0, -2, -2, -2}, '{0, 2, 1, 0}, '{0, 2, 2, 2}, '{0, 0, 0, 0}};
+            int words[12][LANES] = '{
+                '{NONE, NONE, NONE, NONE}, '{NONE, -2, -1, 0}, '{NONE, NONE, NONE, NONE}, '{NONE, 1, -1, 0},
+                '{NONE, NONE, NONE, NONE}, '{NONE, 0, 1, -2}, '{NONE, NONE, NONE, 0}, '{NONE, 0, -1, 1},
+                '{NONE, NONE, NONE, NONE}, '{NONE, NONE, NONE, NONE}, '{NONE, -1, NONE, NONE}, '{NONE, NONE, NONE, NONE}};
+            generate_codes = 0;
+            cursor = 4;
+            cursor = put_load_all(cursor, 0, 1);
+            cursor = put_register_all(cursor, REG_RECIP, 16'd6554);
+            cursor += 20;
+            foreach (skews[f]) begin
+                starts.push_back(cursor);
+                cursor = put_frame(cursor, skews[f]) + 8;
+            end
+            foreach (words[f, l]) begin
+                if (words[f][l] != NONE) put_word(starts[f] + words[f][l], l, 16'h0200 + 16'(16 * f + l), 0);
+            end
+        endfunction
+
         function void build(string name);
             case (name)
                 "workload": test_workload();
@@ -1157,6 +1219,9 @@ package pce_stimulus_pkg;
                 "frame_access": test_frame_access();
                 "spare_tail": test_spare_tail();
                 "lane_result": test_lane_result();
+                "fifo_stall": test_fifo_stall();
+                "fifo_drain": test_fifo_drain();
+                "align_shrink": test_align_shrink();
                 default: problems.push_back($sformatf("unknown test %s", name));
             endcase
         endfunction

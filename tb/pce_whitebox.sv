@@ -31,7 +31,9 @@ package pce_whitebox_pkg;
     localparam int GATE_STATUS = 11;
     localparam int GATE_BEAT = 12;
     localparam int GATE_WRITE = 13;
-    localparam int GATE_KINDS = 14;
+    localparam int GATE_WRITE_LOW = 14;
+    localparam int GATE_BYPASS = 15;
+    localparam int GATE_KINDS = 16;
 
     // Gate windows, in edges. The tracking arithmetic works on a dark slot from the edge after
     // its read data are registered to the edge of its write-back. The packer takes slot 0's
@@ -42,6 +44,12 @@ package pce_whitebox_pkg;
     localparam int ARITHMETIC_LAST = TRACK_WRITE_LIMIT - MEMORY_STAGE;
     localparam int CAPTURE_FIRST = LANE_START + LANE_LATENCY;
     localparam int SKID_AFTER_READ = 2;
+    localparam int SKID_ENTRIES = 5;
+
+    // Reset stages, in edges: the top's synchronizer, and the two registers behind it from which
+    // the lanes take their reset outside test mode
+    localparam int RESET_STAGES = 2;
+    localparam int LANE_RESET_STAGES = 2;
 
     typedef struct {
         longint cycle;
@@ -114,6 +122,7 @@ package pce_whitebox_pkg;
         bit shift_bits[$];
         bit shift_flags[$];
         longint flag_falls[$];
+        longint reset_low[$];
     endclass
 
     memory_record memories[$];
@@ -121,6 +130,9 @@ package pce_whitebox_pkg;
     lane_record lanes[$];
     longint reset_assert[$];
     longint reset_release[$];
+    longint lane_assert[$];
+    longint lane_release[$];
+    bit test_edges[longint];
     longint last_edge;
     int lane_watchers_expected;
 
@@ -200,6 +212,10 @@ package pce_whitebox_pkg;
             gate.kind = GATE_BEAT;
         end else if (find_text(gate.path, ".u_packer.u_gate_write.") >= 0) begin
             gate.kind = GATE_WRITE;
+        end else if (find_text(gate.path, ".u_packer.u_gate_write_low.") >= 0) begin
+            gate.kind = GATE_WRITE_LOW;
+        end else if (find_text(gate.path, ".u_packer.u_gate_bypass.") >= 0) begin
+            gate.kind = GATE_BYPASS;
         end
     endfunction
 
@@ -210,7 +226,8 @@ package pce_whitebox_pkg;
 
     function automatic int gate_units(int kind);
         case (kind)
-            GATE_CONST_READ, GATE_PIPELINE, GATE_TRACK_READ, GATE_TRACK_ARITHMETIC, GATE_PORT, GATE_SKID: return LANES;
+            GATE_CONST_READ, GATE_PIPELINE, GATE_TRACK_READ, GATE_TRACK_ARITHMETIC, GATE_PORT: return LANES;
+            GATE_SKID: return SKID_ENTRIES;
             GATE_ENTRY: return QUEUE_DEPTH;
             GATE_MARK: return 16;
             default: return 1;
@@ -219,25 +236,60 @@ package pce_whitebox_pkg;
 
     // Resets and epochs. Edges are numbered as the bench numbers its cycles, so a pin slot is
     // the edge that samples it, and a watcher records the values just before each edge.
+    // Outside test mode the lanes' reset asserts and releases two edges after the top's, so the
+    // lanes run on for two edges after rst_n falls. Their memories, clock gates and outputs are
+    // judged with the lanes' reset edges (argument lane set), everything else with the top's.
+
+    function automatic longint assert_edge(int k, bit lane);
+        if (lane) return lane_assert[k];
+        return reset_assert[k];
+    endfunction
+
+    function automatic longint release_edge(int k, bit lane);
+        if (lane) return lane_release[k];
+        return reset_release[k];
+    endfunction
 
     // last edge of epoch e: the one before the next reset is applied
-    function automatic longint epoch_cut(int e);
-        if (e + 1 < reset_assert.size()) return reset_assert[e + 1];
+    function automatic longint epoch_cut(int e, bit lane = 0);
+        if (e + 1 < reset_assert.size()) return assert_edge(e + 1, lane);
         return NEVER;
     endfunction
 
     // first edge that is judged in epoch e
-    function automatic longint epoch_low(int e);
-        return reset_release[e] + 1 > reset_assert[0] + 2 ? reset_release[e] + 1 : reset_assert[0] + 2;
+    function automatic longint epoch_low(int e, bit lane = 0);
+        longint first;
+        first = assert_edge(0, lane) + 2;
+        return release_edge(e, lane) + 1 > first ? release_edge(e, lane) + 1 : first;
     endfunction
 
     // epoch of an edge: -2 before the first reset has acted, -1 inside a reset
-    function automatic int epoch_of(longint cycle);
-        if (reset_assert.size() == 0 || cycle <= reset_assert[0] + 1) return -2;
+    function automatic int epoch_of(longint cycle, bit lane = 0);
+        if (reset_assert.size() == 0 || cycle <= assert_edge(0, lane) + 1) return -2;
         for (int e = 0; e < reset_release.size(); e++) begin
-            if (cycle > reset_release[e] && cycle <= epoch_cut(e)) return e;
+            if (cycle > release_edge(e, lane) && cycle <= epoch_cut(e, lane)) return e;
         end
         return -1;
+    endfunction
+
+    function automatic bit lane_memory(memory_record memory);
+        return memory.kind >= CONST_A && memory.kind <= VARIANCE;
+    endfunction
+
+    function automatic bit lane_gate(gate_record gate);
+        return gate.kind >= GATE_CONST_READ && gate.kind <= GATE_TRACK_ARITHMETIC;
+    endfunction
+
+    // The lane memories' control registers have no reset, so the access they hold when the lanes'
+    // reset asserts is done at the next edge, in the reset or at the first edge after a stopped
+    // clock restarts. That operation is judged with the epoch that the reset cut off.
+    function automatic int operation_epoch(memory_record memory, longint cycle);
+        if (lane_memory(memory)) begin
+            for (int k = 1; k < lane_assert.size(); k++) begin
+                if (cycle == lane_assert[k] + 1) return k - 1;
+            end
+        end
+        return epoch_of(cycle, lane_memory(memory));
     endfunction
 
     // names for messages, built without a conditional operator, which would pad the shorter one
@@ -307,10 +359,14 @@ package pce_whitebox_pkg;
         function void open_edges(gate_record gate, int e, ref bit edges[longint]);
             longint low;
             longint high;
+            longint first;
+            longint cut;
             edges.delete();
+            first = epoch_low(e, lane_gate(gate));
+            cut = epoch_cut(e, lane_gate(gate));
             foreach (gate.open[i]) begin
-                low = gate.open[i].first > epoch_low(e) ? gate.open[i].first : epoch_low(e);
-                high = gate.open[i].last < epoch_cut(e) ? gate.open[i].last : epoch_cut(e);
+                low = gate.open[i].first > first ? gate.open[i].first : first;
+                high = gate.open[i].last < cut ? gate.open[i].last : cut;
                 for (longint n = low; n <= high; n++) edges[n] = 1;
             end
         endfunction
@@ -376,12 +432,13 @@ package pce_whitebox_pkg;
             longint cycle;
             plan = new();
             epoch = model.epochs[e];
-            cut = epoch_cut(e);
+            cut = epoch_cut(e, 1);
             foreach (epoch.frames[k]) begin
                 frame = epoch.frames[k];
+                if (frame.start + LANE_START > epoch_cut(e)) continue;
                 for (int p = 0; p < SLOTS; p++) begin
                     cycle = frame.start + LANE_START + MEMORY_STAGE + p;
-                    if (cycle > cut) break;
+                    if (cycle - 1 > cut) break;
                     plan.const_read[cycle] = p;
                     if (frame.lane_dark[lane]) begin
                         plan.track_read[cycle] = p;
@@ -390,7 +447,7 @@ package pce_whitebox_pkg;
                             write_back.pixel = p;
                             write_back.low = cycle + 1;
                             write_back.high = frame.start + LANE_START + p + TRACK_WRITE_LIMIT;
-                            write_back.optional = write_back.high > cut;
+                            write_back.optional = write_back.high - 1 > cut;
                             plan.writes.push_back(write_back);
                         end
                     end
@@ -415,7 +472,8 @@ package pce_whitebox_pkg;
             return op.mask == mask && op.data[16 * half +: 16] == item.access.data;
         endfunction
 
-        // the last edge at which an access may still reach its memory before a reset cuts it off
+        // the last edge at which an access may still reach its memory, MEMORY_STAGE edges after
+        // the lane's ports
         function longint access_due(applied_access_t item);
             if (item.forced) return item.lane_cycle + MEMORY_STAGE;
             return item.cycle + LANE_START + 1 + MEMORY_STAGE + 8;
@@ -431,7 +489,9 @@ package pce_whitebox_pkg;
             int next_config;
             bit seen[longint];
             longint cut;
-            cut = epoch_cut(e);
+            longint top_cut;
+            cut = epoch_cut(e, 1);
+            top_cut = epoch_cut(e);
             for (int kind = CONST_A; kind <= VARIANCE; kind++) begin
                 memory = find_memory(kind, lane);
                 if (memory == null) continue;
@@ -441,7 +501,7 @@ package pce_whitebox_pkg;
                 seen.delete();
                 foreach (memory.ops[i]) begin
                     op = memory.ops[i];
-                    if (epoch_of(op.cycle) != e) continue;
+                    if (operation_epoch(memory, op.cycle) != e) continue;
                     if (!op.write && kind <= CONST_B && plan.const_read.exists(op.cycle) && plan.const_read[op.cycle] == op.address) begin
                         seen[op.cycle] = 1;
                         continue;
@@ -481,8 +541,9 @@ package pce_whitebox_pkg;
                                                                  name, plan.writes[w].pixel, plan.writes[w].high, e));
                     end
                 end
+                // An access reaches the lane's ports only before the top's reset.
                 for (int c = next_config; c < plan.requests[kind].size(); c++) begin
-                    if (access_due(plan.requests[kind][c]) <= cut)
+                    if (access_due(plan.requests[kind][c]) - MEMORY_STAGE <= top_cut && access_due(plan.requests[kind][c]) - 1 <= cut)
                         fault($sformatf("memory %s", name), $sformatf("%s never carries out the %s of lane address %h decided at %0d (epoch %0d)",
                                                              name, operation_name(plan.requests[kind][c].access.write),
                                                              plan.requests[kind][c].access.address, plan.requests[kind][c].cycle, e));
@@ -497,15 +558,22 @@ package pce_whitebox_pkg;
             for (int kind = first_kind; kind <= last_kind; kind++) begin
                 memory = find_memory(kind, lane);
                 if (memory == null) continue;
-                foreach (memory.ops[i]) if (!memory.ops[i].write && epoch_of(memory.ops[i].cycle) == e) edges[memory.ops[i].cycle] = 1;
+                // A read held through a reset whose clock was stopped lands in this epoch. Its read
+                // register may still be in reset at the next edge, so the read is allowed, not needed.
+                foreach (memory.ops[i]) begin
+                    if (memory.ops[i].write) continue;
+                    if (operation_epoch(memory, memory.ops[i].cycle) == e) edges[memory.ops[i].cycle] = 1;
+                    else if (epoch_of(memory.ops[i].cycle, 1) == e) edges[memory.ops[i].cycle] = 0;
+                end
             end
         endfunction
 
-        // A gate that opens exactly a given number of edges after each of a set of edges
+        // A gate that opens exactly a given number of edges after each of a set of edges (a cause of
+        // value 0 allows an opening and needs none)
         function void gate_follows(gate_record gate, int e, ref bit cause[longint], input int delay, input string what);
             bit opens[longint];
             longint cut;
-            cut = epoch_cut(e);
+            cut = epoch_cut(e, lane_gate(gate));
             open_edges(gate, e, opens);
             foreach (opens[n]) begin
                 if (!cause.exists(n - delay))
@@ -513,7 +581,7 @@ package pce_whitebox_pkg;
                                                            gate.path, n, e, what));
             end
             foreach (cause[n]) begin
-                if (n + delay <= cut && !opens.exists(n + delay))
+                if (cause[n] && n + delay <= cut && !opens.exists(n + delay))
                     fault($sformatf("gate %s", gate.path), $sformatf("clock gate %s is closed at edge %0d (epoch %0d) after %s",
                                                            gate.path, n + delay, e, what));
             end
@@ -556,6 +624,7 @@ package pce_whitebox_pkg;
             // pipeline stages run only while a frame is in the lane
             allowed.delete();
             foreach (epoch.frames[k]) begin
+                if (epoch.frames[k].start + LANE_START > epoch_cut(e)) continue;
                 for (longint n = epoch.frames[k].start + LANE_START + 1;
                      n < epoch.frames[k].start + LANE_START + SLOTS + LANE_LATENCY; n++) allowed[n] = 1;
             end
@@ -567,15 +636,49 @@ package pce_whitebox_pkg;
         function void check_gates_in_reset();
             longint low;
             longint high;
+            bit lane;
             foreach (gates[g]) begin
+                lane = lane_gate(gates[g]);
                 foreach (gates[g].open[i]) begin
                     for (int k = 0; k < reset_release.size(); k++) begin
-                        low = reset_assert[k] + 1 > reset_assert[0] + 2 ? reset_assert[k] + 1 : reset_assert[0] + 2;
-                        high = reset_release[k];
+                        low = assert_edge(k, lane) + 1 > assert_edge(0, lane) + 2 ? assert_edge(k, lane) + 1 : assert_edge(0, lane) + 2;
+                        high = release_edge(k, lane);
                         if (gates[g].open[i].first <= high && gates[g].open[i].last >= low)
                             fault($sformatf("gate %s", gates[g].path), $sformatf("clock gate %s is open in the reset from edge %0d to %0d",
                                                                        gates[g].path, low, high));
                     end
+                end
+            end
+        endfunction
+
+        // Every lane's rst_n before each edge: rst_n itself in test mode, and otherwise the top's
+        // synchronized reset LANE_RESET_STAGES edges later. The lanes' stages are unknown until
+        // the first reset has reached them.
+        function void check_lane_resets();
+            bit expected[longint];
+            bit low[longint];
+            longint rise;
+            longint first;
+            if (reset_assert.size() == 0) return;
+            for (int k = 0; k < reset_assert.size(); k++) begin
+                rise = k < reset_release.size() ? reset_release[k] : last_edge;
+                for (longint n = reset_assert[k] + 1; n <= rise + RESET_STAGES + LANE_RESET_STAGES && n <= last_edge; n++) begin
+                    if (test_edges.exists(n) ? n <= rise : n > reset_assert[k] + LANE_RESET_STAGES) expected[n] = 1;
+                end
+            end
+            first = reset_assert[0] + LANE_RESET_STAGES + 1;
+            foreach (lanes[l]) begin
+                low.delete();
+                foreach (lanes[l].reset_low[i]) low[lanes[l].reset_low[i]] = 1;
+                foreach (expected[n]) begin
+                    if (n >= first && !low.exists(n))
+                        fault($sformatf("lane %0d reset high", lanes[l].lane), $sformatf("lane %0d: rst_n is high at edge %0d, inside the lanes' reset",
+                                                                                         lanes[l].lane, n));
+                end
+                foreach (low[n]) begin
+                    if (n >= first && !expected.exists(n))
+                        fault($sformatf("lane %0d reset low", lanes[l].lane), $sformatf("lane %0d: rst_n is low at edge %0d, outside the lanes' reset",
+                                                                                        lanes[l].lane, n));
                 end
             end
         endfunction
@@ -592,6 +695,9 @@ package pce_whitebox_pkg;
             int at;
             gate_record found[$];
             bit edges[longint];
+            bit shared[longint];
+            bit read_at[longint];
+            int opened;
             bit cause[longint];
             longint cut;
             cut = epoch_cut(e);
@@ -663,16 +769,24 @@ package pce_whitebox_pkg;
                 foreach (found[i]) gate_follows(found[i], e, cause, 0, $sformatf("a FIFO write to entries %0d to %0d", 32 * group, 32 * group + 31));
             end
 
-            // a beat read from the memories enters the skid buffer
+            // a beat read from the memories enters the skid buffer, and a packer beat can enter
+            // another entry at the same edge
             edges.delete();
-            for (int s = 0; s < 4; s++) begin
+            shared.delete();
+            read_at.delete();
+            foreach (ops[0][i]) if (!ops[0][i].write) read_at[ops[0][i].cycle] = 1;
+            opened = 0;
+            for (int s = 0; s < SKID_ENTRIES; s++) begin
                 bit opens[longint];
                 find_gates(GATE_SKID, s, found);
                 foreach (found[i]) begin
                     open_edges(found[i], e, opens);
                     foreach (opens[n]) begin
-                        if (edges.exists(n)) fault("gate skid", $sformatf("two skid entry gates are open at edge %0d", n));
+                        if (edges.exists(n) && (shared.exists(n) || !read_at.exists(n - SKID_AFTER_READ)))
+                            fault("gate skid", $sformatf("skid entry gates are open at edge %0d for more than a FIFO read and a packer beat", n));
+                        if (edges.exists(n)) shared[n] = 1;
                         edges[n] = 1;
+                        opened++;
                     end
                 end
             end
@@ -680,21 +794,48 @@ package pce_whitebox_pkg;
                 if (!ops[0][i].write && ops[0][i].cycle + SKID_AFTER_READ <= cut && !edges.exists(ops[0][i].cycle + SKID_AFTER_READ))
                     fault("gate skid", $sformatf("no skid entry gate is open at edge %0d for the FIFO read at %0d", ops[0][i].cycle + SKID_AFTER_READ, ops[0][i].cycle));
             end
-            if (cut == NEVER && e < board.observed.size() && edges.num() != seen.size())
-                fault("gate skid", $sformatf("skid entry gates open %0d times for %0d beats that leave (epoch %0d)", edges.num(), seen.size(), e));
+            if (cut == NEVER && e < board.observed.size() && opened != seen.size())
+                fault("gate skid", $sformatf("skid entry gates open %0d times for %0d beats that leave (epoch %0d)", opened, seen.size(), e));
 
-            // the write register loads every formed beat, one edge after the beat register
+            // The write register's upper half loads every formed beat, one edge after the beat register.
+            // Its lower half loads a beat that the memories write at the next edge, and the bypass
+            // register every other beat, never both.
             find_gates(GATE_BEAT, 0, found);
             if (found.size() == 1) begin
                 bit beats[longint];
                 bit later[longint];
+                bit lower[longint];
+                bit bypassed[longint];
+                bit memory_writes[longint];
+                bit bypass_cause[longint];
+                gate_record lower_gate[$];
+                gate_record bypass_gate[$];
                 open_edges(found[0], e, beats);
                 find_gates(GATE_WRITE, 0, found);
-                if (found.size() == 1) gate_follows(found[0], e, beats, 1, "a beat formed on the edge before");
-                if (found.size() == 1) begin
+                find_gates(GATE_WRITE_LOW, 0, lower_gate);
+                find_gates(GATE_BYPASS, 0, bypass_gate);
+                if (found.size() != 1 || lower_gate.size() != 1 || bypass_gate.size() != 1) begin
+                    fault("gate write", $sformatf("%0d write, %0d lower write and %0d bypass register gates, not one each",
+                                                  found.size(), lower_gate.size(), bypass_gate.size()));
+                end else begin
+                    gate_follows(found[0], e, beats, 1, "a beat formed on the edge before");
                     open_edges(found[0], e, later);
+                    open_edges(lower_gate[0], e, lower);
+                    open_edges(bypass_gate[0], e, bypassed);
+                    foreach (ops[0][i]) if (ops[0][i].write) memory_writes[ops[0][i].cycle - 1] = 1;
+                    // a reset can cut off the memory write of a beat in the write register
+                    foreach (beats[n]) begin
+                        bypass_cause[n] = !memory_writes.exists(n + 1) && n + 2 <= cut;
+                        if (n + 2 > cut && !memory_writes.exists(n + 1)) memory_writes[n + 1] = 0;
+                    end
+                    gate_follows(lower_gate[0], e, memory_writes, 0, "a FIFO write on the edge after");
+                    gate_follows(bypass_gate[0], e, bypass_cause, 1, "a bypassed beat formed on the edge before");
+                    foreach (bypassed[n]) begin
+                        if (lower.exists(n))
+                            fault("gate bypass", $sformatf("lower write and bypass registers both loaded at edge %0d", n));
+                    end
                     foreach (ops[0][i]) begin
-                        if (ops[0][i].write && !later.exists(ops[0][i].cycle - 1))
+                        if (ops[0][i].write && (!later.exists(ops[0][i].cycle - 1) || !lower.exists(ops[0][i].cycle - 1)))
                             fault("gate write", $sformatf("FIFO write at edge %0d with no beat in the write register", ops[0][i].cycle));
                     end
                 end
@@ -774,12 +915,14 @@ package pce_whitebox_pkg;
             foreach (found[i]) gate_count(found[i], e, epoch.readbacks.size() + reads, "read packets and words returned");
         endfunction
 
-        // ports of one lane against the model
+        // Ports of one lane against the model. The top drives in_sof, the accesses and err_shift,
+        // so these end with the top's epoch, and the lane's outputs with its own.
         function void check_lane_ports(int e, int lane, lane_schedule plan);
             lane_record watcher;
             epoch_result epoch;
             expected_frame frame;
             longint cut;
+            longint top_cut;
             longint cycle;
             bit [32:0] due[longint];
             bit taken[longint];
@@ -810,14 +953,15 @@ package pce_whitebox_pkg;
             watcher = find_lane(lane);
             if (watcher == null) return;
             epoch = model.epochs[e];
-            cut = epoch_cut(e);
+            cut = epoch_cut(e, 1);
+            top_cut = epoch_cut(e);
 
             // each memory operation of the lane by edge, kind and address
             for (int kind = CONST_A; kind <= VARIANCE; kind++) begin
                 memory = find_memory(kind, lane);
                 if (memory == null) continue;
                 foreach (memory.ops[m]) begin
-                    if (epoch_of(memory.ops[m].cycle) == e)
+                    if (operation_epoch(memory, memory.ops[m].cycle) == e)
                         operations[kind][1024 * memory.ops[m].cycle + 512 * memory.ops[m].write + memory.ops[m].address] = 1;
                 end
             end
@@ -826,7 +970,7 @@ package pce_whitebox_pkg;
             foreach (watcher.sof_edges[i]) sof_seen[watcher.sof_edges[i]] = 1;
             foreach (epoch.frames[k]) begin
                 cycle = epoch.frames[k].start + LANE_START;
-                if (cycle <= cut && !sof_seen.exists(cycle))
+                if (cycle <= top_cut && !sof_seen.exists(cycle))
                     fault($sformatf("lane %0d sof", lane), $sformatf("lane %0d: no in_sof at edge %0d for the frame with pin slot %0d",
                                                             lane, cycle, epoch.frames[k].start));
             end
@@ -841,7 +985,7 @@ package pce_whitebox_pkg;
                 end
             end
             foreach (watcher.results[i]) begin
-                if (epoch_of(watcher.results[i].cycle) != e) continue;
+                if (epoch_of(watcher.results[i].cycle, 1) != e) continue;
                 cycle = watcher.results[i].cycle;
                 if (model.result_forced(cycle, lane)) continue;
                 if (!watcher.results[i].valid) begin
@@ -908,7 +1052,7 @@ package pce_whitebox_pkg;
                 if (access.address[13:9] <= 5'd9 && !dropped) begin
                     found = operations[memory_of_field(access.address[13:9])].exists(
                         1024 * (access.cycle + MEMORY_STAGE) + 512 * access.write + access.address[8:0]);
-                    if (!found && access.cycle + MEMORY_STAGE <= cut)
+                    if (!found && access.cycle + MEMORY_STAGE - 1 <= cut)
                         fault($sformatf("lane %0d accesses", lane), $sformatf("lane %0d: access to %h presented at edge %0d is not at its memory at edge %0d",
                                                                      lane, access.address, access.cycle, access.cycle + MEMORY_STAGE));
                 end
@@ -919,7 +1063,7 @@ package pce_whitebox_pkg;
             foreach (forced[f]) begin
                 found = 0;
                 foreach (presented[i]) if (presented[i].cycle == forced[f].lane_cycle) found = 1;
-                if (!found && forced[f].lane_cycle <= cut)
+                if (!found && forced[f].lane_cycle <= top_cut)
                     fault($sformatf("lane %0d accesses", lane), $sformatf("lane %0d: the forced access at edge %0d did not reach the port",
                                                                  lane, forced[f].lane_cycle));
             end
@@ -927,7 +1071,7 @@ package pce_whitebox_pkg;
             // read data
             foreach (watcher.reads[i]) begin
                 cycle = watcher.reads[i].cycle;
-                if (epoch_of(cycle) != e) continue;
+                if (epoch_of(cycle, 1) != e) continue;
                 if (!read_due.exists(cycle)) begin
                     fault($sformatf("lane %0d reads", lane), $sformatf("lane %0d: rb_valid at edge %0d (epoch %0d) with no read due", lane, cycle, e));
                     continue;
@@ -971,7 +1115,7 @@ package pce_whitebox_pkg;
                 readouts++;
             end
             frames_read = 0;
-            foreach (epoch.frames[k]) if (epoch.frames[k].start + LANE_START + SLOTS + LANE_LATENCY <= cut) frames_read++;
+            foreach (epoch.frames[k]) if (epoch.frames[k].start + LANE_START + SLOTS + LANE_LATENCY <= top_cut) frames_read++;
             if (readouts > epoch.frames.size() || readouts < frames_read)
                 fault($sformatf("lane %0d chain", lane), $sformatf("lane %0d: %0d chain readouts in epoch %0d for %0d frames", lane, readouts, e,
                                                           epoch.frames.size()));
@@ -979,7 +1123,7 @@ package pce_whitebox_pkg;
             // err_flag falls only while a readout shifts the flags out
             foreach (watcher.flag_falls[i]) begin
                 cycle = watcher.flag_falls[i];
-                if (epoch_of(cycle) != e || cycle <= reset_release[e] + 1) continue;
+                if (epoch_of(cycle, 1) != e || cycle <= release_edge(e, 1) + 1) continue;
                 found = 0;
                 for (int s = 0; s + 3 < watcher.shift_edges.size(); s++) begin
                     if (cycle >= watcher.shift_edges[s] + 2 && cycle <= watcher.shift_edges[s + 3] + 3) found = 1;
@@ -1000,16 +1144,17 @@ package pce_whitebox_pkg;
                 end
             end
             check_instances();
+            check_lane_resets();
             if (reset_release.size() != model.epochs.size())
                 fault("epochs", $sformatf("%0d resets ended and the model has %0d epochs", reset_release.size(), model.epochs.size()));
             foreach (memories[m]) begin
                 foreach (memories[m].faults[i]) begin
-                    if (epoch_of(memories[m].faults[i].cycle) >= -1)
+                    if (epoch_of(memories[m].faults[i].cycle, lane_memory(memories[m])) >= -1)
                         fault($sformatf("pins %s", memories[m].path), $sformatf("%s at edge %0d: %s", memories[m].path,
                                                                       memories[m].faults[i].cycle, memories[m].faults[i].text));
                 end
                 foreach (memories[m].ops[i]) begin
-                    if (epoch_of(memories[m].ops[i].cycle) == -1)
+                    if (operation_epoch(memories[m], memories[m].ops[i].cycle) == -1)
                         fault($sformatf("pins %s", memories[m].path), $sformatf("%s is enabled at edge %0d in a reset",
                                                                       memories[m].path, memories[m].ops[i].cycle));
                 end
@@ -1165,6 +1310,7 @@ endmodule
 // Ports of one lane partition
 module pce_lane_watch (
     input logic        clk,
+    input logic        rst_n,
     input logic        in_sof,
     input logic        res_valid,
     input logic        res_sof,
@@ -1197,6 +1343,7 @@ module pce_lane_watch (
     // values as presented in the cycle that ends at this edge
     always @(posedge clk) begin
         edge_number++;
+        if (rst_n !== 1'b1) record.reset_low.push_back(edge_number);
         if (in_sof === 1'b1) record.sof_edges.push_back(edge_number);
         if (cfg_valid === 1'b1) record.accesses.push_back('{edge_number, cfg_write, cfg_addr, cfg_wdata});
         if (res_valid === 1'b1 || res_sof === 1'b1) record.results.push_back('{edge_number, res_valid === 1'b1, res_sof === 1'b1, res_data});
@@ -1218,6 +1365,7 @@ endmodule
 module pce_whitebox (
     input logic   clk,
     input logic   rst_n,
+    input logic   test_mode,
     input longint edge_count
 );
 
@@ -1226,19 +1374,31 @@ module pce_whitebox (
 
     pce_whitebox_check check;
 
+    // In test mode rst_n reaches the lanes at once.
+    function automatic void note_assert(longint at);
+        reset_assert.push_back(at);
+        lane_assert.push_back(test_mode === 1'b1 ? at : at + LANE_RESET_STAGES);
+    endfunction
+
     initial begin
         check = new();
         extra_checks.push_back(check);
         @(posedge clk);
-        if (rst_n !== 1'b1 && reset_assert.size() == 0) reset_assert.push_back(0);
+        if (rst_n !== 1'b1 && reset_assert.size() == 0) note_assert(0);
     end
 
-    always @(negedge rst_n) reset_assert.push_back(edge_count);
+    always @(negedge rst_n) note_assert(edge_count);
 
     always @(posedge rst_n) begin
-        if (reset_assert.size() > reset_release.size()) reset_release.push_back(edge_count);
+        if (reset_assert.size() > reset_release.size()) begin
+            reset_release.push_back(edge_count);
+            lane_release.push_back(test_mode === 1'b1 ? edge_count : edge_count + LANE_RESET_STAGES);
+        end
     end
 
-    always @(posedge clk) last_edge = edge_count + 1;
+    always @(posedge clk) begin
+        last_edge = edge_count + 1;
+        if (test_mode === 1'b1) test_edges[edge_count + 1] = 1;
+    end
 
 endmodule

@@ -71,5 +71,6 @@ bind sg13g2_slgcp_1 pce_gate_watch u_whitebox_watch (
 bind pce_tb pce_whitebox u_whitebox (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .edge_count (edge_count)
 );

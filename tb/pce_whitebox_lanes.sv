@@ -87,6 +87,7 @@ endmodule
 
 bind pce_lane pce_lane_watch u_whitebox_ports (
     .clk       (clk),
+    .rst_n     (rst_n),
     .in_sof    (in_sof),
     .res_valid (res_valid),
     .res_sof   (res_sof),

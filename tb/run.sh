@@ -22,8 +22,12 @@ runs=(
     "+test=reset"
     "+test=random +seed=1"
     "+test=random +seed=2"
+    "+test=random +seed=18"
     "+test=spare_tail"
     "+test=lane_result"
+    "+test=fifo_stall"
+    "+test=fifo_drain"
+    "+test=align_shrink"
 )
 
 # Runs of the white-box checks alone. They force accesses onto the lane ports, which the
