@@ -1,18 +1,18 @@
 {
   "top": "pce_lane",
   "files": [
-    "build/pre_eco/src/rtl/lane_calibrate.sv",
-    "build/pre_eco/src/rtl/lane_cm_median.sv",
-    "build/pre_eco/src/rtl/lane_const_fetch.sv",
-    "build/pre_eco/src/rtl/lane_discretize.sv",
-    "build/pre_eco/src/rtl/lane_err_chain.sv",
-    "build/pre_eco/src/rtl/lane_isqrt.sv",
-    "build/pre_eco/src/rtl/lane_regs.sv",
-    "build/pre_eco/src/rtl/lane_track.sv",
-    "build/pre_eco/src/rtl/pce_clock_gate.sv",
-    "build/pre_eco/src/rtl/pce_lane.sv",
-    "build/pre_eco/src/rtl/pce_sram_sp.sv",
-    "build/pre_eco/src/rtl/pce_sram_tp.sv"
+    "rtl/lane_calibrate.sv",
+    "rtl/lane_cm_median.sv",
+    "rtl/lane_const_fetch.sv",
+    "rtl/lane_discretize.sv",
+    "rtl/lane_err_chain.sv",
+    "rtl/lane_isqrt.sv",
+    "rtl/lane_regs.sv",
+    "rtl/lane_track.sv",
+    "rtl/pce_clock_gate.sv",
+    "rtl/pce_lane.sv",
+    "rtl/pce_sram_sp.sv",
+    "rtl/pce_sram_tp.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,22 +30,22 @@
   "bench": {
     "top": "pce_tb",
     "files": [
-      "build/pre_eco/src/rtl/pce_reset_sync.sv",
-      "build/pre_eco/src/rtl/pce_top.sv",
-      "build/pre_eco/src/rtl/top_align.sv",
-      "build/pre_eco/src/rtl/top_cfg_decode.sv",
-      "build/pre_eco/src/rtl/top_cfg_loader.sv",
-      "build/pre_eco/src/rtl/top_crc32.sv",
-      "build/pre_eco/src/rtl/top_err_ctrl.sv",
-      "build/pre_eco/src/rtl/top_out_fifo.sv",
-      "build/pre_eco/src/rtl/top_packer.sv",
-      "build/pre_eco/src/tb/pce_model.sv",
-      "build/pre_eco/src/tb/pce_stimulus.sv",
-      "build/pre_eco/src/tb/pce_scoreboard.sv",
-      "build/pre_eco/src/tb/pce_tb.sv"
+      "rtl/pce_reset_sync.sv",
+      "rtl/pce_top.sv",
+      "rtl/top_align.sv",
+      "rtl/top_cfg_decode.sv",
+      "rtl/top_cfg_loader.sv",
+      "rtl/top_crc32.sv",
+      "rtl/top_err_ctrl.sv",
+      "rtl/top_out_fifo.sv",
+      "rtl/top_packer.sv",
+      "tb/pce_model.sv",
+      "tb/pce_stimulus.sv",
+      "tb/pce_scoreboard.sv",
+      "tb/pce_tb.sv"
     ],
     "inc": [
-      "build/pre_eco/src/tb"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -65,8 +65,8 @@
       "+test=random +seed=2"
     ]
   },
-  "spec": "build/pre_eco/src/doc/interface.rst",
-  "model": "build/pre_eco/src/tb/pce_model.sv",
+  "spec": "doc/interface.rst",
+  "model": "tb/pce_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",

@@ -1,6 +1,14 @@
 ECO: gain code 2
 ================
 
+Both ECOs below are part of ``rtl/``, and from release 1.5 on ``pce_lane`` and
+``pce_top`` are laid out from ``rtl/`` itself, so no layout is made by an ECO any
+longer. The files in this folder, the configurations in ``eco/signoff`` and
+``eco/designs``, ``mk/eco.mk`` and ``mk/lane_result.mk`` are kept as the ECOs' record
+and are outside the build and CI. They run at commit ``f3d8447`` (release 1.4), where
+the configurations stand in ``signoff/`` and ``designs/`` and the Makefile includes
+both make files. The paths and targets below are those of that commit.
+
 After the RTL freeze, gain code 2 gets a rule. A pixel with code 2 is masked exactly
 like a pixel whose mask bit is set (energy 0x0000, count 0, ``masked`` set), and it sets
 the lane's spare error flag, chain position 3, which is sticky like the other flags.

@@ -1,17 +1,13 @@
 # Flat timing, clock insertion and IR drop of the top with its four lanes, included by the Makefile
-.PHONY: flat-timing clock-insertion flat-timing-eco ir-levels ir-levels-eco flat-checks-bad ir-levels-bad
+.PHONY: flat-timing clock-insertion ir-levels flat-checks-bad ir-levels-bad
 
 STA_RUN = $(STA_EXE) -threads $(THREADS) -no_init -exit
 FLAT := $(BUILD)/flat
-ECO_FLAT := $(BUILD)/flat_eco
 FLAT_SESSIONS := slow/func fast/func slow/shift fast/shift
 
-# Sign-off runs read by the flat checks. The top after the ECO has its own run, which can be named on the command
-# line (ECO_FLAT_TOP_RUN=build/signoff/pce_top) while it does not exist, since the top's layout is the same.
+# Sign-off runs read by the flat checks
 FLAT_TOP_RUN = $(SIGNOFF_OUT)/pce_top
 FLAT_LANE_RUN = $(SIGNOFF_OUT)/pce_lane
-ECO_FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/pce_top_eco
-ECO_FLAT_LANE_RUN = $(SIGNOFF_OUT)/pce_lane_eco
 
 # flat_sessions SCRIPT TOP_RUN LANE_RUN FOLDER: one timer session for each corner and mode, in a shell that has set
 # status; every session runs, and a failure sets status to 1
@@ -31,7 +27,6 @@ define ir_levels
 set -o pipefail; $(PYTHON_EXE) scripts/ir_levels.py $(1) $(2) | tee $(3)/ir_levels.txt
 endef
 
-# Before the ECO
 flat-timing:
 	@status=0; $(call flat_sessions,flat_timing,$(FLAT_TOP_RUN),$(FLAT_LANE_RUN),$(FLAT)); exit $$status
 
@@ -40,16 +35,6 @@ clock-insertion:
 
 ir-levels:
 	$(call ir_levels,$(FLAT_LANE_RUN),$(FLAT_TOP_RUN),$(FLAT))
-
-# After the ECO
-flat-timing-eco:
-	@status=0; \
-	$(call flat_sessions,flat_timing,$(ECO_FLAT_TOP_RUN),$(ECO_FLAT_LANE_RUN),$(ECO_FLAT)); \
-	$(call flat_sessions,clock_insertion,$(ECO_FLAT_TOP_RUN),$(ECO_FLAT_LANE_RUN),$(ECO_FLAT)); \
-	exit $$status
-
-ir-levels-eco:
-	$(call ir_levels,$(ECO_FLAT_LANE_RUN),$(ECO_FLAT_TOP_RUN),$(ECO_FLAT))
 
 # Bad cases
 # Each check runs on hand-made sign-off runs and must fail on exactly the items listed beside them

@@ -1,16 +1,14 @@
-# Hand-off of both levels before and after the ECO and of the top after the second ECO, and the check of its plain
-# SDC, included by the Makefile
+# Hand-off of both levels and the check of its plain SDC, included by the Makefile
 HANDOFF := $(BUILD)/handoff
-HANDOFF_STATES := pce_lane pce_top pce_lane_eco pce_top_eco pce_top_eco2
+HANDOFF_STATES := pce_lane pce_top
 HANDOFF_LEVELS ?= $(HANDOFF_STATES)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 .PHONY: handoff sdc-check sdc-check-bad
 
-# Level names: the cell of a level, and the lane's hand-off whose views the top of that state reads. The second ECO
-# changes the top alone, so its top reads the ECO lane.
+# Level names: the cell of a level, and the lane's hand-off whose views the top reads
 handoff_cell = $(if $(filter pce_lane%,$(1)),pce_lane,pce_top)
-handoff_lane = $(HANDOFF)/$(if $(filter pce_lane pce_top,$(1)),pce_lane,pce_lane_eco)
+handoff_lane = $(HANDOFF)/pce_lane
 HANDOFF_SDC := $(foreach name,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(name)/$(call handoff_cell,$(name))_$(mode).sdc))
 
 # Views, netlist and SPEF are checked against their layouts and the sign-off runs, and copied, before make looks

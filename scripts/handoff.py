@@ -13,13 +13,9 @@ import tomllib
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
 
-# Each level and state: the cell, its views and the make target that writes them, the routed database they are
-# written from, and the whole sign-off run with the target that starts it. A top names the lane's level whose views
-# it is timed with. The top after the ECO keeps the top's own layout and abstract, and its GDS and timing views are
-# written again with the ECO lane's views. The top after the second ECO has a layout of its own, changed in metal,
-# and reads the same ECO lane.
-ECO_LANE_VIEWS = [f"build/pce_lane_eco/views/pce_lane{view}" for view in (".gds", ".lef", ".v", ".spef")] \
-    + [f"build/pce_lane_eco/views/pce_lane_{corner}.lib" for corner in CORNERS]
+# Each level: the cell, its views and the make target that writes them, the routed database they are written from,
+# and the whole sign-off run with the target that starts it. The top names the lane's level whose views it is
+# timed with.
 LEVELS = {
     "pce_lane": {
         "cell": "pce_lane", "views": "build/pce_lane/views", "views_target": "lane-final",
@@ -28,20 +24,6 @@ LEVELS = {
     "pce_top": {
         "cell": "pce_top", "views": "build/pce_top/views", "views_target": "top-views",
         "database": "build/pce_top/12_final.odb", "run_target": "signoff", "lane": "pce_lane",
-    },
-    "pce_lane_eco": {
-        "cell": "pce_lane", "views": "build/pce_lane_eco/views", "views_target": "eco-views",
-        "database": "build/pce_lane_eco/12_final.odb", "run_target": "eco-signoff",
-    },
-    "pce_top_eco": {
-        "cell": "pce_top", "views": "build/pce_top_eco/views", "views_target": "eco-top",
-        "database": "build/pce_top/12_final.odb", "run_target": "eco-signoff", "lane": "pce_lane_eco",
-        "lane_views": ECO_LANE_VIEWS,
-    },
-    "pce_top_eco2": {
-        "cell": "pce_top", "views": "build/pce_top_eco2/views", "views_target": "eco2-top",
-        "database": "build/pce_top_eco2/12_final.odb", "run_target": "eco2-signoff", "lane": "pce_lane_eco",
-        "lane_views": ECO_LANE_VIEWS,
     },
 }
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# The project's test command: function checks of both levels of the released design, the released bench with
-# its white-box runs and listed misses, the benches of the designs before each ECO, the lane through global placement
-# with its checks, equivalence of that netlist, early sign-off of both levels, the RTL freeze check, and the
-# project's checks on their bad inputs, among them the released bench on the RTL before the ECO.
+# The project's test command: function checks of both levels, the bench with its white-box runs and listed misses,
+# the memory control check, the lane through global placement with its checks, equivalence of that netlist, early
+# sign-off of both levels, the RTL freeze check, and the project's checks on their bad inputs, among them the bench
+# and the memory control check on the RTL of release 1.4.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,21 +30,13 @@ step() {
 
 function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
-# The earlier states' sources, which the configurations of the ECO lane and the earlier tops read
-step pre_eco_sources make pre-eco-sources pre-eco2-sources
-
-# The released design, after both ECOs, and its lane, whose sources the second ECO leaves as they are
-step top_function signoff run signoff/pce_top_eco2.toml --only "$function_checks" --out "$out/signoff_top"
-step lane_function signoff run signoff/pce_lane_eco.toml --only "$function_checks" --out "$out/signoff_lane"
-step eco_bench make eco-bench BUILD="$out/build"
-
-# The earlier states: before the first ECO, whose layouts both ECOs start from, and after it
-step pre_eco_function signoff run signoff/pce_top.toml --only design,bench --out "$out/signoff_pre_eco"
-step pre_eco2_function signoff run signoff/pce_top_eco.toml --only design,bench --out "$out/signoff_pre_eco2"
+step top_function signoff run signoff/pce_top.toml --only "$function_checks" --out "$out/signoff_top"
+step lane_function signoff run signoff/pce_lane.toml --only "$function_checks" --out "$out/signoff_lane"
+step bench make bench BUILD="$out/build"
+step memory_controls make memory-controls BUILD="$out/build"
 step lane_flow make ci-flow BUILD="$out/build"
 step lane_equiv tools/equiv.sh pce_lane "$out/build/pce_lane/6_stitch.def" "$out/equiv" \
-    build/pre_eco/src/rtl/pce_lane.sv build/pre_eco/src/rtl/lane_*.sv build/pre_eco/src/rtl/pce_sram_sp.sv \
-    build/pre_eco/src/rtl/pce_sram_tp.sv build/pre_eco/src/rtl/pce_clock_gate.sv
+    rtl/pce_lane.sv rtl/lane_*.sv rtl/pce_sram_sp.sv rtl/pce_sram_tp.sv rtl/pce_clock_gate.sv
 step lane_early signoff run signoff/pce_lane.toml --early "$out/build/pce_lane/6_stitch.def" --out "$out/early_lane"
 step top_synth make "$out/build/pce_top/1_synth.v" BUILD="$out/build"
 step top_early signoff run signoff/pce_top.toml --early "$out/build/pce_top/1_synth.v" --out "$out/early_top"
@@ -55,8 +47,7 @@ step flat_bad make flat-checks-bad BUILD="$out/build"
 step sdc_bad make sdc-check-bad BUILD="$out/build"
 step rtl_freeze make rtl-freeze
 step rtl_freeze_bad make rtl-freeze-bad BUILD="$out/build"
-step eco_bench_bad make eco-bench-bad BUILD="$out/build"
-step eco2_bench_bad make eco2-bench-bad BUILD="$out/build"
+step release14_bad make release14-bad BUILD="$out/build"
 
 echo
 if [ $failed -gt 0 ]; then

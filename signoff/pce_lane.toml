@@ -10,11 +10,9 @@ gds = "build/pce_lane/12_final.gds"
 name = "func"
 sdc = ["constraints/pce_lane.sdc"]
 
-
 [[mode]]
 name = "shift"
 sdc = ["constraints/pce_lane.sdc"]
-
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -62,3 +60,11 @@ input_pct = [0.75, 45.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# White-box checks of the bench (the verification notes, section White-box checks), which reach inside the design
+# and so run as a second bench
+[[extra_bench]]
+top = "pce_tb"
+files = ["rtl/pce_reset_sync.sv", "rtl/pce_top.sv", "rtl/top_align.sv", "rtl/top_cfg_decode.sv", "rtl/top_cfg_loader.sv", "rtl/top_crc32.sv", "rtl/top_err_ctrl.sv", "rtl/top_out_fifo.sv", "rtl/top_packer.sv", "tb/pce_model.sv", "tb/pce_stimulus.sv", "tb/pce_scoreboard.sv", "tb/pce_tb.sv", "tb/pce_whitebox.sv", "tb/pce_whitebox_cells.sv", "tb/pce_whitebox_lanes.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=18", "+test=spare_tail", "+test=fifo_stall", "+test=fifo_drain", "+test=align_shrink", "+test=frame_access"]

@@ -1,5 +1,5 @@
 include = "signoff/pce_top.limits.toml"
-design = "designs/pce_top.json"
+design = "design.json"
 
 [files]
 synth = "build/pce_top/1_synth.v"
@@ -43,3 +43,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# White-box checks of the bench (the verification notes, section White-box checks), which reach inside the design
+# and so run as a second bench. The run lane_result forces the lanes' result ports, which the mutant check's
+# flattened design does not have, so it runs in tb/run.sh instead.
+[[extra_bench]]
+top = "pce_tb"
+files = ["tb/pce_model.sv", "tb/pce_stimulus.sv", "tb/pce_scoreboard.sv", "tb/pce_tb.sv", "tb/pce_whitebox.sv", "tb/pce_whitebox_cells.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload", "+test=config", "+test=dark", "+test=gain", "+test=errors", "+test=ready", "+test=overflow", "+test=settings", "+test=gaps", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=18", "+test=spare_tail", "+test=fifo_stall", "+test=fifo_drain", "+test=align_shrink"]
