@@ -53,7 +53,8 @@ Clocking
 
 There is one clock, ``clk``, at 115 MHz (8.695 ns) in ``func`` and 25 MHz (40 ns)
 in ``shift``. There are no asynchronous clocks. ``rst_n`` is asserted
-asynchronously and released through ``pce_reset_sync``.
+asynchronously and released through ``pce_reset_sync``, which gives the lanes a
+reset of their own that asserts and releases at clock edges.
 
 The clock enters on the west edge at the spine centre. The lanes share the clock
 root with their neighbours, so their trees are built inside each lane and the top's
@@ -85,7 +86,8 @@ Clock gate windows
 ~~~~~~~~~~~~~~~~~~
 
 In ``func`` each gate passes the clock only at the edges at which its registers take
-new data, and no gate passes it while ``rst_n`` is low. Cycles are counted as in the
+new data. No gate of the top passes it while ``rst_n`` is low, and no lane gate while
+the lanes' reset is applied. Cycles are counted as in the
 interface specification, section Lane port timing: S is a frame's pin slot, slot p
 is presented at the lane ports in cycle S\ :sub:`l` + p, and u is the cycle in which
 an access is presented to a lane. Cycle n ends at rising edge n, and a gate passes
@@ -139,8 +141,14 @@ the others are in the top. Figures are for ``CM_GROUP`` = 16.
      - each edge at which a beat is formed, once for every beat that leaves on
        ``out_data``
    * - ``u_packer.u_gate_write``
-     - write register
+     - write register, bits 127:64
      - the edge after each edge of the beat register
+   * - ``u_packer.u_gate_write_low``
+     - write register, bits 63:0
+     - the edge after each edge of the beat register whose beat the FIFO memories write
+   * - ``u_packer.u_gate_bypass``
+     - bypass register (``bypass_low``)
+     - the edge after each edge of the beat register whose beat bypasses the memories
    * - ``u_out_fifo.g_mark[g]``
      - last-beat marks of entries 32g to 32g + 31
      - exactly the edges at which the FIFO memories write one of these entries
@@ -149,8 +157,9 @@ the others are in the top. Figures are for ``CM_GROUP`` = 16.
      - the edge after each read of the FIFO memories
    * - ``u_out_fifo.g_skid[i]``
      - skid entry i
-     - the edge at which a beat reaches the output side while entry i is the tail,
-       2 edges after its FIFO read or with its bypass write, one entry for each beat
+     - the edge at which the beat that took entry i reaches the output side, 2 edges
+       after its FIFO read or with its bypass write, one opening for each beat; two
+       entries can open at one edge, a read beat and a bypass beat
 
 Timing
 ------
@@ -187,6 +196,10 @@ budgets with ``scan_en`` and ``test_mode`` left free. Repair then also sees the 
 shift paths and the reset bypass, which ``func`` hides, so hold on the chains is
 repaired during layout and not found first at sign-off. In ``flow`` the shift paths
 are timed at the functional period, which is stricter than the 40 ns of ``shift``.
+The two reset bypass multiplexers of the top are ``dont_touch`` from the scan stitch
+on. A repair that remapped one left ``rst_n`` a path to the lanes through logic in
+which the constant ``test_mode`` no longer cut it, and that false path was the worst
+setup path in ``func``.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
@@ -197,9 +210,9 @@ The specification gives the top's budgets in ``func``: ``pix_*`` input delay 3.9
 ``sg13g2_buf_4`` driver and a 10 fF load. In ``shift`` every input gets 45% of the
 period and every output 40%. Since 3.9 and 4.3 ns leave about 4 ns inside, every data
 input is registered at its pin and every output comes from a register. The exception
-is ``out_ready``, which drives the load enables of the output register and its skid
-entry directly: 8.435 − 4.3 = 4.1 ns is enough for a buffered fanout to about 260
-enables.
+is ``out_ready``, which drives the load enables of the output register and the skid
+buffer's head pointer, count and entry flags directly: 8.435 − 4.3 = 4.1 ns is enough
+for a buffered fanout to about 260 enables.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -234,7 +247,7 @@ Ports              max, ns  min, ns  Note
 ================== ======== ======== ===============================================
 data inputs        6.0      0.3      ``in_*``, ``cfg_*``, ``err_shift``, ``err_in``
 data outputs       6.0      0.0      ``res_*``, ``rb_*``, ``err_out``, ``err_flag``
-``rst_n``          4.0      0.3      from the top's synchronizer without a register
+``rst_n``          4.0      0.3      from the lanes' reset register in the top
 ``scan_in``        6.0      0.3      functional mode, where it is not timed by case
 ``scan_out``       6.0      0.0      functional mode
 every port, shift  18.0     0.3/0.0  45% and 40% of the 40 ns period, as at the top
@@ -308,8 +321,17 @@ Memory schedule
 
 Every memory input comes from a register. ``lane_regs`` drives the lane's memories,
 and the FIFO's own pointers and the packer's write register drive the FIFO. The
-operations of each memory are exactly those below. No memory is enabled while
-``rst_n`` is low, and BIST is never enabled.
+operations of each memory are exactly those below, and BIST is never enabled.
+
+The lane memories' enable and write registers have no reset, so their pins change
+only at rising edges, like the address, data and mask registers beside them. Their
+sources are reset by the lanes' own reset, which ``pce_reset_sync`` asserts two
+edges after ``rst_n`` falls, at a clock edge. Every register before a lane memory
+therefore changes only at clock edges. The access that the controls hold when the
+lanes' reset acts is made at the next edge, which clears them, and no other lane
+memory operation takes place until the reset ends. The FIFO's controls are reset at
+once, because a reset empties the FIFO and its entries are written again before
+they are read.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +408,8 @@ table says so.
      - Clock gate windows of the result capture, the status holder, the queue
        entries, the lane port registers and the readback holder.
    * - ``check_gates_in_reset``
-     - No gate passes the clock while ``rst_n`` is low.
+     - No gate of the top passes the clock while ``rst_n`` is low, and no lane gate
+       while the lanes' reset is applied.
    * - ``check_lane_ports``
      - Lane port timing of the interface specification and the lane schedule: slot 0
        at S\ :sub:`l`, results at S\ :sub:`l` + 29 + p and no other ``res_valid``,
@@ -419,7 +442,7 @@ to the estimate and is kept. The planned size is corrected to about 14,000 cells
 lane and 16,000 in the top as placed, 71,000 in all; the design was neither padded
 nor cut. The top holds more flops than planned because the FIFO keeps each entry's
 ``out_last`` bit in a 512-bit register array beside the SRAMs, and the skid buffer
-has four 129-bit entries.
+has 129-bit entries.
 
 Floorplan
 ---------
@@ -583,13 +606,19 @@ because only about 1.0 ns is left after the SRAM's read of 7.21 ns (slow, with t
 derate). The floorplan script places each flop at its pin and holds it there through
 global placement. The address, enable and control registers are shared by the four
 SRAMs and stand in the slot. The east pair faces north and the west pair south, so
-that each band carries the data of two SRAMs only. The write slices also feed the
-FIFO bypass, so their data run on to the output stage too.
+that each band carries the data of two SRAMs only. The east pair's write slices also
+feed the FIFO bypass, so their data run on to the output stage too. The skid buffer's
+entries take the read and the bypass data each, so the west pair's write slices load
+only beats for the memories, and bits 63:0 of a bypassed beat load a register of their
+own in the packer (``bypass_low``), which the placer puts between the slot and the
+output stage. Otherwise both the west pair's read and write data run east through the
+south band, and its cut at the slot's corners overflowed global routing by a few
+tracks. The top is placed at a density of 0.50 for the same reason.
 
 The read register's 128 flops share one clock gate (``u_gate_read``), and the write
-register's one more (``u_gate_write`` in the packer), so a slice can't share its
-SRAM's clock branch, as a register beside a lane SRAM does. Cloning the gates would be
-a netlist change that the RTL does not hold. The slices therefore hang below their
+register's two more (``u_gate_write`` and ``u_gate_write_low`` in the packer), so a
+slice can't share its SRAM's clock branch, as a register beside a lane SRAM does.
+Cloning the gates would be a netlist change that the RTL does not hold. The slices therefore hang below their
 gates on the tree, the read path takes the skew that the tree leaves between an
 SRAM's branch and its slice, and the read and write paths' slack at the slow corner
 and hold at the fast corner are read at every stage and at sign-off.
@@ -600,14 +629,17 @@ a 40 um gap, and then with a gap of only the two halos, the wires crossing there
 overflowed global routing (runs/22). Over an SRAM, Metal1 to Metal4 are blocked and
 Metal5 is cut by the grid's vias on the supply columns, so no signal crosses an SRAM.
 Along the row the bands carry the horizontal wires on Metal3 and Metal5 (0.42 um
-pitch), 326 tracks a layer in the south band, about 520 after the router's reserve
-(25% on Metal3, 15% on Metal5). The worst cut is in the south band at the slot's west
-edge (x = 1,742 um), with about 326 signals: lane 3's inputs (42), lane 2's inputs and
-results (69), the west pair's write data and the shared control (87), their read data
-to the output stage (64) and their write data to the bypass (64). The north band's
-worst cut, at the slot's east edge, has about 186 against about 320 tracks after the
-reserve. The top reserves less of Metal2 (40%) and Metal3 (25%) than the lane,
-because a third of the spine's rows is filled and few cell pins compete for them.
+pitch), 326 tracks a layer in the south band, about 550 after the router's reserve
+(20% on Metal3, 10% on Metal5). The worst cut is in the south band at the slot's west
+edge (x = 1,742 um), with about 262 signals: lane 3's inputs (42), lane 2's inputs and
+results (69), the west pair's write data and the shared control (87) and their read
+data to the output stage (64); their write data no longer run on to the bypass. The
+north band's worst cut, at the slot's east edge, has about 186 against about 340
+tracks after the reserve. The top reserves less of Metal2 (35%), Metal3 (20%) and
+Metal5 (10%) than the lane, because a third of the spine's rows is filled and few cell
+pins compete for them. With 40%, 25% and 15% every layout of the five-entry skid
+buffer left one to five edges at the slot's corners a track over, each time at
+another corner.
 The slot has about 1,800 vertical tracks on Metal2 and Metal4 after the reserve.
 
 The output stage has 290.51 um from ``u_fifo3``'s east edge to the die edge,
@@ -643,8 +675,8 @@ skid count to the read enable in the slot   1.9 mm     0.5 + 1.9 + 1.0 + 0.2 = 3
 =========================================== ========== ===============================
 
 The SRAM read leaves 0.9 ns for the skew between the SRAM's branch and its slice,
-OCV and the wire. ``rst_n`` reaches the lanes from the top's synchronizer with no
-register, a run of up to 3.0 mm that its recovery and removal checks cover.
+OCV and the wire. The lanes' ``rst_n`` comes from a register in the top's
+synchronizer, a run of up to 3.0 mm that the lanes' recovery and removal checks cover.
 
 Clock
 ~~~~~
@@ -801,8 +833,9 @@ flop, so the chain checks and the scan shift simulation stand unchanged, and a f
 taken into use later is already tested by scan. They are sinks of the clock tree, so a
 later change that uses one needs no new clock wiring.
 
-Gates, tie cells and tie nets are ``dont_touch``. The flops are not, because the tree
-builder stops on a sink that is. Every spare cell is placed FIXED, which keeps it in
+Gates, tie cells and tie nets are ``dont_touch``, and so is each gate's enable net, so
+that the enable stays one wire from the group's first flop for a later metal change.
+The flops are not, because the tree builder stops on a sink that is. Every spare cell is placed FIXED, which keeps it in
 place through repair, legalization, the tree, hold repair, routing, filler and the
 gain code 2 ECO, whose script locks only placed cells.
 
@@ -1325,8 +1358,10 @@ takes the level's registers on the free-running clock, those whose clock pin is 
 clock port's net and not behind a design clock gate, and finds 18 (lane) or 17 (top)
 clusters of them by k-means from a farthest-point start. Each cluster's centre is a
 group's anchor, and the groups are named ``g00`` and up from west to east. An anchor then
-moves towards any register, gated or not, that would stand more than three quarters of
-the reach limit from every group. The free-running registers serve as anchors because a
+moves towards any register, gated or not, that would stand more than a share of the
+reach limit from every group: 0.72 in the lane and 0.75 in the top. The final placement
+and the repairs move registers by some micrometres, and in the lane a share of 0.75 left
+one register 0.1 um beyond the limit. The free-running registers serve as anchors because a
 group's clock gate is a sink of the free-running tree. Among them it joins a leaf that
 the tree needs anyway, while among gated registers it needs a branch of the always
 toggling tree of its own (runs/31). Each group stands in
@@ -1342,8 +1377,11 @@ the free block of rows nearest its anchor, clear of
 The groups are then fixed, with a blockage 25 um wider on every side, and the final
 global placement places every cell again around them. The blockages go, and each group
 moves to the nearest block of rows that no placed cell overlaps (within 50 um site by
-site, or within 150 um in steps of four sites). The stage records how many placed cells
-overlap a group, and the count must be 0, so no group pushes a placed cell aside.
+site, or within 150 um in steps of four sites). Where the placer has filled every row
+within 150 um, as in the top's south band under the slot, the group looks within 400 um,
+the distance that a group may stand from its anchor, and the reach item of the floorplan
+check judges the result. The stage records how many placed cells overlap a group, and
+the count must be 0, so no group pushes a placed cell aside.
 
 Lane clock tree
 ~~~~~~~~~~~~~~~

@@ -16,7 +16,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 # Repair on the routes' parasitics, then route all again, since an incremental route leaves single edges over
 stage_parasitics
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 

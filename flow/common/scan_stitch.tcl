@@ -135,4 +135,43 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $chain_file
 puts "scan stitch: $count flops in $scan_chains chains of at most $per_chain"
+
+# Kept from the repairs that follow. A spare group's gate enable stays one wire from the group's first flop, which a
+# metal-only change relies on. The reset bypass multiplexers keep their form, so that case analysis on test_mode
+# cuts their rst_n input in func; a remapped one left rst_n a path through logic that masks it, which the timer
+# can't see.
+foreach net [$db_block getNets] {
+    if {[string match spare_*_enable [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+# The port's net reaches them through the buffers that the earlier stages put in.
+set test_nets {}
+set port [$db_block findBTerm test_mode]
+if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+    set pending [list [$port getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $test_nets [$net getName]]} {
+            continue
+        }
+        dict set test_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [$inst findITerm X]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+foreach inst [$db_block getInsts] {
+    set select [$inst findITerm S]
+    if {$select ne "NULL" && [$select getNet] ne "NULL" && [dict exists $test_nets [[$select getNet] getName]]} {
+        $inst setDoNotTouch 1
+        puts "scan stitch: [$inst getName] kept as it is, a reset bypass on test_mode"
+    }
+}
 save_stage

@@ -624,7 +624,7 @@ proc spares::make_group {group x y rows} {
 
 # k-means leaves outlying registers far from every centre, and a group moves off its anchor out of keep-outs and
 # halos. The anchor whose group would stand nearest the farthest register moves towards it until every register
-# is within three quarters of the reach limit of the place that its nearest group would take.
+# is within the level's share of the reach limit of the place that its nearest group would take.
 proc spares::cover {anchors rows} {
     variable registers
     variable obstacles
@@ -643,7 +643,7 @@ proc spares::cover {anchors rows} {
         lassign $box x0 y0 x1 y1
         lappend places [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
     }
-    set target [expr {0.75 * $::spare_reach_limit}]
+    set target [expr {$::spare_cover_share * $::spare_reach_limit}]
     for {set round 0} {$round < 50} {incr round} {
         set worst {}
         foreach point $registers {
@@ -739,9 +739,14 @@ proc spares::settle {margin} {
         set others [lmap obstacle $obstacles {expr {$obstacle eq $box ? [continue] : $obstacle}}]
         set x [expr {($x0 + $x1) / 2}]
         set y [expr {($y0 + $y1) / 2}]
-        # Nearby first, site by site, then farther out in coarser steps
+        # Nearby first, site by site, then farther out in coarser steps. Where the placer has filled every row
+        # within the settle reach, as beside the top's slot, the group looks as far as a group may stand from
+        # its anchor, and the floorplan check's reach item judges the result.
         if {[catch {place_group $group $x $y $rows $others [expr {2 * $margin}] 1 $occupancy} moved]} {
-            set moved [place_group $group $x $y $rows $others $::spare_settle_reach 4 $occupancy]
+            if {[catch {place_group $group $x $y $rows $others $::spare_settle_reach 4 $occupancy} moved]} {
+                puts "spares: group $group finds no free rows within $::spare_settle_reach um, so looks within $::spare_search um"
+                set moved [place_group $group $x $y $rows $others $::spare_search 10 $occupancy]
+            }
         }
         lset obstacles [lsearch -exact $obstacles $box] $moved
         dict set boxes $group $moved

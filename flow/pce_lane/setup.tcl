@@ -13,6 +13,9 @@ set pin_layers {Metal2 Metal4}
 set signal_layers Metal2-Metal5
 # Global routing keeps Metal2 clear for pin access and leads long wires on the upper layers
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The repair on the global routes works on every path under this setup slack. The worst paths read u_mean and u_var,
+# whose clock branch reaches the SRAMs about 0.1 ns after the gated read registers.
+set setup_repair_margin 0.8
 set grid_layers {Metal1 Metal5 TopMetal1}
 set supply_pin_layer TopMetal1
 

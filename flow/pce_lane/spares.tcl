@@ -4,6 +4,9 @@ set spare_group_count 18
 set spare_clock_port clk
 set spare_keepouts {}
 set spare_reach_limit 200.0
+# The groups stand so that every register of the trial placement is within this share of the limit. The final
+# placement and the repairs move registers too, and at three quarters one register ended 0.1 um beyond the limit.
+set spare_cover_share 0.72
 # Cells of the worst setup paths after the trial placement, and how far groups stay from them
 set spare_path_endpoints 200
 set spare_path_margin 10.0

@@ -1,6 +1,8 @@
 # Top settings
 set macro_halo 15.0
-set place_density 0.55
+# The skid buffer's entries take the read and the bypass data each, which brought the slot's corners a few tracks
+# over at 0.55
+set place_density 0.50
 
 # Outline, derived from the lane and FIFO SRAM sizes in outline.tcl
 set outline_aspect 2.0
@@ -25,8 +27,13 @@ set output_stage_min 250.0
 # Pins: inputs and scan on the west edge, the output stream on the east edge
 set pin_layers {Metal3 Metal5}
 set signal_layers Metal2-Metal5
-# Global routing keeps Metal2 clear for pin access and leads long wires on the upper layers
-set routing_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+# Global routing keeps Metal2 clear for pin access and leads long wires on the upper layers. The reserves of
+# release 1.4 left one to five edges a track over at the slot's corners with the five-entry skid buffer, each
+# time at another corner and on other layers, while every such edge still had free tracks.
+set routing_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+# The repair on the global routes also works on paths under this setup slack, as in the lane. Without it one
+# layout kept a packer path at 0.59 ns.
+set setup_repair_margin 0.8
 set grid_layers {Metal1 TopMetal1 TopMetal2}
 set supply_pin_layer TopMetal2
 

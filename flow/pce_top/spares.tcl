@@ -3,6 +3,9 @@
 set spare_group_count 17
 set spare_clock_port clk
 set spare_reach_limit 400.0
+# The groups' anchors move until every register of the trial placement is within this share of the limit, or
+# for 50 rounds. At three quarters the anchors ended where a skid entry stood 400.7 um from every group.
+set spare_cover_share 0.7
 set spare_path_endpoints 200
 set spare_path_margin 10.0
 
