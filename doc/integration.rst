@@ -26,36 +26,25 @@ and passed end to end; the layouts of both levels and the ECO lane in it equal r
 
 Release 1.4 (runs/32, commit ``f3d8447``) rebuilt all five layouts with the spare groups
 placed by the data flow, and the sections Spare cells and Metal-only changes describe it.
-The other figures in these notes are still those of releases 1.2 and 1.3 and have not
-been taken again from the release 1.4 build. The release 1.4 run measured, at the pins
-and for the block: setup slack 0.754 ns at sign-off and 0.630 ns flat, flat hold 0.083 ns
-at fast, clock insertion 2.389 ns at slow (1.035 ns at fast) with the lanes at 1.342 to
-1.352 ns, skew over all sinks 0.281 ns at slow and 0.118 ns at fast, power 76.53 mW at
-typical on the workload (16.02 mW a lane), and an IR drop of both levels of 0.853 mV on
-VDD and 0.769 mV on VSS. Where those differ from the tables below, the release 1.4 figure
-is the one that holds for the released block.
+Release 1.5 lays out both levels from ``rtl/``, with the mends of three RTL faults, and
+the released block is its ``pce_top``. The other figures in these notes are still those
+of releases 1.2 and 1.3 and have not been taken again.
 
 Hand-off
 --------
 
-``make handoff`` collects five states of the two levels into ``build/handoff/``, one
-folder for each. Each folder holds the 11 files below, 55 in all, and ``make sdc-check``
-times each state in two modes, twice each, in 20 sessions. The release 1.2 run's
-``make signoff`` wrote the four folders of that release (44 files, manifest at commit
-``17947b6``, tree clean), and their plain SDC passed all 16 sessions of that release.
-The release 1.3 run wrote the five folders (55 files, manifest at commit ``fb0d694``,
-tree clean, all five runs PASS), and their plain SDC passed all 20 sessions.
+``make handoff`` collects the two levels into ``build/handoff/``, one folder for each.
+Each folder holds the 11 files below, 22 in all, and ``make sdc-check`` times each level
+in two modes, twice each, in 8 sessions. Releases 1.2 to 1.4 handed off five states
+(55 files, 20 sessions), the levels before and after each ECO, and their folders are
+described at those commits.
 
 ===================== ================= =====================================================
 Folder                Cell              Use
 ===================== ================= =====================================================
-``pce_top_eco2``      ``pce_top``       the released block, after ECO 2, to be placed on the
-                                        chip
-``pce_lane_eco``      ``pce_lane``      the released lane, after ECO 1, for flat analysis
-                                        inside ``pce_top_eco2`` and ``pce_top_eco``
-``pce_top_eco``       ``pce_top``       the block of release 1.2, after ECO 1
-``pce_top``           ``pce_top``       the block before ECO 1
-``pce_lane``          ``pce_lane``      the lane before ECO 1
+``pce_top``           ``pce_top``       the released block, to be placed on the chip
+``pce_lane``          ``pce_lane``      the released lane, for flat analysis inside
+                                        ``pce_top``
 ===================== ================= =====================================================
 
 Each folder holds the same set of files, named after the cell:
@@ -75,8 +64,8 @@ File                                    Source
 ======================================= ==============================================================
 
 ``make final`` writes each level's GDS, abstract and timing views to
-``build/LEVEL/views/`` (``make top-views`` the top's alone, ``make eco-views`` and
-``make eco-top`` those after the ECO), and ``make handoff`` takes them from there.
+``build/LEVEL/views/`` (``make top-views`` the top's alone), and ``make handoff`` takes
+them from there.
 
 ``manifest.txt`` lists every file with its SHA-256, the make target that writes it and
 its source, and above them the commit, whether the working tree was clean, and the
@@ -85,7 +74,8 @@ verdict of each level's sign-off run. ``make handoff`` runs only with the defaul
 than its routed layout, or when a layout or GDS differs from the one that the level's
 sign-off run read.
 
-The top after the ECO keeps the top's own layout as signed off before the ECO. Its
+Up to release 1.4 the hand-off also held the states after each ECO. The top after the
+ECO kept the top's own layout as signed off before the ECO. Its
 LEF, netlist and SPEF are the top's, its GDS is the top's layout merged with the ECO
 lane's, and its timing views are written again with the ECO lane's views. The ECO
 lane's LEF is the lane's, byte for byte. The top after ECO 2 has a layout of its own,
@@ -195,8 +185,9 @@ Reset
 -----
 
 ``rst_n`` is active low and asserted asynchronously. Its release is synchronized by
-the two registers of ``pce_reset_sync`` in the top, whose output reaches the lanes'
-``rst_n`` without a further register, so every lane leaves reset on the same edge.
+the two registers of ``pce_reset_sync`` in the top. The lanes' ``rst_n`` comes from
+two further registers there, so the lanes are reset two edges after the top, at a
+clock edge, and every lane leaves reset on the same edge, two edges after the top.
 Hold ``rst_n`` low for at least two cycles (17.4 ns in ``func``), with the clock running
 or stopped. Reset ends at the second rising edge after ``rst_n`` rises, and the first
 pin slot that is taken is the third. The constraints give ``rst_n`` the 3.9 ns input
@@ -204,9 +195,11 @@ budget of the other inputs.
 
 During reset ``out_valid`` is low and no input is taken. ``out_valid`` and
 ``out_last`` are cleared asynchronously when ``rst_n`` falls, so assert the receiver's
-reset with the block's. A reset drops a frame in progress, a configuration packet in progress with the loader's queue, and the FIFO's
-contents, and returns settings, counters, flags and frame numbers to their reset
-values. The SRAMs keep their contents.
+reset with the block's. A reset drops a frame in progress, a configuration packet in
+progress with the loader's queue, and the FIFO's contents, and returns settings,
+counters, flags and frame numbers to their reset values. The lane SRAMs keep their
+contents. A lane SRAM access that has started when the lanes' reset acts is
+completed at the next clock edge.
 
 With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives the
 registers' asynchronous reset directly. Keep ``rst_n`` high while the chains shift,
@@ -232,7 +225,8 @@ every other port        input 3.9 ns, output 3.5 ns
 Minimum delays are 0 ns, the driver is ``sg13g2_buf_4`` and the load 10 fF. In scan
 shift every input gets 45% of the 40 ns period and every output 40%. Every data input
 is registered at its pin and every output comes from a register, except ``out_ready``,
-which drives the load enables of the output register and its skid entry directly.
+which drives the load enables of the output register and the skid buffer's head
+pointer, count and entry flags directly.
 
 The timing views give the same ports against the ``clk`` pin, so they include the
 block's clock insertion. The worst values of each group (the largest setup and hold
@@ -538,7 +532,7 @@ passes the clock from the end of reset on. ``GATE`` must never go to a tie net: 
 tie-high enable would pass the clock during reset, and the tie nets are ``dont_touch``.
 The floorplan check's item ``spare use`` holds every opened group to this rule.
 
-ECO 2 is made this way. ``make eco2-top`` runs the change file ``eco/lane_result.tcl``
+ECO 2 was made this way, up to release 1.4. At commit ``f3d8447``, ``make eco2-top`` runs the change file ``eco/lane_result.tcl``
 on the released top's ``build/pce_top/12_final.odb`` with the ECO lane's views and writes
 ``build/pce_top_eco2``. The stage made 94 edits and routed 43 nets again, with an empty
 router violation report (``build/pce_top_eco2/reports/metal_only.txt`` and

@@ -16,13 +16,13 @@ so a fault in the lane counts only when it changes the top's outputs. White-box 
 lanes' own ports.
 
 ``tb/run.sh rtl/*.sv`` (``make bench``) builds the bench with the white-box checks in the
-simulator, which takes about 80 seconds, then runs the seventeen runs in about 14
+simulator, which takes about 80 seconds, then runs the eighteen runs in about 14
 seconds and the white-box run ``frame_access`` in under a second. Without the white-box
 checks the twelve runs of the sign-off bench take about 3 seconds. Every sign-off
 configuration runs those twelve runs (the sign-off bench may have no more) on the bench
 without the white-box files, and the bench names nothing inside the design.
-``spare_tail``, ``fifo_stall``, ``fifo_drain`` and ``align_shrink`` run in ``tb/run.sh``
-and in the extra bench of both configurations. ``lane_result`` forces the lanes'
+``random`` with seed 18, ``spare_tail``, ``fifo_stall``, ``fifo_drain`` and
+``align_shrink`` run in ``tb/run.sh`` and in the extra bench of both configurations. ``lane_result`` forces the lanes'
 outputs inside the top, so it runs only in ``tb/run.sh``, where the bench may reach
 inside the design and the lanes keep their ports. The sign-off mutant check flattens
 the design into one module with no lane port left, so the run can't be part of an
@@ -294,7 +294,7 @@ mismatches:
 ================ =============================================== ===============================
 Run or check     Fault of release 1.4                            Must fail with
 ================ =============================================== ===============================
-``fifo_stall``   the FIFO idles for a cycle when a stall of three ``beat 68 first presented``
+``fifo_stall``   the FIFO idles a cycle when a stall of three    ``beat 68 first presented``
                  cycles leaves the output three beats behind
 ``fifo_drain``   the next header waits out the memories' read    ``beat 0 first presented``
                  path behind a drained backlog

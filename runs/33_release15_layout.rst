@@ -106,7 +106,8 @@ reserves 30/15/5/10 %, south band keep-out    77.173    0.740     0.105    393.0
 reserves 25/15/10/10 %, south band keep-out   77.178    0.970     0.114    393.0
 balanced tree, cover share 0.8                76.750    0.948     0.102    369.5
 balanced tree, cover share 0.7                76.534    0.593     0.117    336.7
-the same, setup repair margin 0.8 (kept)      76.552    0.835     0.112    336.7
+the same, setup repair margin 0.8             76.552    0.835     0.112    336.7
+the same, route hold margin 0.13, kept        76.560    0.837     0.137    336.7
 release 1.4 (runs/32)                         76.53     0.754     0.126    372.3
 ============================================= ========= ========= ======== ==========
 
@@ -116,26 +117,30 @@ corner. It moved groups g09 and g11 away from the registers on the free-running 
 and the tree took 4.52 mW against 3.92 to 3.94 mW. At a cover share of 0.75 the
 anchors' 50 moves ended with a skid entry 355 um from every group in the trial
 placement and 400.7 um in the final one. At 0.7 without a repair margin, the worst path
-ran from ``u_packer.p1_trailer`` to ``u_packer.w_data[12]``.
+ran from ``u_packer.p1_trailer`` to ``u_packer.w_data[12]``. With the setup margin, the
+worst hold path at sign-off ran from ``u_err_ctrl.err_shift[1]`` into lane 1's
+``err_shift`` port, 0.112 ns. A hold margin of 0.13 ns in the global route stage's repair
+left one routing edge over; in the repair after detailed routing alone it added 392
+cells, 0.008 mW, and took the worst hold path to 0.137 ns (lane 1's ``cfg_wdata[1]``).
 
 The kept top, by group (``scripts/power_breakdown.py``):
 
-=================================  =========== ====== =========== ======
-group                              1.4, mW      cells 1.5, mW      cells
-=================================  =========== ====== =========== ======
-clock tree, buffers and inverters    3.735       826    3.919       747
-design clock gates                   0.084        39    0.087        41
-registers                            7.259     3,199    7.330     3,412
-SRAMs                                0.072         4    0.036         4
-other logic                          1.266    11,899    1.179    13,650
-spare cells, free                    0.039       407    0.030       425
-top alone, block less lanes         12.461              12.587
-=================================  =========== ====== =========== ======
+=================================  ========  =======  ========  =======
+group                               1.4, mW    cells   1.5, mW    cells
+=================================  ========  =======  ========  =======
+clock tree, buffers and inverters     3.735      826     3.921      747
+design clock gates                    0.084       39     0.087       41
+registers                             7.259    3,199     7.330    3,412
+SRAMs                                 0.072        4     0.036        4
+other logic                           1.266   11,899     1.186   14,042
+spare cells, free                     0.039      407     0.030      425
+top alone, block less lanes          12.461             12.596
+=================================  ========  =======  ========  =======
 
 Release 1.4's column is the top after ECO 2, with 18 spare cells in use. The skid entry
 and ``bypass_low`` add 213 flops, and the tree feeds them; the FIFO memories are read and
 written less, since more beats bypass them.
 
-What is worse than in release 1.4: the top alone (12.59 against 12.46 mW), the block
-(76.55 against 76.53 mW) and the top's hold slack at sign-off (0.112 against
-0.126 ns). Every top above was one run; none was repeated at another thread count.
+What is worse than in release 1.4: the top alone (12.60 against 12.46 mW) and the block
+(76.56 against 76.53 mW). Every top above was one run; none was repeated at another
+thread count.

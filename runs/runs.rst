@@ -108,6 +108,27 @@ Run                                Date       Level Stage reached          WNS, 
 32, release 1.4, pce_top_eco       2026-12-26 top   SIGNOFF PASS (release) 0.754    0        0.126    0        0        335,189
 32, release 1.4, pce_top_eco2      2026-12-26 top   SIGNOFF PASS (release) 0.754    0        0.126    0        0        335,189
 32, release 1.4, flat, ECO 2       2026-12-26 both  flat timing, IR sum    0.630    0        0.083    –        –        –
+33, lane, cover share 0.75         2026-12-26 lane  GDS, power and slack   0.856    0        0.110    0        0        not kept
+33, lane, cover share 0.73         2026-12-26 lane  GDS, power and slack   0.901    0        0.106    0        0        not kept
+33, lane, cover share 0.72, kept   2026-12-26 lane  GDS, power and slack   0.905    0        0.100    0        0        276,801
+33, lane, cover share 0.70         2026-12-26 lane  GDS, power and slack   0.924    0        0.100    0        0        not kept
+33, lane whole sign-off, record    2026-12-26 lane  SIGNOFF PASS           0.905    0        0.100    0        0        276,801
+33, top, first layout              2026-12-26 top   global place (failed)  –        –        –        –        –        –
+33, top, wider spare settle        2026-12-26 top   global route (failed)  –        –        –        1        –        –
+33, top, Metal3 15%                2026-12-26 top   global route (failed)  –        –        –        1        –        –
+33, top, multiplexers kept         2026-12-26 top   global route (failed)  –        –        –        3        –        –
+33, top, Metal4 10%                2026-12-26 top   global route (failed)  –        –        –        1        –        –
+33, top, Metal2 30%                2026-12-26 top   global route (failed)  –        –        –        1        –        –
+33, top, keep-out, Metal4 10%      2026-12-26 top   global route (failed)  –        –        –        1        –        –
+33, top, reserves 30/15/5/10       2026-12-26 top   GDS, power and slack   0.949    0        0.116    0        0        not kept
+33, top, reserves 25/15/10/10      2026-12-26 top   GDS, power and slack   0.973    0        0.115    0        0        not kept
+33, top, keep-out, 30/15/5/10      2026-12-26 top   GDS, power and slack   0.740    0        0.105    0        0        362,394
+33, top, keep-out, 25/15/10/10     2026-12-26 top   GDS, power and slack   0.970    0        0.114    0        0        362,412
+33, top, cover share 0.8           2026-12-26 top   GDS, power and slack   0.948    0        0.102    0        0        370,395
+33, top, cover share 0.7           2026-12-26 top   GDS, power and slack   0.593    0        0.117    0        0        365,106
+33, top, setup margin 0.8          2026-12-26 top   GDS, power and slack   0.835    0        0.112    0        0        367,247
+33, top, route hold 0.13, kept     2026-12-26 top   GDS, power and slack   0.837    0        0.137    0        0        not kept
+33, top sign-off, setup margin 0.8 2026-12-26 top   SIGNOFF PASS           0.835    0        0.112    0        0        367,250
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -185,6 +206,11 @@ Sources of the figures:
 - The release 1.4 run: the clone's five ``build/signoff/*/report.json`` and the flat
   reports in ``build/flat``, ``build/flat_eco`` and ``build/flat_eco2`` (record ``32``),
   with the kit's extra DRC rules in runs of their own; make exited with status 0.
+- Run 33 (release 1.5 layouts): the flow's reports of each layout in scratch trees
+  outside the checkout, the sign-off runs with ``--only power,slack`` beside them and
+  the floorplan check; the lane's whole run in ``build/signoff/pce_lane`` of the working
+  tree. Cell areas of the tops are the floorplan check's, with spare cells, where it
+  ran to the end.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

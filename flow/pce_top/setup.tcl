@@ -34,6 +34,9 @@ set routing_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 # The repair on the global routes also works on paths under this setup slack, as in the lane. Without it one
 # layout kept a packer path at 0.59 ns.
 set setup_repair_margin 0.8
+# Hold margin of the repair on the routed design. At 0.1 ns the top kept 0.112 ns at sign-off, on paths into the
+# lanes' ports. The global route's repair stays at 0.1 ns, since more there left a routing edge over.
+set hold_repair_margin 0.13
 set grid_layers {Metal1 TopMetal1 TopMetal2}
 set supply_pin_layer TopMetal2
 

@@ -11,19 +11,44 @@ the top, `pce_top`, with 20 SRAMs in all.
 
 ![Placed and routed top, 4,093.6 x 2,046.8 um: four lanes turned toward the centre line, the spine with its row of four FIFO SRAMs](doc/images/pce_top.png)
 
-The sources hold the design after two ECOs: the gain code 2 rule in the lanes (ECO 1)
-and the lane result check in the top (ECO 2, top flag 3 in trailer bit 99), which is made
-in metal alone from the top's spare cells. `rtl/`, the bench in `tb/` and the interface
-specification hold it. The earlier states stay buildable and signed off from the same
-checkout: make takes the ECOs' patches back into `build/pre_eco2/src` (release 1.2) and
-`build/pre_eco/src` (before ECO 1), builds the levels `pce_lane` and `pce_top` from the
-latter, makes the ECO lane from the routed lane by a script, and makes the top after
-ECO 2 from the routed top by the change file `eco/lane_result.tcl` (`eco/README.rst`). The
-picture shows the top's cells, which ECO 2 leaves in place, with its spare groups outlined.
+The RTL in `rtl/` holds the design with both ECOs: the gain code 2 rule in the lanes
+(ECO 1) and the lane result check in the top (ECO 2, top flag 3 in trailer bit 99). From
+release 1.5 on, both levels are laid out from `rtl/` itself. The ECOs' patches, ECO 2's
+change file, their configurations and make files stay in `eco/` and `mk/` as their record,
+outside the build and CI, and run at commit `f3d8447` (release 1.4), where make still
+built the earlier states from them (`eco/README.rst`). The picture shows the top's
+cells with its spare groups outlined.
 
-The latest release is 1.4 (commit `f3d8447`), the design after ECO 2 with the spare
-groups placed by the data flow and their flops clock-gated. The picture outlines the top's
-spare groups.
+The latest release is 1.5: release 1.4 with three RTL faults mended and both levels laid
+out again.
+
+## Release 1.5
+
+Release 1.5 mends three faults of release 1.4's RTL against the
+interface specification, each with a bench run or check that fails on release 1.4's RTL
+and passes now (`make release14-bad`, in CI; verification notes, section Release 1.4's
+RTL):
+
+- The output FIFO left `out_valid` low while a beat waited in it, after a stall that left
+  the output exactly three beats behind, or when a frame's header met a drained backlog.
+  The skid buffer now has five entries, and every beat takes the next entry in order, a
+  memory beat as its read is issued and a packer beat as it arrives, so the FIFO presents
+  a beat in every cycle in which it holds one. Runs `fifo_stall` and `fifo_drain`.
+- The lane memories' enables were cleared by the asynchronous reset. They now have no
+  reset, and the lanes take their reset through two more registers in `pce_reset_sync`,
+  so every lane memory control changes only at clock edges and an access under way when
+  the reset acts is made whole. `make memory-controls` reads the RTL and fails where an
+  asynchronous reset reaches a lane memory's control registers or their sources.
+- A valid word that a shrinking lane delay skipped set no `frame_length`. It now reaches
+  the lane as a word outside a frame. Run `align_shrink`.
+
+The latency of 37 cycles and the 520-cycle frame period stay. The skid buffer's extra
+entry and the packer's bypass register (`bypass_low`) add 213 flops to the top. The top
+keeps its outline, pins, FIFO row and spare groups' number and content; it is placed at a
+density of 0.50 and global routing keeps less of each layer in reserve, since the skid
+buffer's entries brought the slot's corners a track over (plan, section Floorplan).
+
+The layouts and their figures before the release run are in runs/33.
 
 ## Release 1.4
 
@@ -64,7 +89,7 @@ floorplan check (0 cells displaced by the groups at both levels; on the top afte
 its bad cases, the scan shift simulation, the four-state check and the netlist runs of
 `lane_result`, `workload` and `reset` on the top after ECO 2 with the bad case all passed.
 `make handoff` wrote its 55 files with their manifest at `f3d8447`, and `make sdc-check`
-passed all 20 sessions. Commits after `f3d8447` change only documents and run records.
+passed all 20 sessions.
 
 | Target of release 1.4 | 1.1 (runs/23) | 1.3 (runs/29) | Target | 1.4 (runs/32) |
 |---|---|---|---|---|
@@ -146,70 +171,68 @@ passed end to end in 154 minutes, with SIGNOFF PASS with `--release` at all four
 configurations (runs/20). Its figures are in the plan's table of 1.0 against 1.1 and in
 runs/20.
 
-Releases 1.0, 1.1, 1.2 and 1.3 stay buildable from their commits: clone the repository, check
-out `a4e68ce`, `86176fd`, `17947b6` or `fb0d694`, leave `build/` empty (or link it to an empty folder) and run
+Releases 1.0 to 1.4 stay buildable from their commits: clone the repository, check
+out `a4e68ce`, `86176fd`, `17947b6`, `fb0d694` or `f3d8447`, leave `build/` empty (or link it to an empty folder) and run
 `make signoff`, or `make final` for the layouts alone. Each commit's README names the tools
 that it needs.
 
 ## Closed and open
 
 Closed: the interface specification, the plan and the review table (doc/), the RTL of
-both levels, frozen with two ECOs and one fix, the reference model and the self-checking
-bench, constraints by mode, the flow from synthesis to GDS and views at both levels and
-for the ECO lane and the tops after each ECO, releases 1.0, 1.1, 1.2, 1.3 and 1.4 each from
-one `make signoff` (the release sign-off runs, the runs beside them, the own checks, the
-hand-off folder and its SDC check), ECO 2 (the lane result check, top flag 3) made in
-metal from 17 spare cells of the released top with its review (M1 to M3), the bench's
-flag 3 model and run `lane_result` on the RTL and the routed netlists, the floorplan
-check's count of used and free spare cells against the change file, the release 1.1 outline with its review (O1 to O10),
-the spare cells of release 1.2 at both levels with their review (K1 to K7), their
-placement by the data flow and clock gating of release 1.4 with its review (G1 to G4) and
-the power breakdown by group (`make power-breakdown`, runs/30), the floorplan check's
-spare items (count by kind and group, places against the placement stage's record, cells
-displaced by the groups, clock gates and their enables, ties, keep-outs, reach), the
-metal-only stage, its trial on the top (runs/25)
-and ECO 2 (runs/27), the
-hand-off folder (`make handoff`: both levels, five states, GDS, LEF, Liberty at three
-corners, sign-off netlist, SPEF for each corner, plain SDC for each mode, manifest), flat
-timing, flat clock insertion and the IR drop of both levels on the sign-off command's
-outputs, the floorplan check, the scan shift simulation and the four-state reset check,
-each seen to fail on its bad case in tests/cases/, white-box checks in the bench (SRAM
-access schedule, clock gate enables, every lane's boundary outputs, a memory access
-inside a frame, reset with `test_mode` high), the rules they rest on in the
-specification and the plan, the lost spare flag (review E5, bench run `spare_tail`), the
-unloaded scan output buffers (review E4, removed by the scan stitch in 1.1), and the
-integration notes. GDS files carry no write date, so a build of the same layout gives
-the same bytes.
+both levels with both ECOs and the three mends of release 1.5, the reference model and
+the self-checking bench with the runs `fifo_stall`, `fifo_drain` and `align_shrink` and
+the beat pace check, the memory control check (`make memory-controls`), and the bench and
+that check on release 1.4's RTL (`make release14-bad`), constraints by mode, the flow
+from synthesis to GDS and views at both levels, releases 1.0 to 1.5 each from one `make
+signoff` (the release sign-off runs, the runs beside them, the own checks, the hand-off
+folder and its SDC check), ECO 2 (the lane result check, top flag 3) and its review (M1
+to M3), the release 1.1 outline with its review (O1 to O10), the spare cells of release
+1.2 at both levels with their review (K1 to K7), their placement by the data flow and
+clock gating of release 1.4 with its review (G1 to G4), the power breakdown by group
+(`make power-breakdown`), the floorplan check's spare items (count by kind and group,
+places against the placement stage's record, cells displaced by the groups, clock gates
+and their enables, ties, keep-outs, reach), the metal-only stage, the hand-off folder
+(`make handoff`: both levels, GDS, LEF, Liberty at three corners, sign-off netlist, SPEF
+for each corner, plain SDC for each mode, manifest), flat timing, flat clock insertion
+and the IR drop of both levels on the sign-off command's outputs, the floorplan check,
+the scan shift simulation and the four-state reset check, each seen to fail on its bad
+case in tests/cases/, white-box checks in the bench (SRAM access schedule, clock gate
+enables, every lane's boundary outputs, a memory access inside a frame, reset with
+`test_mode` high, the lanes' reset lag), the rules they rest on in the specification and
+the plan, and the integration notes. GDS files carry no write date, so a build of the
+same layout gives the same bytes.
 
 Open:
 
+- Three figures end worse than release 1.4 states them: the top alone takes 12.59 mW
+  (12.46 in 1.4), the block 76.55 mW (76.53) and the top's hold slack at sign-off is
+  0.112 ns (0.126). The skid buffer's fifth entry and the packer's bypass register add
+  213 flops to the top, and its clock tree takes 0.18 mW more (runs/33).
+- Three targets of release 1.4 stay missed and listed in `signoff/pending`: lane power
+  (15.99 mW against 15.94), the top alone (12.59 against 12.31) and the block (76.55
+  against 76.1). Lane setup at sign-off (0.905 ns against 0.78) is now met.
 - Three mutants survive the white-box checks and stay listed as misses (verification
   notes, section Surviving mutants). The white-box checks run as an extra bench, which a
   release run does not count (`make signoff` runs them in runs of their own), and were
-  not run in gate-level simulation or for coverage, nor in the configurations before the
-  ECO.
+  not run in gate-level simulation or for coverage.
 - The run `lane_result` can't be part of the sign-off command's mutant check, whose
   flattened design has no lane ports to force, and that check's draw held no mutant of
   the result check. Four faults of it kept in `tests/cases/whitebox` stand in, and the
-  bench fails each. The netlist run of `lane_result` is the project's own script, at zero
-  delay. The run does not reach events near a trailer closed early, in a frame dropped
-  whole or across a reset, nor forces on two lanes at once (verification notes, section
-  Known misses).
+  bench fails each. The run does not reach events near a trailer closed early, in a
+  frame dropped whole or across a reset, nor forces on two lanes at once (verification
+  notes, section Known misses). No bench run sets flag 3 shortly before a reset.
+- The netlist runs (`scripts/netlist_bench.sh`) were written for ECO 2's metal-only
+  change and run at `f3d8447`; release 1.5's routed netlists were not run in them. The
+  sign-off command's `gatesim` runs the bench on both levels' netlists.
 - The FIFO's read and write slices share one clock gate each across the row of SRAMs,
-  so a slice is not on its SRAM's clock branch (review O5); the read paths keep about
-  1 ns of setup slack, read at every stage, rather than by construction.
+  so a slice is not on its SRAM's clock branch (review O5); the read paths keep their
+  setup slack, read at every stage, rather than by construction.
 - The output stage stands 0.5 to 0.9 mm from the east pins, not within the planned
   0.5 mm (review O6); `out_ready` keeps its slack.
-- Four targets of release 1.4 are missed and listed in `signoff/pending`: lane power
-  (16.02 mW against 15.94), the top alone (12.46 against 12.31), the block (76.53
-  against 76.1) and lane setup at sign-off (0.751 ns against 0.78). The causes are in
-  the clock trees and in the lane's `u_mean` read path (runs/31).
-- The bench, locked for release 1.4, knows only the design's clock gates in its
-  white-box table; the netlist runs give the spare gates a model name of their own
-  (`signoff/pending`, row `tb-whitebox-spare-gates`). No bench run sets flag 3 shortly
-  before a reset.
-- The metal-only stage has been run on the top only (a trial and ECO 2), never on a
-  lane.
+- The metal-only stage has been run on the top only (a trial and ECO 2, at release 1.3
+  and 1.4), never on a lane or on release 1.5's layouts.
+- The memory control check reads the RTL, not the netlist, and no simulation with the
+  memory models' timing checks drops `rst_n` during a write.
 
 The top's DRC reads each lane as a black box; each lane's own run covers its inside.
 A release of over 10,000 cells leaves out the kit's extra DRC rules, so `make signoff`
@@ -224,26 +247,26 @@ kit's, runs/16). The port budgets are given against the register whose clock arr
 which the sign-off command's SDC helper picks on each layout, so a port's slack can move
 by some tens of picoseconds between states with no change to its path (the flat hold at
 `pix_data[58]`, runs/29). The IR figures feed each net over all its pin shapes as ideal sources,
-not at the chip's feed points. The sign-off records of the tops after each ECO come from
-runs of seven and eight checks, since a record can't be written in a release run; the
-other three come from whole runs without `--release`.
+not at the chip's feed points. The top's sign-off record comes from a whole run without
+`--release`, since a record can't be written in a release run. The top's global routing
+closes with little room at the slot's corners, and small changes of placement move the
+edge that overflows (runs/33).
 
 ## Use
 
 The test command, which CI runs, is `make test`. It needs the sign-off command
 `signoff`, which is the project's sign-off, with Verilator, Yosys and OpenROAD, and
 the tools named in [tools/README.rst](tools/README.rst). `make final` builds both
-levels to GDS and views, `make eco-lane eco-views eco-top` the ECO lane and the top
-after ECO 1, `make eco2-top` the top after ECO 2, `make handoff` the hand-off folder, and `make signoff` rebuilds everything
-and runs the sign-off command on the five configurations with `--release`, the kit's
+levels to GDS and views, `make handoff` the hand-off folder, and `make signoff` rebuilds
+everything and runs the sign-off command on both levels with `--release`, the kit's
 extra DRC rules and the white-box benches in runs of their own, and the project's own
-checks; it took 162 minutes in the release 1.4 run (runs/32) at 7 cores for the
-whole runs and 3 for each run beside them. `make metal-only METAL_CHANGE=FILE` makes a
-metal-only change on a routed level (integration notes, section Metal-only changes). `make integration-figures` then writes the integration
-notes' remaining figures from that build.
-`make rtl-freeze` holds the released RTL and the RTL of the earlier states to their
-frozen lists.
-Only `SIGNOFF PASS` from that command counts as signed off.
+checks; it runs the whole runs at 7 cores and each run beside them at 3. `make bench` runs the bench with its
+white-box checks, `make memory-controls` the memory control check and `make
+release14-bad` both on release 1.4's RTL. `make metal-only METAL_CHANGE=FILE` makes a
+metal-only change on a routed level (integration notes, section Metal-only changes).
+`make integration-figures` then writes the integration notes' remaining figures from
+that build. `make rtl-freeze` holds `rtl/` to its frozen list. Only `SIGNOFF PASS` from
+that command counts as signed off.
 
 | Folder | Contents |
 |---|---|
@@ -254,7 +277,7 @@ Only `SIGNOFF PASS` from that command counts as signed off.
 | `tools/` | tool commands, synthesis script, equivalence script |
 | `scripts/` | test command and the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `eco/` | both ECOs' patches and notes, ECO 2's change file, the frozen lists of the earlier states' RTL |
-| `mk/` | make targets of the ECOs, the flat checks, the hand-off and the metal-only change |
+| `eco/` | both ECOs' patches, notes, change file and configurations, which run at `f3d8447` |
+| `mk/` | make targets of the flat checks, the hand-off, the metal-only change and the release checks; the ECOs' targets, which run at `f3d8447` |
 | `doc/` | specification, plan, review table, verification and integration notes |
 | `runs/` | run table and records |
