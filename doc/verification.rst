@@ -53,7 +53,9 @@ Run                         What it drives
                             frame, lane skews up to 3 cycles and every kind of packet
                             error, including a full queue and an occupied holder.
 ``ready``                   Random ``out_ready``, with every beat checked once and in
-                            order.
+                            order, then two frames at the minimum spacing: a stall of
+                            six cycles late in the first meets the second's header,
+                            and lane 1's delay shrinks from 4 to 0 past a valid word.
 ``overflow``                ``out_ready`` low for 1,000 cycles in mid-frame: a closing
                             trailer, a frame dropped whole, and a readback waiting on
                             a full FIFO.
@@ -63,9 +65,10 @@ Run                         What it drives
                             12, 13 and 40 after dark frames) and against the next
                             fetch, readbacks and status in minimum gaps, unused fields
                             inside a frame, and a full queue that waits past a start.
-``reset``                   Reset alone, in mid-frame, in mid-packet and under
-                            back-pressure, with the clock stopped, with ``test_mode``
-                            high, with random pins, and from a random start state.
+``reset``                   Reset alone, in mid-frame, in mid-packet, under
+                            back-pressure and during an error chain readout, with the
+                            clock stopped, with ``test_mode`` high, with random pins,
+                            and from a random start state.
 ``random`` (seeds 1, 2, 18) Random frames, skews, missing words, register writes and
                             reads. Seed 2 adds random back-pressure, and seed 18
                             closes three frames early and drops its last frame whole.
@@ -319,29 +322,23 @@ Surviving mutants
 -----------------
 
 The sign-off mutant check injects one fault at a time into the RTL and runs the bench.
-Its last whole runs left eleven survivors (numbers from those runs' draws), none of
-which changes the top's outputs. The white-box checks were then added, and the
-mutant check was run again on both released configurations, once with the
-configurations as they stand and once with the white-box bench added as their extra
-bench (``top`` = ``pce_tb``, the twelve runs, and ``frame_access`` at the lane level).
+In the release 1.5 run it ran in each whole run with the sign-off bench, and in a run of
+its own with the white-box bench added as the configuration's extra bench (``top`` =
+``pce_tb``, the runs of ``tb/run.sh`` but ``lane_result``, and ``frame_access`` at the
+lane level). Survivor numbers are those of that run's draw:
 
-================================ ============= ============= ===================
+================================ ============= ============= =======================
 Configuration                    all           control       survivors
-================================ ============= ============= ===================
-top, sign-off bench alone        29 of 30      17 of 20      17, 92, 100, 111
-top, with the white-box bench    30 of 30      17 of 20      92, 100, 111
-lane, sign-off bench alone       27 of 30      16 of 20      2, 9, 10, 103 to 106
+================================ ============= ============= =======================
+top, sign-off bench alone        29 of 30      17 of 20      19, 92, 101, 102
+top, with the white-box bench    30 of 30      17 of 20      92, 101, 102
+lane, sign-off bench alone       27 of 30      17 of 20      2, 9, 10, 103, 104, 105
 lane, with the white-box bench   30 of 30      20 of 20      none
-================================ ============= ============= ===================
+================================ ============= ============= =======================
 
-The runs were ``signoff run signoff/pce_top_eco.toml --only mutants`` and the same for
-the lane, and the same commands on copies of both configurations with the extra
-bench. The bars are 26 of 30 and 14 of 20. At a release only the sign-off bench counts,
-which gives the first and third rows.
-
-These are the runs of release 1.2. On ``pce_top_eco2`` with its extra bench the mutant
-check caught 29 of 30 and 17 of 20 by the sign-off bench alone and kept the same three
-survivors, 92, 100 and 111 (runs/27). Its draw held no mutant of the result check.
+The bars are 26 of 30 and 14 of 20. At a release only the sign-off bench counts, which
+gives the first and third rows. The white-box checks kill the faults below; release
+1.2's table of them, from that release's draw, stays at its commit.
 
 ========= ===== =================================================== ================================
 Level     No.   Fault                                               Killed by

@@ -731,6 +731,10 @@ package pce_stimulus_pkg;
             int starts[$];
             int position;
             int length;
+            int skew_early[LANES] = '{0, -2, 0, 0};
+            int skew_late[LANES] = '{0, 2, 0, 0};
+            int first;
+            int second;
             generate_codes = 0;
             cursor = 4;
             cursor = put_load_all(cursor, 0, 1);
@@ -746,6 +750,17 @@ package pce_stimulus_pkg;
                 put_ready(position, length, random_below(100) < 70);
                 position += length;
             end
+
+            // Two frames at the minimum spacing. A stall of six cycles late in the first leaves a
+            // backlog that meets the second's header, and lane 1's delay shrinks from 4 to 0 at the
+            // second, past a valid word of lane 1 just before its start.
+            cursor += 40;
+            first = cursor;
+            cursor = put_frame(first, skew_early) + 8;
+            second = cursor;
+            cursor = put_frame(second, skew_late) + 40;
+            put_ready(first + 400, 6, 0);
+            put_word(second - 1, 1, 16'h0201, 0);
         endfunction
 
         // FIFO overflow mid-frame, a frame dropped whole, and a readback waiting on a full FIFO
@@ -930,6 +945,15 @@ package pce_stimulus_pkg;
                     for (int l = 0; l < LANES; l++) clear_word(i, l);
                 cursor = put_plain_frame(start + 160) + 40;
             end
+
+            // reset between the second and third shift of an error chain readout, then a frame
+            // with a missing word in every lane, whose flags must reach its trailer
+            start = cursor;
+            void'(put_plain_frame(start));
+            put_reset(start + 530, 2, 0);
+            start = start + 540;
+            cursor = put_plain_frame(start) + 40;
+            for (int l = 0; l < LANES; l++) clear_word(start + 100 + l, l);
 
             // random pins during reset and in the two slots before the first one taken
             at = cursor;
