@@ -330,40 +330,36 @@ lane level). Survivor numbers are those of that run's draw:
 ================================ ============= ============= =======================
 Configuration                    all           control       survivors
 ================================ ============= ============= =======================
-top, sign-off bench alone        29 of 30      17 of 20      19, 92, 101, 102
-top, with the white-box bench    30 of 30      17 of 20      92, 101, 102
+top, sign-off bench alone        29 of 30      18 of 20      19, 92, 101
+top, with the white-box bench    30 of 30      18 of 20      92, 101
 lane, sign-off bench alone       27 of 30      17 of 20      2, 9, 10, 103, 104, 105
 lane, with the white-box bench   30 of 30      20 of 20      none
 ================================ ============= ============= =======================
 
 The bars are 26 of 30 and 14 of 20. At a release only the sign-off bench counts, which
-gives the first and third rows. The white-box checks kill the faults below; release
-1.2's table of them, from that release's draw, stays at its commit.
+gives the first and third rows. The first release run of release 1.5 also kept the
+top's 102 (``u_lane0.u_err_chain.shift_count`` without reset, which a reset in the
+middle of a readout leaves at its count), which the ``reset`` run now kills with a reset
+between the second and third shift of a readout.
 
-========= ===== =================================================== ================================
-Level     No.   Fault                                               Killed by
-========= ===== =================================================== ================================
-top       17    ``lane_discretize``'s clock gate of ``u_lane1``     clock gates: the pipeline gate
-                held open                                           is open between frames
-lane      2     ``u_const_a`` read whenever ``cfg_addr`` holds      memory schedule: reads that no
-                field 0 to 3                                        slot or access asks for
-lane      9     ``err_flag`` inverted                               lane ports: ``err_flag`` after a
-                                                                    readout's first shift
-lane      10    ``u_const_a``'s read enable high during writes      memory pins: read in a write
-lane      103   ``const_a_enable`` without reset                    memory schedule: enabled in a
-                                                                    reset
-lane      104   every ``u_var`` write also reads ``u_var``          memory pins: read and write of
-                                                                    one address in a cycle
-lane      105   every configuration access reads ``u_const_a``      memory schedule
-lane      106   a ``u_const_b`` write loads the constant read       clock gates: read registers open
-                registers                                           without a read
-========= ===== =================================================== ================================
+With the white-box bench each of the faults below fails the run ``config``. That run
+does not record which white-box rule it broke first.
 
-With the white-box bench the lane's draw also kept its mutant 1 (``u_var``'s enable
-stuck high with no read), which the memory pin rule kills and which the sign-off bench
-alone sets aside.
+========= ===== ==============================================================
+Level     No.   Fault
+========= ===== ==============================================================
+top       19    ``u_lane1``'s ``lane_discretize`` clock gate sees the constant
+                fetch busy at all times
+lane      2     ``u_const_a`` enabled whenever the address selects it, without
+                an access
+lane      9     ``err_flag`` inverted
+lane      10    ``u_const_a``'s read enable high during writes
+lane      103   ``u_var`` read on configuration writes as well as reads
+lane      104   ``u_const_a`` enabled on every configuration access
+lane      105   a ``u_const_b`` write counts as a constant read
+========= ===== ==============================================================
 
-Three faults of the top's draw still survive. They stay here as misses.
+Two faults of the top's draw still survive. They stay here as misses.
 
 .. list-table::
    :header-rows: 1
@@ -383,21 +379,13 @@ Three faults of the top's draw still survive. They stay here as misses.
        are inside the lane and none of the white-box watchers sees them. The array's
        clock gate is the pipeline gate, whose enable does not change.
    * - top
-     - 100
+     - 101
      - ``top_packer``: ``w_last`` has no reset
      - Only with ``test_mode`` high and the clock stopped through the reset can a stale
        1 pass, and then it reaches ``out_last`` for one cycle while ``out_valid`` is
        low, which the specification leaves undefined. The four-state check in test mode
        finds it (``tests/cases/four_state/w_last_no_reset.patch``), but the mutant check
        runs only the bench.
-   * - top
-     - 111
-     - ``lane_regs``: ``is_memory`` of ``u_lane0`` stuck at 0, so the lane never
-       drops a memory access
-     - The top never presents such an access, and the top's mutant netlist holds the
-       lanes flattened into the top, so the ``frame_access`` run cannot present one at
-       a lane port there. The same fault in the lane is killed by ``frame_access``
-       (``tests/cases/whitebox/lane_keeps_frame_access.patch``).
 
 Known misses
 ------------

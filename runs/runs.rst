@@ -129,6 +129,11 @@ Run                                Date       Level Stage reached          WNS, 
 33, top, setup margin 0.8          2026-12-26 top   GDS, power and slack   0.835    0        0.112    0        0        367,247
 33, top, route hold 0.13, kept     2026-12-26 top   GDS, power and slack   0.837    0        0.137    0        0        not kept
 33, top sign-off, setup margin 0.8 2026-12-26 top   SIGNOFF PASS           0.835    0        0.112    0        0        367,250
+34, first run, pce_lane            2026-12-26 lane  SIGNOFF PASS (release) 0.905    0        0.100    0        0        276,801
+34, first run, pce_top             2026-12-26 top   SIGNOFF PASS (release) 0.837    0        0.137    0        0        370,335
+34, release 1.5, pce_lane          2026-12-26 lane  SIGNOFF PASS (release) 0.905    0        0.100    0        0        276,801
+34, release 1.5, pce_top           2026-12-26 top   SIGNOFF PASS (release) 0.837    0        0.137    0        0        370,335
+34, release 1.5, flat              2026-12-26 both  flat timing, IR sum    0.703    0        0.084    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -211,6 +216,9 @@ Sources of the figures:
   the floorplan check; the lane's whole run in ``build/signoff/pce_lane`` of the working
   tree. Cell areas of the tops are the floorplan check's, with spare cells, where it
   ran to the end.
+- Run 34 (release 1.5): the clones' two ``build/signoff/*/report.json`` and the flat
+  reports in ``build/flat``, with the kit's extra DRC rules in runs of their own; make
+  exited with status 0 in both runs.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

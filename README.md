@@ -19,12 +19,12 @@ outside the build and CI, and run at commit `f3d8447` (release 1.4), where make 
 built the earlier states from them (`eco/README.rst`). The picture shows the top's
 cells with its spare groups outlined.
 
-The latest release is 1.5: release 1.4 with three RTL faults mended and both levels laid
-out again.
+The latest release is 1.5 (commit `3147db0`): release 1.4 with three RTL faults mended and
+both levels laid out again.
 
 ## Release 1.5
 
-Release 1.5 mends three faults of release 1.4's RTL against the
+Release 1.5 is commit `3147db0`. It mends three faults of release 1.4's RTL against the
 interface specification, each with a bench run or check that fails on release 1.4's RTL
 and passes now (`make release14-bad`, in CI; verification notes, section Release 1.4's
 RTL):
@@ -48,7 +48,60 @@ keeps its outline, pins, FIFO row and spare groups' number and content; it is pl
 density of 0.50 and global routing keeps less of each layer in reserve, since the skid
 buffer's entries brought the slot's corners a track over (plan, section Floorplan).
 
-The layouts and their figures before the release run are in runs/33.
+From a clean clone of that commit, with an empty `build/`, one `make signoff` built both
+levels, ran the sign-off command's whole runs with `--release`, one at a time, and then
+every own check, the hand-off and its SDC check, and ended with status 0 after 27
+minutes (runs/34):
+
+    SIGNOFF PASS pce_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pce_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Beside the whole runs, in runs of their own without `--release`: the kit's extra DRC
+rules and the white-box benches with their mutants on both levels. Flat timing, flat
+clock insertion, the IR drop of both levels, the floorplan check (0 cells displaced by the
+groups), the memory control check, the scan shift simulation and the four-state check
+all passed. `make handoff` wrote its 22 files with their manifest at `3147db0`, and `make
+sdc-check` passed all 8 sessions. The layouts' story and the settings that were tried are
+in runs/33. Commits after `3147db0` change only documents and run records.
+
+| Target of release 1.4 | 1.4 (runs/32) | Target | 1.5 (runs/34) |
+|---|---|---|---|
+| power, block, typical, workload | 76.53 mW | at most 76.1 mW | 76.56 mW, missed, 0.03 mW over 1.4 |
+| power, lane | 16.02 mW | at most 15.94 mW | 15.99 mW, missed |
+| power, top alone (block less four lanes) | 12.46 mW | at most 12.31 mW | 12.60 mW, missed, 0.14 mW over 1.4 |
+| setup slack, lane, sign-off | 0.751 ns | at least 0.78 ns | 0.905 ns, met |
+| setup slack, top, sign-off | 0.754 ns | at least 0.50 ns | 0.837 ns, met |
+| setup slack, flat, slow | 0.630 ns | at least 0.30 ns | 0.703 ns, met |
+| spare cells, lane / top | 450 / 425 | 450 / 425 | 450 / 425, met |
+
+Not every figure is as good as in release 1.4. Worse are the block's power (76.56
+against 76.53 mW) and the top alone (12.60 against 12.46 mW), the block's flat clock
+insertion (2.593 against 2.389 ns at slow, limit 5.1 ns), the flat skew at fast (0.137
+against 0.118 ns), the lane's spare reach (193.7 against 190.8 um, limit 200 um) and the
+top's branch coverage by the sign-off bench (99.5 against 99.7%). The top's power breakdown (runs/33) puts its growth in the clock tree (0.19 mW)
+and the registers (0.07 mW), with 213 more flops; how much of the tree's growth those
+flops cause was not traced.
+
+The figures below are of that run. Sign-off and flat figures use the sign-off command's
+extraction; power is at the typical corner on the bench workload.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock, `func`, setup | 8.695 ns | slack lane +0.905, top +0.837 ns (sign-off); flat +0.703 ns, from the FIFO's read address to `dout_last` | runs/34 |
+| Hold, fast | 0 ns | lane +0.100, top +0.137 ns (sign-off); flat +0.084 ns | runs/34 |
+| Clock, `shift` | 40 ns | flat setup slack +17.80 ns | runs/34 |
+| Insertion delay, block | 5.1 ns | 2.593 ns (slow, flat) | runs/34 |
+| Insertion delay, lane | 2.7 ns | 1.325 to 1.347 ns (slow, flat) | runs/34 |
+| Skew, all sinks | 0.8 ns | 0.237 ns (slow, flat) | runs/34 |
+| Outline goals | 1,554,000 / 10,305,800 um²; own goal 8,378,781 um² | lane 1,553,910 um², top 8,378,780 um² (goals check) | runs/34 |
+| Lane utilization | 52% (floorplan check 48 to 56%) | 53.8%, spare cells included | runs/34 |
+| Latency | 40 cycles | 37 | bench `workload`, runs/34 |
+| Frame period at full rate | 520 cycles | 520 | bench `workload`, runs/34 |
+| Static IR drop, both levels | 3% | 0.0568% VDD, 0.0578% VSS (lane worst plus top at the lane's pins) | runs/34 |
+| Power | no limit set | 15.99 mW a lane, 76.56 mW the block, 12.60 mW the top alone | runs/34 |
+| Scan chains | under 1,000 flops | 621 to 623 a lane chain, 865 or 866 in the top (13,423 flops) | scan shift simulation, runs/34 |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels | runs/34 |
+| Spare cells | 450 a lane, 425 top | 450 and 425, reach 193.7 um (lane, limit 200) and 336.7 um (top, limit 400) | floorplan check, runs/34 |
 
 ## Release 1.4
 
@@ -108,29 +161,7 @@ branches, and the top's tree builder chose skew on purpose. The lane's worst pat
 `u_mean`, whose clock arrives 0.15 ns after its capture register's. The spare cells'
 own share fell from 0.505 mW a lane to 0.094 mW, within the plan's 8 uW a group (an estimate by sink count).
 
-The figures below are of that run, for the released state (the ECO lane and the top
-after ECO 2), unless a row says otherwise. Sign-off and flat figures use the sign-off
-command's extraction; power is at the typical corner on the bench workload.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock, `func`, setup | 8.695 ns | slack lane +0.751, top +0.754 ns (sign-off); flat +0.630 ns, inside the configuration loader | runs/32 |
-| Hold, fast | 0 ns | lane +0.095, top +0.126 ns (sign-off); flat +0.083 ns | runs/32 |
-| Clock, `shift` | 40 ns | flat setup slack +17.06 ns | runs/32 |
-| Insertion delay, block | 5.1 ns | 2.389 ns (slow, flat) | runs/32 |
-| Insertion delay, lane | 2.7 ns | 1.342 to 1.352 ns (slow, flat) | runs/32 |
-| Skew, all sinks | 0.8 ns | 0.281 ns (slow, flat) | runs/32 |
-| Outline goals | 1,554,000 / 10,305,800 um²; own goal 8,378,781 um² | lane 1,553,910 um², top 8,378,780 um² (goals check, all five runs) | runs/32 |
-| Lane utilization | 52% (floorplan check 48 to 56%) | 53.3%, spare cells included | runs/32 |
-| Latency | 40 cycles | 37 | bench `workload`, runs/32 |
-| Frame period at full rate | 520 cycles | 520 | bench `workload`, runs/32 |
-| Static IR drop, both levels | 3% | 0.0711% VDD, 0.0641% VSS (lane worst plus top at the lane's pins; 0.0576% and 0.0633% in 1.3) | runs/32 |
-| Power | no limit set | 16.02 mW a lane, 76.53 mW the block, 12.46 mW the top alone | runs/32 |
-| Spare cells' own power | 8 uW a group (plan) | 0.094 mW a lane (18 groups), 0.212 mW in the top after ECO 2, both estimates by sink count (runs/32) | `make power-breakdown` |
-| Scan chains | under 1,000 flops | 621 to 623 a lane chain, 810 to 813 in the top (13,209 flops, 267 of them spares, one used by ECO 2) | scan shift simulation, runs/32 |
-| DRC, LVS | clean | 0 markers and LVS clean at both levels in all five configurations | runs/32 |
-| Metal-only change | no cell added, base layers frozen | 0 cells added, removed, resized or moved; 53 nets rerouted; 18 spare cells used | `frozen` check and floorplan check, runs/32 |
-| Spare cells | 450 a lane, 425 top | 450 and 425, reach 190.8 um (lane, limit 200) and 372.3 um (top, limit 400) | floorplan check, runs/32 |
+Release 1.4's figures at its sign-off are in runs/32.
 
 ## Release 1.3
 
@@ -204,14 +235,18 @@ same layout gives the same bytes.
 
 Open:
 
-- Three figures end worse than release 1.4 states them: the top alone takes 12.59 mW
-  (12.46 in 1.4), the block 76.55 mW (76.53) and the top's hold slack at sign-off is
-  0.112 ns (0.126). The skid buffer's fifth entry and the packer's bypass register add
-  213 flops to the top, and its clock tree takes 0.18 mW more (runs/33).
+- Some figures end worse than release 1.4 states them (section Release 1.5): the top
+  alone takes 12.60 mW (12.46) and the block 76.56 mW (76.53), the block's flat clock
+  insertion is 2.593 ns (2.389), the flat skew at fast 0.137 ns (0.118), the lane's spare
+  reach 193.7 um (190.8), and the sign-off bench reaches 99.5% of the top's branches
+  (99.7). The arm left is the FIFO head multiplexer's choice of a memory beat that goes
+  straight to the output register, which no run reaches. We think that beats ahead of a
+  memory beat always still stand in the skid buffer when it arrives, but this is not
+  proved.
 - Three targets of release 1.4 stay missed and listed in `signoff/pending`: lane power
-  (15.99 mW against 15.94), the top alone (12.59 against 12.31) and the block (76.55
+  (15.99 mW against 15.94), the top alone (12.60 against 12.31) and the block (76.56
   against 76.1). Lane setup at sign-off (0.905 ns against 0.78) is now met.
-- Three mutants survive the white-box checks and stay listed as misses (verification
+- Two mutants survive the white-box checks and stay listed as misses (verification
   notes, section Surviving mutants). The white-box checks run as an extra bench, which a
   release run does not count (`make signoff` runs them in runs of their own), and were
   not run in gate-level simulation or for coverage.
@@ -260,7 +295,8 @@ the tools named in [tools/README.rst](tools/README.rst). `make final` builds bot
 levels to GDS and views, `make handoff` the hand-off folder, and `make signoff` rebuilds
 everything and runs the sign-off command on both levels with `--release`, the kit's
 extra DRC rules and the white-box benches in runs of their own, and the project's own
-checks; it runs the whole runs at 7 cores and each run beside them at 3. `make bench` runs the bench with its
+checks; it took 27 minutes in the release 1.5 run (runs/34) at 7 cores for the whole runs
+and 3 for each run beside them. `make bench` runs the bench with its
 white-box checks, `make memory-controls` the memory control check and `make
 release14-bad` both on release 1.4's RTL. `make metal-only METAL_CHANGE=FILE` makes a
 metal-only change on a routed level (integration notes, section Metal-only changes).
