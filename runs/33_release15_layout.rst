@@ -142,5 +142,20 @@ and ``bypass_low`` add 213 flops, and the tree feeds them; the FIFO memories are
 written less, since more beats bypass them.
 
 What is worse than in release 1.4: the top alone (12.60 against 12.46 mW) and the block
-(76.56 against 76.53 mW). Every top above was one run; none was repeated at another
+(76.56 against 76.53 mW). The synthesized top has 1,083 registers on the free-running
+clock against 1,062 in release 1.4, and 2,329 behind design clock gates against 2,136,
+so the new registers alone explain little of the tree's 0.19 mW. A density of 0.50
+spreads the spine's cells, so after the release runs (runs/34) we placed the kept top at
+0.55 and 0.52 once each. Both routed, and neither saved power:
+
+======== ========= ========= ======== ========== ===========
+Density  Block, mW Setup, ns Hold, ns Reach, um  Tree, mW
+======== ========= ========= ======== ========== ===========
+0.50     76.560    0.837     0.137    336.7      3.921 (747)
+0.52     76.600    0.610     0.106    382.1      3.961 (839)
+0.55     76.784    0.915     0.127    384.3      4.047 (837)
+======== ========= ========= ======== ========== ===========
+
+The tree's power moved between 3.9 and 4.5 mW from one placement to the next, and we
+found no setting that moves it by cause. Every top above was one run; none was repeated at another
 thread count.

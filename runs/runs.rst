@@ -134,6 +134,8 @@ Run                                Date       Level Stage reached          WNS, 
 34, release 1.5, pce_lane          2026-12-26 lane  SIGNOFF PASS (release) 0.905    0        0.100    0        0        276,801
 34, release 1.5, pce_top           2026-12-26 top   SIGNOFF PASS (release) 0.837    0        0.137    0        0        370,335
 34, release 1.5, flat              2026-12-26 both  flat timing, IR sum    0.703    0        0.084    –        –        –
+33, top at density 0.52            2026-12-26 top   GDS, power and slack   0.610    0        0.106    0        0        not kept
+33, top at density 0.55            2026-12-26 top   GDS, power and slack   0.915    0        0.127    0        0        not kept
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
