@@ -263,7 +263,7 @@ runs time ``func`` and ``shift`` with those pins held.
 
 Inside the block, the top with its four lanes timed flat on the sign-off runs' netlists
 and SPEF (``make flat-timing``, ``make flat-timing-eco`` and ``make flat-timing-eco2``
-in the release run, reports ``build/flat/flat_timing_<mode>_<corner>.txt``,
+in the release 1.3 run, at its commit, reports ``build/flat/flat_timing_<mode>_<corner>.txt``,
 ``build/flat_eco/`` and ``build/flat_eco2/``) has these worst slacks before ECO 1 (release
 1.3 run, runs/29):
 
@@ -539,8 +539,8 @@ passes the clock from the end of reset on. ``GATE`` must never go to a tie net: 
 tie-high enable would pass the clock during reset, and the tie nets are ``dont_touch``.
 The floorplan check's item ``spare use`` holds every opened group to this rule.
 
-ECO 2 was made this way, up to release 1.4. At commit ``f3d8447``, ``make eco2-top`` runs the change file ``eco/lane_result.tcl``
-on the released top's ``build/pce_top/12_final.odb`` with the ECO lane's views and writes
+ECO 2 was made this way up to release 1.4. At commit ``f3d8447``, ``make eco2-top``
+runs the change file ``eco/lane_result.tcl`` on the released top's ``build/pce_top/12_final.odb`` with the ECO lane's views and writes
 ``build/pce_top_eco2``. The stage made 94 edits and routed 43 nets again, with an empty
 router violation report (``build/pce_top_eco2/reports/metal_only.txt`` and
 ``metal_only_route_drc.rpt``, runs/27). The sign-off configuration ``pce_top_eco2`` starts
