@@ -18,6 +18,7 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_repair_margin 0.8
 # Hold margin of the repair on the routed design; 0.1 ns covers the difference between its extraction and sign-off's
 set hold_repair_margin 0.1
+set route_setup_margin 0.0
 set grid_layers {Metal1 Metal5 TopMetal1}
 set supply_pin_layer TopMetal1
 

@@ -37,6 +37,10 @@ set setup_repair_margin 0.8
 # Hold margin of the repair on the routed design. At 0.1 ns the top kept 0.112 ns at sign-off, on paths into the
 # lanes' ports. The global route's repair stays at 0.1 ns, since more there left a routing edge over.
 set hold_repair_margin 0.13
+# Setup slack that the repair on the routed design aims at. The global route stage's hold repair, on estimated
+# clock wires, delays out_ready for the east end's registers by more than the extracted wires need. Without
+# this margin the paths from out_ready to the skid pointers kept 0.75 ns at sign-off.
+set route_setup_margin 0.75
 set grid_layers {Metal1 TopMetal1 TopMetal2}
 set supply_pin_layer TopMetal2
 
