@@ -56,6 +56,10 @@ Run                         What it drives
                             order, then two frames at the minimum spacing: a stall of
                             six cycles late in the first meets the second's header,
                             and lane 1's delay shrinks from 4 to 0 past a valid word.
+                            Last, a stall of four cycles in a frame from an empty
+                            FIFO, after which the frame's beats go through the
+                            memories and from the read register straight to the
+                            output register, the trailer among them.
 ``overflow``                ``out_ready`` low for 1,000 cycles in mid-frame: a closing
                             trailer, a frame dropped whole, and a readback waiting on
                             a full FIFO.

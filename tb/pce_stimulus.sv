@@ -735,6 +735,7 @@ package pce_stimulus_pkg;
             int skew_late[LANES] = '{0, 2, 0, 0};
             int first;
             int second;
+            int third;
             generate_codes = 0;
             cursor = 4;
             cursor = put_load_all(cursor, 0, 1);
@@ -761,6 +762,14 @@ package pce_stimulus_pkg;
             cursor = put_frame(second, skew_late) + 40;
             put_ready(first + 400, 6, 0);
             put_word(second - 1, 1, 16'h0201, 0);
+
+            // A stall of four cycles in a frame from an empty FIFO. The beat that arrives as the
+            // skid buffer fills to four goes to the memories, and from then on each beat of the
+            // frame, the trailer too, is at the skid head as it leaves the read register, so it
+            // goes straight to the output register.
+            third = cursor;
+            cursor = put_plain_frame(third) + 40;
+            put_ready(third + 200, 4, 0);
         endfunction
 
         // FIFO overflow mid-frame, a frame dropped whole, and a readback waiting on a full FIFO
