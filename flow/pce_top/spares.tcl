@@ -30,3 +30,6 @@ foreach x [list [expr {$slot_x0 + $fifo_halo}] [expr {$slot_x1 - $fifo_halo}]] {
 # stands there, and a group there overflowed global routing in the first spare layout.
 lappend spare_keepouts [list [expr {$centre_x - $lane_channel / 2 - 700.0}] $spine_bottom \
     [expr {$slot_x0 + $fifo_halo}] [expr {$fifo_y - $fifo_halo}]]
+# The east end is dense, and at a margin of 25 um the placer filled the rows round group g14, which then
+# settled 260 um from its anchor
+set spare_margin 40.0
