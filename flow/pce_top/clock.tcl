@@ -17,8 +17,8 @@ foreach gate [[ord::get_db_block] getInsts] {
 detailed_placement
 
 sram_branches $macro_masters sg13g2_buf_8 0
-# The leaves aim at 1.5 times the libraries' slew, as in the lane
-clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_ARGS) -max_skew 0 -load_ratio 0.9
+# Balanced, with the leaves' slew aim of the lane
+clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_ARGS)
 
 # Shared trunk
 # Every sink's latency includes the 2 mm from the west port to the tree's first branch, so the trunk's cells
