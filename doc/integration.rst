@@ -458,32 +458,34 @@ holds every later layout of the level to it.
 ============ ====================== ============ ======================
 Lane group   Corner, um             Top group    Corner, um
 ============ ====================== ============ ======================
-``g00``      363.84, 370.44         ``g00``      201.12, 1,047.06
-``g01``      411.36, 207.90         ``g01``      586.56, 858.06
-``g02``      531.84, 64.26          ``g02``      611.52, 1,194.48
-``g03``      510.24, 498.96         ``g03``      826.56, 854.28
-``g04``      616.80, 86.94          ``g04``      1,284.96, 854.28
-``g05``      602.40, 306.18         ``g05``      1,164.48, 1,209.60
-``g06``      760.32, 90.72          ``g06``      1,582.08, 1,205.82
-``g07``      730.08, 487.62         ``g07``      1,857.12, 907.20
-``g08``      819.36, 332.64         ``g08``      1,860.96, 1,145.34
-``g09``      917.76, 404.46         ``g09``      1,925.28, 926.10
-``g10``      941.76, 529.20         ``g10``      2,087.52, 1,213.38
-``g11``      952.80, 230.58         ``g11``      2,193.60, 922.32
-``g12``      1,066.08, 359.10       ``g12``      2,473.44, 861.84
-``g13``      1,248.00, 260.82       ``g13``      2,479.20, 1,205.82
-``g14``      1,254.24, 480.06       ``g14``      2,970.72, 907.20
-``g15``      1,473.12, 491.40       ``g15``      3,429.12, 907.20
-``g16``      1,632.00, 325.08       ``g16``      3,819.84, 1,149.12
-``g17``      1,470.72, 355.32
+``g00``      459.36, 521.64         ``g00``      133.92, 876.96
+``g01``      512.16, 109.62         ``g01``      244.80, 1,205.82
+``g02``      404.64, 279.72         ``g02``      610.56, 827.82
+``g03``      605.76, 102.06         ``g03``      448.32, 1,194.48
+``g04``      668.64, 294.84         ``g04``      938.88, 1,175.58
+``g05``      696.00, 517.86         ``g05``      1,092.96, 846.72
+``g06``      748.80, 18.90          ``g06``      1,454.40, 1,186.92
+``g07``      789.12, 347.76         ``g07``      1,787.04, 1,058.40
+``g08``      858.72, 400.68         ``g08``      1,879.20, 873.18
+``g09``      945.60, 219.24         ``g09``      2,060.16, 895.86
+``g10``      952.32, 498.96         ``g10``      2,101.92, 1,126.44
+``g11``      901.44, 404.46         ``g11``      2,665.44, 1,209.60
+``g12``      1,185.12, 427.14       ``g12``      2,584.32, 835.38
+``g13``      1,239.36, 158.76       ``g13``      3,048.96, 903.42
+``g14``      1,376.64, 427.14       ``g14``      3,600.00, 1,198.26
+``g15``      1,581.60, 427.14       ``g15``      3,362.88, 827.82
+``g16``      1,589.28, 446.04       ``g16``      3,822.24, 963.90
+``g17``      1,626.24, 291.06
 ============ ====================== ============ ======================
 
-Every register lies within 190.8 um of a group's centre in the lane and 372.3 um in the
-top, and every group within 44.4 um (lane) and 55.0 um (top) of its nearest register
-(floorplan check on the routed layouts).
+These are the groups of release 1.6. Every register lies within 186.4 um of a group's
+centre in the lane and 357.2 um in the top, and every group within 49.0 um (lane) and
+64.6 um (top) of its nearest register (floorplan check on the routed layouts).
 
-ECO 2 took 18 of the top's spare cells, 16 gates, 1 flop and the flop's clock gate in five
-groups, and left the lanes' spares as they were. The top after ECO 2 has these in use:
+In release 1.4, whose top had its own groups, ECO 2 took 18 of the top's spare cells, 16
+gates, 1 flop and the flop's clock gate in five groups, and left the lanes' spares as they
+were. Since release 1.5, ECO 2 is in the RTL and every spare cell is free. The top after
+ECO 2 of release 1.4 had these in use:
 
 =============================== ======= ======= ===================================================
 Top group                       Used    Free    Cells used

@@ -1359,9 +1359,9 @@ clock port's net and not behind a design clock gate, and finds 18 (lane) or 17 (
 clusters of them by k-means from a farthest-point start. Each cluster's centre is a
 group's anchor, and the groups are named ``g00`` and up from west to east. An anchor then
 moves towards any register, gated or not, that would stand more than a share of the
-reach limit from every group: 0.72 in the lane and 0.75 in the top. The final placement
-and the repairs move registers by some micrometres, and in the lane a share of 0.75 left
-one register 0.1 um beyond the limit. The free-running registers serve as anchors because a
+reach limit from every group, 0.70 at both levels. The final placement and the repairs
+move registers by some micrometres, and in the lane a share of 0.75 left one register
+0.1 um beyond the limit. The free-running registers serve as anchors because a
 group's clock gate is a sink of the free-running tree. Among them it joins a leaf that
 the tree needs anyway, while among gated registers it needs a branch of the always
 toggling tree of its own (runs/31). Each group stands in
@@ -1374,8 +1374,9 @@ the free block of rows nearest its anchor, clear of
   south band beside the west lanes' pin stretch, from 700 um west of the lanes' channel
   to the slot's south-west corner.
 
-The groups are then fixed, with a blockage 25 um wider on every side, and the final
-global placement places every cell again around them. The blockages go, and each group
+The groups are then fixed, with a blockage 25 um wider on every side (40 um in the top,
+whose east end is dense), and the final global placement places every cell again around
+them. The blockages go, and each group
 moves to the nearest block of rows that no placed cell overlaps (within 50 um site by
 site, or within 150 um in steps of four sites). Where the placer has filled every row
 within 150 um, as in the top's south band under the slot, the group looks within 400 um,
@@ -1383,16 +1384,28 @@ the distance that a group may stand from its anchor, and the reach item of the f
 check judges the result. The stage records how many placed cells overlap a group, and
 the count must be 0, so no group pushes a placed cell aside.
 
-Lane clock tree
-~~~~~~~~~~~~~~~
+Clock trees
+~~~~~~~~~~~
 
 With the spare flops off the free-running clock, the lane's tree was still about
 0.6 mW over release 1.1's in every layout, because the tree builder chose skew on purpose
-in most of them and split the gated branches' leaves (runs/31). The lane's tree is
-therefore built balanced (``-max_skew 0``). That took the lane from 16.46 to 16.02 mW at
-the same setup slack, and its mean clock latency from 1.08 to 1.22 ns, which the top's
-tree takes from the lane's timing views. The top keeps the builder's own choice, since
-its registers are balanced to the lanes' pins, 1.3 ns apart.
+in most of them and split the gated branches' leaves (runs/31). Both levels' trees are
+therefore built balanced, with no skew on purpose. That took the lane from 16.46 to 16.02 mW at
+the same setup slack.
+
+The builder's own slew aim at the leaves, 92.5 ps at slow, sized the leaves and the levels
+above them for far sharper edges than the 150 ps that sign-off allows at typical. Both
+trees aim at 1.5 times that, so the register clock pins see about
+140 ps at slow and 85 ps at typical. With smaller buffers the lane's tree takes 2.16 mW
+instead of 2.49, and the lane's mean clock latency falls from 1.25 to 1.14 ns, which the
+top's tree takes from the lane's timing views (runs/35).
+
+In the top, two more steps shorten the tree. Every sink's latency includes the trunk from
+the west port to the tree's first branch, about 2 mm, so its cells take the largest size
+of their kind. The placer leaves a design clock gate by its enable's logic, up to 430 um
+from the centre of its registers, so each gate moves to that centre before the tree is
+built. The lanes' clock pins then stand at about 0.63 ns at slow, and the top's mean
+latency is 1.89 ns, against 2.14 ns in release 1.4.
 
 ECO 2 on the new top
 ~~~~~~~~~~~~~~~~~~~~
