@@ -25,17 +25,19 @@ and passed end to end; the layouts of both levels and the ECO lane in it equal r
 1.2's byte for byte.
 
 Release 1.4 (runs/32, commit ``f3d8447``) rebuilt all five layouts with the spare groups
-placed by the data flow, and the sections Spare cells and Metal-only changes describe it.
+placed by the data flow, and the section Metal-only changes describes it.
 Release 1.5 (runs/34, commit ``3147db0``) lays out both levels from ``rtl/``, with the
-mends of three RTL faults, and the released block is its ``pce_top``. The other figures
-in these notes are still those of releases 1.2 and 1.3 and have not been taken again.
-The release 1.5 run measured, at the pins and for the block: setup slack 0.837 ns at
-sign-off and 0.703 ns flat, flat hold 0.084 ns at fast, clock insertion 2.593 ns at slow
-(1.131 ns at fast) with the lanes at 1.325 to 1.347 ns, skew over all sinks 0.237 ns at
-slow and 0.137 ns at fast, power 76.56 mW at typical on the workload (15.99 mW a lane),
-and an IR drop of both levels of 0.682 mV on VDD and 0.694 mV on VSS. Where those differ
-from the tables below, the release 1.5 figure is the one that holds for the released
-block.
+mends of three RTL faults. Release 1.6 (runs/36, commit ``84a2d34``) keeps that RTL and
+lays out both levels again with new clock trees and spare margins (runs/35), and the
+released block is its ``pce_top``; the section Spare cells gives its groups. The other
+figures in these notes are still those of releases 1.2 and 1.3 and have not been taken
+again. The release 1.6 run measured, at the pins and for the block: setup slack 1.003 ns
+at sign-off and 0.808 ns flat, flat hold 0.093 ns at fast, clock insertion 2.138 ns at
+slow (1.022 ns at fast) with the lanes at 1.275 to 1.280 ns, skew over all sinks
+0.248 ns at slow and 0.129 ns at fast, power 74.49 mW at typical on the workload
+(15.63 mW a lane), and an IR drop of both levels of 0.669 mV on VDD and 0.693 mV on VSS.
+Where those differ from the tables below, the release 1.6 figure is the one that holds
+for the released block.
 
 Hand-off
 --------

@@ -1404,8 +1404,8 @@ In the top, two more steps shorten the tree. Every sink's latency includes the t
 the west port to the tree's first branch, about 2 mm, so its cells take the largest size
 of their kind. The placer leaves a design clock gate by its enable's logic, up to 430 um
 from the centre of its registers, so each gate moves to that centre before the tree is
-built. The lanes' clock pins then stand at about 0.63 ns at slow, and the top's mean
-latency is 1.89 ns, against 2.14 ns in release 1.4.
+built. The lanes' clock pins then stand at 0.75 to 0.77 ns at slow in flat timing, and the
+top's mean latency at sign-off is 1.89 ns, against 2.14 ns in release 1.4 (runs/36).
 
 ECO 2 on the new top
 ~~~~~~~~~~~~~~~~~~~~

@@ -136,6 +136,22 @@ Run                                Date       Level Stage reached          WNS, 
 34, release 1.5, flat              2026-12-26 both  flat timing, IR sum    0.703    0        0.084    –        –        –
 33, top at density 0.52            2026-12-26 top   GDS, power and slack   0.610    0        0.106    0        0        not kept
 33, top at density 0.55            2026-12-26 top   GDS, power and slack   0.915    0        0.127    0        0        not kept
+35, top, new aim, lane of 1.5      2026-12-26 top   GDS, power and slack   0.864    0        0.129    0        0        not kept
+35, lane, new aim, share 0.72      2026-12-26 lane  GDS, power and slack   0.868    0        0.098    0        0        not kept
+35, lane, new aim, share 0.70      2026-12-26 lane  GDS, power and slack   0.967    0        0.108    0        0        279,127
+35, lane whole sign-off, record    2026-12-26 lane  SIGNOFF PASS           0.967    0        0.108    0        0        279,127
+35, top, new aim                   2026-12-26 top   GDS, power and slack   0.752    0        0.127    0        0        not kept
+35, top, route setup 0.75          2026-12-26 top   GDS, power and slack   0.838    0        0.127    0        0        366,530
+35, top sign-off, record           2026-12-26 top   SIGNOFF PASS           0.838    0        0.127    0        0        366,530
+35, top, spare margins 40 um       2026-12-26 top   GDS, power and slack   1.008    0        0.126    0        0        not kept
+35, top, trunk at largest size     2026-12-26 top   GDS, power and slack   1.019    0        0.128    0        0        not kept
+35, top, gates moved, kept         2026-12-26 top   GDS, power and slack   1.003    0        0.130    0        0        368,583
+35, top, aim 1.25 times            2026-12-26 top   GDS, power and slack   0.923    0        0.119    0        0        not kept
+35, top, libraries' aim            2026-12-26 top   global route (failed)  –        –        –        1        –        –
+35, top whole sign-off, record     2026-12-26 top   SIGNOFF PASS           1.003    0        0.130    0        0        368,583
+36, release 1.6, pce_lane          2026-12-26 lane  SIGNOFF PASS (release) 0.967    0        0.108    0        0        279,127
+36, release 1.6, pce_top           2026-12-26 top   SIGNOFF PASS (release) 1.003    0        0.130    0        0        368,583
+36, release 1.6, flat              2026-12-26 both  flat timing, IR sum    0.808    0        0.093    –        –        –
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
@@ -221,6 +237,13 @@ Sources of the figures:
 - Run 34 (release 1.5): the clones' two ``build/signoff/*/report.json`` and the flat
   reports in ``build/flat``, with the kit's extra DRC rules in runs of their own; make
   exited with status 0 in both runs.
+- Run 35 (release 1.6 layouts): the flow's reports of each layout in scratch trees
+  outside the checkout, the sign-off runs with ``--only power,slack,clocks`` beside them
+  and the floorplan check; the whole runs with ``--record`` in ``build/signoff`` of the
+  working tree. The first top record was replaced by the kept top's.
+- Run 36 (release 1.6): the clone's two ``build/signoff/*/report.json`` and the flat
+  reports in ``build/flat``, with the kit's extra DRC rules in runs of their own; make
+  exited with status 0.
 - The strict antenna deck: its report ``build/antenna/top.lyrdb`` (record ``14``); the
   DRC column counts its markers.
 

@@ -19,8 +19,95 @@ outside the build and CI, and run at commit `f3d8447` (release 1.4), where make 
 built the earlier states from them (`eco/README.rst`). The picture shows the top's
 cells with its spare groups outlined.
 
-The latest release is 1.5 (commit `3147db0`): release 1.4 with three RTL faults mended and
-both levels laid out again.
+The latest release is 1.6 (commit `84a2d34`): release 1.5's RTL and bench, with the clock
+trees of both levels built anew.
+
+## Release 1.6
+
+Release 1.6 is commit `84a2d34`. It keeps the RTL of release 1.5, with its three mends,
+and lays out both levels again, so that no figure that release 1.4 states ends worse, as
+some did in release 1.5 (runs/34). The causes and the layouts that were tried are in
+runs/35:
+
+- The tree builder's leaves aimed at a slew of 92.5 ps at slow, far sharper than the
+  150 ps at typical that sign-off allows, and sized the leaves and the levels above them
+  for it. Both trees now aim at 1.5 times that, about 140 ps at slow and 85 ps at typical,
+  with smaller buffers: the lane's tree takes 2.16 mW instead of 2.49, and its mean clock
+  latency is 1.14 ns instead of 1.25 ns.
+- In the top, the trunk from the west port to the tree's first branch, which every sink's
+  latency includes, takes the largest cells, and each design clock gate stands at the
+  centre of its registers before the tree is built. The top's latency at sign-off is
+  1.89 ns (release 1.4: 2.14, release 1.5: 2.33).
+- The repair on the routed design aims at 0.75 ns of setup in the top, since the global
+  route stage's hold repair on estimated clock wires put too much delay on `out_ready`.
+- The lane's spare cover share is 0.70 again (reach 186.4 um), and the top's spare groups
+  are held 40 um clear during the final global placement, so that no group has to leave its
+  rows at the dense east end (reach 357.2 um).
+- The bench's run `ready` ends with a stall of four cycles, which sends a frame's beats from
+  the FIFO's read register straight to the output register, an arm that no run reached
+  (verification notes). The sign-off bench reaches 377 of the top's 378 branches.
+
+From a clean clone of that commit, with an empty `build/`, one `make signoff` built both
+levels, ran the sign-off command's whole runs with `--release`, one at a time, and then
+every own check, the hand-off and its SDC check, and ended with status 0 after
+23 minutes (runs/36):
+
+    SIGNOFF PASS pce_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pce_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Beside the whole runs, in runs of their own without `--release`: the kit's extra DRC
+rules and the white-box benches with their mutants on both levels. Flat timing, flat
+clock insertion, the IR drop of both levels, the floorplan check (0 cells displaced by the
+groups), the memory control check, the scan shift simulation and the four-state check
+all passed. `make handoff` wrote its 22 files with their manifest at `84a2d34`, and `make
+sdc-check` passed all 8 sessions. Commits after `84a2d34` change only documents and run
+records.
+
+| Target of release 1.4 | 1.4 (runs/32) | Target | 1.5 (runs/34) | 1.6 (runs/36) |
+|---|---|---|---|---|
+| power, block, typical, workload | 76.53 mW | at most 76.1 mW | 76.56 mW, missed | 74.49 mW, met |
+| power, lane | 16.02 mW | at most 15.94 mW | 15.99 mW, missed | 15.63 mW, met |
+| power, top alone (block less four lanes) | 12.46 mW | at most 12.31 mW | 12.60 mW, missed | 11.95 mW, met |
+| setup slack, lane, sign-off | 0.751 ns | at least 0.78 ns | 0.905 ns, met | 0.967 ns, met |
+| setup slack, top, sign-off | 0.754 ns | at least 0.50 ns | 0.837 ns, met | 1.003 ns, met |
+| setup slack, flat, slow | 0.630 ns | at least 0.30 ns | 0.703 ns, met | 0.808 ns, met |
+| spare cells, lane / top | 450 / 425 | 450 / 425 | 450 / 425, met | 450 / 425, met |
+
+Every target of release 1.4 is met, and `signoff/pending` is gone. Four figures that
+release 1.4 states end worse (runs/36):
+
+- the top's clock skew at sign-off, 0.234 ns against 0.177 ns (0.213 ns in release 1.5);
+- the block's flat skew at fast, 0.129 ns against 0.118 ns (0.137 ns in release 1.5);
+- the top's IR drop at sign-off, 0.096% against 0.091% (1.15 mV at a clock buffer at the
+  west end);
+- the flat setup slack at fast, 2.730 ns against 2.793 ns.
+
+The two skews are the spread of the top's registers over the 4 mm spine, whose gated
+branches span up to 800 um each, and no tree that we built came closer (runs/35). The
+lane's utilization is 53.9% against 53.3%, with release 1.5's RTL, and the top's scan
+chains hold 865 or 866 flops against 810 to 813.
+
+The figures below are of that run. Sign-off and flat figures use the sign-off command's
+extraction; power is at the typical corner on the bench workload.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock, `func`, setup | 8.695 ns | slack lane +0.967, top +1.003 ns (sign-off); flat +0.808 ns | runs/36 |
+| Hold, fast | 0 ns | lane +0.108, top +0.130 ns (sign-off); flat +0.093 ns | runs/36 |
+| Clock, `shift` | 40 ns | flat setup slack +17.68 ns | runs/36 |
+| Insertion delay, block | 5.1 ns | 2.138 ns (slow, flat) | runs/36 |
+| Insertion delay, lane | 2.7 ns | 1.275 to 1.280 ns (slow, flat) | runs/36 |
+| Skew, all sinks | 0.8 ns | 0.248 ns (slow, flat), 0.129 ns (fast) | runs/36 |
+| Outline goals | 1,554,000 / 10,305,800 um²; own goal 8,378,781 um² | lane 1,553,910 um², top 8,378,780 um² (goals check) | runs/36 |
+| Lane utilization | 52% (floorplan check 48 to 56%) | 53.9%, spare cells included | runs/36 |
+| Latency | 40 cycles | 37 | bench `workload`, runs/36 |
+| Frame period at full rate | 520 cycles | 520 | bench `workload`, runs/36 |
+| Static IR drop, both levels | 3% | 0.0558% VDD, 0.0578% VSS (lane worst plus top at the lane's pins) | runs/36 |
+| Power | no limit set | 15.63 mW a lane, 74.49 mW the block, 11.95 mW the top alone | runs/36 |
+| Spare cells' own power | 8 uW a group (plan) | 0.076 mW a lane (18 groups), 0.092 mW in the top, both estimates by sink count | `make power-breakdown`, runs/36 |
+| Scan chains | under 1,000 flops | 621 to 623 a lane chain, 865 or 866 in the top (13,423 flops) | scan shift simulation, runs/36 |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels | runs/36 |
+| Spare cells | 450 a lane, 425 top | 450 and 425, reach 186.4 um (lane, limit 200) and 357.2 um (top, limit 400) | floorplan check, runs/36 |
 
 ## Release 1.5
 
@@ -43,65 +130,12 @@ RTL):
   the lane as a word outside a frame. Run `align_shrink`.
 
 The latency of 37 cycles and the 520-cycle frame period stay. The skid buffer's extra
-entry and the packer's bypass register (`bypass_low`) add 213 flops to the top. The top
-keeps its outline, pins, FIFO row and spare groups' number and content; it is placed at a
-density of 0.50 and global routing keeps less of each layer in reserve, since the skid
-buffer's entries brought the slot's corners a track over (plan, section Floorplan).
-
-From a clean clone of that commit, with an empty `build/`, one `make signoff` built both
-levels, ran the sign-off command's whole runs with `--release`, one at a time, and then
-every own check, the hand-off and its SDC check, and ended with status 0 after 27
-minutes (runs/34):
-
-    SIGNOFF PASS pce_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS pce_top: 31 passed; not applicable: frozen, rebuilt, faults
-
-Beside the whole runs, in runs of their own without `--release`: the kit's extra DRC
-rules and the white-box benches with their mutants on both levels. Flat timing, flat
-clock insertion, the IR drop of both levels, the floorplan check (0 cells displaced by the
-groups), the memory control check, the scan shift simulation and the four-state check
-all passed. `make handoff` wrote its 22 files with their manifest at `3147db0`, and `make
-sdc-check` passed all 8 sessions. The layouts' story and the settings that were tried are
-in runs/33. Commits after `3147db0` change only documents and run records.
-
-| Target of release 1.4 | 1.4 (runs/32) | Target | 1.5 (runs/34) |
-|---|---|---|---|
-| power, block, typical, workload | 76.53 mW | at most 76.1 mW | 76.56 mW, missed, 0.03 mW over 1.4 |
-| power, lane | 16.02 mW | at most 15.94 mW | 15.99 mW, missed |
-| power, top alone (block less four lanes) | 12.46 mW | at most 12.31 mW | 12.60 mW, missed, 0.14 mW over 1.4 |
-| setup slack, lane, sign-off | 0.751 ns | at least 0.78 ns | 0.905 ns, met |
-| setup slack, top, sign-off | 0.754 ns | at least 0.50 ns | 0.837 ns, met |
-| setup slack, flat, slow | 0.630 ns | at least 0.30 ns | 0.703 ns, met |
-| spare cells, lane / top | 450 / 425 | 450 / 425 | 450 / 425, met |
-
-Not every figure is as good as in release 1.4. Worse are the block's power (76.56
-against 76.53 mW) and the top alone (12.60 against 12.46 mW), the block's flat clock
-insertion (2.593 against 2.389 ns at slow, limit 5.1 ns), the flat skew at fast (0.137
-against 0.118 ns), the lane's spare reach (193.7 against 190.8 um, limit 200 um) and the
-top's branch coverage by the sign-off bench (99.5 against 99.7%). The top's power breakdown (runs/33) puts its growth in the clock tree (0.19 mW)
-and the registers (0.07 mW), with 213 more flops; how much of the tree's growth those
-flops cause was not traced.
-
-The figures below are of that run. Sign-off and flat figures use the sign-off command's
-extraction; power is at the typical corner on the bench workload.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock, `func`, setup | 8.695 ns | slack lane +0.905, top +0.837 ns (sign-off); flat +0.703 ns, from the FIFO's read address to `dout_last` | runs/34 |
-| Hold, fast | 0 ns | lane +0.100, top +0.137 ns (sign-off); flat +0.084 ns | runs/34 |
-| Clock, `shift` | 40 ns | flat setup slack +17.80 ns | runs/34 |
-| Insertion delay, block | 5.1 ns | 2.593 ns (slow, flat) | runs/34 |
-| Insertion delay, lane | 2.7 ns | 1.325 to 1.347 ns (slow, flat) | runs/34 |
-| Skew, all sinks | 0.8 ns | 0.237 ns (slow, flat) | runs/34 |
-| Outline goals | 1,554,000 / 10,305,800 um²; own goal 8,378,781 um² | lane 1,553,910 um², top 8,378,780 um² (goals check) | runs/34 |
-| Lane utilization | 52% (floorplan check 48 to 56%) | 53.8%, spare cells included | runs/34 |
-| Latency | 40 cycles | 37 | bench `workload`, runs/34 |
-| Frame period at full rate | 520 cycles | 520 | bench `workload`, runs/34 |
-| Static IR drop, both levels | 3% | 0.0568% VDD, 0.0578% VSS (lane worst plus top at the lane's pins) | runs/34 |
-| Power | no limit set | 15.99 mW a lane, 76.56 mW the block, 12.60 mW the top alone | runs/34 |
-| Scan chains | under 1,000 flops | 621 to 623 a lane chain, 865 or 866 in the top (13,423 flops) | scan shift simulation, runs/34 |
-| DRC, LVS | clean | 0 markers and LVS clean at both levels | runs/34 |
-| Spare cells | 450 a lane, 425 top | 450 and 425, reach 193.7 um (lane, limit 200) and 336.7 um (top, limit 400) | floorplan check, runs/34 |
+entry and the packer's bypass register (`bypass_low`) add 213 flops to the top. One `make
+signoff` from a clean clone ended with status 0 after 27 minutes, with SIGNOFF PASS with
+`--release` at both levels (runs/34). Its top alone took 12.60 mW and its block 76.56 mW,
+over release 1.4, and its flat insertion (2.593 ns at slow), flat skew at fast, lane spare
+reach and top branch coverage were worse than release 1.4's; release 1.6 lays out the
+same RTL again for that reason. Its figures are in runs/34.
 
 ## Release 1.4
 
@@ -202,8 +236,8 @@ passed end to end in 154 minutes, with SIGNOFF PASS with `--release` at all four
 configurations (runs/20). Its figures are in the plan's table of 1.0 against 1.1 and in
 runs/20.
 
-Releases 1.0 to 1.4 stay buildable from their commits: clone the repository, check
-out `a4e68ce`, `86176fd`, `17947b6`, `fb0d694` or `f3d8447`, leave `build/` empty (or link it to an empty folder) and run
+Releases 1.0 to 1.5 stay buildable from their commits: clone the repository, check
+out `a4e68ce`, `86176fd`, `17947b6`, `fb0d694`, `f3d8447` or `3147db0`, leave `build/` empty (or link it to an empty folder) and run
 `make signoff`, or `make final` for the layouts alone. Each commit's README names the tools
 that it needs.
 
@@ -214,7 +248,7 @@ both levels with both ECOs and the three mends of release 1.5, the reference mod
 the self-checking bench with the runs `fifo_stall`, `fifo_drain` and `align_shrink` and
 the beat pace check, the memory control check (`make memory-controls`), and the bench and
 that check on release 1.4's RTL (`make release14-bad`), constraints by mode, the flow
-from synthesis to GDS and views at both levels, releases 1.0 to 1.5 each from one `make
+from synthesis to GDS and views at both levels, releases 1.0 to 1.6 each from one `make
 signoff` (the release sign-off runs, the runs beside them, the own checks, the hand-off
 folder and its SDC check), ECO 2 (the lane result check, top flag 3) and its review (M1
 to M3), the release 1.1 outline with its review (O1 to O10), the spare cells of release
@@ -235,17 +269,14 @@ same layout gives the same bytes.
 
 Open:
 
-- Some figures end worse than release 1.4 states them (section Release 1.5): the top
-  alone takes 12.60 mW (12.46) and the block 76.56 mW (76.53), the block's flat clock
-  insertion is 2.593 ns (2.389), the flat skew at fast 0.137 ns (0.118), the lane's spare
-  reach 193.7 um (190.8), and the sign-off bench reaches 99.5% of the top's branches
-  (99.7). The arm left is the FIFO head multiplexer's choice of a memory beat that goes
-  straight to the output register, which no run reaches. We think that beats ahead of a
-  memory beat always still stand in the skid buffer when it arrives, but this is not
-  proved.
-- Three targets of release 1.4 stay missed and listed in `signoff/pending`: lane power
-  (15.99 mW against 15.94), the top alone (12.60 against 12.31) and the block (76.56
-  against 76.1). Lane setup at sign-off (0.905 ns against 0.78) is now met.
+- Four figures end worse than release 1.4 states them (section Release 1.6): the top's
+  clock skew at sign-off, 0.234 ns (0.177), the block's flat skew at fast, 0.129 ns
+  (0.118), the top's IR drop at sign-off, 0.096% (0.091), and the flat setup slack at
+  fast, 2.730 ns (2.793). Every target of release 1.4 is met.
+- The one branch that the top's sign-off bench does not reach is the else of
+  `lane_regs.sv` line 243, in the lanes that it runs; we have not looked into whether a
+  run can reach it. The lane's own bench reaches 99.3% of the lane's branches, as in
+  release 1.4.
 - Two mutants survive the white-box checks and stay listed as misses (verification
   notes, section Surviving mutants). The white-box checks run as an extra bench, which a
   release run does not count (`make signoff` runs them in runs of their own), and were
@@ -257,7 +288,8 @@ Open:
   frame dropped whole or across a reset, nor forces on two lanes at once (verification
   notes, section Known misses). No bench run sets flag 3 shortly before a reset.
 - The netlist runs (`scripts/netlist_bench.sh`) were written for ECO 2's metal-only
-  change and run at `f3d8447`; release 1.5's routed netlists were not run in them. The
+  change and run at `f3d8447`; the routed netlists of releases 1.5 and 1.6 were not run
+  in them. The
   sign-off command's `gatesim` runs the bench on both levels' netlists.
 - The FIFO's read and write slices share one clock gate each across the row of SRAMs,
   so a slice is not on its SRAM's clock branch (review O5); the read paths keep their
@@ -265,7 +297,7 @@ Open:
 - The output stage stands 0.5 to 0.9 mm from the east pins, not within the planned
   0.5 mm (review O6); `out_ready` keeps its slack.
 - The metal-only stage has been run on the top only (a trial and ECO 2, at release 1.3
-  and 1.4), never on a lane or on release 1.5's layouts.
+  and 1.4), never on a lane or on the layouts of releases 1.5 and 1.6.
 - The memory control check reads the RTL, not the netlist, and no simulation with the
   memory models' timing checks drops `rst_n` during a write.
 
@@ -285,7 +317,10 @@ by some tens of picoseconds between states with no change to its path (the flat 
 not at the chip's feed points. The top's sign-off record comes from a whole run without
 `--release`, since a record can't be written in a release run. The top's global routing
 closes with little room at the slot's corners, and small changes of placement move the
-edge that overflows (runs/33).
+edge that overflows (runs/33): with the libraries' own slew aim, one top of runs/35 left
+one edge over. The tree builder sizes the top's trunk anew in each layout, which
+moved the lanes' clock pins by 0.2 ns between layouts until the trunk took the largest
+cells (runs/35).
 
 ## Use
 
@@ -295,7 +330,7 @@ the tools named in [tools/README.rst](tools/README.rst). `make final` builds bot
 levels to GDS and views, `make handoff` the hand-off folder, and `make signoff` rebuilds
 everything and runs the sign-off command on both levels with `--release`, the kit's
 extra DRC rules and the white-box benches in runs of their own, and the project's own
-checks; it took 27 minutes in the release 1.5 run (runs/34) at 7 cores for the whole runs
+checks; it took 23 minutes in the release 1.6 run (runs/36) at 7 cores for the whole runs
 and 3 for each run beside them. `make bench` runs the bench with its
 white-box checks, `make memory-controls` the memory control check and `make
 release14-bad` both on release 1.4's RTL. `make metal-only METAL_CHANGE=FILE` makes a
@@ -312,7 +347,7 @@ that command counts as signed off.
 | `flow/` | layout scripts by stage and block |
 | `tools/` | tool commands, synthesis script, equivalence script |
 | `scripts/` | test command and the project's own checks |
-| `signoff/` | sign-off configurations, the specification's limits, pending items |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `eco/` | both ECOs' patches, notes, change file and configurations, which run at `f3d8447` |
 | `mk/` | make targets of the flat checks, the hand-off, the metal-only change and the release checks; the ECOs' targets, which run at `f3d8447` |
 | `doc/` | specification, plan, review table, verification and integration notes |
