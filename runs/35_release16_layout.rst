@@ -85,7 +85,7 @@ and the routed repair at 0.75 ns of setup      74.390    0.838     0.127    2.14
 and spare margins of 40 um                     74.397    1.008     0.126    2.359        0.247     357.2
 and the trunk at the largest size              74.443    1.019     0.128    2.040        0.256     357.2
 and the gates at their registers (kept)        74.490    1.003     0.130    1.888        0.234     357.2
-the same, aim 1.25 times the libraries'       74.913    0.923     0.119    2.092        0.235
+the same, aim 1.25 times the libraries'        74.913    0.923     0.119    2.092        0.235
 release 1.4 (runs/32)                          76.53     0.754     0.126    2.140        0.177     372.3
 ============================================== ========= ========= ======== ============ ========= ========
 
@@ -122,6 +122,14 @@ kept its two rounds at the skew it started from, and allowed to copy clock gates
 builder made no copies. At the libraries' own aim global routing left one edge over, and
 at 1.25 times it the skew stayed 0.235 ns, for 0.42 mW more and hold 0.119 ns. The tree
 builder's options are in ``tools/``.
+
+After the release run (runs/36) two more trials aimed at the two skews and the fast
+setup slack that still end worse than release 1.4's. Leaf clusters of at most 60 or 30 um
+across widened the spread of the top's registers on the clock stage's estimates from
+0.42 to 0.48 and 0.59 ns. Hold repair at the clock and global route stages without a
+margin, with the routed repair's 0.13 ns left as it was, took the top to 0.561 ns of
+setup and 0.123 ns of hold, and ``out_ready``'s port cell stayed a delay cell. Neither
+was kept.
 
 The kept top's power breakdown and whole run are in runs/36.
 

@@ -152,6 +152,7 @@ Run                                Date       Level Stage reached          WNS, 
 36, release 1.6, pce_lane          2026-12-26 lane  SIGNOFF PASS (release) 0.967    0        0.108    0        0        279,127
 36, release 1.6, pce_top           2026-12-26 top   SIGNOFF PASS (release) 1.003    0        0.130    0        0        368,583
 36, release 1.6, flat              2026-12-26 both  flat timing, IR sum    0.808    0        0.093    –        –        –
+35, top, tree hold margin 0        2026-12-26 top   GDS, power and slack   0.561    0        0.123    0        0        not kept
 ================================== ========== ===== ====================== ======== ======== ======== ======== ======== ======================
 
 Sources of the figures:
