@@ -26,10 +26,9 @@ stood, and each was settled in the interface specification and the reference mod
        feeds a pin register, the output register acts on last cycle's ready, so B1 is
        sent twice or B2 is lost.
      - high
-     - ``out_ready`` drives the load enables of the output register and its skid entry
-       directly (4.1 ns remain after its 4.3 ns input delay). The skid entry sits
-       between the FIFO read and the output register, and ready is registered only
-       toward the FIFO.
+     - The skid buffer has five entries, and ``out_ready`` drives the output register's
+       load and the skid buffer's head pointer, count and entry flags directly (4.1 ns
+       remain after its 4.3 ns input delay, interface specification, Top ports).
      - bench ``ready`` (random ``out_ready``, every beat checked once and in order);
        setup slack from ``out_ready`` at the slow corner in sign-off timing
    * - R2
@@ -37,13 +36,17 @@ stood, and each was settled in the interface specification and the reference mod
        scan data on the lane reset in shift, so every lane chain fails, and delays the
        functional reset by two edges, with none while the clock is stopped.
      - high
-     - These ports and the scan ports are not registered at the boundary. The top's
-       ``pce_reset_sync`` asserts asynchronously, releases on an edge and is bypassed
-       by ``test_mode``. Its output reaches every lane without a register.
-       ``scan_en`` and ``test_mode`` are buffer trees held by case analysis in each
-       mode.
+     - These ports and the scan ports are not registered at the lane boundary. The
+       top's ``pce_reset_sync`` asserts asynchronously and releases on an edge. The
+       lanes' reset passes two further registers there, so it asserts and releases at
+       rising edges, two edges after ``rst_n`` falls, or once a stopped clock starts
+       again. This is because the lane memories' controls must change only at clock
+       edges. ``test_mode`` bypasses all four registers, so in scan ``rst_n`` reaches
+       the lanes directly. ``scan_en`` and ``test_mode`` are buffer trees held by case
+       analysis in each mode.
      - scan shift simulation through all 20 chains; bench ``reset`` (mid-frame, clock
-       stopped); sign-off crossings and recovery/removal slack in both modes
+       stopped) with the bench's lanes' reset and memory schedule checks; the memory
+       control check; sign-off crossings and recovery/removal slack in both modes
    * - R3
      - A packet rewrites the reciprocal in a minimum gap. The pipeline is about 29
        cycles deep and the gap 8, so the previous frame's last pixels use the new

@@ -53,7 +53,8 @@ the pin and the register, and the top drives and captures them with registers to
 Port            Dir   Width Use
 =============== ===== ===== ==============================================================
 ``clk``         in    1     clock
-``rst_n``       in    1     reset from the top's synchronizer, not registered
+``rst_n``       in    1     reset from the lanes' reset register in the top, asserted and
+                            released at rising edges
 ``in_valid``    in    1     a pixel slot carries a word
 ``in_sof``      in    1     frame start (common to all lanes)
 ``in_data``     in    16    pixel word
