@@ -38,12 +38,12 @@ stood, and each was settled in the interface specification and the reference mod
      - high
      - These ports and the scan ports are not registered at the lane boundary. The
        top's ``pce_reset_sync`` asserts asynchronously and releases on an edge. The
-       lanes' reset passes two further registers there, so it asserts and releases at
-       rising edges, two edges after ``rst_n`` falls, or once a stopped clock starts
-       again. This is because the lane memories' controls must change only at clock
-       edges. ``test_mode`` bypasses all four registers, so in scan ``rst_n`` reaches
-       the lanes directly. ``scan_en`` and ``test_mode`` are buffer trees held by case
-       analysis in each mode.
+       lanes' reset passes two further registers there and asserts and releases at
+       rising edges, two edges after ``rst_n`` falls or once a stopped clock starts
+       again, because the lane memories' controls must change only at clock edges.
+       Until then the lanes run on with idle inputs. ``test_mode`` bypasses all four
+       registers, so in scan ``rst_n`` reaches the lanes directly. ``scan_en`` and
+       ``test_mode`` are buffer trees held by case analysis in each mode.
      - scan shift simulation through all 20 chains; bench ``reset`` (mid-frame, clock
        stopped) with the bench's lanes' reset and memory schedule checks; the memory
        control check; sign-off crossings and recovery/removal slack in both modes
